@@ -1,0 +1,509 @@
+Jorhat-PCX specification
+========================
+
+Jorhat-PCX is the tessellation patch distributor of an eight-engine GPU. It sits between the four north and the four
+south geometry engines and takes patches from the eight hull stages, processes their tessellation factors, and hands
+every patch to one of the eight tessellators in strict global sequence order. The block is built in ASAP7 for a
+1.125 GHz core clock (889 ps).
+
+The design has two levels. The partition ``pcx_slice`` is built once and placed eight times as ``u_slice0`` to
+``u_slice7``, slice e serving engine e. The top ``pcx_top`` holds the eight slices, the sequencer, the 8x8 crossbar,
+the top ring station and the clock, reset and test control. Timing is closed flat with the same slice netlist, LEF and
+GDS in all eight places.
+
+The ports, registers and every rule that a testbench checks are given in the interface specification. This document
+gives the structure, the floorplan, the clocking and the budgets, and derives the main sizes.
+
+Data flow
+---------
+
+A hull stage sends a patch as four 128-bit beats over a valid/ready port, with a 16-bit sequence tag on beat 0. The
+slice registers the beats, clamps and rounds the six tessellation factors for the draw's partitioning mode, tests the
+outer factors for a cull and computes a work estimate. It then writes the tag, the cull flag and the work into a tag
+FIFO of 128 entries and the record into four SRAMs. The entry at the head of the FIFO is offered to the sequencer on
+the ``head_*`` port.
+
+The sequencer at the centre of the spine compares the eight heads with the next sequence number. A culled head retires
+at once. A live head is granted to the tessellator with the least outstanding work among those that have a record
+credit, are enabled and had no grant in the three cycles before. The sequencer pops the source slice with the chosen
+destination, the source streams the record over its crossbar bus, the destination's crossbar station registers it,
+and the destination slice writes it into its egress buffer. The egress buffer feeds the tessellator over a
+credit-based port, one beat per cycle.
+
+A register ring on its own 200 MHz clock threads the top station and the eight slices. It gives access to counters,
+error flags, the head tags, the next sequence number and the destination enable mask, for bring-up and for recovery
+from a missing sequence number.
+
+Patch record
+------------
+
+A record is four beats. Beat b holds dwords 4b to 4b+3, dword 4b in bits 31:0.
+
+=====  ======================
+Beat   Dwords (bits 31:0 first)
+=====  ======================
+0      ID0, ID1, F0, F1
+1      F2, F3, F4, F5
+2      C0, C1, C2, C3
+3      C4, C5, C6, C7
+=====  ======================
+
+ID0 bits 1:0 give the domain and bits 3:2 the partitioning. F0 to F5 are FP32 tessellation factors. The rest of ID0,
+ID1 and the patch constants C0 to C7 pass through unchanged. The factor rules are given bit for bit in the interface
+specification (Factor processing).
+
+Slice
+-----
+
+Units
+~~~~~
+
+===================  ========================================================================================
+Unit                 Function
+===================  ========================================================================================
+``pcx_ingress``      Hull port with registered ``hull_ready`` and a two-beat skid buffer, six ``pcx_factor``
+                     units in two stages, cull test and work estimate
+``pcx_factor``       Clamp and round of one factor
+``pcx_queue``        Tag FIFO of 128 entries in flops (tag 16, cull 1, work 13 bits), record store in four
+                     SRAMs with a two-word write buffer per pair, head prefetch register, ``head_*`` registers
+``pcx_send``         Send register of 512 bits loaded from the head on a pop, ``xbar_out_*`` register
+``pcx_egress``       ``xbar_in_*`` register, egress buffer of ``EGRESS_BEATS`` beats, tessellator port with a
+                     beat credit counter, ``egress_free`` and ``egress_taken`` pulses
+``pcx_slice_regs``   Slice register bank on the ring's core-side handshake
+``pcx_ring_node``    Ring station on ``ring_clk`` with the request and acknowledge handshake to the core
+``pcx_sram``         Wrapper of one fakeram7_64x256 macro
+``pcx_clock_gate``   Wrapper of the ICGx1_ASAP7_75t_R clock gate
+``pcx_sync``         Two-flop synchronizer
+===================  ========================================================================================
+
+Every slice port is registered at the boundary, in and out. The slice learns its station number from the static
+input ``slice_id[2:0]``, which the top ties to e, so the netlist is the same in all eight places.
+
+Queue and record store
+~~~~~~~~~~~~~~~~~~~~~~
+
+Accepting beat 0 of a patch reserves one tag FIFO entry, whose index e also names the patch's record slot.
+``hull_ready`` falls when the free
+entries less the reservations would not hold one more patch, and the skid buffer takes the beats that arrive while the
+registered ready falls. A culled patch takes a tag FIFO entry with the cull flag set and writes no record, so its
+sequence number still retires in order.
+
+Record e keeps beats 0 and 1 in the west SRAM pair and beats 2 and 3 in the east
+pair. Each pair has two 64x256 SRAMs, and e[6] selects the SRAM and e[5:0] the row. The SRAMs are single port. A head
+read takes one SRAM of each pair in one cycle and has priority over a write. A write waits in the pair's two-word
+write buffer. Words arrive at a pair at most every second cycle and head reads come at most once in four cycles, so a
+delayed write always completes before the next word arrives.
+
+A live tag becomes visible at the head only after both words of its record are in the SRAMs, so the head prefetch
+never reads a row that is still in the write buffer. The head prefetch register holds the head's record, so a pop
+can load the send register without waiting for an SRAM read.
+
+Top
+---
+
+Sequencer
+~~~~~~~~~
+
+``pcx_sequencer`` (``u_sequencer``) registers the eight ``head_*`` buses each cycle. The grant is a one-cycle loop
+from registered inputs: a one-hot match of the eight head tags against ``next_seq`` (lowest slice first), the
+registered credits and eligibility of the eight destinations, and the registered work ranking. A matching culled head
+retires at once. A matching live head is granted to the first eligible destination in the ranking. ``next_seq``
+advances by one on every retire and every grant. The rules are stated in the interface specification (Ordering).
+
+After a pop, the source's next head reaches the sequencer four cycles later. The old head stays in the sequencer's
+head register for three cycles. It is masked for those three cycles, so neither a ``next_seq`` rewrite nor a forced
+retire can act on it twice. A slice is therefore popped at most once in four cycles. This is the reason that the block
+sustains one patch per cycle only while no engine supplies more than one of any four consecutive patches.
+
+Outstanding work W[d] of destination d grows by the head's work at a grant and shrinks by the same amount when
+``egress_taken`` of d arrives. A FIFO of work values per destination supplies that amount. At most five records are
+outstanding per destination (three held by record credits and two in the tessellator's eight beats), and the largest
+work is 4,096, so W fits in 16 bits with room to spare.
+
+Ranking
+~~~~~~~
+
+``pcx_rank`` orders the eight W values by pairwise comparison. Its result is registered and therefore one cycle
+behind the W registers. Equal values are ordered starting from the destination after the one last granted, so light
+load spreads over all tessellators instead of favouring destination 0.
+
+Crossbar
+~~~~~~~~
+
+``pcx_crossbar`` has eight source buses (``xbar_out_valid``, ``xbar_out_dest[2:0]``, ``xbar_out_data[127:0]``), 132
+wires each, running the full length of the spine. Each destination has one station near its slice: an AND-OR of the
+eight sources qualified by valid and a destination match, then a register. The sequencer's three-cycle exclusion
+gives each destination at most one source in any cycle. A second match sets the sticky collision flag in the top's
+ERRORS register.
+
+Ring
+~~~~
+
+The ring carries 48-bit flits on ``ring_clk``. The order is ``ring_in``, top (station 8), slices 3, 2, 1, 0, 4, 5,
+6, 7, ``ring_out``, and every station registers the flit, so a flit advances one station per ring cycle. One access is
+in flight at a time. The addressed station removes the request, performs it on its register bank through a request
+and acknowledge handshake with two-flop synchronizers, and sends the response in the first idle slot. The flit, the
+protocol and the register maps are in the interface specification (Ring).
+
+Grant to first beat
+-------------------
+
+The grant is decided and registered in cycle 0. The table gives the cycle at whose end each step is registered.
+
+=====  ======================================================================================
+Cycle  Step
+=====  ======================================================================================
+0      Grant decided and registered at the sequencer (``pop_valid``, ``pop_cull``, ``pop_dest``)
+1      Pop registered at the source slice's boundary
+2      Beat 0 from the head prefetch register into ``xbar_out``, beats 1 to 3 into the send register
+3      Beat 0 through the destination's AND-OR into its station register
+4      Beat 0 registered at the destination slice's ``xbar_in``
+5      Beat 0 written into the egress buffer
+6      Beat 0 in the ``tess_data`` output register
+7      Beat 0 valid at the tessellator port and taken at the end of the cycle
+=====  ======================================================================================
+
+``xbar_out`` streams beats 0 to 3 back to back in cycles 2 to 5. The grant-to-beat latency is 7 cycles against the
+limit of 9. Beat 0 must bypass the send register. Without the bypass it reaches ``xbar_out`` one cycle later, the
+latency becomes 8 and the credit loop 13 cycles, which breaks the rate below.
+
+Credit loop and egress depth
+----------------------------
+
+The sequencer holds ``EGRESS_BEATS/4`` record credits per destination and spends one per grant. The credit returns
+with ``egress_free`` when the last beat of the record leaves the egress buffer:
+
+=====  ======================================================================================
+Cycle  Step
+=====  ======================================================================================
+9      Beat 3 leaves the egress buffer into the ``tess_data`` register
+10     ``egress_free`` registered at the slice output
+11     ``egress_free`` registered at the sequencer, credit count updated
+12     Credit available to the grant decision
+=====  ======================================================================================
+
+A credit spent in cycle 0 can therefore be spent again in cycle 12, which makes the loop L = 12 cycles. This holds
+while the tessellator takes one beat per cycle, that is while its eight beat credits cover its own return path.
+
+One destination alone must take a record every four cycles, so it needs L / 4 = 3 records in flight and 3 record
+credits, which is 12 beats. With ``EGRESS_BEATS`` = 8 it has 2 credits and gets 2 records per 12 cycles, one every six
+cycles, which misses the rate. With the bypass missing, L = 13 and 3 credits give one record per 4.33 cycles, which
+also misses. ``EGRESS_BEATS`` is therefore 12, and beat 0 bypass is mandatory. The egress buffer is written at most
+once per cycle and three records fill it exactly, so an overflow can only follow a fault, which is flagged.
+
+At one grant per cycle the whole block has about L = 12 records between grant and credit return, against 8 x 3 = 24
+credits. At least 12 credits are free in any cycle, at most three destinations are inside their three-cycle exclusion,
+so a grant is always possible while the tessellators keep up. Four beats (8 credits) could not hold one patch per
+cycle.
+
+Clocks, resets and modes
+------------------------
+
+=====================  =====================  ========================================================================
+Mode                   Case analysis          Clocks
+=====================  =====================  ========================================================================
+``func``               ``ring_access`` = 0,   ``clk`` 889 ps, ``ring_clk`` 5 ns, asynchronous
+                       ``test_mode`` = 0,
+                       ``scan_en`` = 0
+``ring``               ``ring_access`` = 1,   Core network on ``ring_clk`` through ``pcx_clock_mux``, 5 ns, defined as
+                       ``test_mode`` = 0,     its own clock at the mux output and asynchronous to ``ring_clk``
+                       ``scan_en`` = 0
+``shift``              ``ring_access`` = 0,   Every clock 10 ns
+                       ``test_mode`` = 1,
+                       ``scan_en`` = 1
+=====================  =====================  ========================================================================
+
+``ring`` mode runs the whole core from the ring clock for bring-up and debug. The system then clocks the hull stages
+and tessellators from the ring clock too, so the engine ports stay synchronous to the core network. For timing, the
+engine ports in ``ring`` mode are constrained to a second clock defined on the ``ring_clk`` port that reaches the core
+network only through the mux. The mode inputs are static and ``ring_access`` changes only while ``rst_n`` is asserted.
+
+Raw ``rst_n`` and ``ring_rst_n`` are synchronized once at the top by ``pcx_reset_sync`` (two flops) and distributed
+by registered pipelines of two stages. Each slice registers its ``rst_n`` and ``ring_rst_n`` inputs once more, and the
+top's own logic takes the same total depth, so every slice and the top leave reset on the same edge. Every register
+has a synchronous reset, because ASAP7 scan flops have no asynchronous set or reset. The holding registers of the ring
+crossing have no reset. The behaviour of each reset, their minimum lengths and the first permitted transfers are in
+the interface specification (Resets).
+
+Scan
+----
+
+Scan is full at both levels. Each slice has eight core chains and one ring chain. The top adds four core chains and
+one ring chain. No chain mixes clocks. The top's ``scan_in`` and ``scan_out`` buses carry all 77 chains.
+
+=========================  ============================
+Chain                      Top bit
+=========================  ============================
+Slice e, core chain c      9e + c, c = 0 to 7
+Slice e, ring chain        9e + 8
+Top core chains 0 to 3     72 to 75
+Top ring chain             76
+=========================  ============================
+
+The RTL declares ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` and ties ``scan_out`` low. The flow replaces
+the flops with scan flops and stitches the chains by location. Clock gates take ``scan_en | test_mode`` as their test
+enable.
+
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is drawn in its own frame as placed in the north row: engine edge north, crossbar edge south, ring pins on
+the east edge at its crossbar end.
+
+The size follows from the estimate and the 54% target:
+
+==============================================  ====================================
+Item                                            Value
+==============================================  ====================================
+Standard cells, 22,000 with scan flops          3,800 um2
+SRAMs, 4 x 33.25 x 46.8 um                      6,224 um2
+Area at 54%, (3,800 + 6,224) / 0.54             18,563 um2
+Height at 5:3, sqrt(18,563 x 3 / 5)             105.5 um
+Height taken, 396 rows of 0.27 um               106.92 um
+Width, 5/3 x 106.92 um (3,300 sites)            178.2 um
+Area and utilization at the estimate            19,054 um2, 52.6%
+==============================================  ====================================
+
+The row count must be a multiple of three for an exact 5:3 on the site grid. The smallest such size above 18,563 um2
+is 393 rows, and the plan takes 396 rows, which leaves about 7% of room for the cell estimate before utilization
+reaches 54%. The first synthesis resets the estimate.
+
+The four SRAMs stand in two columns of two at the short edges, flush with the engine edge, pins facing the centre
+(the west column mirrored). The columns are 2 x 46.8 = 93.6 um tall, which leaves a strip of 13.3 um between each
+column and the crossbar edge. The strips are placement blockages. The centre region between the columns is
+178.2 - 2 x 33.25 = 111.7 um wide.
+
+Ingress and egress sit in the centre near the engine pins. The send register and the ``xbar_out`` and ``xbar_in``
+registers sit along the crossbar edge. The ring station sits at the east end of the centre region, just west of the
+east SRAM column, and its wires cross the east strip to the ring pins. Pins sit in groups over the logic they reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - Engine (north)
+     - ``hull_*``, ``tess_*``
+     - 276
+   * - Crossbar (south)
+     - ``head_*``, ``pop_*``, ``xbar_out_*``, ``xbar_in_*``, ``egress_*``, ``clk``, ``rst_n``, ``scan_*``,
+       ``test_mode``
+     - 321
+   * - Ring (east end)
+     - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, ``slice_id``
+     - 101
+
+The slice routes on M1 to M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a 3:1 die with two rows of four slices and the spine between them. The north row is placed R0 with engines
+0 to 3 west to east. The south row is flipped (MX) with engines 4 to 7 west to east, so its crossbar edges and ring
+pins also face the spine. Plain channels between slices are 10 um.
+
+The spine height follows from the horizontal wires that cross the die's vertical midline. Odd layers are vertical, M7
+is the only signal layer over the slices, and M8 and M9 carry power, so these wires use M2, M4 and M6 inside the
+spine.
+
+==================================================================  ======
+Wires across the midline                                            Count
+==================================================================  ======
+Crossbar source buses, 8 x (128 data + 3 destination + 1 valid)      1,056
+Sequencer ports of the four slices on one side, 4 x (31 + 5 + 2)      152
+Ring links slice 2 to 1 and slice 5 to 6, 2 x 48                      96
+Reset distribution and test                                          about 40
+Total                                                                about 1,350
+==================================================================  ======
+
+M2 gives 25.9 horizontal tracks per um, M4 20.8 and M6 15.6, 62 in all. About half of them remain after the M2 rails,
+the M6 straps and via blockage, so about 30 usable tracks per um need 1,350 / 30 = 45 um. The spine is 60 um, which
+leaves room for the crossbar stations, the sequencer and the top registers.
+
+==================================================  ==========================
+Item                                                Value
+==================================================  ==========================
+Row width, 4 x 178.2 + 3 x 10                        742.8 um
+Die height, 5 + 106.92 + 60 + 106.92 + 5             283.84 um
+Die width at 3:1                                     851.52 um
+End zones, (851.52 - 742.8) / 2                      54.36 um each
+==================================================  ==========================
+
+Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west end zone takes the scan and test ports
+of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the ring ports, ``ring_clk``,
+``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
+e's engine pins, 5 um away across the die margin, four engines on each long edge in engine order. ``clk`` and
+``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre.
+
+The top routes signals up to M7 and uses M8 and M9 for power.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails, M5 vertical straps and M6 horizontal straps. The M6 straps are the slice's supply
+pins, and the M5 straps cross the SRAMs' M4 supply pins. The top adds M7 vertical straps over the whole die, which
+land on the slices' M6 straps, then M8 horizontal and M9 vertical straps, fed at points on M9 in a 50 um array per
+rail.
+
+The static IR-drop limit of 3% per rail is shared as 1% inside the slice and 2% at the top, because the drops of the
+two levels add at every cell. The top's share is larger because its straps carry the current of all eight slices over
+the length of the die. Each SRAM is taken as 2 mW.
+
+Clock structure
+---------------
+
+The core clock root and ``pcx_clock_mux`` sit at the spine centre, a short route from the ``clk`` port. A trunk runs
+east and west along the spine with a tap at each slice's ``clk`` pin and at the spine's registers (sequencer, crossbar
+stations, top registers). A slice pin is reached earlier than the spine registers by the slice's own insertion delay,
+so that flat timing sees the slice boundary registers and the spine registers at one arrival. The ring tree starts at
+the ``ring_clk`` port on the east edge and reaches the top station, each slice's ``ring_clk`` pin and the ring input of
+the mux.
+
+The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
+the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
+from the block's ``clk`` port. The figure is taken from the clock tree run and given in the integration notes.
+
+Budgets
+-------
+
+Die ports
+~~~~~~~~~
+
+The die-port delays are the specification's. With 27 ps setup uncertainty the time inside the block follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Inside the block
+   * - Slice register to ``tess_*`` die port
+     - 889 - 578 - 27
+     - 284 ps
+   * - ``tess_credit`` die port to first register
+     - 889 - 578 - 27
+     - 284 ps
+   * - ``hull_*`` die port to first register
+     - 889 - 400 - 27
+     - 462 ps
+   * - Register to ``hull_ready`` die port
+     - 889 - 400 - 27
+     - 462 ps
+   * - ``ring_in`` die port to register, and register to ``ring_out`` die port
+     - 5,000 - 2,500 - 27
+     - 2,473 ps
+
+The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, and the stub's RC on
+M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the whole engine budget.
+
+Spine paths
+~~~~~~~~~~~
+
+A slice output register drives its pin within 150 ps, and a slice input pin reaches its register within 150 ps. The
+top has the rest of the cycle for the spine wire and logic. Hand estimates at SS use repeated M4 wire at about
+0.5 ps/um (M4 has 20.3 Ohm/um and 0.189 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Top share, estimate
+     - Top budget
+   * - ``xbar_out`` register to the station of the farthest destination
+     - about 620 um
+     - wire 310, select and 8-way AND-OR 180, setup 20, total 510 ps
+     - 712 ps
+   * - Sequencer register to ``pop_*``, and ``head_*`` or ``egress_*`` to sequencer register
+     - about 470 um
+     - wire 235, setup 20, total 255 ps
+     - 712 ps
+   * - Station register to ``xbar_in_*``
+     - under 100 um
+     - clock to output 60, wire 50, total 110 ps
+     - 712 ps
+
+The 620 um is three slice pitches of 188.2 um along the spine plus one crossing of the spine to the south row. The
+470 um is the Manhattan distance of about 400 um from the crossbar pins of an end slice to the spine centre plus an
+allowance for detours.
+
+The ring links run from one station's ``ring_out`` register to the next station's ``ring_in`` register in one 5 ns
+cycle. With 1,973 ps for each slice, a link between two slices leaves 5,000 - 27 - 2 x 1,973 = 1,027 ps for the top's
+wire, against under 200 um between neighbouring stations.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps. In ``ring`` mode ``clk``
+has a 5 ns period and every delay keeps its value in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Delay
+     - Slice share
+   * - ``hull_valid``, ``hull_data``, ``hull_tag``
+     - in
+     - ``clk``
+     - 400 ps
+     - 462 ps
+   * - ``hull_ready``
+     - out
+     - ``clk``
+     - 400 ps
+     - 462 ps
+   * - ``tess_valid``, ``tess_data``
+     - out
+     - ``clk``
+     - 578 ps
+     - 284 ps
+   * - ``tess_credit``
+     - in
+     - ``clk``
+     - 578 ps
+     - 284 ps
+   * - ``head_*``, ``xbar_out_*``, ``egress_free``, ``egress_taken``
+     - out
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``pop_*``, ``xbar_in_*``, ``rst_n``
+     - in
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``ring_in``, ``ring_rst_n``
+     - in
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
+   * - ``slice_id``
+     - in
+     - ``ring_clk`` and ``clk``
+     - 3,000 ps and 712 ps
+     - 1,973 ps and 150 ps
+   * - Every port in ``shift`` mode
+     - in, out
+     - every clock
+     - 5,000 ps
+     - 4,973 ps
+
+``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. Every slice input is driven by
+BUFx4_ASAP7_75t_R, as the die ports are, and every slice output is loaded with 6 fF, which is the 5 fF die port load
+and the stub, or the first spine repeater and its wire.
+
+The scan wires run from the end zones to the slices' crossbar edges, at most about 400 um, so 1,000 ps of the top's
+share in ``shift`` mode covers them with the die ports' 4 ns.
