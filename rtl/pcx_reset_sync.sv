@@ -1,0 +1,20 @@
+module pcx_reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  output logic rst_n
+);
+
+  // Both edges of the raw reset are synchronized. The flops have no asynchronous
+  // reset because the kit's scan flops have none, so the reset must stay asserted
+  // while the clock runs.
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= raw_rst_n;
+    stage2 <= stage1;
+  end
+
+  assign rst_n = stage2;
+
+endmodule
