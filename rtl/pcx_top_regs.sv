@@ -51,7 +51,9 @@ module pcx_top_regs
   logic        retire_seen;
   logic        forced_retire_seen;
   logic [15:0] forced_retires;
-  logic [31:0] retired;
+  logic [15:0] retired_low;
+  logic [15:0] retired_high;
+  logic        retired_low_full;
 
   assign index = reg_addr[2:0];
   assign group = reg_addr[7:3];
@@ -94,7 +96,7 @@ module pcx_top_regs
           // write only, reads zero
         end
         ADDR_RETIRED: begin
-          reg_rdata = retired;
+          reg_rdata = {retired_high, retired_low};
           read_only = 1'b1;
         end
         default: begin
@@ -149,16 +151,28 @@ module pcx_top_regs
     if (!rst_n) begin
       retire_seen <= 1'b0;
       forced_retire_seen <= 1'b0;
-      retired <= '0;
       forced_retires <= '0;
     end else begin
       retire_seen <= retire_pulse;
       forced_retire_seen <= forced_retire_pulse;
-      if (retire_seen) begin
-        retired <= retired + 32'd1;
-      end
       if (forced_retire_seen) begin
         forced_retires <= forced_retires + 16'd1;
+      end
+    end
+  end
+
+  // RETIRED counts in two halves. The carry into the upper half comes from a flag that
+  // is registered with the lower half, so no 32-bit carry chain is left in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_low <= '0;
+      retired_high <= '0;
+      retired_low_full <= 1'b0;
+    end else if (retire_seen) begin
+      retired_low <= retired_low + 16'd1;
+      retired_low_full <= retired_low == 16'hfffe;
+      if (retired_low_full) begin
+        retired_high <= retired_high + 16'd1;
       end
     end
   end
