@@ -31,6 +31,9 @@ set_thread_count $::env(NUM_CORES)
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# port budgets count from the registers' mean clock arrival, so the depth of the tree is not taken off the ports
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $results/stages
 
 # reports
