@@ -1,0 +1,177 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR ?= /opt/signoff
+NUM_CORES ?= 4
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# kit: the first threshold voltage gives the flops and clock cells
+VT ?= LVT RVT
+vt_tag = $(patsubst %VT,%,$(1))
+first_vt := $(firstword $(VT))
+other_vt := $(wordlist 2,$(words $(VT)),$(VT))
+lib_dir := $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(foreach vt,$(VT),$(addprefix $(lib_dir)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SLOW_LIB_FILES := $(call kit_libs,SS)
+TYPICAL_LIB_FILES := $(call kit_libs,TT)
+FAST_LIB_FILES := $(call kit_libs,FF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF_FILES := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+SRAM := fakeram7_64x256
+SRAM_LIB := $(lib_dir)/$(SRAM).lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+# DFFHQx4 and DFFLQx4 have no scan twin, scan flops come in at the floorplan, and no register has an asynchronous reset
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*
+DONT_USE_CELLS += $(foreach vt,$(other_vt),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),DFF* CKINVDC*))
+export FLOW_HOME PLATFORM_DIR NUM_CORES TECH_LEF SC_LEF_FILES SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+
+# design descriptions give the rtl
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call design_files,pcx_slice)
+TOP_RTL := $(call design_files,pcx_top)
+
+SLICE := build/pcx_slice
+TOP := build/pcx_top
+
+# content stamps: a stage runs again only when the bytes of its inputs or its settings change
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: synth-slice synth-top
+
+# synthesis
+.PHONY: synth-slice synth-top
+synth-slice: $(SLICE)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(SLICE)/synth.sha: STAMP_WORDS = $(VT) $(DONT_USE_CELLS)
+$(SLICE)/synth.sha: $(SLICE_RTL) tools/synth.tcl constraints/pcx_slice_func.sdc FORCE
+	$(stamp)
+
+$(SLICE)/synth.v: export DESIGN_NAME = pcx_slice
+$(SLICE)/synth.v: export RESULTS_DIR = $(SLICE)
+$(SLICE)/synth.v: export VERILOG_FILES = $(SLICE_RTL)
+$(SLICE)/synth.v: export SDC_FILE = constraints/pcx_slice_func.sdc
+$(SLICE)/synth.v: export LIB_FILES = $(SLOW_LIB_FILES)
+$(SLICE)/synth.v: export MACRO_LIB_FILES = $(SRAM_LIB)
+$(SLICE)/synth.v: export LEF_FILES = $(SC_LEF_FILES) $(SRAM_LEF)
+$(SLICE)/synth.v: export BLACKBOXES =
+$(SLICE)/synth.v: export RESET_INPUTS = rst_n ring_rst_n
+$(SLICE)/synth.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
+$(SLICE)/synth.v: $(SLICE)/synth.sha
+	$(call synth_run,$(SLICE))
+
+# the top sees the slice as a black box, timed by its views once the slice is laid out
+SLICE_VIEW_LIB := $(wildcard $(SLICE)/pcx_slice_slow.lib)
+SLICE_VIEW_LEF := $(wildcard $(SLICE)/pcx_slice.lef)
+
+$(TOP)/synth.sha: STAMP_WORDS = $(VT) $(DONT_USE_CELLS)
+$(TOP)/synth.sha: $(TOP_RTL) tools/synth.tcl constraints/pcx_top_func.sdc $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) FORCE
+	$(stamp)
+
+$(TOP)/synth.v: export DESIGN_NAME = pcx_top
+$(TOP)/synth.v: export RESULTS_DIR = $(TOP)
+$(TOP)/synth.v: export VERILOG_FILES = $(TOP_RTL)
+$(TOP)/synth.v: export SDC_FILE = constraints/pcx_top_func.sdc
+$(TOP)/synth.v: export LIB_FILES = $(SLOW_LIB_FILES)
+$(TOP)/synth.v: export MACRO_LIB_FILES = $(SRAM_LIB) $(SLICE_VIEW_LIB)
+$(TOP)/synth.v: export LEF_FILES = $(SC_LEF_FILES) $(SRAM_LEF) $(SLICE_VIEW_LEF)
+$(TOP)/synth.v: export BLACKBOXES = pcx_slice
+$(TOP)/synth.v: export RESET_INPUTS = rst_n ring_rst_n
+$(TOP)/synth.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
+$(TOP)/synth.v: $(TOP)/synth.sha
+	$(call synth_run,$(TOP))
+
+# layout stages
+# Each stage script reads STAGE_INPUT (the netlist or the previous stage's database) and writes STAGE_OUTPUT
+# (the router's database), STAGE_DEF and STAGE_VERILOG. flow/*.mk may set DESIGN_STAGES, DESIGN_STAGE_SCRIPT
+# and DESIGN_STAGE_INPUTS.
+-include $(wildcard flow/*.mk)
+pcx_slice_STAGES ?= floorplan place_global place_detail
+pcx_top_STAGES ?= floorplan place_global place_detail
+pcx_slice_SDC ?= constraints/pcx_slice_func.sdc
+pcx_top_SDC ?= constraints/pcx_top_func.sdc
+
+# $(1) design, $(2) stage, $(3) input database or netlist
+define layout_stage
+build/$(1)/$(2).sha: STAMP_WORDS = $(VT)
+build/$(1)/$(2).sha: $(3) $$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl) $$($(1)_$(2)_INPUTS) $$($(1)_SDC) FORCE
+	$$(stamp)
+
+build/$(1)/$(2).odb: export DESIGN_NAME = $(1)
+build/$(1)/$(2).odb: export RESULTS_DIR = build/$(1)
+build/$(1)/$(2).odb: export STAGE_INPUT = $(3)
+build/$(1)/$(2).odb: export STAGE_OUTPUT = build/$(1)/$(2).odb
+build/$(1)/$(2).odb: export STAGE_DEF = build/$(1)/$(2).def
+build/$(1)/$(2).odb: export STAGE_VERILOG = build/$(1)/$(2).v
+build/$(1)/$(2).odb: export SDC_FILE = $$($(1)_SDC)
+build/$(1)/$(2).odb: export LIB_FILES = $$(SLOW_LIB_FILES) $$(SRAM_LIB)
+build/$(1)/$(2).odb: export LEF_FILES = $$(SC_LEF_FILES) $$(SRAM_LEF)
+build/$(1)/$(2).odb: build/$(1)/$(2).sha
+	$$(call layout_run,$$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl),build/$(1)/$(2))
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/$(2).odb
+endef
+
+stage_chain = $(eval previous := $(2))$(foreach stage,$($(1)_STAGES),$(eval $(call layout_stage,$(1),$(stage),$(previous)))$(eval previous := build/$(1)/$(stage).odb))
+$(call stage_chain,pcx_slice,$(SLICE)/synth.v)
+$(call stage_chain,pcx_top,$(TOP)/synth.v)
+
+SLICE_PLACED := $(SLICE)/place_global.odb
+
+# equivalence of the placed slice with its rtl, from the real folder since the checker refuses links
+comma := ,
+quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+SLICE_EQ = $(shell readlink -f build)/pcx_slice/eqcheck
+EQ_LIBS = $(SLOW_LIB_FILES) $(SRAM_LIB)
+
+.PHONY: eqcheck-slice
+eqcheck-slice: $(SLICE_PLACED)
+	rm -rf $(SLICE_EQ)
+	mkdir -p $(SLICE_EQ)/in
+	$(call eq_reference,pcx_slice,$(EQ_LIBS),$(SRAM),$(SLICE_EQ)/in/reference.v,$(SLICE_RTL))
+	python3 tools/netlist_without_ports.py $(SLICE_PLACED:.odb=.v) $(SLICE_EQ)/in/netlist.v scan_out
+	cp -r $(SLICE)/stages $(SLICE_EQ)/in/stages
+	sed -e "s|@TOP@|pcx_slice|" -e "s|@LIBS@|$(call quoted_list,$(EQ_LIBS))|" tools/eqcheck.yaml > $(SLICE_EQ)/job.yaml
+	$(call eq_run,$(SLICE_EQ))
+
+# early sign-off: the placed slice, the synthesized top
+.PHONY: early-slice early-top
+early-slice: $(SLICE_PLACED)
+	signoff run signoff/pcx_slice.toml --early $(SLICE)/place_global.def
+early-top: $(TOP)/synth.v
+	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
+
+# protocol models
+.PHONY: model
+model:
+	model/murphi/run.sh
+
+# testbench on the rtl
+.PHONY: bench
+bench:
+	signoff run signoff/pcx_top.toml --only design,bench
+	signoff run signoff/pcx_slice.toml --only design,bench
+
+.PHONY: ci
+ci:
+	.ci/run
+
+.PHONY: clean
+clean:
+	rm -rf $(SLICE) $(TOP)
