@@ -9,8 +9,8 @@ module pcx_clock_mux (
 
   assign func_select = ~ring_access;
 
-  // One kit cell carries both clocks, so the generated clocks of the core network can be
-  // defined on its output pin (u_mux/Y). The select is static in every mode.
+  // one kit cell carries both clocks, so that the generated clocks of the core network
+  // can be defined on its output pin (u_mux/Y). the select is static in every mode.
   AO22x2_ASAP7_75t_R u_mux (
     .A1 (clk),
     .A2 (func_select),

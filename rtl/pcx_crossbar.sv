@@ -126,8 +126,8 @@ module pcx_crossbar
     .collision    (station_collision[7])
   );
 
-  // The stations sit along the whole spine, so their flags are joined in a register of
-  // their own before they travel to the register bank.
+  // the stations sit along the whole spine, so their flags are joined in a register of
+  // their own before they travel to the register bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collision <= 1'b0;

@@ -4,9 +4,8 @@ module pcx_reset_sync (
   output logic rst_n
 );
 
-  // Both edges of the raw reset are synchronized. The flops have no asynchronous
-  // reset because the kit's scan flops have none, so the reset must stay asserted
-  // while the clock runs.
+  // both edges of the raw reset are synchronized, because the kit's scan flops have no
+  // asynchronous reset. the clock must run while the reset is asserted.
   logic stage1;
   logic stage2;
 

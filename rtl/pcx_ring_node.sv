@@ -81,7 +81,7 @@ module pcx_ring_node
     .q   (core_ready)
   );
 
-  // A request is taken only while both toggles agree. After a ring reset the core side may
+  // a request is taken only while both toggles agree. after a ring reset the core side may
   // still return a stale acknowledge, and a request met in that window is refused.
   assign quiet = acknowledge_synced == request_toggle;
   assign start = addressed & ~busy & core_ready & quiet;
@@ -182,8 +182,8 @@ module pcx_ring_node
 
   assign capture = (request_synced != acknowledge_toggle) & ~reg_req & rst_n & ring_ready;
 
-  // While either reset is seen, the acknowledge follows the request, so a request that
-  // arrived during the reset is never performed after it.
+  // while either reset is seen the acknowledge follows the request, so a request that
+  // arrived during the reset is never performed after it
   always_ff @(posedge clk) begin
     if (!rst_n || !ring_ready || reg_req) begin
       acknowledge_toggle <= request_synced;

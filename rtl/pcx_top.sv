@@ -97,8 +97,8 @@ module pcx_top
 
   assign test_enable = scan_en | test_mode;
 
-  // Each slice registers its reset inputs once more, so the top's own logic takes one
-  // stage more than the slices and every level leaves reset on the same edge.
+  // each slice registers its reset inputs once more, so the top's own logic takes one
+  // stage more than the slices and every level leaves reset on the same edge
   pcx_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .raw_rst_n (rst_n),

@@ -112,8 +112,8 @@ module pcx_top_regs
 
   assign write_ok = reg_req & reg_write & ~reg_error;
 
-  // Commands to the sequencer leave from registers, since the bank and the sequencer
-  // can sit apart on the spine.
+  // commands to the sequencer leave from registers, since the bank and the sequencer
+  // can sit apart on the spine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dest_enable <= 8'hff;
@@ -161,8 +161,8 @@ module pcx_top_regs
     end
   end
 
-  // RETIRED counts in two halves. The carry into the upper half comes from a flag that
-  // is registered with the lower half, so no 32-bit carry chain is left in one cycle.
+  // the RETIRED count is kept in two halves. the carry into the upper half comes from a
+  // flag registered with the lower half, so no 32-bit carry chain is left in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retired_low <= '0;
