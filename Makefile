@@ -168,9 +168,31 @@ bench:
 	signoff run signoff/pcx_top.toml --only design,bench
 	signoff run signoff/pcx_slice.toml --only design,bench
 
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := bench-slice bench-top place-slice eqcheck-slice early-slice early-top floorplan-slice
+
 .PHONY: ci
 ci:
-	.ci/run
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-bench-slice ci-bench-top ci-place-slice ci-eqcheck-slice ci-early-slice ci-early-top ci-floorplan-slice
+ci-bench-slice:
+	signoff run signoff/pcx_slice.toml --only lock,design,bench
+ci-bench-top:
+	signoff run signoff/pcx_top.toml --only lock,design,bench
+ci-place-slice: $(SLICE_PLACED)
+ci-eqcheck-slice: eqcheck-slice
+ci-early-slice: early-slice
+ci-early-top: early-top
+ci-floorplan-slice: $(SLICE_PLACED)
+	python3 scripts/check_floorplan.py $(SLICE)/place_global.def
 
 .PHONY: clean
 clean:
