@@ -52,13 +52,13 @@ module pcx_queue
   logic [QUEUE_ADDR_BITS-1:0]   write_pointer;
   logic [QUEUE_ADDR_BITS-1:0]   read_pointer;
   logic [QUEUE_ADDR_BITS-1:0]   read_following;
-  logic [QUEUE_ADDR_BITS-1:0]   next_read;
 
   logic [ENTRY_BITS-1:0]        entries [QUEUE_DEPTH];
   logic [ENTRY_BITS-1:0]        push_entry;
-  logic [ENTRY_BITS-1:0]        next_entry;
+  logic [ENTRY_BITS-1:0]        head_entry;
+  logic [ENTRY_BITS-1:0]        following;
+  logic [ENTRY_BITS-1:0]        following_next;
   logic [ENTRY_BITS-1:0]        head_next;
-  logic                         remaining;
   logic                         head_valid_next;
   logic                         read_next;
 
@@ -115,8 +115,8 @@ module pcx_queue
       slots <= slots + {7'd0, reserve} - {7'd0, release_head};
       count <= count + {7'd0, push} - {7'd0, release_head};
       write_pointer <= write_pointer + {6'd0, push};
-      read_pointer <= next_read;
-      read_following <= next_read + 7'd1;
+      read_pointer <= read_pointer + {6'd0, release_head};
+      read_following <= read_following + {6'd0, release_head};
     end
   end
 
@@ -141,21 +141,40 @@ module pcx_queue
     assign entries[i] = entry;
   end
 
-  // head registers
-  assign next_read = release_head ? read_following : read_pointer;
-  assign next_entry = entries[next_read];
-  assign remaining = (count[7:1] != '0) | (count[0] & !release_head);
-
-  // an entry pushed into an empty fifo goes straight to the head registers
+  // entry behind the head
+  // The following register is filled from the fifo through a select that has no pop in it, so the head
+  // registers can take the next head in the cycle of a pop. An entry pushed behind the head comes in directly
+  // because the fifo shows it one cycle late.
   always_comb begin
-    head_valid_next = 1'b1;
-    if (remaining) begin
-      head_next = next_entry;
-    end else if (push) begin
-      head_next = push_entry;
+    if (push & (count == 8'd1) & !release_head) begin
+      following_next = push_entry;
     end else begin
-      head_next = '0;
-      head_valid_next = 1'b0;
+      following_next = entries[read_following];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    following <= following_next;
+  end
+
+  // head registers
+  assign head_entry = {head_tag, head_cull, head_work};
+
+  always_comb begin
+    head_valid_next = head_valid;
+    head_next = head_entry;
+    if (release_head) begin
+      if (count[7:1] != '0) begin
+        head_next = following;
+      end else if (push) begin
+        head_next = push_entry;
+      end else begin
+        head_valid_next = 1'b0;
+        head_next = '0;
+      end
+    end else if (!head_valid & push) begin
+      head_valid_next = 1'b1;
+      head_next = push_entry;
     end
   end
 
