@@ -142,9 +142,9 @@ module pcx_queue
   end
 
   // entry behind the head
-  // The following register is filled from the fifo through a select that has no pop in it, so the head
-  // registers can take the next head in the cycle of a pop. An entry pushed behind the head comes in directly
-  // because the fifo shows it one cycle late.
+  // the following register is filled through a select that has no pop in it, so the head registers can take
+  // the next head in the cycle of a pop. an entry pushed behind the head comes in directly, because the fifo
+  // shows it one cycle late.
   always_comb begin
     if (push & (count == 8'd1) & !release_head) begin
       following_next = push_entry;
