@@ -84,7 +84,7 @@ module pcx_ring_node
   // a request is taken only while both toggles agree. after a ring reset the core side may
   // still return a stale acknowledge, and a request met in that window is refused.
   assign quiet = acknowledge_synced == request_toggle;
-  assign start = addressed & ~busy & core_ready & quiet;
+  assign start = addressed & ~busy & core_ready & quiet & ring_rst_n;
   assign refuse = beyond_top | (addressed & ~start);
   assign complete = busy & ~result_ready & quiet;
   assign send = result_ready & ~in_valid;
