@@ -18,7 +18,8 @@ module pcx_egress
   output logic                 egress_free,
   output logic                 egress_taken,
 
-  // errors
+  // register events
+  output logic                 record_delivered,
   output logic                 overflow_error,
   output logic                 credit_error
 );
@@ -45,6 +46,7 @@ module pcx_egress
   logic [1:0]            delivered_beat;
   logic [1:0]            returned_beat;
   logic                  out_clk;
+  logic [BEAT_BITS-1:0]  delivered;
 
   // boundary registers
   always_ff @(posedge clk) begin
@@ -108,8 +110,16 @@ module pcx_egress
     .gated_clk   (out_clk)
   );
 
+  // the read index never passes the last beat, so indices past it select nothing
+  always_comb begin
+    delivered = '0;
+    for (int i = 0; i < EGRESS_BEATS; i++) begin
+      delivered = delivered | ({BEAT_BITS{read_index == i[INDEX_BITS-1:0]}} & buffer[i]);
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    tess_data <= buffer[read_index];
+    tess_data <= delivered;
   end
 
   // a credit returned while all eight are held is dropped and flagged
@@ -123,6 +133,7 @@ module pcx_egress
       delivered_beat <= '0;
       returned_beat <= '0;
       egress_free <= 1'b0;
+      record_delivered <= 1'b0;
       egress_taken <= 1'b0;
       overflow_error <= 1'b0;
       credit_error <= 1'b0;
@@ -132,6 +143,8 @@ module pcx_egress
       delivered_beat <= delivered_beat + {1'b0, tess_valid};
       returned_beat <= returned_beat + {1'b0, credit_returned};
       egress_free <= tess_valid & (delivered_beat == 2'd3);
+      // a twin of egress_free feeds the delivery counter, so the port register drives its pin alone
+      record_delivered <= tess_valid & (delivered_beat == 2'd3);
       egress_taken <= credit_returned & (returned_beat == 2'd3);
       overflow_error <= arrival_valid & full;
       credit_error <= credit_returned & credits_full;

@@ -55,7 +55,8 @@ module pcx_queue
 
   logic [ENTRY_BITS-1:0]        entries [QUEUE_DEPTH];
   logic [ENTRY_BITS-1:0]        push_entry;
-  logic [ENTRY_BITS-1:0]        head_entry;
+  logic                         held_valid;
+  logic [ENTRY_BITS-1:0]        held_entry;
   logic [ENTRY_BITS-1:0]        following;
   logic [ENTRY_BITS-1:0]        following_next;
   logic [ENTRY_BITS-1:0]        head_next;
@@ -96,8 +97,8 @@ module pcx_queue
   end
 
   // a pop only ever names the head that the slice is showing
-  assign release_head = popped & head_valid;
-  assign send = release_head & !popped_cull & !head_cull;
+  assign release_head = popped & held_valid;
+  assign send = release_head & !popped_cull & !held_entry[WORK_BITS];
   assign send_dest = popped_dest;
 
   // reservations and occupancy
@@ -158,11 +159,10 @@ module pcx_queue
   end
 
   // head registers
-  assign head_entry = {head_tag, head_cull, head_work};
-
+  // the slice's logic works from its own copy of the head, so the head port registers drive their pins alone
   always_comb begin
-    head_valid_next = head_valid;
-    head_next = head_entry;
+    head_valid_next = held_valid;
+    head_next = held_entry;
     if (release_head) begin
       if (count[7:1] != '0) begin
         head_next = following;
@@ -172,7 +172,7 @@ module pcx_queue
         head_valid_next = 1'b0;
         head_next = '0;
       end
-    end else if (!head_valid & push) begin
+    end else if (!held_valid & push) begin
       head_valid_next = 1'b1;
       head_next = push_entry;
     end
@@ -180,18 +180,22 @@ module pcx_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_entry <= '0;
       head_valid <= 1'b0;
       head_tag <= '0;
       head_cull <= 1'b0;
       head_work <= '0;
     end else begin
+      held_valid <= head_valid_next;
+      held_entry <= head_next;
       head_valid <= head_valid_next;
       {head_tag, head_cull, head_work} <= head_next;
     end
   end
 
   // head prefetch, one read per new live head
-  assign read_next = head_valid_next & !head_next[WORK_BITS] & (release_head | !head_valid);
+  assign read_next = head_valid_next & !head_next[WORK_BITS] & (release_head | !held_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,6 +20,7 @@ module pcx_send
   logic [BEAT_BITS-1:0]             next_beat;
   logic                             hold_clk;
   logic                             out_clk;
+  logic [DEST_BITS-1:0]             dest;
 
   assign streaming = beats_left != 2'd0;
 
@@ -71,11 +72,16 @@ module pcx_send
     xbar_out_data <= send ? record[BEAT_BITS-1:0] : next_beat;
   end
 
+  // the destination is held in its own register, so the port register drives its pins alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dest <= '0;
       xbar_out_dest <= '0;
-    end else if (send) begin
-      xbar_out_dest <= send_dest;
+    end else begin
+      xbar_out_dest <= send ? send_dest : dest;
+      if (send) begin
+        dest <= send_dest;
+      end
     end
   end
 

@@ -80,6 +80,7 @@ module pcx_slice
   logic [BEATS*BEAT_BITS-1:0] record;
   logic [7:0]                 queue_level;
 
+  logic                       record_delivered;
   logic                       overflow_error;
   logic                       credit_error;
 
@@ -167,18 +168,19 @@ module pcx_slice
   );
 
   pcx_egress u_egress (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_enable    (test_enable),
-    .xbar_in_valid  (xbar_in_valid),
-    .xbar_in_data   (xbar_in_data),
-    .tess_valid     (tess_valid),
-    .tess_data      (tess_data),
-    .tess_credit    (tess_credit),
-    .egress_free    (egress_free),
-    .egress_taken   (egress_taken),
-    .overflow_error (overflow_error),
-    .credit_error   (credit_error)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_enable      (test_enable),
+    .xbar_in_valid    (xbar_in_valid),
+    .xbar_in_data     (xbar_in_data),
+    .tess_valid       (tess_valid),
+    .tess_data        (tess_data),
+    .tess_credit      (tess_credit),
+    .egress_free      (egress_free),
+    .egress_taken     (egress_taken),
+    .record_delivered (record_delivered),
+    .overflow_error   (overflow_error),
+    .credit_error     (credit_error)
   );
 
   pcx_slice_regs u_regs (
@@ -195,7 +197,7 @@ module pcx_slice
     .patch_in         (patch_accepted),
     .patch_culled     (push & push_cull),
     .record_sent      (send),
-    .record_delivered (egress_free),
+    .record_delivered (record_delivered),
     .tag_error        (tag_error),
     .overflow_error   (overflow_error),
     .credit_error     (credit_error)
