@@ -132,7 +132,8 @@ stage_chain = $(eval previous := $(2))$(foreach stage,$($(1)_STAGES),$(eval $(ca
 $(call stage_chain,pcx_slice,$(SLICE)/synth.v)
 $(call stage_chain,pcx_top,$(TOP)/synth.v)
 
-SLICE_PLACED := $(SLICE)/place_global.odb
+# the last stage of the slice that CI runs: placed, with scan chains stitched
+SLICE_PLACED := $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb
 
 # equivalence of the placed slice with its rtl, from the real folder since the checker refuses links
 comma := ,
@@ -153,7 +154,7 @@ eqcheck-slice: $(SLICE_PLACED)
 # early sign-off: the placed slice, the synthesized top
 .PHONY: early-slice early-top
 early-slice: $(SLICE_PLACED)
-	signoff run signoff/pcx_slice.toml --early $(SLICE)/place_global.def
+	signoff run signoff/pcx_slice.toml --early $(SLICE_PLACED:.odb=.def)
 early-top: $(TOP)/synth.v
 	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
 
@@ -192,7 +193,7 @@ ci-eqcheck-slice: eqcheck-slice
 ci-early-slice: early-slice
 ci-early-top: early-top
 ci-floorplan-slice: $(SLICE_PLACED)
-	python3 scripts/check_floorplan.py $(SLICE)/place_global.def
+	python3 scripts/check_floorplan.py $(SLICE_PLACED:.odb=.def)
 
 .PHONY: clean
 clean:
