@@ -1,0 +1,21 @@
+layout_settings = flow/common.tcl flow/settings_$(1).tcl
+
+pcx_slice_STAGES = floorplan macros pins taps scan_swap pdn place_global scan_stitch place_detail
+pcx_slice_macros_SCRIPT = flow/macros_pcx_slice.tcl
+pcx_slice_pins_SCRIPT = flow/pins_pcx_slice.tcl
+pcx_slice_pdn_SCRIPT = flow/pdn_pcx_slice.tcl
+$(foreach stage,$(pcx_slice_STAGES),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice)))
+
+# pictures of a placed level: cells, pins and blockages, and estimated congestion
+.PHONY: pcx_slice-pictures pcx_top-pictures
+pcx_slice-pictures pcx_top-pictures: %-pictures: build/%/place_detail.odb
+	QT_QPA_PLATFORM=offscreen DEF=build/$*/place_detail.def IMAGE=build/$*/place_detail.png \
+	  HEATMAP_IMAGE=build/$*/place_detail_congestion.png EXTRA_LEFS="$($*_PICTURE_LEFS)" \
+	  openroad -exit flow/picture.tcl > build/$*/pictures.log 2>&1
+
+# timing and overflow of a trial global route on the placed level
+.PHONY: pcx_slice-place_report pcx_top-place_report
+pcx_slice-place_report pcx_top-place_report: %-place_report: build/%/place_detail.odb
+	DESIGN_NAME=$* STAGE_INPUT=build/$*/place_detail.odb SDC_FILE=$($*_SDC) \
+	  LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \
+	  $(PNR) -exit flow/place_report.tcl > build/$*/place_report.log 2>&1 || { tail -n 40 build/$*/place_report.log; false; }

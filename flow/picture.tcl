@@ -1,0 +1,19 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]]] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# placement with pins and blockages, without the grid
+save_image -resolution 0.1 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
+
+# estimated wire congestion
+if {[info exists ::env(HEATMAP_IMAGE)]} {
+  save_image -resolution 0.1 -display_option {{Nets/*} false} -display_option {{Instances/StdCells/*} false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(HEATMAP_IMAGE)
+}

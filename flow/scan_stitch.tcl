@@ -1,0 +1,226 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+
+set block [ord::get_db_block]
+
+proc signal_inputs {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# names the port or cell output that a register's clock comes from, through buffers and clock gates
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set inputs [signal_inputs $cell]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return "[$cell getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  error "[$flop getName] has no clock"
+}
+
+# the second stage of a synchronizer, behind at most one buffer or inverter
+proc sync_partner {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set hop 0} {$hop < 2 && $net ne "NULL"} {incr hop} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      if {[llength [signal_inputs $load]] == 1} {
+        set next [[signal_output $load] getNet]
+      }
+    }
+    set net $next
+  }
+  error "synchronizer first stage [$flop getName] feeds no second stage"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# orders units up the west half of their strip and back down the east half, row band by row band,
+# so that each register's scan input is a short hop from the one before
+proc serpentine {units} {
+  global scan_band_height
+  set band [expr {round($scan_band_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set by_x [lsort -integer -index 0 $units]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {increasing decreasing} {
+    set bands {}
+    foreach unit $side {
+      dict lappend bands [expr {[lindex $unit 1] / $band}] $unit
+    }
+    set flip 0
+    foreach row [lsort -integer -$direction [dict keys $bands]] {
+      lappend order {*}[lsort -integer -[expr {$flip ? "decreasing" : "increasing"}] -index 0 [dict get $bands $row]]
+      set flip [expr {!$flip}]
+    }
+  }
+  return $order
+}
+
+# cuts units into strips of equal register count, west to east
+proc strips {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+  set strips {}
+  set strip {}
+  set filled 0
+  set index 1
+  foreach unit [lsort -integer -index 0 $units] {
+    lappend strip $unit
+    incr filled [llength [lindex $unit 2]]
+    if {$index < $count && $filled * $count >= $total * $index} {
+      lappend strips $strip
+      set strip {}
+      incr index
+    }
+  }
+  lappend strips $strip
+  return $strips
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# moves a scan output from its tie cell to the chain's last register
+proc drive_port {name net} {
+  global block
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old eq "NULL" || $old eq $net} return
+  set loads 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$old getBTerms]] > 0} return
+  foreach iterm [$old getITerms] {
+    set cell [$iterm getInst]
+    if {[string match TIE* [[$cell getMaster] getName]]} {
+      odb::dbInst_destroy $cell
+    }
+  }
+  odb::dbNet_destroy $old
+}
+
+# registers by clock domain, synchronizer stages kept in pairs
+set first_stages {}
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $scan_sync_first_stage [$inst getName]]} {
+    set partner [sync_partner $inst]
+    dict set first_stages $inst $partner
+    dict set second_stages $partner $inst
+  }
+}
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[dict exists $second_stages $inst]} continue
+  set registers [list $inst]
+  if {[dict exists $first_stages $inst]} {
+    set partner [dict get $first_stages $inst]
+    if {[clock_root $partner] ne [clock_root $inst]} {
+      error "synchronizer [$inst getName] has its stages on two clocks"
+    }
+    lappend registers $partner
+  }
+  dict lappend domains [clock_root $inst] [list {*}[centre $inst] $registers]
+}
+foreach root [dict keys $domains] {
+  puts "scan stitch: [llength [dict get $domains $root]] units on clock $root"
+}
+
+# chains
+set plan {}
+set core_units {}
+dict for {root units} $domains {
+  if {$root eq $scan_ring_clock} {
+    foreach strip [strips $units [llength $scan_ring_bits]] bit $scan_ring_bits {
+      lappend plan $bit $root [serpentine $strip]
+    }
+  } elseif {$root eq $scan_core_clock} {
+    foreach strip [strips $units [llength $scan_core_bits]] bit $scan_core_bits {
+      lappend plan $bit $root [serpentine $strip]
+    }
+  } else {
+    error "registers on clock $root belong to no chain"
+  }
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach {bit root units} $plan {
+  set previous [port_net "scan_in\[$bit\]"]
+  set length 0
+  foreach unit $units {
+    foreach register [lindex $unit 2] {
+      [$register findITerm SI] connect $previous
+      set previous [[$register findITerm QN] getNet]
+      puts $report "$bit $root [$register getName]"
+      incr length
+    }
+  }
+  drive_port "scan_out\[$bit\]" $previous
+  puts "scan stitch: chain $bit on $root, $length registers"
+}
+close $report
+
+save_stage

@@ -1,0 +1,42 @@
+# floorplan
+set block_lefs {}
+set block_libs {}
+set die_width 180.036
+set die_height 108.0
+set utilization_target 54
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# macros
+set sram_master fakeram7_64x256
+set sram_west_column {*u_west*}
+set sram_east_column {*u_east*}
+set macro_halo_x 4.0
+set macro_halo_y 2.0
+
+# pins
+set pin_layer_horizontal_edge M3
+set pin_layer_vertical_edge M4
+set engine_edge top
+set crossbar_edge bottom
+set ring_edge right
+set crossbar_pin_pitch 0.36
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_core_clock clk
+set scan_core_bits {0 1 2 3 4 5 6 7}
+set scan_ring_clock ring_clk
+set scan_ring_bits {8}
+set scan_sync_first_stage {*stage1*}
+set scan_band_height 1.08
