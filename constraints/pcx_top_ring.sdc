@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # the core network runs from ring_clk
 set_case_analysis 1 [get_ports ring_access]
-# the mux shuts the clk port out, so nothing behind it is timed
+# clk does not pass the mux in ring access, and held low it is no untimed input either
 set_case_analysis 0 [get_ports clk]
 # no scan shifting in ring access
 set_case_analysis 0 [get_ports scan_en]

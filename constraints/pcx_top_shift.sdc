@@ -1,6 +1,9 @@
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# ring_access is held low, which shuts the mux's ring_clk input, but the timer does not follow a constant through
+# the other input of the AND-OR cell, so that arc is cut by hand
+set_disable_timing -from B1 -to Y [get_cells u_clock_mux.u_mux]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
