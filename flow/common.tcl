@@ -49,3 +49,21 @@ proc report_stage {} {
   report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
   report_checks -path_delay min -group_path_count 3 >> $report
 }
+
+# nets of the buffer tree below the scan enable port
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match {[BI][UN][FV]*} [[$cell getMaster] getName]]} continue
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}

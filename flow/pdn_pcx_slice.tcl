@@ -18,9 +18,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# srams: M5 straps across their M4 supply pins
+# srams: the core M5 straps cross their M4 supply pins
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

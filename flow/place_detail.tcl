@@ -4,7 +4,16 @@ load_stage
 
 estimate_parasitics -placement
 repair_design
+
+# the scan enable is held by case analysis, so setup repair would take its tree apart
+set enable_nets [scan_enable_nets]
+foreach net $enable_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -setup
+foreach net $enable_nets {
+  $net setDoNotTouch 0
+}
 
 detailed_placement
 improve_placement

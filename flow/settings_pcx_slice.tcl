@@ -3,7 +3,9 @@ set block_lefs {}
 set block_libs {}
 set die_width 180.036
 set die_height 108.0
+set aspect_ratio 5:3
 set utilization_target 54
+set utilization_tolerance 6
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
@@ -20,6 +22,9 @@ set pin_layer_vertical_edge M4
 set engine_edge top
 set crossbar_edge bottom
 set ring_edge right
+set engine_ports {hull_* tess_*}
+set crossbar_ports {head_* pop_* xbar_* egress_* clk rst_n scan_* test_mode}
+set ring_ports {ring_* slice_id*}
 set crossbar_pin_pitch 0.36
 
 # taps
@@ -40,3 +45,4 @@ set scan_ring_clock ring_clk
 set scan_ring_bits {8}
 set scan_sync_first_stage {*stage1*}
 set scan_band_height 1.08
+set scan_enable_fanout 48
