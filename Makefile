@@ -109,7 +109,7 @@ pcx_top_SDC ?= constraints/pcx_top_func.sdc
 # $(1) design, $(2) stage, $(3) input database or netlist
 define layout_stage
 build/$(1)/$(2).sha: STAMP_WORDS = $(VT)
-build/$(1)/$(2).sha: $(3) $$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl) $$($(1)_$(2)_INPUTS) $$($(1)_SDC) FORCE
+build/$(1)/$(2).sha: $(3) $$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl) $$($(1)_$(2)_INPUTS) $$($(1)_SDC) $$(layout_hook) FORCE
 	$$(stamp)
 
 build/$(1)/$(2).odb: export DESIGN_NAME = $(1)
@@ -122,7 +122,7 @@ build/$(1)/$(2).odb: export SDC_FILE = $$($(1)_SDC)
 build/$(1)/$(2).odb: export LIB_FILES = $$(SLOW_LIB_FILES) $$(SRAM_LIB)
 build/$(1)/$(2).odb: export LEF_FILES = $$(SC_LEF_FILES) $$(SRAM_LEF)
 build/$(1)/$(2).odb: build/$(1)/$(2).sha
-	$$(call layout_run,$$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl),build/$(1)/$(2))
+	$$(call layout_run,$$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl),build/$(1)/$(2),$(2))
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): build/$(1)/$(2).odb
