@@ -10,6 +10,57 @@ gds = "build/pcx_slice/final.gds"
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+[[timing.port]]
+name = ["hull_valid", "hull_data", "hull_tag"]
+modes = ["func", "ring"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "hull_ready"
+modes = ["func", "ring"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["tess_valid", "tess_data"]
+modes = ["func", "ring"]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "tess_credit"
+modes = ["func", "ring"]
+input_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = ["scan_in[8]", "ring_in", "ring_rst_n"]
+modes = ["func", "ring"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out[8]", "ring_out"]
+modes = ["func", "ring"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["pop_valid", "pop_cull", "pop_dest", "xbar_in_valid", "xbar_in_data", "rst_n", "slice_id", "scan_in"]
+modes = ["func", "ring"]
+input_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = ["head_valid", "head_tag", "head_cull", "head_work", "xbar_out_valid", "xbar_out_dest", "xbar_out_data", "egress_free", "egress_taken", "scan_out"]
+modes = ["func", "ring"]
+output_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pcx_slice_func.sdc"]
