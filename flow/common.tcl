@@ -5,6 +5,12 @@ source $flow_dir/settings_$design.tcl
 
 set_thread_count $::env(NUM_CORES)
 
+# a level's blocks may be read from views other than the settings name
+if {[info exists ::env(BLOCK_LEFS)]} {
+  set block_lefs $::env(BLOCK_LEFS)
+  set block_libs $::env(BLOCK_LIBS)
+}
+
 proc read_libraries {} {
   global block_lefs block_libs
   read_lef $::env(TECH_LEF)
@@ -66,4 +72,82 @@ proc scan_enable_nets {} {
     }
   }
   return $nets
+}
+
+proc bus_ports {names} {
+  set ports {}
+  foreach name $names {
+    set bits [get_ports -quiet $name]
+    if {[llength $bits] == 0} {
+      set bits [get_ports -quiet "$name\[*\]"]
+    }
+    if {[llength $bits] == 0} {
+      error "no port $name"
+    }
+    lappend ports {*}[lsort -dictionary [lmap bit $bits {get_full_name $bit}]]
+  }
+  return $ports
+}
+
+# wanted positions, evenly over one stretch of an edge
+proc spread {ports begin end} {
+  set step [expr {double($end - $begin) / [llength $ports]}]
+  set wanted {}
+  set i 0
+  foreach port $ports {
+    lappend wanted [list $port [expr {$begin + ($i + 0.5) * $step}]]
+    incr i
+  }
+  return $wanted
+}
+
+# places the pins of one edge in the order of their wanted positions, at least two tracks apart
+proc place_edge {edge layer wanted} {
+  global die_width die_height
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pitch [expr {[$tech_layer getPitch] / double($dbu)}]
+  set offset [expr {[$tech_layer getOffset] / double($dbu)}]
+  set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+  set last -1.0
+  foreach pair [lsort -real -index 1 $wanted] {
+    lassign $pair port along
+    set along [expr {max($along, $last + 2 * $pitch)}]
+    set along [expr {$offset + ceil(($along - $offset) / $pitch - 1e-6) * $pitch}]
+    if {$along > $length - $pitch} {
+      error "pins run past the end of the $edge edge at $port"
+    }
+    switch $edge {
+      top    { set location [list $along $die_height] }
+      bottom { set location [list $along 0] }
+      left   { set location [list 0 $along] }
+      right  { set location [list $die_width $along] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set last $along
+  }
+}
+
+# macros inside the die, on the manufacturing grid and apart
+proc check_macro_placement {placed} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set die [$block getDieArea]
+  foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "[$inst getName] leaves the die"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $placed {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
 }

@@ -37,27 +37,7 @@ foreach column [list $west $east] x [list 0 [expr {$die_width - $sram_width}]] o
   }
 }
 
-# inside the die, on the manufacturing grid, apart
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set die [$block getDieArea]
-set placed [concat $west $east]
-foreach inst $placed {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    error "[$inst getName] leaves the die"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    error "[$inst getName] is off the manufacturing grid"
-  }
-  foreach other $placed {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "[$inst getName] overlaps [$other getName]"
-    }
-  }
-}
+check_macro_placement [concat $west $east]
 
 # strips under the columns carry the ring wires only, so they lose their rows
 set strip_width [expr {$sram_width + $macro_halo_x}]

@@ -10,10 +10,10 @@ foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(
 read_def $::env(DEF)
 
 # placement with pins and blockages, without the grid
-save_image -resolution 0.1 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
+save_image -width 2000 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
 
 # estimated wire congestion
 if {[info exists ::env(HEATMAP_IMAGE)]} {
-  save_image -resolution 0.1 -display_option {{Nets/*} false} -display_option {{Instances/StdCells/*} false} \
+  save_image -width 2000 -display_option {{Nets/*} false} -display_option {{Instances/StdCells/*} false} \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(HEATMAP_IMAGE)
 }

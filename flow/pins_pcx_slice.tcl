@@ -4,60 +4,6 @@ load_stage
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc bus_ports {names} {
-  set ports {}
-  foreach name $names {
-    set bits [get_ports -quiet $name]
-    if {[llength $bits] == 0} {
-      set bits [get_ports -quiet "$name\[*\]"]
-    }
-    if {[llength $bits] == 0} {
-      error "no port $name"
-    }
-    lappend ports {*}[lsort -dictionary [lmap bit $bits {get_full_name $bit}]]
-  }
-  return $ports
-}
-
-# wanted positions, evenly over one stretch of an edge
-proc spread {ports begin end} {
-  set step [expr {double($end - $begin) / [llength $ports]}]
-  set wanted {}
-  set i 0
-  foreach port $ports {
-    lappend wanted [list $port [expr {$begin + ($i + 0.5) * $step}]]
-    incr i
-  }
-  return $wanted
-}
-
-# places the pins of one edge in the order of their wanted positions, at least two tracks apart
-proc place_edge {edge layer wanted} {
-  global die_width die_height
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set pitch [expr {[$tech_layer getPitch] / double($dbu)}]
-  set offset [expr {[$tech_layer getOffset] / double($dbu)}]
-  set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
-  set last -1.0
-  foreach pair [lsort -real -index 1 $wanted] {
-    lassign $pair port along
-    set along [expr {max($along, $last + 2 * $pitch)}]
-    set along [expr {$offset + ceil(($along - $offset) / $pitch - 1e-6) * $pitch}]
-    if {$along > $length - $pitch} {
-      error "pins run past the end of the $edge edge at $port"
-    }
-    switch $edge {
-      top    { set location [list $along $die_height] }
-      bottom { set location [list $along 0] }
-      left   { set location [list 0 $along] }
-      right  { set location [list $die_width $along] }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    set last $along
-  }
-}
-
 set master [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]

@@ -28,7 +28,9 @@ def read_settings(path):
             if not match:
                 raise ValueError(f"{path}:{number}: cannot read '{line}'")
             value = match.group(2)
-            if value.startswith("{"):
+            if value.startswith("{{"):
+                settings[match.group(1)] = re.findall(r"\{([^{}]*)\}", value[1:-1])
+            elif value.startswith("{"):
                 settings[match.group(1)] = value[1:-1].split()
             else:
                 settings[match.group(1)] = value
@@ -63,6 +65,8 @@ def read_lefs(paths):
                     pin["direction"] = words[1]
                 elif words[0] == "USE" and pin is not None:
                     pin["use"] = words[1]
+                elif words[0] == "RECT" and pin is not None and "rect" not in pin:
+                    pin["rect"] = tuple(float(value) for value in words[1:5])
                 elif words[0] == "END" and len(words) > 1 and words[1] in macro["pins"]:
                     pin = None
     return macros
@@ -198,55 +202,70 @@ def component_box(component, macros, dbu):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Holds a placed level to its floorplan and scan targets.")
-    parser.add_argument("def_file")
-    parser.add_argument("--settings", help="default: flow/settings_DESIGN.tcl")
-    parser.add_argument("--limits", help="default: signoff/DESIGN.limits.toml")
-    arguments = parser.parse_args()
+def pin_centre(component, pin, macros, dbu):
+    width, height = macros[component["master"]]["size"]
+    left, bottom, right, top = macros[component["master"]]["pins"][pin]["rect"]
+    x, y = (left + right) / 2, (bottom + top) / 2
+    orientation = component["orientation"]
+    if orientation in ("FN", "S"):
+        x = width - x
+    if orientation in ("FS", "S"):
+        y = height - y
+    return component["location"][0] + round(x * dbu), component["location"][1] + round(y * dbu)
 
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    design = read_def(arguments.def_file)
-    settings = read_settings(arguments.settings or os.path.join(root, "flow", f"settings_{design['name']}.tcl"))
-    with open(arguments.limits or os.path.join(root, "signoff", f"{design['name']}.limits.toml"), "rb") as handle:
-        limits = tomllib.load(handle)
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = [path for path in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(path)]
-    lefs += [os.path.join(root, path) for path in settings.get("block_lefs", [])]
-    macros = read_lefs(lefs)
-    missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
-    if missing:
-        raise ValueError(f"no LEF for {missing}")
 
-    dbu = design["dbu"]
-    checker = Checker()
-    die = design["die"]
-    die_width = (die[2] - die[0]) / dbu
-    die_height = (die[3] - die[1]) / dbu
+def pin_side(pin, die):
+    box = pin["box"]
+    return {box[0] <= die[0]: "left", box[2] >= die[2]: "right", box[1] <= die[1]: "bottom",
+            box[3] >= die[3]: "top"}.get(True)
 
-    # die and aspect ratio
+
+def check_die(design, settings, checker):
+    dbu, die = design["dbu"], design["die"]
+    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
     problems = []
-    if abs(die_width - float(settings["die_width"])) > 1 / dbu or abs(die_height - float(settings["die_height"])) > 1 / dbu:
-        problems.append(f"die {die_width} x {die_height} um, settings {settings['die_width']} x {settings['die_height']}")
+    if abs(width - float(settings["die_width"])) > 1 / dbu or abs(height - float(settings["die_height"])) > 1 / dbu:
+        problems.append(f"die {width} x {height} um, settings {settings['die_width']} x {settings['die_height']}")
     long_side, short_side = (float(side) for side in settings["aspect_ratio"].split(":"))
-    if abs(die_width / die_height / (long_side / short_side) - 1) > 0.02:
-        problems.append(f"aspect {die_width / die_height:.3f}, wanted {settings['aspect_ratio']}")
+    if abs(width / height / (long_side / short_side) - 1) > 0.02:
+        problems.append(f"aspect {width / height:.3f}, wanted {settings['aspect_ratio']}")
     checker.record("die", problems)
 
-    # utilization of cells, taps and macros over the rows' core
-    unplaced = [name for name, c in design["components"].items() if c["location"] is None]
-    area = 0.0
-    for component in design["components"].values():
-        width, height = macros[component["master"]]["size"]
-        area += width * height
-    utilization = 100 * area / (die_width * die_height)
+
+def check_utilization(design, settings, macros, checker):
+    dbu, die = design["dbu"], design["die"]
+    problems = [f"{name} is not placed" for name, c in design["components"].items() if c["location"] is None]
+    area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in design["components"].values())
+    utilization = 100 * area * dbu * dbu / ((die[2] - die[0]) * (die[3] - die[1]))
     target = float(settings["utilization_target"])
-    problems = [f"{name} is not placed" for name in unplaced]
     if abs(utilization - target) > float(settings["utilization_tolerance"]):
         problems.append(f"utilization {utilization:.1f}%, target {target:.0f}% +- {settings['utilization_tolerance']}")
     checker.record(f"utilization {utilization:.1f}%", problems)
 
-    # macros
+
+def check_keep_out_areas(design, macros, areas, exempt, checker, name):
+    dbu = design["dbu"]
+    problems = []
+    for area in areas:
+        if not any(covers(box, area) and not soft for box, soft in design["blockages"]):
+            problems.append(f"no hard placement blockage covers {[value / dbu for value in area]}")
+        for x, y, end in design["rows"]:
+            if overlaps((x, y, end, y + 1), area):
+                problems.append(f"a row at y {y / dbu} reaches into {[value / dbu for value in area]}")
+                break
+    for component_name, component in design["components"].items():
+        if component_name in exempt or component["location"] is None:
+            continue
+        box = component_box(component, macros, dbu)
+        for area in areas:
+            if overlaps(box, area):
+                problems.append(f"{component_name} lies in a keep-out at {box[0] / dbu}, {box[1] / dbu}")
+                break
+    checker.record(name, problems)
+
+
+def check_slice_floorplan(design, settings, macros, checker):
+    dbu, die = design["dbu"], design["die"]
     srams = {name: c for name, c in design["components"].items() if c["master"] == settings["sram_master"]}
     columns = {"west": [], "east": []}
     problems = []
@@ -274,39 +293,25 @@ def main():
             problems.append(f"{side} column SRAMs do not abut")
     checker.record("macros", problems)
 
-    # keep-outs: strips under the columns, halos beside them
-    problems = []
+    # strips under the columns and the halos beside them
     halo_x = round(float(settings["macro_halo_x"]) * dbu)
-    strips = []
+    areas = []
     for side, boxes in columns.items():
         if len(boxes) != 2:
             continue
         bottom = min(box[1] for box in boxes)
         if side == "west":
-            strips.append((die[0], die[1], boxes[0][2] + halo_x, bottom))
+            areas.append((die[0], die[1], boxes[0][2] + halo_x, bottom))
         else:
-            strips.append((boxes[0][0] - halo_x, die[1], die[2], bottom))
-    for strip in strips:
-        if not any(covers(box, strip) and not soft for box, soft in design["blockages"]):
-            problems.append(f"no hard placement blockage covers the strip {[value / dbu for value in strip]}")
-        for x, y, end in design["rows"]:
-            if overlaps((x, y, end, y + 1), strip):
-                problems.append(f"a row at y {y / dbu} reaches into the strip {[value / dbu for value in strip]}")
-                break
+            areas.append((boxes[0][0] - halo_x, die[1], die[2], bottom))
     halos = [(box[0] - halo_x, box[1], box[2] + halo_x, box[3]) for boxes in columns.values() for box in boxes]
-    for name, component in design["components"].items():
-        if component["master"] == settings["sram_master"] or component["location"] is None:
-            continue
-        box = component_box(component, macros, dbu)
-        for area_box in strips + halos:
-            if overlaps(box, area_box):
-                problems.append(f"{name} lies in a keep-out at {box[0] / dbu}, {box[1] / dbu}")
-                break
-    checker.record("keep-outs", problems)
+    check_keep_out_areas(design, macros, areas, set(srams), checker, "keep-outs")
+    overlapping = [name for name, c in design["components"].items() if name not in srams and c["location"]
+                   and any(overlaps(component_box(c, macros, dbu), halo) for halo in halos)]
+    checker.record("SRAM halos", [f"{name} lies in an SRAM halo" for name in overlapping])
 
     # pin sides and layers
     problems = []
-    edges = {"top": settings["engine_edge"], "bottom": settings["crossbar_edge"], "right": settings["ring_edge"]}
     groups = [(settings["engine_edge"], settings["engine_ports"]), (settings["crossbar_edge"], settings["crossbar_ports"]),
               (settings["ring_edge"], settings["ring_ports"])]
     west_end = max((box[2] for box in columns["west"]), default=die[0]) + halo_x
@@ -319,9 +324,7 @@ def main():
             problems.append(f"{name} has no pin")
             continue
         x, y = pin["location"]
-        box = pin["box"]
-        side = {box[0] <= die[0]: "left", box[2] >= die[2]: "right", box[1] <= die[1]: "bottom",
-                box[3] >= die[3]: "top"}.get(True)
+        side = pin_side(pin, die)
         wanted = [edge for edge, patterns in groups if matches(name.split("[")[0], patterns)]
         if len(wanted) != 1:
             problems.append(f"{name} belongs to {len(wanted)} pin groups")
@@ -337,7 +340,98 @@ def main():
             problems.append(f"{name} at y {y / dbu} lies beside the east column, not at the crossbar end")
     checker.record("pin sides", problems)
 
-    # routing layers against the limits
+
+def slice_order(settings):
+    return [name for row in settings["slice_rows"] for name in row.split()]
+
+
+def check_top_floorplan(design, settings, macros, checker):
+    dbu, die = design["dbu"], design["die"]
+    components = design["components"]
+    rows = [row.split() for row in settings["slice_rows"]]
+    margin = float(settings["slice_margin"]) * dbu
+    problems = []
+    boxes = {}
+    for index, (row, orientation) in enumerate(zip(rows, ("R0", "MX"))):
+        previous = None
+        for name in row:
+            component = components.get(name)
+            if component is None or component["master"] != settings["slice_master"]:
+                problems.append(f"no slice {name}")
+                continue
+            box = component_box(component, macros, dbu)
+            boxes[name] = box
+            if ORIENTATIONS[component["orientation"]] != orientation:
+                problems.append(f"{name} is {ORIENTATIONS[component['orientation']]}, its row is {orientation}")
+            edge_gap = die[3] - box[3] if index == 0 else box[1] - die[1]
+            if abs(edge_gap - margin) > 0.1 * dbu:
+                problems.append(f"{name} stands {edge_gap / dbu} um from the engine edge, wanted {margin / dbu}")
+            if previous:
+                channel = box[0] - previous[2]
+                if channel < 0 or channel > 12 * dbu or abs(channel / dbu - float(settings["slice_channel"])) > 0.2:
+                    problems.append(f"channel of {channel / dbu} um west of {name}")
+            previous = box
+    if len(boxes) == 8:
+        spine = min(boxes[name][1] for name in rows[0]) - max(boxes[name][3] for name in rows[1])
+        if abs(spine / dbu - float(settings["spine_height"])) > 0.2:
+            problems.append(f"spine of {spine / dbu} um, wanted {settings['spine_height']}")
+    checker.record("macros", problems)
+
+    # margins and channels stay plain
+    areas = []
+    for index, row in enumerate(rows):
+        row_boxes = [boxes[name] for name in row if name in boxes]
+        for box in row_boxes:
+            areas.append((box[0], box[3], box[2], die[3]) if index == 0 else (box[0], die[1], box[2], box[1]))
+        for west, east in zip(row_boxes, row_boxes[1:]):
+            areas.append((west[2], west[1], east[0], west[3]))
+    check_keep_out_areas(design, macros, areas, set(boxes), checker, "keep-outs")
+
+    # engine ports over their slice's pins, ring east, scan and test west, clock in the channel between slices 1 and 2
+    problems = []
+    widths = {}
+    for name in design["pins"]:
+        base = name.split("[")[0]
+        widths[base] = widths.get(base, 0) + 1
+    order = slice_order(settings)
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        if pin["location"] is None:
+            problems.append(f"{name} has no pin")
+            continue
+        base = name.split("[")[0]
+        bit = int(name.split("[")[1][:-1]) if "[" in name else 0
+        side = pin_side(pin, die)
+        if matches(base, settings["engine_ports"]):
+            lane = widths[base] // len(order)
+            engine, slice_bit = divmod(bit, lane)
+            wanted = "top" if order[engine] in rows[0] else "bottom"
+            slice_pin = base if lane == 1 else f"{base}[{slice_bit}]"
+            component = components.get(order[engine])
+            if component and abs(pin_centre(component, slice_pin, macros, dbu)[0] - pin["location"][0]) > 0.05 * dbu:
+                problems.append(f"{name} is not over {order[engine]}/{slice_pin}")
+        elif matches(base, settings["ring_ports"]):
+            wanted = "right"
+        elif matches(base, settings["test_ports"]):
+            wanted = "left"
+        elif matches(base, settings["clock_ports"]):
+            wanted = "top"
+            west, east = boxes.get(rows[0][1]), boxes.get(rows[0][2])
+            if west and east and not west[2] <= pin["location"][0] <= east[0]:
+                problems.append(f"{name} is not in the channel between {rows[0][1]} and {rows[0][2]}")
+        else:
+            problems.append(f"{name} belongs to no pin group")
+            continue
+        if side != wanted:
+            problems.append(f"{name} on the {side} edge, wanted {wanted}")
+        layer = settings["pin_layer_horizontal_edge"] if side in ("top", "bottom") else settings["pin_layer_vertical_edge"]
+        if pin["layers"] != [layer]:
+            problems.append(f"{name} on {pin['layers']}, wanted {layer}")
+    checker.record("pin sides", problems)
+
+
+def check_routing_layers(design, settings, limits, checker):
     problems = []
     low, high = (layer_number(layer) for layer in settings["signal_layers"])
     top_layer = limits["routing"]["top_layer"]
@@ -354,99 +448,107 @@ def main():
             problems.append(f"supply wires on {layer}")
     for name, pin in design["pins"].items():
         for layer in pin["layers"]:
-            limit = layer_number(top_supply) if pin["special"] else high
-            if layer_number(layer) > limit:
+            if layer_number(layer) > (layer_number(top_supply) if pin["special"] else high):
                 problems.append(f"pin {name} on {layer}")
     for number in range(low, high + 1):
         if f"M{number}" not in design["tracks"]:
             problems.append(f"M{number} has no tracks")
     checker.record("routing layers", problems)
 
-    # scan chains
-    problems = []
-    components = design["components"]
-    loads, drivers, port_nets = {}, {}, {}
-    for net, terminals in design["nets"].items():
-        for inst, pin in terminals:
-            if inst == "PIN":
-                port_nets.setdefault(pin, []).append(net)
-            elif macros[components[inst]["master"]]["pins"][pin]["direction"] == "OUTPUT":
-                drivers[net] = (inst, pin)
-            else:
-                loads.setdefault(net, []).append((inst, pin))
-    input_ports = {name for name, pin in design["pins"].items() if pin["direction"] == "INPUT"}
-    net_of = {}
-    for net, terminals in design["nets"].items():
-        for inst, pin in terminals:
-            net_of[(inst, pin)] = net
 
-    def is_repeater(inst):
-        master = components[inst]["master"]
-        return master.startswith(("BUF", "INV", "HB"))
+class Netlist:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.components = design["components"]
+        self.loads, self.drivers, self.port_nets, self.net_of = {}, {}, {}, {}
+        for net, terminals in design["nets"].items():
+            for inst, pin in terminals:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    self.port_nets.setdefault(pin, []).append(net)
+                elif macros[self.components[inst]["master"]]["pins"][pin]["direction"] == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+        self.input_ports = {name for name, pin in design["pins"].items() if pin["direction"] == "INPUT"}
 
-    def repeater_output(inst):
-        pins = macros[components[inst]["master"]]["pins"]
+    def master(self, inst):
+        return self.components[inst]["master"]
+
+    def is_repeater(self, inst):
+        return self.master(inst).startswith(("BUF", "INV", "HB"))
+
+    def is_block(self, inst):
+        return self.macros[self.master(inst)]["size"][1] > 10
+
+    def repeater_output(self, inst):
+        pins = self.macros[self.master(inst)]["pins"]
         return next(pin for pin, info in pins.items() if info["direction"] == "OUTPUT")
 
-    def is_scan_flop(inst):
-        return components[inst]["master"].startswith("SDF")
-
-    def clock_root(flop):
-        net = net_of.get((flop, "CLK"))
+    def clock_root(self, flop):
+        net = self.net_of.get((flop, "CLK"))
         for _ in range(64):
             if net is None:
                 return None
-            ports = [pin for inst, pin in design["nets"][net] if inst == "PIN" and pin in input_ports]
+            ports = [pin for inst, pin in self.design["nets"][net] if inst == "PIN" and pin in self.input_ports]
             if ports:
                 return ports[0]
-            if net not in drivers:
+            if net not in self.drivers:
                 return None
-            inst, pin = drivers[net]
-            master = components[inst]["master"]
-            if master.startswith("ICG"):
-                net = net_of.get((inst, "CLK"))
-            elif is_repeater(inst) or master.startswith("CKINV"):
-                net = net_of.get((inst, "A"))
+            inst, pin = self.drivers[net]
+            if self.master(inst).startswith("ICG"):
+                net = self.net_of.get((inst, "CLK"))
+            elif self.is_repeater(inst) or self.master(inst).startswith("CKINV"):
+                net = self.net_of.get((inst, "A"))
             else:
                 return f"{inst}/{pin}"
         return None
 
-    def scan_successors(net):
-        found, frontier, seen = [], [net], set()
+    def downstream(self, net):
+        nets, frontier = {net}, [net]
         while frontier:
             current = frontier.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in design["nets"].get(current, []):
-                if inst == "PIN":
-                    if pin.startswith("scan_out"):
-                        found.append(("PIN", pin))
-                elif pin == "SI" and is_scan_flop(inst):
-                    found.append((inst, pin))
-                elif is_repeater(inst) and (inst, pin) in loads.get(current, []):
-                    following = net_of.get((inst, repeater_output(inst)))
-                    if following:
+            for inst, pin in self.loads.get(current, []):
+                if self.is_repeater(inst):
+                    following = self.net_of.get((inst, self.repeater_output(inst)))
+                    if following and following not in nets:
+                        nets.add(following)
                         frontier.append(following)
+        return nets
+
+    def scan_successors(self, net):
+        found = []
+        for current in self.downstream(net):
+            for inst, pin in self.design["nets"][current]:
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append((inst, pin))
+                elif inst != "PIN" and (pin == "SI" and self.master(inst).startswith("SDF")
+                                        or pin.startswith("scan_in") and self.is_block(inst)):
+                    found.append((inst, pin))
         return found
 
-    flops = {name for name in components if is_scan_flop(name)}
-    plain = sorted(name for name, c in components.items()
-                   if re.match(r"(DFF|DLL|DHL)", c["master"]))
-    problems += [f"{name} is not a scan flop" for name in plain]
-    chained = set()
-    chain_lengths = {}
+
+def check_scan(design, settings, netlist, checker):
+    problems = []
+    components = design["components"]
+    flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    problems += [f"{name} is not a scan flop" for name, c in sorted(components.items())
+                 if re.match(r"(DFF|DLL|DHL)", c["master"])]
+    order = slice_order(settings) if "slice_rows" in settings else []
+    slice_chains = int(settings.get("slice_scan_chains", 0))
     core_bits = [int(bit) for bit in settings["scan_core_bits"]]
     ring_bits = [int(bit) for bit in settings["scan_ring_bits"]]
-    for bit in core_bits + ring_bits:
+    chained, lengths = set(), {}
+    for bit in list(range(len(order) * slice_chains)) + core_bits + ring_bits:
         wanted_clock = settings["scan_core_clock"] if bit in core_bits else settings["scan_ring_clock"]
-        nets = port_nets.get(f"scan_in[{bit}]", [])
+        nets = netlist.port_nets.get(f"scan_in[{bit}]", [])
         if not nets:
             problems.append(f"scan_in[{bit}] drives nothing")
             continue
         current, length, last = nets[0], 0, None
         while True:
-            successors = scan_successors(current)
+            successors = netlist.scan_successors(current)
             if len(successors) != 1:
                 problems.append(f"chain {bit}: {len(successors)} scan successors after {last or f'scan_in[{bit}]'}")
                 break
@@ -455,47 +557,84 @@ def main():
                 if pin != f"scan_out[{bit}]":
                     problems.append(f"chain {bit} ends at {pin}")
                 break
+            if netlist.is_block(inst):
+                chain = int(pin.split("[")[1][:-1])
+                if inst not in order or order.index(inst) * slice_chains + chain != bit:
+                    problems.append(f"chain {bit} enters {inst}/{pin}")
+                    break
+                current = netlist.net_of.get((inst, f"scan_out[{chain}]"))
+                last = f"{inst}/scan_out[{chain}]"
+                continue
             if inst in chained:
                 problems.append(f"chain {bit}: {inst} is in a chain already")
                 break
             chained.add(inst)
-            root = clock_root(inst)
+            root = netlist.clock_root(inst)
             if root != wanted_clock:
                 problems.append(f"chain {bit}: {inst} is clocked from {root}, the chain from {wanted_clock}")
             length += 1
             last = inst
-            current = net_of.get((inst, "QN"))
+            current = netlist.net_of.get((inst, "QN"))
         if last and matches(last, settings["scan_sync_first_stage"]):
             problems.append(f"chain {bit} ends on the synchronizer first stage {last}")
-        chain_lengths[bit] = length
+        if bit in core_bits + ring_bits:
+            lengths[bit] = length
     for name in sorted(flops - chained):
         problems.append(f"{name} is in no chain")
-    core_lengths = [chain_lengths[bit] for bit in core_bits if bit in chain_lengths]
+    core_lengths = [lengths[bit] for bit in core_bits if bit in lengths]
     if core_lengths and max(core_lengths) > 1.05 * min(core_lengths) + 1:
         problems.append(f"core chains are unbalanced: {core_lengths}")
-    checker.record(f"scan chains {chain_lengths}", problems)
+    checker.record(f"scan chains {lengths}", problems)
 
-    # scan enable tree
+    # scan enable: a buffer tree to every scan flop and block
     problems = []
-    enable_nets = set(port_nets.get("scan_en", []))
-    frontier = list(enable_nets)
-    while frontier:
-        net = frontier.pop()
-        for inst, pin in loads.get(net, []):
-            if is_repeater(inst):
-                following = net_of.get((inst, repeater_output(inst)))
-                if following and following not in enable_nets:
-                    enable_nets.add(following)
-                    frontier.append(following)
+    enable_nets = set()
+    for net in netlist.port_nets.get("scan_en", []):
+        enable_nets |= netlist.downstream(net)
     for name in sorted(flops):
-        if net_of.get((name, "SE")) not in enable_nets:
+        if netlist.net_of.get((name, "SE")) not in enable_nets:
             problems.append(f"{name}/SE is not driven from scan_en")
+    for name in order:
+        if netlist.net_of.get((name, "scan_en")) not in enable_nets:
+            problems.append(f"{name}/scan_en is not driven from scan_en")
     fanout = int(settings["scan_enable_fanout"])
     for net in sorted(enable_nets):
-        count = len(loads.get(net, []))
+        count = len(netlist.loads.get(net, []))
         if count > fanout:
             problems.append(f"scan enable net {net} drives {count} pins, more than {fanout}")
     checker.record(f"scan enable tree ({len(enable_nets)} nets)", problems)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed level to its floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", help="default: flow/settings_DESIGN.tcl")
+    parser.add_argument("--limits", help="default: signoff/DESIGN.limits.toml")
+    parser.add_argument("--block-lef", action="append", default=[], help="LEF of a block, in place of the settings' own")
+    arguments = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    design = read_def(arguments.def_file)
+    settings = read_settings(arguments.settings or os.path.join(root, "flow", f"settings_{design['name']}.tcl"))
+    with open(arguments.limits or os.path.join(root, "signoff", f"{design['name']}.limits.toml"), "rb") as handle:
+        limits = tomllib.load(handle)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [path for path in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(path)]
+    lefs += arguments.block_lef or [os.path.join(root, path) for path in settings.get("block_lefs", [])]
+    macros = read_lefs(lefs)
+    missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
+    if missing:
+        raise ValueError(f"no LEF for {missing}")
+
+    checker = Checker()
+    check_die(design, settings, checker)
+    check_utilization(design, settings, macros, checker)
+    if "slice_rows" in settings:
+        check_top_floorplan(design, settings, macros, checker)
+    else:
+        check_slice_floorplan(design, settings, macros, checker)
+    check_routing_layers(design, settings, limits, checker)
+    check_scan(design, settings, Netlist(design, macros), checker)
 
     print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} floorplan and scan: {checker.failures} check(s) failed")
     return 1 if checker.failures else 0
@@ -505,5 +644,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except Exception as error:
-        print(f"FAIL the check could not run: {error}")
+        print(f"FAIL the check could not run: {error!r}")
         sys.exit(2)

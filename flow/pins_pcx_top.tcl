@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set middle [expr {$die_width / 2}]
+
+# engine ports straight over their slice's engine pins: north row up, south row down
+set north {}
+set south {}
+set engine 0
+foreach row $slice_rows edge {top bottom} {
+  foreach name $row {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^([a-z_]+)(?:\[([0-9]+)\])?$} $pin -> base bit]} continue
+      if {![string match hull_* $base] && ![string match tess_* $base]} continue
+      set width [llength [get_ports -quiet "$base\[*\]"]]
+      set port [expr {$bit eq "" ? "$base\[$engine\]" : "$base\[[expr {$width / 8 * $engine + $bit}]\]"}]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {$edge eq "top"} {
+        lappend north [list $port $x]
+      } else {
+        lappend south [list $port $x]
+      }
+    }
+    incr engine
+  }
+}
+
+# clock and reset come down the channel between slices 1 and 2
+set left [[[$block findInst [lindex $slice_rows 0 1]] getBBox] xMax]
+set right [[[$block findInst [lindex $slice_rows 0 2]] getBBox] xMin]
+set channel_middle [expr {($left + $right) / 2.0 / $dbu}]
+lappend north [list clk [expr {$channel_middle - 0.5}]] [list rst_n [expr {$channel_middle + 0.5}]]
+place_edge top $pin_layer_horizontal_edge $north
+place_edge bottom $pin_layer_horizontal_edge $south
+
+# ring: input and clocks beside the top ring station, output beside slice 7's ring pins
+set spine_bottom [expr {[[[$block findInst [lindex $slice_rows 1 0]] getBBox] yMax] / double($dbu)}]
+set spine_top [expr {[[[$block findInst [lindex $slice_rows 0 0]] getBBox] yMin] / double($dbu)}]
+set east [spread [bus_ports {ring_in ring_clk ring_rst_n}] $spine_bottom $spine_top]
+lappend east {*}[spread [bus_ports ring_out] [expr {$spine_bottom - 20}] $spine_bottom]
+place_edge right $pin_layer_vertical_edge $east
+
+# scan and test: north slices' chains above the spine, south slices' below, the top's own and the modes in between
+set slice_chains [expr {[llength [get_ports scan_in*]] - [llength $scan_core_bits] - [llength $scan_ring_bits]}]
+set north_bits {}
+set south_bits {}
+for {set bit 0} {$bit < $slice_chains} {incr bit} {
+  if {$bit / $slice_scan_chains < [llength [lindex $slice_rows 0]]} {
+    lappend north_bits "scan_in\[$bit\]" "scan_out\[$bit\]"
+  } else {
+    lappend south_bits "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+}
+set own {scan_en test_mode ring_access}
+foreach bit [concat $scan_core_bits $scan_ring_bits] {
+  lappend own "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set west [spread [lreverse $north_bits] $spine_top [expr {$die_height - $slice_margin}]]
+lappend west {*}[spread $own $spine_bottom $spine_top]
+lappend west {*}[spread $south_bits $slice_margin $spine_bottom]
+place_edge left $pin_layer_vertical_edge $west
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+save_stage

@@ -1,0 +1,52 @@
+# floorplan
+set block_lefs {build/pcx_slice/pcx_slice.lef}
+set block_libs {build/pcx_slice/pcx_slice_slow.lib}
+set die_width 858.0
+set die_height 286.0
+set aspect_ratio 3:1
+set utilization_target 66
+set utilization_tolerance 6
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# macros
+set slice_master pcx_slice
+set slice_rows {{u_slice0 u_slice1 u_slice2 u_slice3} {u_slice4 u_slice5 u_slice6 u_slice7}}
+set slice_channel 10.0
+set slice_margin 5.0
+set spine_height 60.0
+set macro_halo_x 5.0
+set macro_halo_y 5.0
+set sequencer_cells {u_sequencer.*}
+set station_prefix u_crossbar.u_station
+set ring_station_cells {u_ring_node.*}
+
+# pins
+set pin_layer_horizontal_edge M3
+set pin_layer_vertical_edge M4
+set engine_ports {hull_* tess_*}
+set ring_ports {ring_in ring_out ring_clk ring_rst_n}
+set test_ports {scan_* test_mode ring_access}
+set clock_ports {clk rst_n}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M9
+set strap_pitch 5.4
+set upper_strap_pitch 25.0
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_core_clock u_clock_mux.u_mux/Y
+set scan_core_bits {72 73 74 75}
+set scan_ring_clock ring_clk
+set scan_ring_bits {76}
+set scan_sync_first_stage {*stage1*}
+set scan_band_height 1.08
+set scan_enable_fanout 48
+set slice_scan_chains 9
