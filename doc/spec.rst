@@ -65,8 +65,8 @@ Unit                 Function
                      units in two stages, cull test and work estimate
 ``pcx_factor``       Clamp and round of one factor
 ``pcx_queue``        Tag FIFO of 128 entries in flops (tag 16, cull 1, work 13 bits), record store in four
-                     SRAMs with a two-word write buffer per pair, head prefetch register, ``head_*`` registers
-``pcx_send``         Send register of 512 bits loaded from the head on a pop, ``xbar_out_*`` register
+                     SRAMs, head prefetch register of 512 bits, ``head_*`` registers
+``pcx_send``         Send register of 384 bits for beats 1 to 3, beat 0 bypass, ``xbar_out_*`` registers
 ``pcx_egress``       ``xbar_in_*`` register, egress buffer of ``EGRESS_BEATS`` beats, tessellator port with a
                      beat credit counter, ``egress_free`` and ``egress_taken`` pulses
 ``pcx_slice_regs``   Slice register bank on the ring's core-side handshake
@@ -83,20 +83,19 @@ Queue and record store
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Accepting beat 0 of a patch reserves one tag FIFO entry, whose index e also names the patch's record slot.
-``hull_ready`` falls when the free
-entries less the reservations would not hold one more patch, and the skid buffer takes the beats that arrive while the
-registered ready falls. A culled patch takes a tag FIFO entry with the cull flag set and writes no record, so its
+``hull_ready`` falls when the free entries less the reservations would not hold one more patch, and the skid buffer
+takes the beats that arrive while the registered ready falls. A culled patch takes a tag FIFO entry with the cull flag set and writes no record, so its
 sequence number still retires in order.
 
-Record e keeps beats 0 and 1 in the west SRAM pair and beats 2 and 3 in the east
+Record e keeps beats 0 and 1 (the west word) in the west SRAM pair and beats 2 and 3 (the east word) in the east
 pair. Each pair has two 64x256 SRAMs, and e[6] selects the SRAM and e[5:0] the row. The SRAMs are single port. A head
-read takes one SRAM of each pair in one cycle and has priority over a write. A write waits in the pair's two-word
-write buffer. Words arrive at a pair at most every second cycle and head reads come at most once in four cycles, so a
-delayed write always completes before the next word arrives.
+read takes one SRAM of each pair in one cycle and has priority over a write. A write that meets a head read waits one
+cycle in the ingress register that holds its word. Each word stays in that register for two cycles and head reads
+come at most once in four cycles, so no separate write buffer is needed.
 
 A live tag becomes visible at the head only after both words of its record are in the SRAMs, so the head prefetch
-never reads a row that is still in the write buffer. The head prefetch register holds the head's record, so a pop
-can load the send register without waiting for an SRAM read.
+never reads a row whose write is still waiting. The head prefetch register holds the head's record, so a pop can
+send beat 0 and load the send register without waiting for an SRAM read.
 
 Top
 ---
@@ -215,8 +214,9 @@ Mode                   Case analysis          Clocks
 
 ``ring`` mode runs the whole core from the ring clock for bring-up and debug. The system then clocks the hull stages
 and tessellators from the ring clock too, so the engine ports stay synchronous to the core network. For timing, the
-engine ports in ``ring`` mode are constrained to a second clock defined on the ``ring_clk`` port that reaches the core
-network only through the mux. The mode inputs are static and ``ring_access`` changes only while ``rst_n`` is asserted.
+core clock in ``ring`` mode is generated at the mux output from the ``ring_clk`` port, and the engine port delays are
+given against it, so they count from the ``ring_clk`` port's edge. The ring registers keep ``ring_clk`` itself, which
+does not propagate past the mux, and the two stay asynchronous. The mode inputs are static and ``ring_access`` changes only while ``rst_n`` is asserted.
 
 Raw ``rst_n`` and ``ring_rst_n`` are synchronized once at the top by ``pcx_reset_sync`` (two flops) and distributed
 by registered pipelines of two stages. Each slice registers its ``rst_n`` and ``ring_rst_n`` inputs once more, and the
@@ -253,28 +253,39 @@ Slice floorplan
 The slice is drawn in its own frame as placed in the north row: engine edge north, crossbar edge south, ring pins on
 the east edge at its crossbar end.
 
-The size follows from the estimate and the 54% target:
+The size follows from the cell area and the 54% target:
 
-==============================================  ====================================
-Item                                            Value
-==============================================  ====================================
-Standard cells, 22,000 with scan flops          3,800 um2
-SRAMs, 4 x 33.25 x 46.8 um                      6,224 um2
-Area at 54%, (3,800 + 6,224) / 0.54             18,563 um2
-Height at 5:3, sqrt(18,563 x 3 / 5)             105.5 um
-Height taken, 396 rows of 0.27 um               106.92 um
-Width, 5/3 x 106.92 um (3,300 sites)            178.2 um
-Area and utilization at the estimate            19,054 um2, 52.6%
-==============================================  ====================================
+.. list-table::
+   :header-rows: 1
 
-The row count must be a multiple of three for an exact 5:3 on the site grid. The smallest such size above 18,563 um2
-is 393 rows, and the plan takes 396 rows, which leaves about 7% of room for the cell estimate before utilization
-reaches 54%. The first synthesis resets the estimate.
+   * - Item
+     - Value
+   * - Estimate, 22,000 cells with scan flops
+     - 3,800 um2
+   * - SRAMs, 4 x 33.25 x 46.8 um
+     - 6,224 um2
+   * - Area at 54% on the estimate, (3,800 + 6,224) / 0.54
+     - 18,563 um2
+   * - First placement of the synthesized slice, with scan flops, taps, buffers and SRAMs
+     - 10,633 um2
+   * - Area at 54% on that placement, 10,633 / 0.54
+     - 19,690 um2
+   * - Height at 5:3, sqrt(19,690 x 3 / 5)
+     - 108.7 um
+   * - Height taken, 400 rows of 0.27 um
+     - 108.0 um
+   * - Width, 5/3 x 108.0 um rounded to 3,334 sites of 0.054 um
+     - 180.036 um
+   * - Area, and utilization at the first placement
+     - 19,444 um2, 54.7%
+
+The synthesized slice came out larger than the estimate, so the size is set from the first placement. The height of
+400 rows is also 20 pitches of the 5.4 um M6 straps.
 
 The four SRAMs stand in two columns of two at the short edges, flush with the engine edge, pins facing the centre
-(the west column mirrored). The columns are 2 x 46.8 = 93.6 um tall, which leaves a strip of 13.3 um between each
+(the west column mirrored). The columns are 2 x 46.8 = 93.6 um tall, which leaves a strip of 14.4 um between each
 column and the crossbar edge. The strips are placement blockages. The centre region between the columns is
-178.2 - 2 x 33.25 = 111.7 um wide.
+180.036 - 2 x 33.25 = 113.5 um wide.
 
 Ingress and egress sit in the centre near the engine pins. The send register and the ``xbar_out`` and ``xbar_in``
 registers sit along the crossbar edge. The ring station sits at the east end of the centre region, just west of the
@@ -327,10 +338,10 @@ leaves room for the crossbar stations, the sequencer and the top registers.
 ==================================================  ==========================
 Item                                                Value
 ==================================================  ==========================
-Row width, 4 x 178.2 + 3 x 10                        742.8 um
-Die height, 5 + 106.92 + 60 + 106.92 + 5             283.84 um
-Die width at 3:1                                     851.52 um
-End zones, (851.52 - 742.8) / 2                      54.36 um each
+Row width, 4 x 180.036 + 3 x 10                      750.144 um
+Die height, 5 + 108.0 + 60 + 108.0 + 5               286.0 um
+Die width at 3:1                                     858.0 um
+End zones, (858.0 - 750.144) / 2                     53.928 um each
 ==================================================  ==========================
 
 Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west end zone takes the scan and test ports
@@ -405,7 +416,8 @@ Spine paths
 
 A slice output register drives its pin within 150 ps, and a slice input pin reaches its register within 150 ps. The
 top has the rest of the cycle for the spine wire and logic. Hand estimates at SS use repeated M4 wire at about
-0.5 ps/um (M4 has 20.3 Ohm/um and 0.189 fF/um).
+0.5 ps/um (M4 has 20.3 Ohm/um and 0.189 fF/um). The station logic figure is from a synthesis of the crossbar alone
+at SS, from its input pins to the station register.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +427,8 @@ top has the rest of the cycle for the spine wire and logic. Hand estimates at SS
      - Top share, estimate
      - Top budget
    * - ``xbar_out`` register to the station of the farthest destination
-     - about 620 um
-     - wire 310, select and 8-way AND-OR 180, setup 20, total 510 ps
+     - about 630 um
+     - wire 315, select and 8-way AND-OR 255, setup 20, total 590 ps
      - 712 ps
    * - Sequencer register to ``pop_*``, and ``head_*`` or ``egress_*`` to sequencer register
      - about 470 um
@@ -427,8 +439,8 @@ top has the rest of the cycle for the spine wire and logic. Hand estimates at SS
      - clock to output 60, wire 50, total 110 ps
      - 712 ps
 
-The 620 um is three slice pitches of 188.2 um along the spine plus one crossing of the spine to the south row. The
-470 um is the Manhattan distance of about 400 um from the crossbar pins of an end slice to the spine centre plus an
+The 630 um is three slice pitches of 190.036 um along the spine plus one crossing of the spine to the south row. The
+470 um is the Manhattan distance of about 405 um from the crossbar pins of an end slice to the spine centre plus an
 allowance for detours.
 
 The ring links run from one station's ``ring_out`` register to the next station's ``ring_in`` register in one 5 ns
@@ -492,16 +504,29 @@ has a 5 ns period and every delay keeps its value in ps.
      - 1,973 ps
    * - ``slice_id``
      - in
-     - ``ring_clk`` and ``clk``
-     - 3,000 ps and 712 ps
-     - 1,973 ps and 150 ps
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func`` and ``ring`` modes
+     - in, out
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func`` and ``ring`` modes
+     - in, out
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
    * - Every port in ``shift`` mode
      - in, out
      - every clock
      - 5,000 ps
      - 4,973 ps
 
-``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. Every slice input is driven by
+``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. ``slice_id`` is a tie at the top
+and is timed on ``clk`` alone, because a second clock would place its path into the core registers under the bound
+of the clock crossing. The scan ports keep a budget in ``func`` and ``ring`` modes, since the scan data pins of the
+flops are timed there too. Every slice input is driven by
 BUFx4_ASAP7_75t_R, as the die ports are, and every slice output is loaded with 6 fF, which is the 5 fF die port load
 and the stub, or the first spine repeater and its wire.
 

@@ -1,0 +1,875 @@
+Jorhat-PCX interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``pcx_top`` and ``pcx_slice``, fully enough to verify
+the block from its ports and the ring alone. The structure behind it is described in the Jorhat-PCX specification.
+
+Conventions
+-----------
+
+Engine e holds bits [W*e+W-1 : W*e] of each top-level engine bus, where W is the width for one engine (128 for data,
+16 for tags, 1 for the rest). All resets are active low.
+
+Cycles are counted in rising edges of the named clock. An event "in cycle n" is registered at the edge that ends cycle
+n and is visible at an output during cycle n+1. A transfer on a port takes place at a rising edge at which the port's
+qualifying signals are all 1. Edge n after a reset release is the n-th rising edge of the named clock after the raw
+reset input rises.
+
+In ``ring`` mode the core network runs from ``ring_clk`` through the clock mux. Every rule below that counts core
+cycles then counts ``ring_clk`` cycles.
+
+Top ports
+---------
+
+Every top port is timed against the clock named in the table. The external delays are those of the Jorhat-PCX
+specification (Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - 
+     - Core reset, asynchronous assertion and release at the port
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - Ring clock, 5 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - 
+     - Ring reset, asynchronous assertion and release at the port
+   * - ``ring_access``
+     - in
+     - 1
+     - static
+     - 1 selects ``ring`` mode, changed only while ``rst_n`` is asserted
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in ``shift`` mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 in ``shift`` mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 77, 77
+     - every clock in ``shift``
+     - Scan chains, map in the integration notes
+   * - ``hull_valid``
+     - in
+     - 8
+     - ``clk``
+     - Beat valid, one per engine
+   * - ``hull_ready``
+     - out
+     - 8
+     - ``clk``
+     - Beat accepted when valid, one per engine
+   * - ``hull_data``
+     - in
+     - 1024
+     - ``clk``
+     - One 128-bit beat per engine
+   * - ``hull_tag``
+     - in
+     - 128
+     - ``clk``
+     - 16-bit sequence tag per engine, sampled with beat 0
+   * - ``tess_valid``
+     - out
+     - 8
+     - ``clk``
+     - Beat on ``tess_data`` this cycle, one per engine
+   * - ``tess_data``
+     - out
+     - 1024
+     - ``clk``
+     - One 128-bit beat per engine
+   * - ``tess_credit``
+     - in
+     - 8
+     - ``clk``
+     - One beat credit returned, one per engine
+   * - ``ring_in``
+     - in
+     - 48
+     - ``ring_clk``
+     - Flit into the top station
+   * - ``ring_out``
+     - out
+     - 48
+     - ``ring_clk``
+     - Flit out of slice 7's station
+
+Slice ports
+-----------
+
+Every slice port is registered at the slice boundary. The top ties ``slice_id`` to e for ``u_slice``\ e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``clk``
+     - Core network clock and the top's distributed synchronous core reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     - ``ring_clk``
+     - Ring clock and the top's distributed synchronous ring reset
+   * - ``slice_id``
+     - in
+     - 3
+     - static
+     - Station number of the slice
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - ``shift``
+     - Core chains 0 to 7, ring chain 8
+   * - ``hull_valid``, ``hull_ready``, ``hull_data``, ``hull_tag``
+     - in, out, in, in
+     - 1, 1, 128, 16
+     - ``clk``
+     - Hull port of engine e
+   * - ``tess_valid``, ``tess_data``, ``tess_credit``
+     - out, out, in
+     - 1, 128, 1
+     - ``clk``
+     - Tessellator port of engine e
+   * - ``head_valid``
+     - out
+     - 1
+     - ``clk``
+     - Head entry is retirable now: culled, or live with its record in the SRAMs
+   * - ``head_tag``, ``head_cull``, ``head_work``
+     - out
+     - 16, 1, 13
+     - ``clk``
+     - Tag, cull flag and work estimate of the head entry
+   * - ``pop_valid``, ``pop_cull``, ``pop_dest``
+     - in
+     - 1, 1, 3
+     - ``clk``
+     - Pop of the head: send it to ``pop_dest``, or drop it when ``pop_cull`` is 1
+   * - ``xbar_out_valid``, ``xbar_out_dest``, ``xbar_out_data``
+     - out
+     - 1, 3, 128
+     - ``clk``
+     - Crossbar source bus
+   * - ``xbar_in_valid``, ``xbar_in_data``
+     - in
+     - 1, 128
+     - ``clk``
+     - Beat from this slice's crossbar station
+   * - ``egress_free``
+     - out
+     - 1
+     - ``clk``
+     - One-cycle pulse per record whose last beat left the egress buffer
+   * - ``egress_taken``
+     - out
+     - 1
+     - ``clk``
+     - One-cycle pulse per record whose four beat credits the tessellator has returned
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 48, 48
+     - ``ring_clk``
+     - Ring flits from the previous and to the next station
+
+The slice port budgets are given in the Jorhat-PCX specification (Budgets).
+
+Hull port
+---------
+
+A beat is transferred at a rising ``clk`` edge at which ``hull_valid`` and ``hull_ready`` are both 1. A patch is four
+consecutive transfers, beats 0, 1, 2 and 3 in order. ``hull_tag`` is sampled with beat 0 and ignored with the other
+beats. The hull stage may leave gaps between beats and between patches, and may change or withdraw a beat that has not
+been transferred. The slice counts beats from reset, so after a core reset the hull stage starts again with beat 0
+of a patch.
+
+``hull_ready`` is a register output. It is 0 while the core logic is in reset and rises within 8 core cycles after the
+release of ``rst_n``. It falls when the tag FIFO could not take one more patch. Beats that arrive in the cycles after
+it falls are held in a two-beat skid buffer, so a transfer is never lost.
+
+The tags of one engine must rise: for consecutive patches with tags p and t, (t - p) mod 65,536 lies in 1 to 32,767.
+A patch that breaks this rule is still accepted and queued, and bit 0 of the slice's ERRORS register is set. The first
+patch after a core reset is not checked.
+
+Tessellator port
+----------------
+
+The slice sends one beat per cycle with ``tess_valid`` = 1. The tessellator takes every beat so marked, at the edge
+that ends the cycle. There is no ready. ``tess_data`` is not defined while ``tess_valid`` is 0, and ``tess_valid`` is 0
+while the core logic is in reset.
+
+The slice holds a beat credit count, 8 after a core reset. It sends a beat only while the count is above 0, spends one
+credit per beat sent and gains one for each cycle in which ``tess_credit`` is 1. The tessellator returns one credit for
+each beat it has consumed from its own buffer of eight beats. A credit sent while the count is 8 is dropped and sets
+bit 2 of ERRORS.
+
+Beats of one record leave in order 0 to 3, and records leave in the order of their grants to this destination. The
+beats of a record are back to back while credits are available.
+
+Factor processing
+-----------------
+
+Fields
+~~~~~~
+
+ID0 bits 1:0 give the domain and bits 3:2 the partitioning. An FP32 factor has sign s (bit 31), exponent E (bits
+30:23) and mantissa M (bits 22:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain (ID0[1:0])
+     - Outer factors
+     - Inner factors
+     - Unused factors
+   * - 0, quad
+     - F0, F1, F2, F3
+     - F4, F5
+     - none
+   * - 1, tri
+     - F0, F1, F2
+     - F3
+     - F4, F5
+   * - 2, isoline
+     - F0, F1
+     - none
+     - F2, F3, F4, F5
+   * - 3, reserved
+     - none
+     - none
+     - every factor (the patch is culled)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partitioning (ID0[3:2])
+     - lo
+     - hi
+     - Rounding after the clamp
+   * - 0, integer
+     - 1.0
+     - 64.0
+     - Up to the next integer
+   * - 1, pow2
+     - 1.0
+     - 64.0
+     - Up to the next power of two
+   * - 2, fractional_odd
+     - 1.0
+     - 63.0
+     - To the nearest multiple of 1/256, ties to the even multiple
+   * - 3, fractional_even
+     - 2.0
+     - 64.0
+     - To the nearest multiple of 1/256, ties to the even multiple
+
+Cull
+~~~~
+
+A patch is culled when its domain is 3, or when any of its outer factors is a zero of either sign (E = 0 and M = 0)
+or a NaN of any sign and payload (E = 255 and M not 0). Nothing else culls. A culled patch produces no record at any
+tessellator, its work is 0, and its sequence number retires in order.
+
+Clamp
+~~~~~
+
+Every used factor of a patch that is not culled is clamped to [lo, hi] of its partitioning:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - NaN of an inner factor, any sign
+     - lo
+   * - Zero of either sign of an inner factor
+     - lo
+   * - Any value with s = 1 (negative normal, negative denormal, -inf)
+     - lo
+   * - Positive denormal (s = 0, E = 0, M not 0)
+     - lo
+   * - Positive normal below lo
+     - lo
+   * - Positive normal in [lo, hi]
+     - unchanged
+   * - Positive normal above hi
+     - hi
+   * - +inf
+     - hi
+
+Denormals are not zeros. A denormal outer factor of either sign does not cull and clamps to lo.
+
+Round
+~~~~~
+
+The clamped value x is rounded by the partitioning's rule. For integer, the result is the smallest integer not below
+x. For pow2, it is the smallest power of two not below x. For the fractional modes, it is k/256 for the integer k
+nearest to 256x, and when 256x lies exactly halfway between two integers, the even one. The result lies in [lo, hi]
+and is written as an exact FP32 value with s = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - integer
+     - pow2
+     - fractional_odd
+     - fractional_even
+   * - 1.0 + 2^-23
+     - 2.0
+     - 2.0
+     - 1.0
+     - 2.0
+   * - 1.0 + 1/512
+     - 2.0
+     - 2.0
+     - 1.0
+     - 2.0
+   * - 1.0 + 3/512
+     - 2.0
+     - 2.0
+     - 1.0078125
+     - 2.0
+   * - 2.5 + 1/512
+     - 3.0
+     - 4.0
+     - 2.5
+     - 2.5
+   * - 63.0 + 511/512
+     - 64.0
+     - 64.0
+     - 63.0
+     - 64.0
+   * - 64.5
+     - 64.0
+     - 64.0
+     - 63.0
+     - 64.0
+
+Unused factors, ID0, ID1 and C0 to C7 pass through unchanged, NaN payloads and the sign of zero included.
+
+Work estimate
+~~~~~~~~~~~~~
+
+The work estimate is a 13-bit integer computed from the processed factors F', each rounded up to an integer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Work
+   * - quad
+     - ceil(F4') x ceil(F5')
+   * - tri
+     - ceil(F3') x ceil(F3')
+   * - isoline
+     - ceil(F0') x ceil(F1')
+   * - culled patch
+     - 0
+
+The largest value is 64 x 64 = 4,096. The work is not part of the record. It is seen at the ports only through the
+WORK_d registers.
+
+Ordering
+--------
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Every patch carries a 16-bit sequence number as its tag, and the hull stages together number the patches
+consecutively modulo 65,536, starting from 0 after a core reset. Each number is given to exactly one patch. The block
+retires every number in order, one at a time, whether the patch is culled or delivered.
+
+Match and grant
+~~~~~~~~~~~~~~~
+
+The sequencer keeps ``next_seq`` and registers each slice's head every cycle. In each core cycle it looks for a head
+with ``head_valid`` = 1 and ``head_tag`` = ``next_seq`` among the slices that are not masked, lowest slice first, and
+takes at most one:
+
+* A culled head is retired. The slice is popped with ``pop_cull`` = 1 and drops the entry.
+* A live head is granted to the first eligible destination in the ranking. The slice is popped with ``pop_cull`` = 0
+  and ``pop_dest`` = d. If no destination is eligible, nothing happens in that cycle.
+
+A destination d is eligible when bit d of DEST_ENABLE is 1, its record credit count is at least 1 and it received no
+grant in the three cycles before. Each retire or grant advances ``next_seq`` by one and RETIRED by one.
+
+A slice that is popped in cycle t is masked in cycles t+1 to t+3, while the sequencer's head register still holds the
+popped entry. Its next head is registered at the end of cycle t+3 and can be taken in cycle t+4.
+
+Ranking
+~~~~~~~
+
+Outstanding work W[d] (WORK_d) is 0 after reset. It grows by the head's work at a grant to d and shrinks by the same
+amount at each ``egress_taken`` pulse of d, oldest record first. Destinations are ranked by ascending W. Equal values
+are ranked by cyclic order starting from the destination after the one last granted. The ranking is registered, so the
+decision in cycle t uses the W values and the last granted destination as they stood at the start of cycle t-1. A
+grant in cycle t-1 therefore first affects the ranking in cycle t+1.
+
+The testbench checks the outcome of the ranking, not each choice: every record goes to an enabled destination, no
+destination receives two grants within four cycles, and at light load no destination receives more than twice its
+share.
+
+Record credits
+~~~~~~~~~~~~~~
+
+Each destination starts with ``EGRESS_BEATS`` / 4 = 3 record credits (CREDITS_d). A grant to d takes one, and each
+``egress_free`` pulse of slice d, registered at the sequencer, returns one. The count stays in 0 to 3.
+
+Delivery
+~~~~~~~~
+
+Every live patch is delivered exactly once, to one tessellator, with its four beats unchanged apart from the
+processed factors. Records reach each tessellator in the order of their sequence numbers. While beat credits are
+available, beat 0 of every record appears a fixed number of cycles after its grant, so across tessellators the first
+beats appear in sequence order.
+
+Latency and rate
+----------------
+
+Grant to first beat
+~~~~~~~~~~~~~~~~~~~
+
+The grant of a record is registered at the sequencer at edge G. The destination's tessellator sees ``tess_valid`` = 1
+for beat 0 of that record in the cycle that ends at edge G + 7, when credits are available. The limit is 9 cycles.
+
+Ingress latency
+~~~~~~~~~~~~~~~
+
+For an uncontended patch, whose tag equals ``next_seq``, into an empty slice, with every destination enabled and
+idle, the grant is registered K cycles after the edge A at which beat 3 of the patch is transferred on the hull port.
+The testbench measures hull beat 3 to tessellator beat 0 at the ports and expects K + 7.
+
+=========  ==========================================================================
+Edge       Step
+=========  ==========================================================================
+A          Beat 3 transferred on the hull port
+A + 3      The patch's entry loaded into the slice's ``head_*`` port registers
+A + 4      ``head_*`` registered at the sequencer
+A + 5      Grant registered at the sequencer
+=========  ==========================================================================
+
+K is 5, and the testbench expects tessellator beat 0 in the cycle that ends at edge A + 12. This holds with an empty
+skid buffer and an empty queue in the source slice.
+
+Rate
+~~~~
+
+The block retires one sequence number per core cycle while every engine supplies at most one of any four consecutive
+sequence numbers and every tessellator takes a beat per cycle and returns each credit at once. One destination alone
+takes a record every four cycles. With four destinations enabled each of them takes a record every four cycles, one
+record per cycle in all.
+
+Ring
+----
+
+Flit
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47
+     - valid
+     - 1 for a request or a response, 0 for an idle flit
+   * - 46
+     - response
+     - 0 for a request, 1 for a response
+   * - 45
+     - write
+     - 1 for a write, 0 for a read
+   * - 44
+     - error
+     - 1 in an error response, 0 otherwise
+   * - 43:40
+     - station
+     - 0 to 7 for slice e, 8 for the top
+   * - 39:32
+     - address
+     - Register word address
+   * - 31:0
+     - data
+     - Write data in a request, read data or echoed write data in a response
+
+An idle flit is all zero. The stations are passed in the order ``ring_in``, top, slices 3, 2, 1, 0, 4, 5, 6, 7,
+``ring_out``, and each station registers the flit, so a flit takes one ``ring_clk`` cycle per station.
+
+Protocol
+~~~~~~~~
+
+A requester drives requests on ``ring_in`` and reads responses from ``ring_out``. It may have one access in flight and
+sends the next request only after the response to the previous one. ``ring_in`` carries idle flits in all other
+cycles.
+
+Every station forwards unchanged each flit that is not a request addressed to it, responses included. A request
+addressed to a station is removed from the ring and replaced by an idle flit. The station performs the access and
+sends the response in the first cycle in which its input carries an idle flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response field
+     - Value
+   * - valid, response
+     - 1, 1
+   * - write, station, address
+     - As in the request
+   * - error
+     - 1 if the access failed
+   * - data
+     - Read data for a read, the write data for a write, 0 in an error response
+
+A write answered with error = 0 has been performed. The top station answers a request for stations 9 to 15 with an
+error response at once. An error response is sent for:
+
+* an unmapped address,
+* a write to a read-only register,
+* a request that reaches a station while its core logic is in reset, as seen through the station's synchronized copy
+  of the core reset,
+* a core reset met during the access,
+* a request that reaches a station that cannot take it because an earlier access is still in progress there.
+
+The last case can follow only a broken requester or a ring reset that dropped an access. The error response is then
+sent at once in place of the request.
+
+``ring_out`` is all zero while the ring logic is in reset, and ``ring_in`` is ignored then.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 to 0xFF give an error response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - STATION
+     - RO
+     - slice_id
+     - [2:0] station number
+   * - 0x01
+     - QUEUE_LEVEL
+     - RO
+     - 0
+     - [7:0] tag FIFO entries held, 0 to 128
+   * - 0x02
+     - PATCHES_IN
+     - RO
+     - 0
+     - Patches accepted, counted at beat 3, wraps at 2^32
+   * - 0x03
+     - PATCHES_CULLED
+     - RO
+     - 0
+     - Patches culled by the factor test, wraps at 2^32
+   * - 0x04
+     - RECORDS_SENT
+     - RO
+     - 0
+     - Records sent on ``xbar_out``, wraps at 2^32
+   * - 0x05
+     - RECORDS_DELIVERED
+     - RO
+     - 0
+     - Records whose last beat left the egress buffer, wraps at 2^32
+   * - 0x06
+     - ERRORS
+     - RW1C
+     - 0
+     - Sticky flags, see below
+   * - 0x07
+     - SCRATCH
+     - RW
+     - 0
+     - [31:0] no function
+
+.. list-table::
+   :header-rows: 1
+
+   * - ERRORS bit
+     - Set by
+   * - 0
+     - A hull tag that does not rise, (t - p) mod 65,536 outside 1 to 32,767
+   * - 1
+     - A beat on ``xbar_in`` while the egress buffer is full (the beat is dropped)
+   * - 2
+     - A ``tess_credit`` pulse while the beat credit count is 8 (the credit is dropped)
+
+Top registers
+~~~~~~~~~~~~~
+
+Station 8. Data is 32 bits, and bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - STATION
+     - RO
+     - 8
+     - [3:0] station number
+   * - 0x01
+     - NEXT_SEQ
+     - RW
+     - 0
+     - [15:0] next sequence number
+   * - 0x02
+     - DEST_ENABLE
+     - RW
+     - 0xFF
+     - [7:0] bit d enables destination d
+   * - 0x03
+     - ERRORS
+     - RW1C
+     - 0
+     - [0] crossbar collision, two sources on one destination in one cycle
+   * - 0x04
+     - FORCED_RETIRES
+     - RO
+     - 0
+     - [15:0] heads retired by RETIRE_HEAD, wraps at 2^16
+   * - 0x05
+     - RETIRE_HEAD
+     - WO, reads 0
+     - 
+     - Write [2:0] = e retires the head of slice e as culled
+   * - 0x06
+     - RETIRED
+     - RO
+     - 0
+     - Sequence numbers retired by grants and culls, wraps at 2^32
+   * - 0x08 + e
+     - HEAD_e
+     - RO
+     - 0
+     - [17] valid, [16] cull, [15:0] tag of the sequencer's registered head of slice e
+   * - 0x10 + d
+     - WORK_d
+     - RO
+     - 0
+     - [15:0] outstanding work W[d]
+   * - 0x18 + d
+     - CREDITS_d
+     - RO
+     - 3
+     - [1:0] record credits of destination d
+
+Every address not listed, 0x07 and 0x20 to 0xFF among them, gives an error response. A read of a RO or RW register
+has no side effect. A write of 1 to an RW1C bit clears it, and a write of 0 leaves it.
+
+Forced retire and sequence rewrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to RETIRE_HEAD with [2:0] = e takes effect in the core cycle in which the write is performed, if slice e's
+registered head is valid, slice e is not masked and the sequencer does not pop slice e in that cycle. Slice e is then
+popped with ``pop_cull`` = 1. It drops the entry and frees its record slot, whether the entry was live or culled, and
+sends nothing. FORCED_RETIRES grows by one. ``next_seq``, RETIRED, the credits and W are unchanged. Otherwise the
+write has no effect. In both cases the response is normal.
+
+A write to NEXT_SEQ sets ``next_seq`` to the written value in the core cycle in which the write is performed. A grant
+or retire decided in the same cycle is still carried out, but ``next_seq`` takes the written value and not its
+successor. Pops issued before the write complete normally.
+
+These two writes recover from a missing or repeated sequence number. HEAD_e shows which slice holds the late head.
+
+Resets
+------
+
+Effect of each reset
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``rst_n`` alone
+     - Every core register: skid buffers, factor stages, tag FIFOs, head, send and crossbar registers, egress buffers,
+       beat credit counts (to 8), record credits (to 3), W (to 0), ``next_seq`` (to 0), ranking, exclusion and mask
+       state, all slice and top registers of the ring maps (to their reset values), and the core side of each ring
+       handshake
+     - Ring stations and flits on the ring, the holding registers of the ring crossing, SRAM contents (unreachable
+       after the reset)
+   * - ``ring_rst_n`` alone
+     - Every ring station register, every flit on the ring, and the core side of each handshake through its
+       synchronized copy of the ring reset
+     - All core traffic, the core registers, the holding registers of the ring crossing
+   * - Both
+     - All of the above
+     - SRAM contents and holding registers
+
+The hull stages and tessellators share ``rst_n`` with the block. After a core reset every hull stage starts with beat 0
+and tags restart at sequence number 0, and every tessellator buffer is empty. A core reset alone makes ring accesses to
+core registers return error responses until the first permitted access below. A ring reset alone drops the access in
+flight without a response and leaves core traffic untouched.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+``rst_n`` and ``ring_rst_n`` must each be asserted for at least 4 ``ring_clk`` cycles (20 ns), with both clocks
+running. The raw reset passes a two-flop synchronizer and a registered distribution of three stages, which keep the
+pulse length to within one cycle. A pulse of four ``ring_clk`` cycles therefore reaches every internal reset, and the
+copy of each reset taken into the other domain through a two-flop synchronizer, as at least two cycles of its clock.
+Every register clears in one cycle of its reset.
+
+First permitted transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the release of
+     - Port
+     - First permitted transfer
+   * - ``rst_n``
+     - Hull port
+     - At the first edge with ``hull_ready`` = 1, which is at most 8 core cycles after the release
+   * - ``rst_n``
+     - Tessellator port
+     - The slice sends no beat while in reset and ignores ``tess_credit`` then. Credits are returned only for beats
+       received after the release.
+   * - ``rst_n``
+     - Ring access to a core register
+     - A request that enters ``ring_in`` at ``ring_clk`` edge 8 after the release or later gets a normal response.
+       Earlier requests may get an error response.
+   * - ``ring_rst_n``
+     - ``ring_in``
+     - The first request may be sampled at ``ring_clk`` edge 8 after the release. A flit sampled earlier may be lost,
+       so the requester drives idle flits until then.
+   * - Both
+     - As above
+     - Each rule counts from the release of its own reset, and a ring access needs both.
+
+The order in which the two resets are released is free. In ``ring`` mode the core cycles are ``ring_clk`` cycles, so
+``hull_ready`` rises within 8 ``ring_clk`` cycles.
+
+Reset during a ring access
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access passes through these phases: the request travels to its station (1), crosses to the core (2), is performed
+on the core register in one core cycle (3), the acknowledge crosses back (4), and the response waits for an idle slot
+and travels to ``ring_out`` (5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Phase
+     - Outcome
+   * - ``ring_rst_n`` alone
+     - 1 to 5
+     - No response. A read has no effect. A write in phase 1 has no effect, in phase 2 it may or may not take effect,
+       and from phase 3 on it has taken effect.
+   * - ``rst_n`` alone
+     - 1
+     - Error response at once if the request reaches the station while the station sees the core in reset, otherwise
+       as without a reset
+   * - ``rst_n`` alone
+     - 2 to 4
+     - Error response with data 0, or the normal response if the core finished the access before the reset. A read's
+       normal response carries the register's value from before the reset. A write's normal response says that the
+       write was performed, and the reset may have cleared it afterwards.
+   * - ``rst_n`` alone
+     - 5
+     - Normal response
+   * - Both
+     - 1 to 5
+     - As for ``ring_rst_n`` alone
+
+The holding registers of the crossing have no reset, so a reset on one side never changes data that the other side
+is still sampling, and a read never returns a value that the register did not hold.
+
+Engine clocks
+-------------
+
+In ``func`` mode the hull stages and tessellators run on the chip's core clock, synchronous to ``clk``. In ``ring``
+mode they run on ``ring_clk``, like the block's core network. The port budgets count from the mean clock arrival at
+the slice boundary registers, so the chip must clock the hull stages and tessellators with that arrival relative to the
+block's ``clk`` port (``ring_clk`` port in ``ring`` mode). The figure is given in the integration notes.
+
+Concurrent requests
+-------------------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two heads with the same tag equal to ``next_seq`` in one cycle
+     - The lower slice is taken. ``next_seq`` moves past the other head, which stays at its slice's head until a
+       RETIRE_HEAD or a NEXT_SEQ rewrite. It would otherwise match again after 65,536 sequence numbers.
+   * - The same tag on two engines a few cycles apart
+     - The first to reach the sequencer is taken, and the other is left behind as above.
+   * - A head read and a record write on one SRAM pair in one cycle
+     - The read is performed and the write waits in the write buffer. No record is lost or read stale, and nothing is
+       seen at the ports.
+   * - A ring read of a counter or status register during traffic
+     - The value held in the core cycle in which the read is performed. The order against traffic in that cycle is
+       free.
+   * - A ring write of 1 to an ERRORS bit in the cycle in which the bit is set
+     - The bit stays set.
+   * - A ring write to DEST_ENABLE during traffic
+     - Applies to the decisions after the cycle of the write. Grants already made complete.
+   * - RETIRE_HEAD of slice e and a pop of slice e in the same cycle, or within three cycles after one
+     - The pop wins and the write has no effect.
+   * - A NEXT_SEQ write and a grant or retire in the same cycle
+     - Both happen and ``next_seq`` takes the written value.
+   * - A NEXT_SEQ write with grants in flight
+     - The records already granted are delivered. A popped head cannot be taken again, because its slice is masked.
+   * - A ``tess_credit`` pulse in a cycle in which a beat is sent
+     - Both count, and the credit count is unchanged.
+   * - Two requests in flight on the ring
+     - Not allowed. A request that reaches a station still busy with an earlier one gets an error response.
+   * - Resets during a ring access
+     - See Reset during a ring access.
