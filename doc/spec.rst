@@ -191,9 +191,9 @@ also misses. ``EGRESS_BEATS`` is therefore 12, and beat 0 bypass is mandatory. T
 once per cycle and three records fill it exactly, so an overflow can only follow a fault, which is flagged.
 
 At one grant per cycle the whole block has about L = 12 records between grant and credit return, against 8 x 3 = 24
-credits. At least 12 credits are free in any cycle, at most three destinations are inside their three-cycle exclusion,
-so a grant is always possible while the tessellators keep up. Four beats (8 credits) could not hold one patch per
-cycle.
+credits. At least 12 credits are therefore free in any cycle, and they belong to at least four destinations. At most
+three destinations are inside their three-cycle exclusion, so a grant is always possible while the tessellators keep
+up. With four beats (8 credits in all) the block could not hold one patch per cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -216,13 +216,14 @@ Mode                   Case analysis          Clocks
 and tessellators from the ring clock too, so the engine ports stay synchronous to the core network. For timing, the
 core clock in ``ring`` mode is generated at the mux output from the ``ring_clk`` port, and the engine port delays are
 given against it, so they count from the ``ring_clk`` port's edge. The ring registers keep ``ring_clk`` itself, which
-does not propagate past the mux, and the two stay asynchronous. The mode inputs are static and ``ring_access`` changes only while ``rst_n`` is asserted.
+does not propagate past the mux, and the two stay asynchronous. The mode inputs are static, and ``ring_access``
+changes only while ``rst_n`` is asserted.
 
 Raw ``rst_n`` and ``ring_rst_n`` are synchronized once at the top by ``pcx_reset_sync`` (two flops) and distributed
 by registered pipelines of two stages. Each slice registers its ``rst_n`` and ``ring_rst_n`` inputs once more, and the
-top's own logic takes the same total depth, so every slice and the top leave reset on the same edge. Every register
-has a synchronous reset, because ASAP7 scan flops have no asynchronous set or reset. The holding registers of the ring
-crossing have no reset. The behaviour of each reset, their minimum lengths and the first permitted transfers are in
+top's own logic takes the same total depth, so every slice and the top leave reset on the same edge. Registers that
+are reset use a synchronous reset, because ASAP7 scan flops have no asynchronous set or reset. The synchronizer flops
+and the holding registers of the ring crossing have no reset. The behaviour of each reset, their minimum lengths and the first permitted transfers are in
 the interface specification (Resets).
 
 Scan
@@ -384,7 +385,7 @@ Budgets
 Die ports
 ~~~~~~~~~
 
-The die-port delays are the specification's. With 27 ps setup uncertainty the time inside the block follows:
+The die-port delays are fixed requirements. With 27 ps setup uncertainty the time inside the block follows:
 
 .. list-table::
    :header-rows: 1
