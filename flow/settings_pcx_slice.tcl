@@ -3,6 +3,7 @@ set block_lefs {}
 set block_libs {}
 set die_width 180.036
 set die_height 108.0
+set core_margin 0.27
 set aspect_ratio 5:3
 set utilization_target 54
 set utilization_tolerance 6

@@ -3,6 +3,7 @@ set block_lefs {build/pcx_slice/pcx_slice.lef}
 set block_libs {build/pcx_slice/pcx_slice_slow.lib}
 set die_width 858.0
 set die_height 286.0
+set core_margin 0.27
 set aspect_ratio 3:1
 set utilization_target 66
 set utilization_tolerance 6
