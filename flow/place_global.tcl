@@ -5,7 +5,16 @@ load_stage
 global_placement -timing_driven -density $place_density
 
 # one tie cell beside each load, since the top ties every slice_id from one cell per value
-repair_tie_fanout
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    dict set tie_masters $master [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  }
+}
+dict for {master output} $tie_masters {
+  repair_tie_fanout [get_lib_pins */$master/$output]
+}
 
 estimate_parasitics -placement
 report_stage
