@@ -51,6 +51,11 @@
       "rtl/pcx_crossbar.sv",
       "rtl/pcx_top_regs.sv",
       "rtl/pcx_top.sv",
+      "tb/pcx_tb_pkg.sv",
+      "tb/pcx_hull_stage.sv",
+      "tb/pcx_tessellator.sv",
+      "tb/pcx_ring_requester.sv",
+      "tb/pcx_scoreboard.sv",
       "tb/pcx_tb.sv"
     ],
     "inc": [],
