@@ -52,14 +52,14 @@ set_output_delay {*}$ring -max 2500 [get_ports ring_out[*]]
 set_output_delay {*}$ring -min 0 [get_ports ring_out[*]]
 
 # scan chains
-# Scan ports carry data only in shift. Here they are timed with no outside delay, so that no endpoint is left untimed.
+# Scan ports carry data only in shift. Here they keep a short outside delay, so that no endpoint is left untimed.
 # Chain 8 of every slice and the top's chain 76 shift on the ring clock.
 set ring_chains {8 17 26 35 44 53 62 71 76}
 for {set bit 0} {$bit < 77} {incr bit} {
   set chain_clock [expr {$bit in $ring_chains ? $ring : $core}]
-  set_input_delay {*}$chain_clock -max 0 [get_ports scan_in\[$bit\]]
+  set_input_delay {*}$chain_clock -max 100 [get_ports scan_in\[$bit\]]
   set_input_delay {*}$chain_clock -min 0 [get_ports scan_in\[$bit\]]
-  set_output_delay {*}$chain_clock -max 0 [get_ports scan_out\[$bit\]]
+  set_output_delay {*}$chain_clock -max 100 [get_ports scan_out\[$bit\]]
   set_output_delay {*}$chain_clock -min 0 [get_ports scan_out\[$bit\]]
 }
 

@@ -16,6 +16,12 @@ lef = "build/pcx_slice/pcx_slice.lef"
 gds = "build/pcx_slice/final.gds"
 lib = { slow = "build/pcx_slice/pcx_slice_slow.lib", typical = "build/pcx_slice/pcx_slice_typical.lib", fast = "build/pcx_slice/pcx_slice_fast.lib" }
 
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "ring"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pcx_top_func.sdc"]
