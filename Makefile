@@ -135,6 +135,12 @@ $(call stage_chain,pcx_top,$(TOP)/synth.v)
 # the last stage of the slice that CI runs: placed, with scan chains stitched
 SLICE_PLACED := $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb
 
+# The slice's timing views are written from its constraints without input drivers, since the timing model would
+# count a clock port's driver into every arc.
+$(SLICE)/views.sdc: constraints/pcx_slice_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
 # equivalence of the placed slice with its rtl, from the real folder since the checker refuses links
 comma := ,
 quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
