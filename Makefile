@@ -14,7 +14,6 @@ include tools/tools.mk
 # kit: the first threshold voltage gives the flops and clock cells
 VT ?= LVT RVT
 vt_tag = $(patsubst %VT,%,$(1))
-first_vt := $(firstword $(VT))
 other_vt := $(wordlist 2,$(words $(VT)),$(VT))
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
 kit_libs = $(foreach vt,$(VT),$(addprefix $(lib_dir)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
