@@ -409,6 +409,10 @@ The die-port delays are fixed requirements. With 27 ps setup uncertainty the tim
      - 5,000 - 2,500 - 27
      - 2,473 ps
 
+The top's scan ports have 4 ns outside in ``shift`` mode. In ``func`` and ``ring`` modes they are given 100 ps
+outside on ``clk``, because the scan data pins of the flops are timed in every mode, which leaves the top
+889 - 27 - 100 - 150 = 612 ps from a scan die port to a slice scan pin.
+
 The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, and the stub's RC on
 M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the whole engine budget.
 
