@@ -50,7 +50,6 @@ module pcx_factor (
 
   logic [31:0] kept_next;
   logic        round_up_next;
-  logic [4:0]  position_next;
   logic [6:0]  whole_next;
   logic        whole_increment_next;
   logic        whole_double_next;
@@ -148,7 +147,6 @@ module pcx_factor (
   always_comb begin
     kept_next = factor;
     round_up_next = 1'b0;
-    position_next = position;
     whole_next = floor_whole;
     whole_increment_next = 1'b0;
     whole_double_next = 1'b0;
@@ -178,7 +176,7 @@ module pcx_factor (
   always_ff @(posedge clk) begin
     kept <= kept_next;
     round_up_first <= round_up_next;
-    position_first <= position_next;
+    position_first <= position;
     whole_first <= whole_next;
     whole_increment <= whole_increment_next;
     whole_double <= whole_double_next;
