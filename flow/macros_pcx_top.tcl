@@ -61,41 +61,95 @@ foreach row $slice_rows {
   }
 }
 
-# regions: sequencer and clock mux at the spine centre, station d beside slice d, ring station east
-proc region {name box patterns} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
+# combinational cells that feed a set of registers, back to other registers, ports and blocks
+proc fan_in_cone {registers} {
+  set cone {}
+  set frontier $registers
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          set cell [$driver getInst]
+          set master [$cell getMaster]
+          if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $cone $cell]} continue
+          dict set cone $cell 1
+          lappend next $cell
+        }
       }
     }
+    set frontier $next
   }
-  if {$members == 0} {
-    error "region $name: no cell matches $patterns"
-  }
-  puts "region $name: $members cells in $box"
+  return [dict keys $cone]
 }
 
+# regions: sequencer and clock mux at the spine centre, station d beside slice d, ring station east
 set middle [expr {$die_width / 2}]
 set centre_width [expr {$slice_width + $slice_channel}]
-region sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
-  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] [concat $sequencer_cells u_clock_mux.*]
+set regions [list sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
+  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] [concat $sequencer_cells u_clock_mux.*]]
 foreach row $slice_rows band [list [list [expr {$spine_top - $spine_third}] $spine_top] [list $spine_bottom [expr {$spine_bottom + $spine_third}]]] {
   foreach name $row {
     set destination [string range $name end end]
     set box [[$block findInst $name] getBBox]
-    region station$destination [list [expr {[$box xMin] / double($dbu)}] [lindex $band 0] \
+    lappend regions station$destination [list [expr {[$box xMin] / double($dbu)}] [lindex $band 0] \
       [expr {[$box xMax] / double($dbu)}] [lindex $band 1]] [list $station_prefix$destination.*]
   }
 }
-region ring_station [list $east_end 0 $die_width $die_height] $ring_station_cells
+lappend regions ring_station [list $east_end 0 $die_width $die_height] $ring_station_cells
+
+# buffers and inverters that a set of registers drives, as synthesis puts an inverter behind every QN
+proc output_repeaters {registers} {
+  set repeaters {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [string match {[BI][UN][FV]*} [[$cell getMaster] getName]]} {
+          lappend repeaters $cell
+        }
+      }
+    }
+  }
+  return $repeaters
+}
+
+# each region takes its registers by name, the logic that only they read and the inverters behind them
+set members {}
+set owners {}
+foreach {name box patterns} $regions {
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "region $name: no cell matches $patterns"
+  }
+  dict set members $name $registers
+  foreach cell [concat [fan_in_cone $registers] [output_repeaters $registers]] {
+    dict lappend owners $cell $name
+  }
+}
+dict for {cell names} $owners {
+  if {[llength [lsort -unique $names]] == 1 && [lsearch -exact [dict get $members [lindex $names 0]] $cell] < 0} {
+    dict lappend members [lindex $names 0] $cell
+  }
+}
+foreach {name box patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $members $name] {
+    $group addInst $inst
+  }
+  puts "region $name: [llength [dict get $members $name]] cells in $box"
+}
 
 save_stage

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # the scan enable is held by case analysis, so setup repair would take its tree apart
 set enable_nets [scan_enable_nets]

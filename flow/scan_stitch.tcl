@@ -52,10 +52,10 @@ proc clock_root {flop} {
   error "[$flop getName] has no clock"
 }
 
-# the second stage of a synchronizer, behind at most one buffer or inverter
+# the second stage of a synchronizer, behind at most four buffers or inverters
 proc sync_partner {flop} {
   set net [[$flop findITerm QN] getNet]
-  for {set hop 0} {$hop < 2 && $net ne "NULL"} {incr hop} {
+  for {set hop 0} {$hop < 5 && $net ne "NULL"} {incr hop} {
     set next NULL
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -72,20 +72,30 @@ proc sync_partner {flop} {
   error "synchronizer first stage [$flop getName] feeds no second stage"
 }
 
-proc centre {inst} {
+# a register's place as distance along the scan ports' edge and distance away from it
+proc place_from_ports {inst} {
+  global port_edge
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch $port_edge {
+    bottom { return [list $x $y] }
+    top    { return [list $x [expr {[$die yMax] - $y}]] }
+    left   { return [list $y $x] }
+    right  { return [list $y [expr {[$die xMax] - $x}]] }
+  }
 }
 
-# orders units up the west half of their strip and back down the east half, row band by row band,
-# so that each register's scan input is a short hop from the one before
+# orders units away from the ports along one half of their strip and back along the other, band by band,
+# so that each register's scan input is a short hop from the one before and the chain ends by its ports
 proc serpentine {units} {
   global scan_band_height
   set band [expr {round($scan_band_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set by_x [lsort -integer -index 0 $units]
-  set half [expr {[llength $by_x] / 2}]
+  set by_along [lsort -integer -index 0 $units]
+  set half [expr {[llength $by_along] / 2}]
   set order {}
-  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {increasing decreasing} {
+  foreach side [list [lrange $by_along 0 [expr {$half - 1}]] [lrange $by_along $half end]] direction {increasing decreasing} {
     set bands {}
     foreach unit $side {
       dict lappend bands [expr {[lindex $unit 1] / $band}] $unit
@@ -99,7 +109,7 @@ proc serpentine {units} {
   return $order
 }
 
-# cuts units into strips of equal register count, west to east
+# cuts units into strips of equal register count along the ports' edge
 proc strips {units count} {
   set total 0
   foreach unit $units {
@@ -160,6 +170,12 @@ proc drive_port {name net} {
   odb::dbNet_destroy $old
 }
 
+# the edge that holds the scan ports
+set die [$block getDieArea]
+set port_box [[lindex [[$block findBTerm "scan_in\[[lindex $scan_core_bits 0]\]"] getBPins] 0] getBBox]
+set port_edge [expr {[$port_box yMin] <= [$die yMin] ? "bottom" : [$port_box yMax] >= [$die yMax] ? "top" :
+  [$port_box xMin] <= [$die xMin] ? "left" : "right"}]
+
 # registers by clock domain, synchronizer stages kept in pairs
 set first_stages {}
 set second_stages {}
@@ -183,7 +199,7 @@ foreach inst [$block getInsts] {
     }
     lappend registers $partner
   }
-  dict lappend domains [clock_root $inst] [list {*}[centre $inst] $registers]
+  dict lappend domains [clock_root $inst] [list {*}[place_from_ports $inst] $registers]
 }
 foreach root [dict keys $domains] {
   puts "scan stitch: [llength [dict get $domains $root]] units on clock $root"

@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} {
     error "[$inst getName]: no SDF${edge}x${drive}_$suffix in the library"
   }
-  # the scan twin has two more pins, so it replaces the flop under the same name
+  # the scan twin has two more pins, so it replaces the flop under the same name and in the same region
   set instance_name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops"

@@ -38,6 +38,7 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.60
+set max_wire_length 150
 
 # scan
 set scan_core_clock clk
