@@ -128,15 +128,15 @@ module pcx_ingress
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic [BEAT_BITS-1:0] data;
+    logic [TAG_BITS-1:0]  entry_tag;
+
     pcx_clock_gate u_gate (
       .clk         (clk),
       .enable      (stash & (skid_write == i[0])),
       .test_enable (test_enable),
       .gated_clk   (skid_clk[i])
     );
-
-    logic [BEAT_BITS-1:0] data;
-    logic [TAG_BITS-1:0]  entry_tag;
 
     always_ff @(posedge skid_clk[i]) begin
       data <= in_data;
@@ -157,6 +157,8 @@ module pcx_ingress
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_beat
+    logic [BEAT_BITS-1:0] data;
+
     assign beat_load[b] = take & (beat == b[1:0]);
 
     pcx_clock_gate u_gate (
@@ -165,8 +167,6 @@ module pcx_ingress
       .test_enable (test_enable),
       .gated_clk   (beat_clk[b])
     );
-
-    logic [BEAT_BITS-1:0] data;
 
     always_ff @(posedge beat_clk[b]) begin
       data <= offer_data;
