@@ -219,8 +219,11 @@ been transferred. The slice counts beats from reset, so after a core reset the h
 of a patch.
 
 ``hull_ready`` is a register output. It is 0 while the core logic is in reset and rises within 8 core cycles after the
-release of ``rst_n``. It falls when the tag FIFO could not take one more patch. Beats that arrive in the cycles after
-it falls are held in a two-beat skid buffer, so a transfer is never lost.
+release of ``rst_n``. After that it is 1 while the slice has room. When beat 0 of a patch is transferred at the edge
+that ends cycle t while all 128 tag FIFO entries are held or reserved, ``hull_ready`` is still 1 in cycle t+1 and is 0
+from cycle t+2. The at most two beats transferred meanwhile wait in a skid buffer, so a transfer is never lost. Beats
+1 to 3 of a patch whose beat 0 got an entry never wait. When an entry is freed, the waiting beats are taken and
+``hull_ready`` returns to 1 within four core cycles of the pop that freed it.
 
 The tags of one engine must rise: for consecutive patches with tags p and t, (t - p) mod 65,536 lies in 1 to 32,767.
 A patch that breaks this rule is still accepted and queued, and bit 0 of the slice's ERRORS register is set. The first

@@ -83,8 +83,8 @@ Queue and record store
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Accepting beat 0 of a patch reserves one tag FIFO entry, whose index e also names the patch's record slot.
-``hull_ready`` falls when the free entries less the reservations would not hold one more patch, and the skid buffer
-takes the beats that arrive while the registered ready falls. A culled patch takes a tag FIFO entry with the cull flag set and writes no record, so its
+When a beat 0 arrives while every entry is held or reserved, that beat and at most one more wait in the skid buffer
+and the registered ``hull_ready`` falls. Beats 1 to 3 of a patch that has its entry never wait. A culled patch takes a tag FIFO entry with the cull flag set and writes no record, so its
 sequence number still retires in order.
 
 Record e keeps beats 0 and 1 (the west word) in the west SRAM pair and beats 2 and 3 (the east word) in the east
