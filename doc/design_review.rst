@@ -55,7 +55,8 @@ named in the testbench's run list but has not yet passed on the RTL.
      - medium
      - With 127 entries held, patch X is still in the factor stages, patch Y's beat 0 is accepted because X is not
        counted yet, and Y overwrites an entry.
-     - Beat 0 reserves a tag entry and a record slot, and ready falls on the free entries less the reservations.
+     - Beat 0 reserves a tag entry and its record slot. A beat 0 that finds every entry held or reserved waits in
+       the skid buffer, and ready falls.
      - ``review`` (planned): a slice held at 127 entries with the sequencer stalled and patches back to back.
    * - R7
      - medium
