@@ -84,19 +84,27 @@ proc fan_in_cone {registers} {
   return [dict keys $cone]
 }
 
-# regions: sequencer and clock mux at the spine centre, station d beside slice d, ring station east
+# the core clock root sits at the spine centre, where the trunk along the spine starts
 set middle [expr {$die_width / 2}]
-set centre_width [expr {$slice_width + $slice_channel}]
-set regions [list sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
-  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] [concat $sequencer_cells u_clock_mux.*]]
-foreach row $slice_rows band [list [list [expr {$spine_top - $spine_third}] $spine_top] [list $spine_bottom [expr {$spine_bottom + $spine_third}]]] {
-  foreach name $row {
-    set destination [string range $name end end]
-    set box [[$block findInst $name] getBBox]
-    lappend regions station$destination [list [expr {[$box xMin] / double($dbu)}] [lindex $band 0] \
-      [expr {[$box xMax] / double($dbu)}] [lindex $band 1]] [list $station_prefix$destination.*]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set mux [$block findInst $clock_mux_cell]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $spine_middle * $dbu && $spine_middle * $dbu < [$box yMax]} {
+    set site_width [[$row getSite] getWidth]
+    $mux setOrient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
+    $mux setLocation [expr {round($middle * $dbu / $site_width) * $site_width}] [$box yMin]
+    $mux setPlacementStatus FIRM
+    break
   }
 }
+
+# regions: sequencer in the middle third of the spine, ring station east. The crossbar stations are left to the
+# placer, which gathers them at the spine centre: fenced beside their slices, each source bit ran 620 um to its
+# farthest station in one cycle and missed by 300 ps.
+set centre_width [expr {$slice_width + $slice_channel}]
+set regions [list sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
+  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] $sequencer_cells]
 lappend regions ring_station [list $east_end 0 $die_width $die_height] $ring_station_cells
 
 # buffers and inverters that a set of registers drives, as synthesis puts an inverter behind every QN

@@ -19,7 +19,7 @@ set spine_height 60.0
 set macro_halo_x 5.0
 set macro_halo_y 5.0
 set sequencer_cells {u_sequencer.*}
-set station_prefix u_crossbar.u_station
+set clock_mux_cell u_clock_mux.u_mux
 set ring_station_cells {u_ring_node.*}
 
 # pins
