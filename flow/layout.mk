@@ -6,6 +6,14 @@ pcx_slice_pins_SCRIPT = flow/pins_pcx_slice.tcl
 pcx_slice_pdn_SCRIPT = flow/pdn_pcx_slice.tcl
 $(foreach stage,$(pcx_slice_STAGES),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice)))
 
+pcx_top_STAGES = floorplan macros pins taps scan_swap pdn place_global scan_stitch place_detail
+pcx_top_macros_SCRIPT = flow/macros_pcx_top.tcl
+pcx_top_pins_SCRIPT = flow/pins_pcx_top.tcl
+pcx_top_pdn_SCRIPT = flow/pdn_pcx_top.tcl
+$(foreach stage,$(pcx_top_STAGES),$(eval pcx_top_$(stage)_INPUTS = $(call layout_settings,pcx_top)))
+pcx_top_floorplan_INPUTS += build/pcx_slice/pcx_slice.lef build/pcx_slice/pcx_slice_slow.lib
+pcx_top_PICTURE_LEFS = build/pcx_slice/pcx_slice.lef
+
 # pictures of a placed level: cells, pins and blockages, and estimated congestion
 .PHONY: pcx_slice-pictures pcx_top-pictures
 pcx_slice-pictures pcx_top-pictures: %-pictures: build/%/place_detail.odb
@@ -19,10 +27,3 @@ pcx_slice-place_report pcx_top-place_report: %-place_report: build/%/place_detai
 	DESIGN_NAME=$* STAGE_INPUT=build/$*/place_detail.odb SDC_FILE=$($*_SDC) \
 	  LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \
 	  $(PNR) -exit flow/place_report.tcl > build/$*/place_report.log 2>&1 || { tail -n 40 build/$*/place_report.log; false; }
-
-pcx_top_STAGES = floorplan macros pins taps scan_swap pdn place_global scan_stitch place_detail
-pcx_top_macros_SCRIPT = flow/macros_pcx_top.tcl
-pcx_top_pins_SCRIPT = flow/pins_pcx_top.tcl
-pcx_top_pdn_SCRIPT = flow/pdn_pcx_top.tcl
-$(foreach stage,$(pcx_top_STAGES),$(eval pcx_top_$(stage)_INPUTS = $(call layout_settings,pcx_top)))
-pcx_top_PICTURE_LEFS = build/pcx_slice/pcx_slice.lef
