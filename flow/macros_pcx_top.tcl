@@ -61,29 +61,6 @@ foreach row $slice_rows {
   }
 }
 
-# combinational cells that feed a set of registers, back to other registers, ports and blocks
-proc fan_in_cone {registers} {
-  set cone {}
-  set frontier $registers
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach driver [[$iterm getNet] getITerms] {
-          set cell [$driver getInst]
-          set master [$cell getMaster]
-          if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $cone $cell]} continue
-          dict set cone $cell 1
-          lappend next $cell
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict keys $cone]
-}
-
 # the core clock root sits at the spine centre, where the trunk along the spine starts
 set middle [expr {$die_width / 2}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
@@ -99,13 +76,28 @@ foreach row [$block getRows] {
   }
 }
 
-# regions: sequencer in the middle third of the spine, ring station east. The crossbar stations are left to the
-# placer, which gathers them at the spine centre: fenced beside their slices, each source bit ran 620 um to its
-# farthest station in one cycle and missed by 300 ps.
-set centre_width [expr {$slice_width + $slice_channel}]
-set regions [list sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
-  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] $sequencer_cells]
-lappend regions ring_station [list $east_end 0 $die_width $die_height] $ring_station_cells
+# combinational cells that feed a set of registers, back to other registers, ports and blocks, clocks aside
+proc fan_in_cone {registers} {
+  set cone {}
+  set frontier $registers
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          set cell [$driver getInst]
+          set master [$cell getMaster]
+          if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $cone $cell]} continue
+          dict set cone $cell 1
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $cone]
+}
 
 # buffers and inverters that a set of registers drives, as synthesis puts an inverter behind every QN
 proc output_repeaters {registers} {
@@ -123,6 +115,14 @@ proc output_repeaters {registers} {
   }
   return $repeaters
 }
+
+# regions: sequencer in the middle third of the spine, ring station east. The crossbar stations are left to the
+# placer, which gathers them at the spine centre: fenced beside their slices, each source bit ran 620 um to its
+# farthest station in one cycle and missed by 300 ps.
+set centre_width [expr {$slice_width + $slice_channel}]
+set regions [list sequencer [list [expr {$middle - $centre_width}] [expr {$spine_bottom + $spine_third}] \
+  [expr {$middle + $centre_width}] [expr {$spine_top - $spine_third}]] $sequencer_cells]
+lappend regions ring_station [list $east_end 0 $die_width $die_height] $ring_station_cells
 
 # each region takes its registers by name, the logic that only they read and the inverters behind them
 set members {}
