@@ -9,6 +9,7 @@ set middle [expr {$die_width / 2}]
 # engine ports straight over their slice's engine pins: north row up, south row down
 set north {}
 set south {}
+set engines [llength [concat {*}$slice_rows]]
 set engine 0
 foreach row $slice_rows edge {top bottom} {
   foreach name $row {
@@ -18,7 +19,7 @@ foreach row $slice_rows edge {top bottom} {
       if {![regexp {^([a-z_]+)(?:\[([0-9]+)\])?$} $pin -> base bit]} continue
       if {![string match hull_* $base] && ![string match tess_* $base]} continue
       set width [llength [get_ports -quiet "$base\[*\]"]]
-      set port [expr {$bit eq "" ? "$base\[$engine\]" : "$base\[[expr {$width / 8 * $engine + $bit}]\]"}]
+      set port [expr {$bit eq "" ? "$base\[$engine\]" : "$base\[[expr {$width / $engines * $engine + $bit}]\]"}]
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       if {$edge eq "top"} {
@@ -39,11 +40,18 @@ lappend north [list clk [expr {$channel_middle - 0.5}]] [list rst_n [expr {$chan
 place_edge top $pin_layer_horizontal_edge $north
 place_edge bottom $pin_layer_horizontal_edge $south
 
-# ring: input and clocks beside the top ring station, output beside slice 7's ring pins
+# ring: input and clocks beside the top ring station, output level with the last slice's ring output
 set spine_bottom [expr {[[[$block findInst [lindex $slice_rows 1 0]] getBBox] yMax] / double($dbu)}]
 set spine_top [expr {[[[$block findInst [lindex $slice_rows 0 0]] getBBox] yMin] / double($dbu)}]
+set last_station [$block findInst [lindex $slice_rows end end]]
+set ring_out_heights {}
+foreach iterm [$last_station getITerms] {
+  if {[string match {ring_out*} [[$iterm getMTerm] getName]]} {
+    lappend ring_out_heights [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
+  }
+}
 set east [spread [bus_ports {ring_in ring_clk ring_rst_n}] $spine_bottom $spine_top]
-lappend east {*}[spread [bus_ports ring_out] [expr {$spine_bottom - 20}] $spine_bottom]
+lappend east {*}[spread [bus_ports ring_out] [tcl::mathfunc::min {*}$ring_out_heights] [tcl::mathfunc::max {*}$ring_out_heights]]
 place_edge right $pin_layer_vertical_edge $east
 
 # scan and test: north slices' chains above the spine, south slices' below, the top's own and the modes in between
