@@ -560,7 +560,9 @@ sends the response in the first cycle in which its input carries an idle flit.
    * - data
      - Read data for a read, the write data for a write, 0 in an error response
 
-A write answered with error = 0 has been performed. The top station answers a request for stations 9 to 15 with an
+A response leaves ``ring_out`` at most 24 ``ring_clk`` cycles after its request was sampled from ``ring_in``, when
+no reset intervenes. Nine of them are the stations, and the rest is the crossing to the core and back, which is
+longest in ``ring`` mode. A write answered with error = 0 has been performed. The top station answers a request for stations 9 to 15 with an
 error response at once. An error response is sent for:
 
 * an unmapped address,
