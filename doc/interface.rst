@@ -441,8 +441,9 @@ Ranking
 Outstanding work W[d] (WORK_d) is 0 after reset. It grows by the head's work at a grant to d and shrinks by the same
 amount at each ``egress_taken`` pulse of d, oldest record first. Destinations are ranked by ascending W. Equal values
 are ranked by cyclic order starting from the destination after the one last granted. The ranking is registered, so the
-decision in cycle t uses the W values and the last granted destination as they stood at the start of cycle t-1. A
-grant in cycle t-1 therefore first affects the ranking in cycle t+1.
+decision in cycle t uses the W values and the last granted destination as they stood at the start of cycle t-1. W
+takes in a grant one cycle after it, so a grant in cycle t changes the tie order from cycle t+2 and the W order from
+cycle t+3.
 
 The testbench checks the outcome of the ranking, not each choice: every record goes to an enabled destination, no
 destination receives two grants within four cycles, and at light load no destination receives more than twice its
@@ -452,7 +453,8 @@ Record credits
 ~~~~~~~~~~~~~~
 
 Each destination starts with ``EGRESS_BEATS`` / 4 = 3 record credits (CREDITS_d). A grant to d takes one, and each
-``egress_free`` pulse of slice d, registered at the sequencer, returns one. The count stays in 0 to 3.
+``egress_free`` pulse of slice d, registered at the sequencer, returns one. A credit returned in this way can be
+spent in the cycle after its pulse is registered. The count stays in 0 to 3.
 
 Delivery
 ~~~~~~~~
@@ -713,15 +715,16 @@ has no side effect. A write of 1 to an RW1C bit clears it, and a write of 0 leav
 Forced retire and sequence rewrite
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to RETIRE_HEAD with [2:0] = e takes effect in the core cycle in which the write is performed, if slice e's
-registered head is valid, slice e is not masked and the sequencer does not pop slice e in that cycle. Slice e is then
-popped with ``pop_cull`` = 1. It drops the entry and frees its record slot, whether the entry was live or culled, and
-sends nothing. FORCED_RETIRES grows by one. ``next_seq``, RETIRED, the credits and W are unchanged. Otherwise the
-write has no effect. In both cases the response is normal.
+A write to RETIRE_HEAD with [2:0] = e reaches the sequencer one core cycle after it is performed. It acts in the
+first cycle from then on in which slice e is not masked. If slice e's registered head is valid in that cycle, slice e
+is popped with ``pop_cull`` = 1 and is not matched for a grant in that cycle. It drops the entry and frees its record
+slot, whether the entry was live or culled, and sends nothing. FORCED_RETIRES grows by one. ``next_seq``, RETIRED,
+the credits and W are unchanged. If the head is not valid then, the write has no effect. In both cases the response
+is normal.
 
-A write to NEXT_SEQ sets ``next_seq`` to the written value in the core cycle in which the write is performed. A grant
-or retire decided in the same cycle is still carried out, but ``next_seq`` takes the written value and not its
-successor. Pops issued before the write complete normally.
+A write to NEXT_SEQ reaches the sequencer one core cycle after it is performed. In that cycle no head is matched,
+and ``next_seq`` takes the written value. Pops issued before complete normally, and a popped head cannot be taken
+again, because its slice is masked.
 
 These two writes recover from a missing or repeated sequence number. HEAD_e shows which slice holds the late head.
 
@@ -866,10 +869,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The bit stays set.
    * - A ring write to DEST_ENABLE during traffic
      - Applies to the decisions after the cycle of the write. Grants already made complete.
-   * - RETIRE_HEAD of slice e and a pop of slice e in the same cycle, or within three cycles after one
-     - The pop wins and the write has no effect.
+   * - RETIRE_HEAD of slice e within three cycles after a pop of slice e
+     - The forced retire waits until the slice is no longer masked and then acts on the new head, if it is valid.
+   * - RETIRE_HEAD of slice e in a cycle in which slice e's head would be granted or retired
+     - The forced retire wins, and the head is dropped without a record.
    * - A NEXT_SEQ write and a grant or retire in the same cycle
-     - Both happen and ``next_seq`` takes the written value.
+     - The write wins. No head is matched in that cycle, and ``next_seq`` takes the written value.
    * - A NEXT_SEQ write with grants in flight
      - The records already granted are delivered. A popped head cannot be taken again, because its slice is masked.
    * - A ``tess_credit`` pulse in a cycle in which a beat is sent

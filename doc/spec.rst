@@ -177,8 +177,8 @@ Cycle  Step
 =====  ======================================================================================
 9      Beat 3 leaves the egress buffer into the ``tess_data`` register
 10     ``egress_free`` registered at the slice output
-11     ``egress_free`` registered at the sequencer, credit count updated
-12     Credit available to the grant decision
+11     ``egress_free`` registered at the sequencer input
+12     Returned credit usable by the grant decision
 =====  ======================================================================================
 
 A credit spent in cycle 0 can therefore be spent again in cycle 12, which makes the loop L = 12 cycles. This holds
