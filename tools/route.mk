@@ -1,0 +1,7 @@
+layout_checks_cts = placement clocked
+layout_checks_route_global = placement
+layout_checks_route_detail = placement routed antennas
+layout_checks_final = placement routed antennas power_grid timed
+
+# clock tree and routing stages load both corners
+$(foreach stage,cts route_global route_detail final,$(eval build/pcx_slice/$(stage).odb: layout_hook = tools/route_stage.tcl))
