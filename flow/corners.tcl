@@ -1,0 +1,40 @@
+# Loads a stage with the slow and the fast libraries side by side, so that repair sees setup and hold where each
+# is tightest. Macros with one view take a renamed copy of it at the fast corner, as a library is read once.
+proc load_stage_corners {} {
+  global block_lefs block_libs
+  define_corners slow fast
+
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(LEF_FILES) $block_lefs] {
+    read_lef $lef
+  }
+
+  set macro_libs {}
+  foreach lib $::env(LIB_FILES) {
+    if {$lib ni $::env(SLOW_LIB_FILES)} {
+      lappend macro_libs $lib
+    }
+  }
+  foreach lib [concat $::env(SLOW_LIB_FILES) $macro_libs $block_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+  foreach lib $block_libs {
+    read_liberty -corner fast [string map {_slow. _fast.} $lib]
+  }
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+  read_db $::env(STAGE_INPUT)
+  read_sdc $::env(SDC_FILE)
+  set_wire_estimates
+}
+
+# setup and hold over both corners
+proc report_slack {} {
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+}

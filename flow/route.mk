@@ -1,0 +1,54 @@
+include tools/route.mk tools/simulation.mk
+
+backend_stages = cts route_global route_detail final
+pcx_slice_STAGES += $(backend_stages)
+
+# the SRAM has one view, so the fast corner reads it again under another library name
+fast_macro_lib = $(SLICE)/fast/$(SRAM).lib
+$(fast_macro_lib): $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed 's/^library *( *$(SRAM) *)/library ($(SRAM)_fast)/' $< > $@
+
+$(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
+$(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+
+# gds: the kit's cell layouts merged into the routed design, cells kept as instances
+CELL_GDS_FILES := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(SLICE)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF_FILES) $(SRAM_LEF)" -rd gds="$(CELL_GDS_FILES)" -rd empty_allowed=$(SRAM) \
+	  -rd out=$@ > $(SLICE)/final_gds.log 2>&1 || { tail -n 20 $(SLICE)/final_gds.log; false; }
+
+# views for the top: abstract, and one timing view for each corner, each from a session with that corner alone
+view_env = DESIGN_NAME=pcx_slice STAGE_INPUT=$(SLICE)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)"
+
+$(SLICE)/pcx_slice.lef: $(SLICE)/final.odb flow/abstract.tcl
+	$(view_env) LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" VIEW=$@ \
+	  $(PNR) -exit flow/abstract.tcl > $(SLICE)/abstract.log 2>&1 || $(call log_tail,$(SLICE)/abstract.log)
+
+corner_libs_slow = $(SLOW_LIB_FILES)
+corner_libs_typical = $(TYPICAL_LIB_FILES)
+corner_libs_fast = $(FAST_LIB_FILES)
+
+$(SLICE)/pcx_slice_%.lib: $(SLICE)/final.odb $(SLICE)/views.sdc flow/timing_view.tcl
+	$(view_env) LIB_FILES="$(corner_libs_$*) $(SRAM_LIB)" SDC_FILE=$(SLICE)/views.sdc SPEF_FILE=$(SLICE)/final.spef VIEW=$@ \
+	  $(PNR) -exit flow/timing_view.tcl > $(SLICE)/view_$*.log 2>&1 || $(call log_tail,$(SLICE)/view_$*.log)
+
+.PHONY: pcx_slice-gds pcx_slice-views
+pcx_slice-gds: $(SLICE)/final.gds
+pcx_slice-views: $(SLICE)/pcx_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pcx_slice_$(corner).lib)
+
+# routed picture
+.PHONY: pcx_slice-route_picture
+pcx_slice-route_picture: $(SLICE)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final.png \
+	  openroad -exit flow/picture.tcl > $(SLICE)/final_picture.log 2>&1
+
+# gate-level checks of the routed slice in the simulator: every scan chain shifted, control outputs known after reset
+.PHONY: scan-shift-slice reset-slice
+scan-shift-slice: $(SLICE)/final.odb
+	SIMULATE="$(GATE_SIM)" python3 scripts/scan_shift.py --netlist $(SLICE)/final.v --chains $(SLICE)/scan_chains.txt \
+	  --work $(SLICE)/scan_shift
+reset-slice: $(SLICE)/final.odb
+	SIMULATE="$(GATE_SIM)" python3 scripts/reset_check.py --netlist $(SLICE)/final.v --work $(SLICE)/reset
