@@ -410,8 +410,9 @@ The die-port delays are fixed requirements. With 27 ps setup uncertainty the tim
      - 2,473 ps
 
 The top's scan ports have 4 ns outside in ``shift`` mode. In ``func`` and ``ring`` modes they are given 100 ps
-outside on ``clk``, because the scan data pins of the flops are timed in every mode, which leaves the top
-889 - 27 - 100 - 150 = 612 ps from a scan die port to a slice scan pin.
+outside on ``clk``, because the scan data pins of the flops are timed in every mode. That leaves the top
+889 - 27 - 100 - 262 = 500 ps from a ``scan_in`` die port to a slice pin, and 889 - 27 - 100 - 150 = 612 ps from a
+slice pin to a ``scan_out`` die port.
 
 The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, and the stub's RC on
 M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the whole engine budget.
@@ -419,8 +420,10 @@ M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the whole 
 Spine paths
 ~~~~~~~~~~~
 
-A slice output register drives its pin within 150 ps, and a slice input pin reaches its register within 150 ps. The
-top has the rest of the cycle for the spine wire and logic. Hand estimates at SS use repeated M4 wire at about
+A slice output register drives its pin within 150 ps, and a slice input pin reaches its register within 262 ps. The
+top has the rest of the cycle for the spine wire and logic. The inputs get the larger share because the hold
+buffers that a minimum input delay of 0 ps needs at the fast corner cost about 90 ps at SS. In the first routed slice,
+inputs with a 150 ps share missed setup by up to 23 ps for that reason. Hand estimates at SS use repeated M4 wire at about
 0.5 ps/um (M4 has 20.3 Ohm/um and 0.189 fF/um). The station logic figure is from a synthesis of the crossbar alone
 at SS, from its input pins to the station register.
 
@@ -435,14 +438,18 @@ at SS, from its input pins to the station register.
      - about 630 um
      - wire 315, select and 8-way AND-OR 255, setup 20, total 590 ps
      - 712 ps
-   * - Sequencer register to ``pop_*``, and ``head_*`` or ``egress_*`` to sequencer register
+   * - ``head_*`` or ``egress_*`` to the sequencer register
      - about 470 um
      - wire 235, setup 20, total 255 ps
      - 712 ps
+   * - Sequencer register to ``pop_*``
+     - about 470 um
+     - clock to output 60, wire 235, total 295 ps
+     - 600 ps
    * - Station register to ``xbar_in_*``
      - under 100 um
      - clock to output 60, wire 50, total 110 ps
-     - 712 ps
+     - 600 ps
 
 The 630 um is three slice pitches of 190.036 um along the spine plus one crossing of the spine to the south row. The
 470 um is the Manhattan distance of about 405 um from the crossbar pins of an end slice to the spine centre plus an
@@ -495,8 +502,8 @@ has a 5 ns period and every delay keeps its value in ps.
    * - ``pop_*``, ``xbar_in_*``, ``rst_n``
      - in
      - ``clk``
-     - 712 ps
-     - 150 ps
+     - 600 ps
+     - 262 ps
    * - ``ring_in``, ``ring_rst_n``
      - in
      - ``ring_clk``
@@ -510,10 +517,15 @@ has a 5 ns period and every delay keeps its value in ps.
    * - ``slice_id``
      - in
      - ``clk``
-     - 712 ps
-     - 150 ps
-   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func`` and ``ring`` modes
-     - in, out
+     - 100 ps
+     - 762 ps
+   * - ``scan_in[7:0]`` in ``func`` and ``ring`` modes
+     - in
+     - ``clk``
+     - 600 ps
+     - 262 ps
+   * - ``scan_out[7:0]`` in ``func`` and ``ring`` modes
+     - out
      - ``clk``
      - 712 ps
      - 150 ps
@@ -530,7 +542,8 @@ has a 5 ns period and every delay keeps its value in ps.
 
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. ``slice_id`` is a tie at the top
 and is timed on ``clk`` alone, because a second clock would place its path into the core registers under the bound
-of the clock crossing. The scan ports keep a budget in ``func`` and ``ring`` modes, since the scan data pins of the
+of the clock crossing. It also reaches the ring station's register, and its delay of 100 ps keeps that path, counted
+from the mean clock arrival of about 210 ps, inside the crossing bound of 889 ps. The scan ports keep a budget in ``func`` and ``ring`` modes, since the scan data pins of the
 flops are timed there too. Every slice input is driven by
 BUFx4_ASAP7_75t_R, as the die ports are, and every slice output is loaded with 6 fF, which is the 5 fF die port load
 and the stub, or the first spine repeater and its wire.
