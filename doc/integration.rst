@@ -31,8 +31,12 @@ Clocks
 The engine port budgets count from the mean arrival of the block's clock at its port registers, the boundary
 registers of the slices. The chip must therefore clock the hull stages' and tessellators' port registers with the same
 arrival, measured from the block's ``clk`` port in ``func`` mode and from its ``ring_clk`` port in ``ring`` mode. An
-engine clocked earlier than this takes the difference out of the block's 284 ps delivery budget. The arrival figure
-comes from the block's clock tree run, which has not been made yet, so no figure is given here.
+engine clocked earlier than this takes the difference out of the block's 284 ps delivery budget.
+
+The arrival is the top's clock tree delay from the ``clk`` port to a slice's ``clk`` pin plus the slice's own
+insertion delay. The sign-off run of the first routed slice gives the slice's part as a mean of 210 ps at SS, 155 ps
+at typical and 126 ps at FF. The top's part comes from the top's clock tree run, which has not been made yet, so the
+full figure is not given here.
 
 Resets
 ------
