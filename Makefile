@@ -131,8 +131,8 @@ stage_chain = $(eval previous := $(2))$(foreach stage,$($(1)_STAGES),$(eval $(ca
 $(call stage_chain,pcx_slice,$(SLICE)/synth.v)
 $(call stage_chain,pcx_top,$(TOP)/synth.v)
 
-# the last stage of the slice that CI runs: placed, with scan chains stitched
-SLICE_PLACED := $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb
+# the slice stage that CI runs to: placed, with scan chains stitched
+SLICE_PLACED := $(SLICE)/place_detail.odb
 
 # The slice's timing views are written from its constraints without input drivers, since the timing model would
 # count a clock port's driver into every arc.

@@ -46,12 +46,12 @@ set spine_out [get_ports {head_valid head_tag[*] head_cull head_work[*] xbar_out
 set_output_delay {*}$core -max 712 $spine_out
 set_output_delay {*}$core -min 0 $spine_out
 set spine_in [get_ports {pop_valid pop_cull pop_dest[*] xbar_in_valid xbar_in_data[*] rst_n}]
-set_input_delay {*}$core -max 712 $spine_in
+set_input_delay {*}$core -max 600 $spine_in
 set_input_delay {*}$core -min 0 $spine_in
 
-# scan ports carry data only in shift, and take the spine's budget here so that no endpoint is left untimed
+# scan ports carry data only in shift, and take the spine's budgets here so that no endpoint is left untimed
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 712 $core_chains
+set_input_delay {*}$core -max 600 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 712 $core_chain_ends
@@ -68,8 +68,9 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 3000 [get_ports ring_out[*]]
 set_output_delay {*}$ring -min 0 [get_ports ring_out[*]]
 
-# slice_id is tied at the top, so one clock serves both domains that read it
-set_input_delay {*}$core -max 712 [get_ports slice_id[*]]
+# slice_id is tied at the top, so one clock serves both domains that read it. Its short delay keeps the path into
+# the ring station, counted from the mean clock arrival, inside the bound of the clock crossing.
+set_input_delay {*}$core -max 100 [get_ports slice_id[*]]
 set_input_delay {*}$core -min 0 [get_ports slice_id[*]]
 
 # ring handshake

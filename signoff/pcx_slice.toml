@@ -41,9 +41,14 @@ modes = ["func", "ring"]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["pop_valid", "pop_cull", "pop_dest", "xbar_in_valid", "xbar_in_data", "rst_n", "slice_id", "scan_in"]
+name = ["pop_valid", "pop_cull", "pop_dest", "xbar_in_valid", "xbar_in_data", "rst_n", "scan_in"]
 modes = ["func", "ring"]
-input_ns = [0.0, 0.712]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "slice_id"
+modes = ["func", "ring"]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["head_valid", "head_tag", "head_cull", "head_work", "xbar_out_valid", "xbar_out_dest", "xbar_out_data", "egress_free", "egress_taken", "scan_out"]
