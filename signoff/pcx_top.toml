@@ -39,3 +39,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
+reason = "the raw resets are asynchronous outside pins, each synchronized once by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_toggle", "u_ring_node.request_toggle"]
+reason = "the toggles of the top ring station's request and acknowledge handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_top.stage", "u_ring_reset_top.stage"]
+reason = "each domain's internal reset enters the other domain's side of the ring station through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_wdata"]
+to = ["u_ring_node.reg_write", "u_ring_node.reg_addr", "u_ring_node.reg_wdata"]
+reason = "the request stays still in the ring domain until the core side has seen the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
+to = ["u_ring_node.response_rdata", "u_ring_node.response_error"]
+reason = "read data and status stay still in the core domain until the ring side has seen the synchronized acknowledge toggle"
