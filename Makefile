@@ -163,6 +163,20 @@ early-slice: $(SLICE_PLACED)
 early-top: $(TOP)/synth.v
 	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
 
+# Full sign-off, level by level: the slice from RTL to GDS and its views, then the top, which reads those views, so
+# each level runs in a make of its own.
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+
+signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds pcx_slice-views
+	signoff run signoff/pcx_slice.toml
+	$(MAKE) scan-shift-slice reset-slice
+
+signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb
+	signoff run signoff/pcx_top.toml
+
 # protocol models
 .PHONY: model
 model:
