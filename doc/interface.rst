@@ -719,8 +719,8 @@ A write to RETIRE_HEAD with [2:0] = e reaches the sequencer one core cycle after
 first cycle from then on in which slice e is not masked. If slice e's registered head is valid in that cycle, slice e
 is popped with ``pop_cull`` = 1 and is not matched for a grant in that cycle. It drops the entry and frees its record
 slot, whether the entry was live or culled, and sends nothing. FORCED_RETIRES grows by one. ``next_seq``, RETIRED,
-the credits and W are unchanged. If the head is not valid then, the write has no effect. In both cases the response
-is normal.
+the credits and W are unchanged. If the head is not valid then, the write has no effect. A second RETIRE_HEAD that
+arrives while one is waiting replaces it. In every case the response is normal.
 
 A write to NEXT_SEQ reaches the sequencer one core cycle after it is performed. In that cycle no head is matched,
 and ``next_seq`` takes the written value. Pops issued before complete normally, and a popped head cannot be taken
@@ -759,6 +759,11 @@ The hull stages and tessellators share ``rst_n`` with the block. After a core re
 and tags restart at sequence number 0, and every tessellator buffer is empty. A core reset alone makes ring accesses to
 core registers return error responses until the first permitted access below. A ring reset alone drops the access in
 flight without a response and leaves core traffic untouched.
+
+A reset takes effect behind the ports at most 8 edges of its clock after the raw input falls, after its synchronizer
+and distribution. Until then the ports behave as without the reset. A ring response that leaves ``ring_out`` before
+``ring_clk`` edge 8 after ``ring_rst_n`` falls belongs to an access that finished before the reset, and from edge 8
+until the release ``ring_out`` is all zero.
 
 Minimum length
 ~~~~~~~~~~~~~~

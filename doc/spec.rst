@@ -195,6 +195,79 @@ credits. At least 12 credits are therefore free in any cycle, and they belong to
 three destinations are inside their three-cycle exclusion, so a grant is always possible while the tessellators keep
 up. With four beats (8 credits in all) the block could not hold one patch per cycle.
 
+Protocol models
+---------------
+
+The ordering and credit protocol is checked by two Murphi models in ``model/murphi``, which ``make model`` runs with
+Rumur outside CI. Each configuration must finish within five minutes.
+
+The message model (``pcx_messages.m``) treats hull patches, head reports, pops, crossbar beats, tessellator beats and
+credits, ``egress_free`` and ``egress_taken`` as messages delivered in any order. A message that its receiver does not
+expect in its present state is an error. Each run hands out three sequence numbers and ends with a reset once every
+record has been taken, so a state from which nothing can fire is a deadlock.
+
+The cycle model (``pcx_sequencer.m``) advances the sequencer, the slices' port registers and the crossbar stations by
+one core cycle per step. It holds the registered heads, the slice mask, the one-hot match, the exclusion window, the
+record credits, the work FIFOs and the registered ranking as this specification states them. It checks that sequence
+numbers are popped in order, that every pop takes the head that was granted, that no crossbar station sees two
+sources in a cycle, that no egress buffer is written while full, and that the work FIFOs neither overflow nor
+underflow. In the traffic configuration, stopping the hull stages and letting the tessellators take every record must
+empty the model from every state. A second configuration adds up to two disturbances per run: a NEXT_SEQ write of the last or the next number, a
+RETIRE_HEAD, or a repeated or skipped hull tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case found
+     - Outcome without the rule
+     - Rule
+   * - RETIRE_HEAD of slice e reaches the sequencer one to three cycles after a pop of e
+     - The stale head register is taken again, and slice e is popped twice and loses its next entry
+     - The forced retire waits until slice e is no longer masked, and wins over a grant of e in that cycle
+   * - NEXT_SEQ is rewritten to the number just retired, and the write takes effect one or two cycles after the pop
+     - The stale head matches again and its slice is popped twice
+     - A slice is masked in the three cycles after every pop, and no head is matched in the cycle of the write
+   * - A pop reaches a slice whose send register still holds beats of its last record
+     - Two records would share the slice's crossbar bus
+     - None needed, because the head loop of four cycles equals the four beats of a record
+
+The mask covers exactly the three cycles in which the sequencer's head register still holds the popped entry, so it
+costs no throughput. Each case is a directed case of the testbench run ``murphi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration of ``make model``, four threads
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 29,598,430
+     - 83 s
+     - No error
+   * - Cycle model, traffic
+     - 6,629,640
+     - 79 s
+     - No error
+   * - Cycle model, disturbances
+     - 12,358,914
+     - 121 s
+     - No error
+   * - Cycle model, disturbances, no slice mask
+     - 1,481
+     - 0 s
+     - Fails as it must (slice popped twice)
+
+The models are cut down to finish in time and leave out the following. The cycle model has two slices (three did not
+finish within five minutes), two destinations, 3-bit tags, one queue entry per slice with refill in the pop cycle,
+two record credits per destination, one record in each tessellator, and live patches of work 1 or 2. Its
+destinations are kept per record: the egress buffer frees a whole record as soon as the tessellator has room, and the
+tessellator takes it at any later cycle. DEST_ENABLE stays all ones, tags reach the queues in sequence order, and the
+core reset only ends a disturbed run. In the disturbance configuration the tessellators take each record at once and
+the hull stages send at most two more patches after the first disturbance. The message model has no timing, so it
+keeps the exclusion window as the station's report that a record has passed and lets a pop wait for the slice's send
+to finish. It has no ring, no DEST_ENABLE and no resets, and it ranks by outstanding records alone.
+
 Clocks, resets and modes
 ------------------------
 
