@@ -1,5 +1,3 @@
-include tools/route.mk tools/simulation.mk
-
 backend_stages = cts route_global route_detail final
 pcx_slice_STAGES += $(backend_stages)
 
@@ -11,6 +9,7 @@ $(fast_macro_lib): $(SRAM_LIB)
 
 $(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
 $(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+include tools/route.mk tools/simulation.mk
 
 # gds: the kit's cell layouts merged into the routed design, cells kept as instances
 CELL_GDS_FILES := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
