@@ -67,9 +67,7 @@ foreach net $enable_nets {
   $net setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 10
-# Hold repair may spend setup slack here. slice_id also feeds the ring station's copy, whose crossing bound it misses
-# as constrained, and without the option its hold into the core copy stayed 14 ps short.
-repair_timing -hold -max_buffer_percent 40 -allow_setup_violations
+repair_timing -hold -max_buffer_percent 40
 foreach net $enable_nets {
   $net setDoNotTouch 0
 }
