@@ -5,7 +5,7 @@ set die_width 858.0
 set die_height 286.0
 set core_margin 0.27
 set aspect_ratio 3:1
-set utilization_target 66
+set utilization_target 65
 set utilization_tolerance 6
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
