@@ -91,6 +91,8 @@ module pcx_sequencer
   logic [WORK_BITS-1:0]        fifo_entry [ENGINES][FIFO_DEPTH];
   logic [POINTER_BITS-1:0]     fifo_write [ENGINES];
   logic [POINTER_BITS-1:0]     fifo_read [ENGINES];
+  logic [POINTER_BITS-1:0]     fifo_count [ENGINES];
+  logic [WORK_BITS-1:0]        fifo_head [ENGINES];
   logic [OUTSTANDING_BITS-1:0] outstanding [ENGINES];
 
   always_ff @(posedge clk) begin
@@ -312,6 +314,29 @@ module pcx_sequencer
     end
   end
 
+  // the oldest entry is kept in its own register, so the W update reads no pointer
+  always_comb begin
+    for (int d = 0; d < ENGINES; d++) begin
+      fifo_count[d] = fifo_write[d] - fifo_read[d];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 0; d < ENGINES; d++) begin
+        fifo_head[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < ENGINES; d++) begin
+        if (taken_pulse[d] && fifo_count[d] > POINTER_BITS'(1)) begin
+          fifo_head[d] <= fifo_entry[d][fifo_read[d] + 1'b1];
+        end else if (granted_dest[d] && (fifo_count[d] == '0 || (taken_pulse[d] && fifo_count[d] == POINTER_BITS'(1)))) begin
+          fifo_head[d] <= granted_work;
+        end
+      end
+    end
+  end
+
   // outstanding work, one cycle after the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,7 +347,7 @@ module pcx_sequencer
       for (int d = 0; d < ENGINES; d++) begin
         outstanding[d] <= outstanding[d]
                         + (granted_dest[d] ? OUTSTANDING_BITS'(granted_work) : '0)
-                        - (taken_pulse[d] ? OUTSTANDING_BITS'(fifo_entry[d][fifo_read[d]]) : '0);
+                        - (taken_pulse[d] ? OUTSTANDING_BITS'(fifo_head[d]) : '0);
       end
     end
   end
