@@ -768,11 +768,14 @@ until the release ``ring_out`` is all zero.
 Minimum length
 ~~~~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` must each be asserted for at least 4 ``ring_clk`` cycles (20 ns), with both clocks
-running. The raw reset passes a two-flop synchronizer and a registered distribution of three stages, which keep the
-pulse length to within one cycle. A pulse of four ``ring_clk`` cycles therefore reaches every internal reset, and the
-copy of each reset taken into the other domain through a two-flop synchronizer, as at least two cycles of its clock.
-Every register clears in one cycle of its reset.
+``rst_n`` and ``ring_rst_n`` must each be asserted for at least 8 ``ring_clk`` cycles (40 ns), with both clocks
+running. The raw reset passes a two-flop synchronizer and a registered distribution of three stages, so it takes effect
+behind the ports up to 5 cycles of its clock after the raw input falls. In ``ring`` mode the core network runs from
+``ring_clk``, so a pulse shorter than 5 ``ring_clk`` cycles would still be on its way when the engines, which share the
+raw reset, restart, and a hull beat or a tessellator credit sent just after the release would be lost. A pulse of 8
+cycles is therefore in effect at every port before the release in every mode. It also reaches the copy of each reset
+taken into the other domain through a two-flop synchronizer as at least two cycles of its clock. Every register clears
+in one cycle of its reset.
 
 First permitted transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
