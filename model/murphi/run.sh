@@ -5,6 +5,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-$here/../../build/murphi}
 threads=${MODEL_THREADS:-4}
+checker_threads=$threads
 limit=${MODEL_TIMEOUT:-300}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -31,7 +32,7 @@ build() {
     fi
     sed -i "s/^  $constant: .*;/  $constant: $value;/" "$out/$name.m"
   done
-  rumur --quiet --threads "$threads" --pack-state off \
+  rumur --quiet --threads "$checker_threads" --pack-state off \
     --output "$out/$name.c" "$out/$name.m"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 }
@@ -53,14 +54,16 @@ refute() {
   name=$1
   message=$2
   shift 2
+  checker_threads=1
   build "$name" "$@"
+  checker_threads=$threads
   status=0
   timeout "$limit" "$out/$name" >"$out/$name.log" 2>&1 || status=$?
-  if [ "$status" -ne 1 ] || ! grep -q "$message" "$out/$name.log"; then
+  if [ "$status" -ne 1 ] || ! grep -Eq "$message" "$out/$name.log"; then
     echo "model: $name did not find \"$message\" (exit $status)" >&2
     exit 1
   fi
-  echo "model: $name failed as expected: $message"
+  echo "model: $name failed as expected: $(grep -A2 'error trace for' "$out/$name.log" | tail -1 | sed 's/^.*: //')"
 }
 
 verify messages pcx_messages.m
@@ -68,8 +71,8 @@ verify sequencer pcx_sequencer.m
 verify sequencer_ring pcx_sequencer.m DISTURBANCES=2 TESS_WAITS=false
 
 # the ring configuration must still catch a stale head when the block after a
-# pop is removed.
-refute sequencer_stale "pop of an empty queue" pcx_sequencer.m \
+# pop is removed. the second pop lands on the next entry or on an empty queue.
+refute sequencer_stale "pop of an empty queue|pop of a head other than the one granted" pcx_sequencer.m \
   DISTURBANCES=2 TESS_WAITS=false POP_BLOCK=0
 
 echo "model: all passed"
