@@ -58,11 +58,11 @@ module pcx_sequencer
   logic [7:0] forced;
 
   // match
-  logic [TAG_BITS-1:0] next_seq_plus;
-  logic [7:0]          candidate;
-  logic [7:0]          chosen;
-  logic                matched;
-  logic                chosen_cull;
+  logic [TAG_BITS-1:0]  next_seq_plus;
+  logic [7:0]           candidate;
+  logic [7:0]           chosen;
+  logic                 matched;
+  logic                 chosen_cull;
   logic [WORK_BITS-1:0] chosen_work;
 
   // destination choice
