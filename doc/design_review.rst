@@ -4,7 +4,8 @@ Jorhat-PCX design review
 The plan was reviewed before design work by working concrete cases through it. Each row below gives a failing case
 that the review showed, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or
 flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 come from the same kind of
-review of later changes to the clocking, the budgets, the egress depth and the ring reset. A testbench run marked
+review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S7 from
+changes that the protocol models, the placement and the testbench called for. A testbench run marked
 pending is written but does not pass on the RTL yet, and ``tb/pending`` gives its present failure. A check marked
 planned does not exist yet.
 
@@ -122,3 +123,29 @@ planned does not exist yet.
        asserted and disappears without a response.
      - The first request is permitted from ``ring_clk`` edge 8 after the release, and every station accepts it.
      - ``reset_ring`` (pending): a request in the first permitted cycle after each ring reset.
+   * - S5
+     - high
+     - A stale head. In the three cycles after a pop the sequencer still holds the slice's old head. A RETIRE_HEAD of
+       that slice, or a NEXT_SEQ rewrite to the number just granted, matches the stale head and pops the slice twice,
+       and its next entry is lost. The protocol model of the sequencer found both.
+     - Each slice is masked from matching for the three cycles after a pop, which costs nothing because the head loop
+       is four cycles. A forced retire waits out the mask and wins over a grant of that slice. No head is matched in
+       the cycle a NEXT_SEQ write takes effect.
+     - ``make model`` (the cycle model without the mask fails as expected, with it passes). ``murphi`` (pending).
+   * - S6
+     - high
+     - Crossbar station d beside slice d. The farthest source bit then runs about 620 um to its station in one cycle,
+       and the repeaters of the source buses can only stand in the channels between the station regions. The placed
+       top missed by 298 ps.
+     - The eight stations stand together at the spine centre. Each transfer is two hops of at most about 375 um,
+       source to station and station to destination, with the station register between them as before, so the
+       latency table does not change.
+     - Top placement runs t3 and t6 (runs/top_crossbar_stations.rst). Placement with the real sequencer (pending).
+   * - S7
+     - high
+     - A core reset of 4 ``ring_clk`` cycles in ``ring`` mode. The core network then runs at 5 ns, and the
+       synchronizer and distribution take 5 cycles, so the reset is still on its way at the release. The engines,
+       which share ``rst_n``, restart and send into a slice that is about to be reset.
+     - The minimum length of both resets is 8 ``ring_clk`` cycles, so every reset is in effect at the ports before
+       its release in every mode.
+     - ``ring_mode`` and ``reset_both`` at the minimum length (pending).
