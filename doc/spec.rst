@@ -130,8 +130,10 @@ Crossbar
 ~~~~~~~~
 
 ``pcx_crossbar`` has eight source buses (``xbar_out_valid``, ``xbar_out_dest[2:0]``, ``xbar_out_data[127:0]``), 132
-wires each, running the full length of the spine. Each destination has one station near its slice: an AND-OR of the
-eight sources qualified by valid and a destination match, then a register. The sequencer's three-cycle exclusion
+wires each, running from the source slices to the spine centre. Each destination has one station: an AND-OR of the
+eight sources qualified by valid and a destination match, then a register. The eight stations stand together at the
+spine centre, where every source bus is shortest to all of them, and each station register drives its destination
+slice's ``xbar_in`` pins in the next cycle. The sequencer's three-cycle exclusion
 gives each destination at most one source in any cycle. A second match sets the sticky collision flag in the top's
 ERRORS register.
 
@@ -507,9 +509,9 @@ at SS, from its input pins to the station register.
      - Length
      - Top share, estimate
      - Top budget
-   * - ``xbar_out`` register to the station of the farthest destination
-     - about 630 um
-     - wire 315, select and 8-way AND-OR 255, setup 20, total 590 ps
+   * - ``xbar_out`` register of an end slice to the stations at the spine centre
+     - about 375 um
+     - wire 190, select and 8-way AND-OR 255, setup 20, total 465 ps
      - 712 ps
    * - ``head_*`` or ``egress_*`` to the sequencer register
      - about 470 um
@@ -519,12 +521,15 @@ at SS, from its input pins to the station register.
      - about 470 um
      - clock to output 60, wire 235, total 295 ps
      - 600 ps
-   * - Station register to ``xbar_in_*``
-     - under 100 um
-     - clock to output 60, wire 50, total 110 ps
+   * - Station register to ``xbar_in_*`` of an end slice
+     - about 375 um
+     - clock to output 60, wire 190, total 250 ps
      - 600 ps
 
-The 630 um is three slice pitches of 190.036 um along the spine plus one crossing of the spine to the south row. The
+Stations beside their destination slices would have put up to 630 um (three slice pitches of 190.036 um and one
+crossing of the spine) between a source register and its farthest station. The placed top missed by 298 ps that way,
+because the source buses' repeaters could only stand in the channels between the station regions, so the stations were
+moved to the spine centre. The 375 um is the distance from the crossbar pins of an end slice to the centre. The
 470 um is the Manhattan distance of about 405 um from the crossbar pins of an end slice to the spine centre plus an
 allowance for detours.
 
