@@ -67,6 +67,14 @@ module pcx_scoreboard
     restart_order();
   endfunction
 
+  // a live patch dropped by a forced retire
+  function automatic void forget(int serial);
+    if (state[serial] == WAITING) begin
+      state[serial] = DROPPED;
+      waiting--;
+    end
+  endfunction
+
   function automatic void restart_order();
     for (int d = 0; d < 8; d++)
       last_position[d] = -1;
