@@ -64,7 +64,7 @@ module reset_tb;
   string names [8] = '{"hull_ready", "tess_valid", "head_valid", "head_cull", "xbar_out_valid", "egress_free",
                        "egress_taken", "ring_out[47]"};
 
-  int reset_ring_cycles = 4;
+  int reset_ring_cycles = 8;
   int unknown = 0;
 
   task automatic check(string when);
