@@ -14,9 +14,10 @@ module pcx_hull_stage
   output logic [1:0]   beat
 );
 
-  patch_t current;
-  logic   active;
-  int     pause;
+  patch_t     current;
+  logic       active;
+  int         pause;
+  logic [1:0] offered;
 
   // the hull stage shares rst_n with the block, so it drops valid and restarts at beat 0
   always @(posedge clk or negedge rst_n) begin
@@ -53,10 +54,11 @@ module pcx_hull_stage
       end
 
       // offer a beat, with noise on the tag and on idle data because only beat 0's tag is sampled
+      offered = (valid && ready) ? beat + 2'd1 : beat;
       if (active && pause == 0) begin
         valid <= 1'b1;
-        data <= current.record[128 * int'((valid && ready) ? beat + 2'd1 : beat + 2'd0) +: 128];
-        tag <= ((valid && ready) ? beat == 2'd3 : beat == 2'd0) ? current.tag : 16'(random_word());
+        data <= current.record[128 * offered +: 128];
+        tag <= offered == 2'd0 ? current.tag : 16'(random_word());
       end else begin
         valid <= 1'b0;
         data <= random_beat();

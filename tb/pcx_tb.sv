@@ -48,6 +48,9 @@ module pcx_tb;
   always @(posedge engine_clk)
     cycle <= cycle + 32'd1;
 
+  // outputs are judged once the first reset has reached the core registers
+  logic core_settled = 1'b0;
+
   // design ports
   logic [7:0]    hull_valid;
   logic [7:0]    hull_ready;
@@ -124,6 +127,7 @@ module pcx_tb;
       .clk              (engine_clk),
       .rst_n            (rst_n),
       .cycle            (cycle),
+      .settled          (core_settled),
       .valid            (tess_valid[e]),
       .data             (tess_data[128*e +: 128]),
       .credit           (model_tess_credit[e]),
@@ -166,6 +170,8 @@ module pcx_tb;
 
   always @(posedge engine_clk) begin
     core_fall_edges++;
+    if (core_fall_edges >= RESET_ENTRY_CYCLES)
+      core_settled <= 1'b1;
     if (!rst_n) begin
       core_edges_low++;
       core_edges_high = 0;

@@ -6,6 +6,7 @@ module pcx_tessellator
   input  logic         clk,
   input  logic         rst_n,
   input  logic [31:0]  cycle,
+  input  logic         settled,
   input  logic         valid,
   input  logic [127:0] data,
   output logic         credit,
@@ -52,9 +53,9 @@ module pcx_tessellator
       end
 
       // arrival
-      if ($isunknown(valid))
+      if (settled && $isunknown(valid))
         report_error($sformatf("tess_valid[%0d] unknown", ENGINE));
-      else if (valid) begin
+      else if (settled && valid) begin
         if (held == BUFFER_BEATS)
           report_error($sformatf("tessellator %0d got a beat with its buffer full (beat credit overrun)", ENGINE));
         else
