@@ -27,14 +27,14 @@ set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
 # both columns hang from the engine edge, a row above the core; the mirrored west column turns its pins east
-set column_bottom [expr {$die_height - 2 * $sram_height}]
+set column_bottom [expr {$die_height - 2 * $sram_height - $sram_gap}]
 foreach column [list $west $east] x [list 0 [expr {$die_width - $sram_width}]] orientation {MY R0} {
   set y $column_bottom
   foreach inst $column {
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
   }
 }
 

@@ -17,6 +17,9 @@ set sram_east_column {*u_east*}
 set macro_halo_x 4.0
 set macro_halo_y 2.0
 
+# the two srams of a column stand 20 M4 tracks apart, because abutting pin edges left router shorts at the seam
+set sram_gap 0.96
+
 # pins
 set pin_layer_horizontal_edge M3
 set pin_layer_vertical_edge M4

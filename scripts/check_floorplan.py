@@ -289,8 +289,9 @@ def check_slice_floorplan(design, settings, macros, checker):
         boxes.sort(key=lambda box: box[1])
         if boxes[1][3] != die[3]:
             problems.append(f"{side} column ends {(die[3] - boxes[1][3]) / dbu} um below the engine edge")
-        if boxes[0][3] != boxes[1][1]:
-            problems.append(f"{side} column SRAMs do not abut")
+        gap = boxes[1][1] - boxes[0][3]
+        if gap != round(float(settings["sram_gap"]) * dbu):
+            problems.append(f"{side} column SRAMs stand {gap / dbu} um apart, wanted {settings['sram_gap']} um")
     checker.record("macros", problems)
 
     # strips under the columns and the halos beside them
