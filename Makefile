@@ -204,9 +204,9 @@ ci:
 
 .PHONY: ci-bench-slice ci-bench-top ci-place-slice ci-eqcheck-slice ci-early-slice ci-early-top ci-floorplan-slice
 ci-bench-slice:
-	signoff run signoff/pcx_slice.toml --only lock,design,bench
+	signoff run signoff/pcx_slice.toml --only lock,design,bench,mutants
 ci-bench-top:
-	signoff run signoff/pcx_top.toml --only lock,design,bench
+	signoff run signoff/pcx_top.toml --only lock,design,bench,mutants
 ci-place-slice: $(SLICE_PLACED)
 ci-eqcheck-slice: eqcheck-slice
 ci-early-slice: early-slice
