@@ -1,0 +1,8 @@
+# The top's clock tree and routing stages load the slow and the fast libraries together, with the slice's timing
+# view at each corner. STA-1122, STA-1556, DRT-9890 and ANT-9700 pass for the reasons that route_stage.tcl gives.
+# Each slice's slice_id pins are tied at the top, and the slice's timing model then warns that gates inside it may
+# switch as one (STA-3793). The pins are static by design and no arc of the model starts from them.
+# ring_access, test_mode and scan_en are held by case analysis, and repair leaves their nets alone (RSZ-9702). Each
+# has a port buffer from the clock tree stage on, and all three are static in every mode.
+check_run -allow {STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3793 RSZ-9702} $::env(STAGE_CHECKS)
+source $::env(STAGE_SCRIPT)
