@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] top_nets.tcl]
+
+load_stage_corners
+
+# port buffers
+# A port that meets only slice pins keeps none. The engine ports lie right over the slice pins, behind which the
+# slice has its own port buffer, and a second one would come out of the slice's share of the delivery budget.
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk ring_clk}} continue
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pins [$net getITerms]
+  set masters [lsort -unique [lmap pin $pins { [[$pin getInst] getMaster] getName }]]
+  if {$masters eq $slice_master} continue
+  set direction [get_property $port direction]
+  if {[llength $pins] == 1} {
+    set master [lindex $masters 0]
+    if {[string match {BUF*} $master] || ($direction eq "output" && [string match {INV*} $master])} continue
+  }
+  if {$direction eq "input"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+  }
+  incr buffered
+}
+puts "port buffers: $buffered"
+detailed_placement
+
+# clock trees
+# The core tree grows from the clock mux at the spine centre, the ring tree from the ring_clk port on the east edge.
+# The slices' clk pins are sinks with the insertion delay of their timing model, so the tree reaches them that much
+# ahead of the spine registers and the registers on both sides of every slice port see one arrival.
+set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
+report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
+
+# spine registers held back
+# The tree reaches the slices' clk pins ahead by the model's insertion delay, but the slice branches are mostly wire
+# and the spine branches mostly cells, so the two part at the fast corner. Timed by the slice models at FF, the engine
+# inputs missed hold by 19 ps with the tree as built (slices late), and the engine outputs by 16 ps with two buffers
+# more on the spine side (slices early). No cell can stand between an engine port and its slice pin, so the branches
+# that lead only to spine registers get one more buffer where they leave the slices' branches, which sits between.
+proc tree_buffer {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {![$master isBlock] && [string match {[BI][UN][FV]*} [$master getName]]}
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc reaches_slice {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  if {![tree_buffer $iterm] || [set net [driven_net $inst]] eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [reaches_slice $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spine_delay_cell BUFx4f_ASAP7_75t_L
+set spine_delay_stages 1
+set held_back {}
+set nets [list [[[ord::get_db_block] findITerm $clock_mux_cell/Y] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set toward_slices {}
+  set spine_loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[reaches_slice $load]} {
+      lappend toward_slices $load
+    } else {
+      lappend spine_loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {[llength $spine_loads] && [llength $toward_slices]} {
+    for {set i 0} {$i < $spine_delay_stages} {incr i} {
+      lappend held_back [insert_buffer -buffer_cell $spine_delay_cell -load_pins [get_pins $spine_loads] -buffer_name spine_clock_delay]
+      set spine_loads [get_full_name [get_pins -of_objects [lindex $held_back end] -filter "direction == input"]]
+    }
+    puts "spine loads of [$net getName] held back by $spine_delay_stages buffers"
+  }
+  foreach load $toward_slices {
+    if {[tree_buffer $load]} {
+      lappend nets [driven_net [$load getInst]]
+    }
+  }
+}
+set_dont_touch $held_back
+detailed_placement
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# insertion delay at the slices
+# Each slice's clk pin arrival plus its model's own tree delay, against the spine registers, in ps at the slow corner.
+proc report_slice_clocks {} {
+  global slice_rows
+  report_clock_latency -scenes slow -include_internal_latency -digits 1
+  foreach slice [concat {*}$slice_rows] {
+    foreach clock_pin {clk ring_clk} {
+      set pin [get_pins $slice/$clock_pin]
+      puts [format "%s/%s arrival %.1f (rise) %.1f (fall)" $slice $clock_pin \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    }
+  }
+}
+
+proc report_tree {} {
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -hold -digits 1
+  }
+  report_slice_clocks
+}
+report_tree
+report_slack
+
+# timing repair
+set kept_nets [concat [scan_enable_nets] [engine_port_nets]]
+hold_nets $kept_nets
+repair_timing -setup -setup_margin 10
+repair_timing -hold -max_buffer_percent 40
+release_nets $kept_nets
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tree
+report_slack
+report_stage
+
+save_stage

@@ -1,0 +1,52 @@
+top_backend_stages = cts route_global route_detail final
+pcx_top_STAGES += $(top_backend_stages)
+pcx_top_cts_SCRIPT = flow/cts_pcx_top.tcl
+pcx_top_route_global_SCRIPT = flow/route_global_pcx_top.tcl
+
+# each stage loads both corners, the slice's timing view at each
+top_stage_inputs = $(call layout_settings,pcx_top) flow/corners.tcl flow/top_nets.tcl $(fast_macro_lib) $(SLICE)/pcx_slice_fast.lib \
+  tools/top_route_stage.tcl
+$(foreach stage,$(top_backend_stages),$(eval pcx_top_$(stage)_INPUTS = $(top_stage_inputs)))
+$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: layout_hook = tools/top_route_stage.tcl))
+
+# repair on extracted wires after detailed routing
+pcx_top_route_detail_INPUTS += tools/top_post_route.tcl
+$(TOP)/route_detail.odb: export POST_ROUTE_TCL = tools/top_post_route.tcl
+
+# gds: the kit's cells and the slice's own layout in its eight places
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(SLICE)/pcx_slice.lef flow/gds_merge_top.py
+	klayout -zz -r flow/gds_merge_top.py -rd def=$(TOP)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF_FILES) $(SRAM_LEF) $(abspath $(SLICE)/pcx_slice.lef)" -rd gds="$(CELL_GDS_FILES)" \
+	  -rd blocks=$(SLICE)/final.gds -rd empty_allowed=$(SRAM) -rd out=$@ > $(TOP)/final_gds.log 2>&1 || $(call log_tail,$(TOP)/final_gds.log)
+
+.PHONY: pcx_top-gds pcx_top-route_picture
+pcx_top-gds: $(TOP)/final.gds
+
+# routed picture
+pcx_top-route_picture: $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/final.png EXTRA_LEFS="$(pcx_top_PICTURE_LEFS)" \
+	  openroad -exit flow/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+# flat timing across both levels: each mode at each corner, every slice port against its budget
+FLAT_MODES ?= func ring shift
+FLAT_CORNERS ?= slow fast
+FLAT_BUDGET_SDC ?= constraints/pcx_slice_MODE.sdc
+FLAT := $(TOP)/flat
+flat_env = TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" MACRO_LIB_FILES=$(SRAM_LIB) \
+  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
+
+.PHONY: flat-timing
+flat-timing: $(TOP)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    report=$(FLAT)/$${mode}_$${corner}.rpt; \
+	    $(flat_env) MODE=$$mode CORNER=$$corner TOP_SDC=constraints/pcx_top_$$mode.sdc \
+	      BUDGET_SDC=$(subst MODE,$$mode,$(FLAT_BUDGET_SDC)) $(PNR) -exit scripts/flat_timing.tcl > $$report 2>&1 || failed=1; \
+	    grep -E '^worst (setup|hold)' $$report || true; \
+	    grep -E '^FLAT (PASS|FAIL)' $$report || { echo "FLAT FAIL $$mode $$corner: no verdict, see $$report"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
