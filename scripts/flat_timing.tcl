@@ -178,24 +178,33 @@ set unbudgeted [lsort -unique [lmap port $slice_ports {
 puts "slice ports without a budget: $unbudgeted"
 
 # mean register clock arrival of each instance and clock, late and early
-# Budgets count from this mean, as the slice's own constraints do. Clock gates and SRAMs are no registers of the tree.
+# Budgets count from the instance's own mean, as the slice's constraints do. The mean over every register, which
+# the top's port delays count from, is printed beside it. Clock gates and SRAMs are no registers of the tree.
 set clock_names [lsort -unique [lmap entry [dict values $budget] { lindex $entry 1 }]]
 set reference {}
 foreach clock $clock_names {
-  foreach slice $slices {
+  foreach slice [concat $slices all] {
     set count($slice) 0
     set late($slice) 0.0
     set early($slice) 0.0
   }
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set instance [lindex [split [get_full_name $pin] /] 0]
-    if {$instance ni $slices} continue
+    if {$instance ni $slices} {
+      set instance all
+    }
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master] || [string match fakeram* $master]} continue
-    incr count($instance)
-    set late($instance) [expr {$late($instance) + [get_property $pin arrival_max_rise]}]
-    set early($instance) [expr {$early($instance) + [get_property $pin arrival_min_rise]}]
+    set pin_late [get_property $pin arrival_max_rise]
+    set pin_early [get_property $pin arrival_min_rise]
+    foreach group [lsort -unique [list $instance all]] {
+      incr count($group)
+      set late($group) [expr {$late($group) + $pin_late}]
+      set early($group) [expr {$early($group) + $pin_early}]
+    }
   }
+  puts [format "all registers on %s: %d, mean clock arrival %.1f ps late, %.1f ps early" $clock $count(all) \
+    [expr {$late(all) / $count(all)}] [expr {$early(all) / $count(all)}]]
   foreach slice $slices {
     if {!$count($slice)} {
       lappend failures "$slice has no registers on $clock"

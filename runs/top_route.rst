@@ -1,0 +1,78 @@
+Top clock tree and routing
+==========================
+
+Runs r1 and r2 took ``pcx_top`` from the detailed placement with the real sequencer (``make pcx_top-place_detail``,
+worst placed slack +18.0 ps) through the clock trees, global and detailed routing and extraction. Both read the slice
+views written from the routed slice of 23:40 (abstract, and the slow and fast timing views). Every figure below is
+the stage log's, timed with the slow and the fast corner loaded together, the slices by their timing views.
+
+Clock trees
+-----------
+
+The core tree grows from the clock mux at the spine centre and the ring tree from the ``ring_clk`` port on the east
+edge. The tree builder takes each slice's ``clk`` pin as a sink with the insertion delay of the slice's timing model,
+so it reaches the slice pins ahead of the spine registers by about that delay. As first built, the slice pin branches
+were mostly wire and the spine branches mostly cells, and the two parted at the fast corner. Timed by the slice models,
+the engine inputs then missed hold at FF by 19 ps (the slice registers late against the spine registers that the top's
+port delays count from):
+
+.. code-block:: text
+
+   cts (tree as built)   hold  u_slice3/hull_data[111]  -14.4 ps after repair, FF
+   cts (tree as built)   setup u_slice7/hull_data[39]   -40.4 ps (hold buffer hold18120, 138.8 ps at SS)
+
+The margins between the die edge and the slice rows and the channels between slices hold no rows, so a hold buffer on
+an engine net lands far from it, and the hull path lost its setup. Run r1 held the spine branches back by two more
+buffers where they leave the slice branches. The engine inputs then met hold, but the engine outputs missed it
+(``tess_data`` at FF, slices early), and the backend's global route repair put hold buffers on the ``tess_data`` nets:
+
+.. code-block:: text
+
+   r1 route_global  tess_data[704]  setup -43.5 ps  (hold38881 BUFx2_ASAP7_75t_R, 125.1 ps, 22.9 fF at the slice pin)
+   r1 route_global  tess_data[47]   hold  -16.0 ps  FF
+
+Run r2 holds the spine branches back by one buffer, and every stage keeps the nets that join a port to slice pins
+alone (``flow/top_nets.tcl``): the clock tree stage's repair, the top's own global route stage and the repair on
+extracted wires after detailed routing.
+
+Results
+-------
+
+=====  ============  ========  =========  ========  =========  ===========  ========  ==============
+Run    Stage         WNS ps    TNS ps     hold ps   hold TNS   overflow     DRC       area um2
+=====  ============  ========  =========  ========  =========  ===========  ========  ==============
+r1     route_global  -43.5     -10,348    -16.0     -792       0            n/a       160,226 (65%)
+r2     cts           -54.4     -629       -7.7      -641       n/a          n/a       158,978 (65%)
+r2     route_global  -57.3     -552       -19.8     -2,202     0            n/a       160,139 (65%)
+r2     route_detail  +5.2      0          -4.7      n/a        n/a          0         n/a
+r2     final         +5.2      0          -4.7      -10.6      n/a          n/a       160,140 (65%)
+=====  ============  ========  =========  ========  =========  ===========  ========  ==============
+
+The r2 global route left 44 tracks over on the first pass, 0 after the extra passes; the tightest gcell is 117% at
+(427.5, 156.2) um, at the station cluster, and 1.1% of the die is above 100%. Detailed routing ended with 0
+violations and 942,014 um of wire (M2 236,881, M3 103,767, M4 302,308, M5 61,744, M6 214,028, M7 23,282). The repair
+on extracted wires took the setup slack from -27.1 ps to +5.2 ps (``u_sequencer.outstanding``, the work update).
+
+Clock figures of r2 on the extracted wires (late arrivals):
+
+=========  ======  ==================================  ===========
+Clock      Corner  Spine registers, min / mean / max   Slice pins
+=========  ======  ==================================  ===========
+clk        SS      476.2 / 494.0 / 503.5 (2,758)       274 to 283
+clk        FF      287.6 / 295.5 / 304.4               161 to 170
+ring_clk   SS      626.8 / 628.1 / 629.2 (134)         550 to 559
+ring_clk   FF      395.9 / 397.2 / 398.0               351 to 357
+=========  ======  ==================================  ===========
+
+The slice pins come 211 to 220 ps ahead of the spine mean at SS and 126 to 134 ps at FF, against the slice's own
+insertion delay of about 210 ps and 126 ps.
+
+Open
+----
+
+The worst hold of r2 is ``tess_data[216]`` at FF, -4.7 ps, from ``u_slice1`` by its timing view. The engine ports
+count from the spine registers' mean arrival, about 300 ps deep at FF, and the 5% derates on that depth take about
+30 ps of the hold window that the slice's engine budgets leave (``hull_*`` and ``tess_credit`` need the slice's
+registers no later than the mean, ``tess_*`` no earlier). Neither side can take a cell at the top. The slice's engine
+budgets need the top's clock depth in their hold margins. The scan inputs of slices 2, 3, 6 and 7 come from ports on
+the west edge, about 700 um away, and missed their 100 ps functional budget until the repair on extracted wires.
