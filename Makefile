@@ -143,11 +143,11 @@ $(SLICE)/views.sdc: constraints/pcx_slice_func.sdc
 # equivalence of the placed slice with its rtl, from the real folder since the checker refuses links
 comma := ,
 quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
-SLICE_EQ = $(shell readlink -f build)/pcx_slice/eqcheck
+SLICE_EQ = $(shell readlink -f build)/pcx_slice/equivalence
 EQ_LIBS = $(SLOW_LIB_FILES) $(SRAM_LIB)
 
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SLICE_PLACED)
+.PHONY: equiv-slice
+equiv-slice: $(SLICE_PLACED)
 	rm -rf $(SLICE_EQ)
 	mkdir -p $(SLICE_EQ)/in
 	$(call eq_reference,pcx_slice,$(EQ_LIBS),$(SRAM),$(SLICE_EQ)/in/reference.v,$(SLICE_RTL))
@@ -189,7 +189,7 @@ bench:
 	signoff run signoff/pcx_slice.toml --only design,bench
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := bench-slice bench-top place-slice eqcheck-slice early-slice early-top floorplan-slice
+CI_STEPS := model-tests bench-slice bench-top place-slice equiv-slice early-slice early-top floorplan-slice
 
 .PHONY: ci
 ci:
@@ -202,13 +202,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-bench-slice ci-bench-top ci-place-slice ci-eqcheck-slice ci-early-slice ci-early-top ci-floorplan-slice
+.PHONY: ci-model-tests ci-bench-slice ci-bench-top ci-place-slice ci-equiv-slice ci-early-slice ci-early-top ci-floorplan-slice
+ci-model-tests:
+	python3 -m unittest discover -s model
 ci-bench-slice:
 	signoff run signoff/pcx_slice.toml --only lock,design,bench,mutants
 ci-bench-top:
 	signoff run signoff/pcx_top.toml --only lock,design,bench,mutants
 ci-place-slice: $(SLICE_PLACED)
-ci-eqcheck-slice: eqcheck-slice
+ci-equiv-slice: equiv-slice
 ci-early-slice: early-slice
 ci-early-top: early-top
 ci-floorplan-slice: $(SLICE_PLACED)
