@@ -28,18 +28,22 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # hull stage
+# The engine ports keep 20 ps each way for the difference between this slice's mean clock arrival and the top's,
+# which the top's port delays count from. Flat timing of the first routed top missed hold by 11 ps inside a slice
+# and the hull budget by 8 ps without it.
+set arrival_margin 20
 set hull_in [get_ports {hull_valid hull_data[*] hull_tag[*]}]
-set_input_delay {*}$core -max 400 $hull_in
-set_input_delay {*}$core -min 0 $hull_in
-set_output_delay {*}$core -max 400 [get_ports hull_ready]
-set_output_delay {*}$core -min 0 [get_ports hull_ready]
+set_input_delay {*}$core -max [expr {400 + $arrival_margin}] $hull_in
+set_input_delay {*}$core -min [expr {-$arrival_margin}] $hull_in
+set_output_delay {*}$core -max [expr {400 + $arrival_margin}] [get_ports hull_ready]
+set_output_delay {*}$core -min [expr {-$arrival_margin}] [get_ports hull_ready]
 
 # tessellator
 set tess_out [get_ports {tess_valid tess_data[*]}]
-set_output_delay {*}$core -max 578 $tess_out
-set_output_delay {*}$core -min 0 $tess_out
-set_input_delay {*}$core -max 578 [get_ports tess_credit]
-set_input_delay {*}$core -min 0 [get_ports tess_credit]
+set_output_delay {*}$core -max [expr {578 + $arrival_margin}] $tess_out
+set_output_delay {*}$core -min [expr {-$arrival_margin}] $tess_out
+set_input_delay {*}$core -max [expr {578 + $arrival_margin}] [get_ports tess_credit]
+set_input_delay {*}$core -min [expr {-$arrival_margin}] [get_ports tess_credit]
 
 # spine
 set spine_out [get_ports {head_valid head_tag[*] head_cull head_work[*] xbar_out_valid xbar_out_dest[*] xbar_out_data[*] egress_free egress_taken}]

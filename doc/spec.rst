@@ -490,7 +490,8 @@ outside on ``clk``, because the scan data pins of the flops are timed in every m
 slice pin to a ``scan_out`` die port.
 
 The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, and the stub's RC on
-M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the whole engine budget.
+M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the engine budget less the 20 ps allowance for
+the difference in clock arrival between the levels (264 ps and 442 ps, see Slice port budgets).
 
 Spine paths
 ~~~~~~~~~~~
@@ -541,8 +542,14 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. Setup
-uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps. In ``ring`` mode ``clk``
-has a 5 ns period and every delay keeps its value in ps.
+uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps, except at the engine
+ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in ps.
+
+The engine ports keep 20 ps each way for the difference between the slice's own mean clock arrival and the top's, from
+which the die port delays count. Their maximum delays are 20 ps over the die port's and their minimum delays are
+-20 ps. The first routed top, timed flat, put the mean arrival of a slice's registers a few ps off the top's mean, so
+that the hull and credit budgets came to 408 ps and 592 ps, and the 5% derates on the top's clock tree took the hold
+margin of the hull inputs to -11 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -555,23 +562,23 @@ has a 5 ns period and every delay keeps its value in ps.
    * - ``hull_valid``, ``hull_data``, ``hull_tag``
      - in
      - ``clk``
-     - 400 ps
-     - 462 ps
+     - 420 ps, minimum -20 ps
+     - 442 ps
    * - ``hull_ready``
      - out
      - ``clk``
-     - 400 ps
-     - 462 ps
+     - 420 ps, minimum -20 ps
+     - 442 ps
    * - ``tess_valid``, ``tess_data``
      - out
      - ``clk``
-     - 578 ps
-     - 284 ps
+     - 598 ps, minimum -20 ps
+     - 264 ps
    * - ``tess_credit``
      - in
      - ``clk``
-     - 578 ps
-     - 284 ps
+     - 598 ps, minimum -20 ps
+     - 264 ps
    * - ``head_*``, ``xbar_out_*``, ``egress_free``, ``egress_taken``
      - out
      - ``clk``
