@@ -594,6 +594,8 @@ module pcx_tb;
     start(1'b0);
     board.strict_order = 1'b1;
     load_vectors();
+    if (vector_count == 0)
+      return;
     check_model_against_vectors();
     for (int i = 0; i < vector_count; i++)
       void'(send(spread_engine(), vector_record(i)));
