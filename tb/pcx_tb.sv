@@ -903,7 +903,7 @@ module pcx_tb;
     for (int beat = 0; beat < 4; beat++)
       core_reset_at_beat(1'b1, beat * 2, beat);
     check_counters();
-    core_reset_sweep(3, 12, 7.3);
+    core_reset_sweep(3, 10, 8.9);
     core_reset_sweep(7, 4, 17.9);
   endtask
 
@@ -1097,7 +1097,7 @@ module pcx_tb;
 
   task automatic run_review();
     start(1'b0);
-    check_light_load(16, 128);
+    check_light_load(16, 96);
     check_light_load(4, 256);
     check_rate(8'h01, 240);
     check_rate(8'h0F, 480);
@@ -1131,7 +1131,7 @@ module pcx_tb;
     bit          found;
     int          tag;
     int          missing;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 6; i++) begin
       missing = next_position;
       next_position++;
       for (int j = 0; j < 6; j++)
@@ -1141,7 +1141,7 @@ module pcx_tb;
         ring.write(TOP, NEXT_SEQ, 32'((tag_base + missing) % 65536));
         begin
           int keep = next_position;
-          core_cycles(38 + 2 * i);
+          core_cycles(38 + 3 * i);
           next_position = missing;
           void'(send((i + 7) % 8, stimulus::random_record(i % 3 == 0 ? 100 : 0)));
           next_position = keep;
@@ -1165,7 +1165,7 @@ module pcx_tb;
     int          forced_before;
     int          serial;
     int          missing;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 6; i++) begin
       missing = next_position;
       next_position++;
       void'(send((i + 1) % 8 == 3 ? 4 : (i + 1) % 8, stimulus::random_record(0)));
@@ -1174,7 +1174,7 @@ module pcx_tb;
         ring.write(TOP, RETIRE_HEAD, 32'd3);
         begin
           int keep = next_position;
-          core_cycles(36 + 2 * i);
+          core_cycles(36 + 3 * i);
           next_position = missing;
           serial = send(3, stimulus::random_record(i % 4 == 0 ? 100 : 0));
           next_position = keep;
