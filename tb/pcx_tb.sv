@@ -5,7 +5,7 @@ module pcx_tb;
   localparam int INGRESS_CYCLES = 5;
   localparam int GRANT_TO_BEAT_CYCLES = 7;
   localparam real RING_PERIOD_NS = 5.0;
-  localparam int RESET_RING_CYCLES = 4;
+  localparam int RESET_RING_CYCLES = 8;
   localparam int FIRST_FLIT_EDGE = 8;
   localparam int READY_WITHIN_CYCLES = 8;
   localparam int RESET_ENTRY_CYCLES = 8;
