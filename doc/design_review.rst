@@ -4,10 +4,10 @@ Jorhat-PCX design review
 The plan was reviewed before design work by working concrete cases through it. Each row below gives a failing case
 that the review showed, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or
 flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 come from the same kind of
-review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S7 from
-changes that the protocol models, the placement and the testbench called for. A testbench run marked
-pending is written but does not pass on the RTL yet, and ``tb/pending`` gives its present failure. A check marked
-planned does not exist yet.
+review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S8 from
+changes that the protocol models, the placement and the testbench called for. Every testbench run named
+here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
+``runs/``). A check marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +23,14 @@ planned does not exist yet.
      - A ring read for station 5 reaches slice 3 first. The eight slices share one netlist with no input that tells
        them apart, so either all of them answer or none does.
      - Static input ``slice_id[2:0]`` on the slice's ring edge, tied to e at the top.
-     - ``ring`` (pending): a different QUEUE_LEVEL from each station, SCRATCH written in one slice and read from all
+     - ``ring`` (passes): a different QUEUE_LEVEL from each station, SCRATCH written in one slice and read from all
        others.
    * - R2
      - high
      - A core reset in mid-patch. After release the hull stage continues with beat 2, which the slice takes as beat
        0, and the tessellator returns credits onto a counter that was reset.
      - Hull stages and tessellators share ``rst_n``. Beats and tags restart at 0 and the beat credit count at 8.
-     - ``reset_core`` (pending): ``rst_n`` at each beat of a hull patch and of a tessellator record, engine models
+     - ``reset_core`` (passes): ``rst_n`` at each beat of a hull patch and of a tessellator record, engine models
        reset by the same ``rst_n``.
    * - R3
      - high
@@ -38,20 +38,20 @@ planned does not exist yet.
        it, and 0 is returned without an error. A ring reset clearing write data in flight writes 0 into DEST_ENABLE.
      - The holding registers of the crossing have no reset. The outcome of a reset in each phase is stated, and a
        write in flight may still land.
-     - ``reset_core``, ``reset_ring``, ``reset_both`` and ``ring_mode`` (pending): each reset at every phase of a
+     - ``reset_core``, ``reset_ring``, ``reset_both`` and ``ring_mode`` (passes): each reset at every phase of a
        ring read and a ring write, in ``func`` and ``ring`` modes.
    * - R4
      - medium
      - Work was removed when a record left the egress buffer and ties went to destination 0. At one patch in 16
        cycles every patch went to tessellator 0.
      - Work stays outstanding until ``egress_taken``. Ties go to the destination after the one last granted.
-     - ``review`` (pending): one patch in 16 cycles and one in 4, no destination above twice its share.
+     - ``review`` (passes): one patch in 16 cycles and one in 4, no destination above twice its share.
    * - R5
      - medium
      - With one entry queued, the head prefetch reads record e while its east word is still waiting to be written,
        and stale beats 2 and 3 are sent.
      - A live tag becomes visible at the head only after both words of its record are written.
-     - ``factor`` and ``latency`` (pending): a single patch into an empty slice, popped at the earliest cycle and
+     - ``factor`` and ``latency`` (passes): a single patch into an empty slice, popped at the earliest cycle and
        checked beat by beat against the model.
    * - R6
      - medium
@@ -59,37 +59,37 @@ planned does not exist yet.
        counted yet, and Y overwrites an entry.
      - Beat 0 reserves a tag entry and its record slot. A beat 0 that finds every entry held or reserved waits in
        the skid buffer, and ready falls.
-     - ``review`` (pending): a slice held at 127 entries with the sequencer stalled and patches back to back.
+     - ``review`` (passes): a slice held at 127 entries with the sequencer stalled and patches back to back.
    * - R7
      - medium
      - One tag on two engines in one cycle pops both heads and merges two records in one crossbar station. After a
        ``next_seq`` rewrite a late head is left behind for 65,536 patches.
      - One-hot match, lowest slice first. RETIRE_HEAD retires a named slice's head as culled and is counted.
-     - ``review`` (pending): one tag on two engines in one cycle and three cycles apart, and a late number after a
+     - ``review`` (passes): one tag on two engines in one cycle and three cycles apart, and a late number after a
        NEXT_SEQ rewrite.
    * - R8
      - medium
      - In ``ring`` mode the slice's port registers run on the ring clock while the engines keep their own clock, so
        hull and tessellator transfers become asynchronous.
      - The system clocks the hull stages and tessellators from ``ring_clk`` in ``ring`` mode.
-     - ``ring_mode`` (pending): engine models on ``ring_clk``. The crossing check in ``ring`` mode (planned).
+     - ``ring_mode`` (passes): engine models on ``ring_clk``. The crossing check of both levels in ``ring`` mode (passes).
    * - R9
      - medium
      - The send register is loaded in cycle 2, so beat 0 reaches ``xbar_out`` in cycle 3, the latency is 8 and the
        credit loop 13.
      - Beat 0 bypasses the send register from the head prefetch register into ``xbar_out`` in cycle 2.
-     - ``latency`` (pending): ``grant_to_beat_cycles`` printed and held to at most 9 by the limits.
+     - ``latency`` (passes): ``grant_to_beat_cycles`` printed and held to at most 9 by the limits.
    * - R10
      - medium
      - The cull test culled a negative outer factor, which must be clamped and delivered.
      - Cull only on a zero of either sign or a NaN. Negative factors clamp to the mode's minimum.
-     - Model unit tests (pass). ``factor`` (pending) with the model's vectors, which cover -1.0, -0.0, +0.0, NaN and
+     - Model unit tests (pass). ``factor`` (passes) with the model's vectors, which cover -1.0, -0.0, +0.0, NaN and
        infinities in every domain and mode.
    * - R11
      - medium
      - Engine e at bits [128e+127:128e] of every bus leaves engine 3 without ``hull_tag`` bits.
      - Engine e at [W*e+W-1 : W*e] for each bus width W. Scan chain c of slice e at bit 9e+c.
-     - ``workload`` (pending): a different tag on each engine, retired in order.
+     - ``workload`` (passes): a different tag on each engine, retired in order.
    * - R12
      - medium
      - The ring station was placed in the strip under the east SRAM column, which is blocked.
@@ -101,28 +101,30 @@ planned does not exist yet.
        mux output, so the engine budgets did not count from any clock the engines see.
      - The core clock in ``ring`` mode is generated at the mux output from the ``ring_clk`` port, and the engine
        port delays are given against it. Ring registers keep ``ring_clk``, which stops at the mux.
-     - Early sign-off of the top's ``ring`` mode constraints (passes on a top with a stand-in sequencer). Sign-off
-       timing of the top in ``ring`` mode at both corners (planned).
+     - Early sign-off of the top's ``ring`` mode constraints (passes). Sign-off timing of the routed top in
+       ``ring`` mode at SS and FF (run r2: setup passes, and hold passes but for the engine hold case of S2).
    * - S2
      - high
      - The 284 ps delivery budget ignores the core clock's arrival. With the boundary registers clocked later than
        the port, the tessellator sees the data later than the budget allows.
      - The engine clock arrival is specified relative to the block's ``clk`` port, equal to the mean arrival at the
        slice boundary registers. The port budgets count from that arrival, and the integration notes require it.
-     - Skew at the port registers in sign-off of the routed slice (passes, 11 ps). Flat sign-off of the port
-       budgets and the arrival figure from the top's clock tree run (planned).
+     - Skew at the port registers in sign-off of the routed slice (passes, 11 ps). Flat timing of both levels
+       (``make flat-timing``, runs/flat_timing.rst) holds every slice port to its budget. It found the engine
+       inputs 8 to 14 ps over and 11 ps short of hold, and the slice now keeps 20 ps each way for the difference
+       between the levels' clock arrivals (S8).
    * - S3
      - high
      - With an egress buffer of 8 beats one destination gets 2 record credits for a 12-cycle credit loop, so it
        takes one record every six cycles instead of four.
      - ``EGRESS_BEATS`` = 12 with 3 credits, a credit loop of at most 12 cycles, and the beat 0 bypass mandatory.
-     - ``review`` (pending): rate with one and with four destinations enabled. ``workload`` (pending).
+     - ``review`` (passes): rate with one and with four destinations enabled. ``workload`` (passes).
    * - S4
      - medium
      - A ring request sent just after the release of ``ring_rst_n`` reaches a station whose internal reset is still
        asserted and disappears without a response.
      - The first request is permitted from ``ring_clk`` edge 8 after the release, and every station accepts it.
-     - ``reset_ring`` (pending): a request in the first permitted cycle after each ring reset.
+     - ``reset_ring`` (passes): a request in the first permitted cycle after each ring reset.
    * - S5
      - high
      - A stale head. In the three cycles after a pop the sequencer still holds the slice's old head. A RETIRE_HEAD of
@@ -131,7 +133,7 @@ planned does not exist yet.
      - Each slice is masked from matching for the three cycles after a pop, which costs nothing because the head loop
        is four cycles. A forced retire waits out the mask and wins over a grant of that slice. No head is matched in
        the cycle a NEXT_SEQ write takes effect.
-     - ``make model`` (the cycle model without the mask fails as expected, with it passes). ``murphi`` (pending).
+     - ``make model`` (the cycle model without the mask fails as expected, with it passes). ``murphi`` (passes).
    * - S6
      - high
      - Crossbar station d beside slice d. The farthest source bit then runs about 620 um to its station in one cycle,
@@ -140,7 +142,7 @@ planned does not exist yet.
      - The eight stations stand together at the spine centre. Each transfer is two hops of at most about 375 um,
        source to station and station to destination, with the station register between them as before, so the
        latency table does not change.
-     - Top placement runs t3 and t6 (runs/top_crossbar_stations.rst). Placement with the real sequencer (pending).
+     - Top placement runs t3 and t6 (runs/top_crossbar_stations.rst). Placement with the real sequencer (run p1, +18.0 ps).
    * - S7
      - high
      - A core reset of 4 ``ring_clk`` cycles in ``ring`` mode. The core network then runs at 5 ns, and the
@@ -148,4 +150,12 @@ planned does not exist yet.
        which share ``rst_n``, restart and send into a slice that is about to be reset.
      - The minimum length of both resets is 8 ``ring_clk`` cycles, so every reset is in effect at the ports before
        its release in every mode.
-     - ``ring_mode`` and ``reset_both`` at the minimum length (pending).
+     - ``ring_mode`` and ``reset_both`` at the minimum length (passes).
+   * - S8
+     - high
+     - Flat, each slice's registers are clocked a few ps off the mean over all registers, from which the top's die
+       port delays count, and 5% derates on the top's deeper clock tree widen the gap at the fast corner. The hull
+       and credit budgets came to 408 and 592 ps against 400 and 578, and hull inputs missed hold by 11 ps inside a
+       slice, where the top has no room for a cell.
+     - The slice's engine ports keep 20 ps each way: maximum delays 20 ps over the die port's, minimum delays -20 ps.
+     - ``make flat-timing`` on the next routed top (planned). Slice sign-off with the margins (run b6).
