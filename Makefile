@@ -173,9 +173,14 @@ signoff:
 signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds pcx_slice-views
 	signoff run signoff/pcx_slice.toml
 	$(MAKE) scan-shift-slice reset-slice
+	python3 scripts/vt_share.py $(SLICE)/final.v
+	python3 scripts/check_floorplan.py $(SLICE)/place_detail.def
 
-signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb
+signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	signoff run signoff/pcx_top.toml
+	$(MAKE) flat-timing
+	python3 scripts/vt_share.py $(TOP)/final.v
+	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
 
 # protocol models
 .PHONY: model
