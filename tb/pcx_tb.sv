@@ -590,6 +590,70 @@ module pcx_tb;
     ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
   endtask
 
+  // a live patch whose work lies in 1024 to 2025, so that bit 10 of every estimate is set
+  function automatic record_t heavy_record(int domain);
+    record_t raw = stimulus::random_record(0);
+    raw[1:0] = 2'(domain);
+    raw[3:2] = 2'(random_range(0, 2) == 0 ? INTEGER : random_range(FRACTIONAL_ODD, FRACTIONAL_EVEN));
+    for (int i = 0; i < 6; i++)
+      if (reference::factor_is_inner(domain, i) || (domain == ISOLINE && i < 2))
+        raw = set_dword(raw, FACTOR0 + i, {1'b0, 8'd132, 23'(random_word() % 32'h0034_0000)});
+    return raw;
+  endfunction
+
+  // outstanding work per destination with 35 records held at the tessellators
+  task automatic check_outstanding_work();
+    int          serials [$];
+    int          expected [8];
+    logic [31:0] outstanding [8];
+    bit          error [8];
+    int          missing;
+    int          serial;
+
+    // culled patches advance slice 4's tag FIFO, so that the third patch of its round is held in entry 111
+    repeat ((109 - sent_by_engine[4] % 128 + 128) % 128)
+      void'(send(4, stimulus::random_record(100)));
+    drain(2000, "slice 4 padding");
+
+    // engines 0 to 6 queue behind a missing number, each with quad, tri and isoline patches
+    board.strict_order = 1'b0;
+    for (int e = 0; e < 8; e++)
+      tess_hold[e] = 1'b1;
+    missing = next_position;
+    next_position++;
+    for (int r = 0; r < 5; r++)
+      for (int e = 0; e < 7; e++)
+        serials.push_back(send(e, heavy_record(r % 3)));
+    core_cycles(150);
+    begin
+      int keep = next_position;
+      next_position = missing;
+      void'(send(7, stimulus::random_record(100)));
+      next_position = keep;
+    end
+    core_cycles(300);
+
+    for (int d = 0; d < 8; d++)
+      ring.read(TOP, WORK + 8'(d), outstanding[d], error[d]);
+    for (int e = 0; e < 8; e++)
+      tess_hold[e] = 1'b0;
+    drain(2000, "outstanding work");
+    board.strict_order = 1'b1;
+
+    // every record has reached its tessellator, so the destination of each is known
+    for (int d = 0; d < 8; d++)
+      expected[d] = 0;
+    foreach (serials[i]) begin
+      serial = serials[i];
+      if (board.destination[serial] >= 0)
+        expected[board.destination[serial]] += board.work[serial];
+    end
+    for (int d = 0; d < 8; d++)
+      if (error[d] || outstanding[d][15:0] !== 16'(expected[d]))
+        report_error($sformatf("WORK_%0d read %0d (error %0d) with its records held, expected %0d", d,
+                               outstanding[d][15:0], error[d], expected[d]));
+  endtask
+
   task automatic run_factor();
     start(1'b0);
     board.strict_order = 1'b1;
@@ -601,6 +665,7 @@ module pcx_tb;
       void'(send(spread_engine(), vector_record(i)));
     drain(20000, "factor vectors");
     check_work_estimate();
+    check_outstanding_work();
     check_counters(1'b1);
   endtask
 
