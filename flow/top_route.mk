@@ -4,15 +4,16 @@ pcx_top_cts_SCRIPT = flow/cts_pcx_top.tcl
 pcx_top_route_global_SCRIPT = flow/route_global_pcx_top.tcl
 
 # each stage loads both corners, the slice's timing view at each
+# The settings are private, so that a placement stage run on the way to one of these keeps its own hook.
 top_stage_inputs = $(call layout_settings,pcx_top) flow/corners.tcl flow/top_nets.tcl $(fast_macro_lib) $(SLICE)/pcx_slice_fast.lib \
   tools/top_route_stage.tcl
 $(foreach stage,$(top_backend_stages),$(eval pcx_top_$(stage)_INPUTS = $(top_stage_inputs)))
-$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
-$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: layout_hook = tools/top_route_stage.tcl))
+$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+$(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private layout_hook = tools/top_route_stage.tcl))
 
 # repair on extracted wires after detailed routing
 pcx_top_route_detail_INPUTS += tools/top_post_route.tcl
-$(TOP)/route_detail.odb: export POST_ROUTE_TCL = tools/top_post_route.tcl
+$(TOP)/route_detail.odb: private export POST_ROUTE_TCL = tools/top_post_route.tcl
 
 # gds: the kit's cells and the slice's own layout in its eight places
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(SLICE)/pcx_slice.lef flow/gds_merge_top.py

@@ -1,44 +1,70 @@
 Flat timing across both levels
 ==============================
 
-``make flat-timing`` ran ``scripts/flat_timing.tcl`` on the routed top of run r2 (``runs/top_route.rst``) and the
-routed slice of 23:40, one session for each mode and corner. Each session reads both final netlists, links the top
-with the slice as a module, reads the top's SPEF and the slice's SPEF on each of ``u_slice0`` to ``u_slice7``, reads
-the top's constraints of the mode (5% derates on cells and nets) and times the whole design with propagated clocks.
-ASAP7 has one set of extraction rules, so the SS session (max RC) and the FF session (min RC) read the same SPEF
-files. Each session then holds every slice pin to the budget that the slice's constraints of that mode write for it,
-counted from the mean clock arrival at that instance's own registers. The six sessions took 1 min 44 s together.
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` once for each mode and corner. Each session reads both final
+netlists, links the top with the slice as a module, reads the top's SPEF and the slice's SPEF on each of
+``u_slice0`` to ``u_slice7``, reads the top's constraints of the mode (5% derates on cells and nets) and times the
+whole design with propagated clocks. ASAP7 has one set of extraction rules, so the SS session (max RC) and the FF
+session (min RC) read the same SPEF files. Each session then holds every slice pin to the budget that the slice's
+constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
+ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
-=======  ======  ==========  ===========  ===============================================================
-Mode     Corner  Setup WNS   Hold WNS     Budgets over
-=======  ======  ==========  ===========  ===============================================================
-func     SS      +5.2 ps     +5.2 ps      1,168 pins, engine inputs only
-func     FF      +151.0 ps   -11.4 ps     1,168 pins, engine inputs only
-ring     SS      +1525.5 ps  +16.8 ps     1,168 pins, engine inputs only
-ring     FF      +1994.0 ps  -5.0 ps      1,168 pins, engine inputs only
-shift    SS      +4001.0 ps  +5.2 ps      294 pins: ring chain inputs ``scan_in[8]``, engine inputs (min)
-shift    FF      +5043.3 ps  -11.4 ps     292 pins, engine inputs (min)
-=======  ======  ==========  ===========  ===============================================================
+Run f2, on top run r3
+---------------------
 
-Every spine port meets its budget in all eight places, and each slice keeps its 284 ps delivery share with room:
+Top run r3 (``runs/top_route.rst``) and the routed slice of 23:40, against the slice's constraints with 20 ps each
+way at the engine ports. The six sessions took 1 min 33 s together.
+
+=======  ======  ==========  ==========  ==========================================================
+Mode     Corner  Setup WNS   Hold WNS    Result
+=======  ======  ==========  ==========  ==========================================================
+func     SS      -12.8 ps    +18.7 ps    FAIL, ``scan_out[24]``, every budget met
+func     FF      +143.2 ps   +6.0 ps     PASS
+ring     SS      +1530.2 ps  +18.7 ps    PASS
+ring     FF      +1987.8 ps  +6.0 ps     PASS
+shift    SS      +4062.8 ps  +18.7 ps    FAIL, 584 pins over: ``scan_in[8]``, engine inputs (min)
+shift    FF      +5050.3 ps  +6.0 ps     FAIL, 582 pins over: ``scan_in[8]``, engine inputs (min)
+=======  ======  ==========  ==========  ==========================================================
+
+In func every slice port meets its budget in all eight places, and each slice keeps its delivery share:
 
 .. code-block:: text
 
    budget                       dir    side   pins worst pin                        share     limit    margin
-   head_work[*]                 output max     104 u_slice2/head_work[7]            101.8     150.0      48.2
-   hull_data[*]                 input  max    1024 u_slice1/hull_data[18]           408.4     400.0      -8.4
-   hull_data[*]                 input  min    1024 u_slice3/hull_data[93]            -2.4       0.0      -2.4
-   pop_valid                    input  max       8 u_slice1/pop_valid               429.9     600.0     170.1
-   tess_credit                  input  max       8 u_slice1/tess_credit             592.0     578.0     -14.0
-   tess_data[*]                 output max    1024 u_slice7/tess_data[6]            178.9     284.0     105.1
-   xbar_in_data[*]              input  max    1024 u_slice4/xbar_in_data[69]        534.8     600.0      65.2
-   xbar_out_data[*]             output max    1024 u_slice5/xbar_out_data[36]       120.1     150.0      29.9
+   head_work[*]                 output max     104 u_slice4/head_work[7]            104.8     150.0      45.2
+   hull_data[*]                 input  max    1024 u_slice6/hull_data[90]           415.1     420.0       4.9
+   hull_data[*]                 input  min    1024 u_slice3/hull_data[93]            -3.2     -20.0      16.8
+   pop_valid                    input  max       8 u_slice5/pop_valid               445.5     600.0     154.5
+   tess_credit                  input  max       8 u_slice6/tess_credit             596.8     598.0       1.2
+   tess_data[*]                 output max    1024 u_slice4/tess_data[67]           196.1     264.0      67.9
+   xbar_in_data[*]              input  max    1024 u_slice4/xbar_in_data[86]        540.9     600.0      59.1
+   xbar_out_data[*]             output max    1024 u_slice5/xbar_out_data[124]      121.4     150.0      28.6
 
-The engine inputs are wired straight from the die port to the slice pin, so the top's own share is under 2 ps. What
-shows as an overrun there is the offset of each slice's register mean from the mean over all 72,198 registers that
-the top's port delays count from (func SS: 467.6 ps; ``u_slice1`` 461.8, ``u_slice3`` and ``u_slice7`` 471.8).
+The engine inputs are wired straight from the die port to the slice pin, so the top's own share there is under 2 ps.
+Their share is the offset of that slice's register mean from the mean over all 72,198 registers, from which the
+top's port delays count (func SS: 490.9 ps; ``u_slice6`` 477.7, ``u_slice3`` and ``u_slice7`` 496.9).
 
-The hold misses at FF are on the same ports, inside the slices:
+The func setup miss is a scan output, timed in func with 100 ps outside. Chain 6 of ``u_slice2`` leaves the die on the
+west edge, 12 repeaters and about 380 um away:
+
+.. code-block:: text
+
+   u_slice2/u_egress.arrival_data[67]$_DFF_P_/CLK   468.37   clock arrival
+   u_slice2/port_buffer_2162139/Y                   552.68
+   rebuffer5918/Y                                  1208.14
+   scan_out[24] (output)                           1216.61   data arrival, required 1203.78
+                                                    -12.83   slack (VIOLATED)
+
+The shift overruns are the ring chain inputs (``u_slice7/scan_in[8]`` 5,602.7 ps against 5,000, from the west edge
+through 26 repeaters) and the engine inputs' hold side (-3.2 ps against 0), whose shift budgets keep no margin for
+the levels' clock offset. Timing in shift has over 4 ns of setup slack and 6 ps of hold slack.
+
+Run f1, on top run r2
+---------------------
+
+Top run r2 against the slice's constraints as they were before (engine budgets with no margin). Setup met in every
+mode (func SS +5.2 ps), and every spine budget met, but hold missed at FF inside the slices by 11.4 ps, and 1,168
+engine input pins were over budget by up to 14 ps:
 
 .. code-block:: text
 
@@ -47,18 +73,15 @@ The hold misses at FF are on the same ports, inside the slices:
    u_slice3/u_ingress.in_data[93]$_DFF_P_/D         280.53   data arrival
    u_slice3/u_ingress.in_data[93]$_DFF_P_/CLK       289.38   clock arrival, late, with 8 ps uncertainty
                                                     -11.45   slack (VIOLATED)
+   u_slice1/tess_credit           input  max share 592.0 limit 578.0 over by 14.0
 
-The slice's hold padding at its engine inputs was sized against its own clock of about 126 ps at FF. Flat, the same
-registers sit about 280 ps deep, and the 5% early and late derates on that depth open a 39 ps gap between the
-reference and the capture clock (242.6 against 281.8 ps on average). The engine hold budgets of the slice need that
-margin, because no cell can be placed on those nets at the top.
+The slice's hold padding at its engine inputs had been sized against its own clock of about 126 ps at FF. Flat, the
+same registers sit about 280 ps deep, and the 5% early and late derates on that depth open a 39 ps gap between the
+reference and the capture clock (242.6 against 281.8 ps, the means over all registers). The slice's engine budgets
+now keep 20 ps each way for it.
 
-The ring chain inputs overrun their shift budget by up to 527 ps (``u_slice7/scan_in[8]``, 26 repeaters from the west
-edge, 1,527 ps), since the top's ports for the chains of slices 2, 3, 6 and 7 stand on the west edge. Timing in shift
-still has 4,256 ps of slack there.
-
-A budget file with the spine outputs tightened to 800 ps outside (``tests/cases/slice_budget_tight.sdc``, func SS)
-made the check fail, as it must:
+A budget file with the spine outputs tightened to 800 ps outside (``tests/cases/slice_budget_tight.sdc``, func SS on
+r2) made the check fail, as it must:
 
 .. code-block:: text
 

@@ -1,10 +1,11 @@
 Top clock tree and routing
 ==========================
 
-Runs r1 and r2 took ``pcx_top`` from the detailed placement with the real sequencer (``make pcx_top-place_detail``,
-worst placed slack +18.0 ps) through the clock trees, global and detailed routing and extraction. Both read the slice
-views written from the routed slice of 23:40 (abstract, and the slow and fast timing views). Every figure below is
-the stage log's, timed with the slow and the fast corner loaded together, the slices by their timing views.
+Runs r1 and r2 took ``pcx_top`` from the detailed placement with the real sequencer (worst placed slack +18.0 ps)
+through the clock trees, global and detailed routing and extraction. That placement had been made with the slice's
+abstract of 23:19; both runs read the timing views of the routed slice of 23:40. Run r3 rebuilt the top from
+synthesis with the abstract and views of 23:40 (placed slack +17.3 ps). Every figure below is the stage log's,
+timed with the slow and the fast corner loaded together, the slices by their timing views.
 
 Clock trees
 -----------
@@ -46,6 +47,9 @@ r2     cts           -54.4     -629       -7.7      -641       n/a          n/a 
 r2     route_global  -57.3     -552       -19.8     -2,202     0            n/a       160,139 (65%)
 r2     route_detail  +5.2      0          -4.7      n/a        n/a          0         n/a
 r2     final         +5.2      0          -4.7      -10.6      n/a          n/a       160,140 (65%)
+r3     cts           -28.4     -124       -5.3      -368       n/a          n/a       159,048 (65%)
+r3     route_global  -48.1     -130       -0.5      -6.9       0            n/a       160,236 (65%)
+r3     final         +0.8      0          +6.1      0          n/a          8         160,236 (65%)
 =====  ============  ========  =========  ========  =========  ===========  ========  ==============
 
 The r2 global route left 44 tracks over on the first pass, 0 after the extra passes; the tightest gcell is 117% at
@@ -67,12 +71,40 @@ ring_clk   FF      395.9 / 397.2 / 398.0               351 to 357
 The slice pins come 211 to 220 ps ahead of the spine mean at SS and 126 to 134 ps at FF, against the slice's own
 insertion delay of about 210 ps and 126 ps.
 
+Sign-off
+--------
+
+The sign-off run on r2 (``signoff run signoff/pcx_top.toml``, 00:04 to 00:28) ended ``SIGNOFF FAIL``, with 23 checks
+passed:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 2209 ports meet logic with no buffer or pad between: hull_data[0], ...
+   FAIL  slack        fail hold/func/FF: -0.000807 ns (at least 0), hull_data[477] to u_slice3/hull_data[93]
+   FAIL  lvs          fail shorts: 14 shorts: _03506_ to net27630, _04343_ to net1306, clknet_leaf_1_ring_clk to ...
+   FAIL  routing      rules/Short/M2: 68, Short/M3: 55, Short/M5: 42, ... _03092_ and inst:u_slice0 at 232.857 183.060 um
+   FAIL  drc          rule/M6.S.2: 2 at (804.08, 106.08); rule/V5.S.1-2-3: 1 at (804.08, 106.08)
+   FAIL  levels       build/signoff/pcx_slice/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for pcx_top
+   figures: setup_slack_ns=0.015389 hold_slack_ns=-0.000807 router_violations=270 ir_drop_pct=1.28 power_mw=212.1
+            clock_skew_ns=0.0206 port_skew_ns=0.0055 clock_slew_ps=41.0 cell_area_um2=4358.7 wire_length_um=942014
+
+The routing, LVS and DRC faults all lie at the slices' edges, against obstructions of the slice's new abstract that
+the r2 database did not hold: r2 had been placed with the abstract of 23:19 and routed against it. Run r3 rebuilt the
+top from synthesis on the abstract of 23:40, and its router ended with 8 violations, all one pin of the slice
+(``tess_data[83]`` in each place, M3 spacing to the slice at the engine edge, 0.003 um beside the pin). The port
+buffer fault is the floorplan's: the engine ports lie over their slice pins with no rows between (see below).
+
 Open
 ----
 
-The worst hold of r2 is ``tess_data[216]`` at FF, -4.7 ps, from ``u_slice1`` by its timing view. The engine ports
-count from the spine registers' mean arrival, about 300 ps deep at FF, and the 5% derates on that depth take about
-30 ps of the hold window that the slice's engine budgets leave (``hull_*`` and ``tess_credit`` need the slice's
-registers no later than the mean, ``tess_*`` no earlier). Neither side can take a cell at the top. The slice's engine
-budgets need the top's clock depth in their hold margins. The scan inputs of slices 2, 3, 6 and 7 come from ports on
-the west edge, about 700 um away, and missed their 100 ps functional budget until the repair on extracted wires.
+The worst hold of r2 is ``tess_data[216]`` at FF, -4.7 ps, from ``u_slice1`` by its timing view. In r3 it is +6.1 ps,
+with the engine port holds at +12.4 ps (``hull_data``) and +14.3 ps (``tess_data``). The engine ports count from the
+spine registers' mean arrival, about 300 ps deep at FF, and the 5% derates on that depth take about 30 ps of the hold
+window that the slice's engine budgets leave (``hull_*`` and ``tess_credit`` need the slice's registers no later than
+the mean, ``tess_*`` no earlier). Neither side can take a cell at the top, so the margin must come from the slice's
+engine budgets, which now keep 20 ps each way.
+
+Sign-off wants a buffer at every port, and the 2,209 engine ports can take none where they stand, since the margins
+and channels around the slices hold no rows. The scan ports of slices 2, 3, 6 and 7 stand on the west edge, about
+700 um from slices 3 and 7, and their functional paths met only after the repair on extracted wires.
