@@ -619,11 +619,11 @@ margin of the hull inputs to -11 ps at the fast corner.
      - ``ring_clk``
      - 3,000 ps
      - 1,973 ps
-   * - Every port in ``shift`` mode
+   * - Every port in ``shift`` mode (engine ports with a minimum of -20 ps)
      - in, out
      - every clock
-     - 5,000 ps
-     - 4,973 ps
+     - 6,000 ps
+     - 3,973 ps
 
 ``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. ``slice_id`` is a tie at the top
 and is timed on ``clk`` alone, because a second clock would place its path into the core registers under the bound
@@ -633,5 +633,6 @@ flops are timed there too. Every slice input is driven by
 BUFx4_ASAP7_75t_R, as the die ports are, and every slice output is loaded with 6 fF, which is the 5 fF die port load
 and the stub, or the first spine repeater and its wire.
 
-The scan wires run from the end zones to the slices' crossbar edges, at most about 400 um, so 1,000 ps of the top's
-share in ``shift`` mode covers them with the die ports' 4 ns.
+The scan wires run from the end zones to the slices' crossbar edges. The chains of the slices farthest from their
+ports need up to about 1.5 ns of repeated wire, so the top's share in ``shift`` mode is 2,000 ps beside the die ports'
+4 ns. With 5,000 ps the first routed top overran it by up to 603 ps on the ring chain inputs.
