@@ -211,9 +211,9 @@ ci:
 ci-model-tests:
 	python3 -m unittest discover -s model
 ci-bench-slice:
-	signoff run signoff/pcx_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/pcx_slice.toml --only lock,design,bench,coverage,mutants
 ci-bench-top:
-	signoff run signoff/pcx_top.toml --only lock,design,bench,mutants
+	signoff run signoff/pcx_top.toml --only lock,design,bench,coverage,mutants
 ci-place-slice: $(SLICE_PLACED)
 ci-equiv-slice: equiv-slice
 ci-early-slice: early-slice
