@@ -20,7 +20,8 @@ layout_run = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(layout_checks_$(3))" $(PNR) --no-
 
 # equivalence of a netlist with the rtl, scan held off
 eq_reference = $(SYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out -o $(4) $(5) > $(4).log 2>&1 || $(call log_tail,$(4).log)
-eq_run = cd $(1) && $(EQ) --config job.yaml > eqcheck.log 2>&1 || $(call log_tail,eqcheck.log)
+eq_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(2)|" tools/equivalence_job.yaml > $(3)
+eq_run = cd $(1) && $(EQ) --config job.yaml > equivalence.log 2>&1 || $(call log_tail,equivalence.log)
 
 .PHONY: tool-versions
 tool-versions:
