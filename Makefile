@@ -153,7 +153,7 @@ equiv-slice: $(SLICE_PLACED)
 	$(call eq_reference,pcx_slice,$(EQ_LIBS),$(SRAM),$(SLICE_EQ)/in/reference.v,$(SLICE_RTL))
 	python3 tools/netlist_without_ports.py $(SLICE_PLACED:.odb=.v) $(SLICE_EQ)/in/netlist.v scan_out
 	cp -r $(SLICE)/stages $(SLICE_EQ)/in/stages
-	sed -e "s|@TOP@|pcx_slice|" -e "s|@LIBS@|$(call quoted_list,$(EQ_LIBS))|" tools/eqcheck.yaml > $(SLICE_EQ)/job.yaml
+	$(call eq_job,pcx_slice,$(call quoted_list,$(EQ_LIBS)),$(SLICE_EQ)/job.yaml)
 	$(call eq_run,$(SLICE_EQ))
 
 # early sign-off: the placed slice, the synthesized top
