@@ -95,6 +95,19 @@ top from synthesis on the abstract of 23:40, and its router ended with 8 violati
 (``tess_data[83]`` in each place, M3 spacing to the slice at the engine edge, 0.003 um beside the pin). The port
 buffer fault is the floorplan's: the engine ports lie over their slice pins with no rows between (see below).
 
+On r3, ``signoff run signoff/pcx_top.toml --only routing,lvs,drc,slack,electrical,clocks`` (00:39 to 01:07) passed
+five of the six checks. The router's 8 markers at ``tess_data[83]`` are not in sign-off's own routing check.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  electrical   fail port_buffers: 2209 ports meet logic with no buffer or pad between: hull_data[0], ...
+   figures: wire_length_um=9.5464e+05 period_ns=0.889 setup_slack_ns=0.008246 hold_slack_ns=0.003503
+
 Open
 ----
 
@@ -105,6 +118,9 @@ window that the slice's engine budgets leave (``hull_*`` and ``tess_credit`` nee
 the mean, ``tess_*`` no earlier). Neither side can take a cell at the top, so the margin must come from the slice's
 engine budgets, which now keep 20 ps each way.
 
-Sign-off wants a buffer at every port, and the 2,209 engine ports can take none where they stand, since the margins
-and channels around the slices hold no rows. The scan ports of slices 2, 3, 6 and 7 stand on the west edge, about
+Sign-off wants a buffer at every port, and the 2,209 engine ports can take none where they stand. The margin rows
+above and below the slices lie under placement blockages and hold no taps. A BUFx2 at each engine pin would cost
+about 12 to 15 ps at SS, which the engine outputs have (45 ps of setup slack at ``tess_data``), but the engine inputs
+would then overrun their budgets in flat timing (``hull_data`` has 4.9 ps of margin, ``tess_credit`` 1.2 ps), so the
+slice's engine input budgets would need a share for the top's buffer. The scan ports of slices 2, 3, 6 and 7 stand on the west edge, about
 700 um from slices 3 and 7, and their functional paths met only after the repair on extracted wires.
