@@ -359,8 +359,9 @@ The synthesized slice came out larger than the estimate, so the size is set from
 400 rows is also 20 pitches of the 5.4 um M6 straps.
 
 The four SRAMs stand in two columns of two at the short edges, flush with the engine edge, pins facing the centre
-(the west column mirrored). The columns are 2 x 46.8 = 93.6 um tall, which leaves a strip of 14.4 um between each
-column and the crossbar edge. The strips are placement blockages. The centre region between the columns is
+(the west column mirrored). The two SRAMs of a column stand 0.96 um apart (20 M4 tracks), because abutting pin edges
+left router shorts at the seam, so a column is 2 x 46.8 + 0.96 = 94.56 um tall, which leaves a strip of 13.44 um
+between each column and the crossbar edge. The strips are placement blockages. The centre region between the columns is
 180.036 - 2 x 33.25 = 113.5 um wide.
 
 Ingress and egress sit in the centre near the engine pins. The send register and the ``xbar_out`` and ``xbar_in``
