@@ -2,5 +2,12 @@
 source [file join $flow_dir top_nets.tcl]
 set kept_nets [concat [scan_enable_nets] [engine_port_nets]]
 hold_nets $kept_nets
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -hold_margin 2 -extract_args $extraction
+
+# The top's port delays count, in flat timing, from the mean arrival over every register of both levels, which sits
+# about 11 ps ahead of the top's own registers that this session counts from. A second repair aims 30 ps over and
+# takes any gain. Without it scan_out[24] (slice 2's chain 6, 380 um to the west edge) met here and missed by 12.8 ps
+# flat. Asked for at once, the margin stopped after one round and left 7.3 ps of that miss.
+repair_routed_timing -setup_margin 30 -hold_margin 2 -all_gains -extract_args $extraction
 release_nets $kept_nets
