@@ -9,24 +9,24 @@ session (min RC) read the same SPEF files. Each session then holds every slice p
 constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
 ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
-Run f2, on top run r3
+Run f3, on top run r5
 ---------------------
 
-Top run r3 (``runs/top_route.rst``) and the routed slice of 23:40, against the slice's constraints with 20 ps each
-way at the engine ports. The six sessions took 1 min 33 s together.
+Top run r5 (``runs/top_route.rst``) and the routed slice of 23:40, against the slice's constraints as they stand now:
+20 ps each way at the engine ports in func and ring, and 6 ns outside with the same engine margin in shift.
 
-=======  ======  ==========  ==========  ==========================================================
+=======  ======  ==========  ==========  =========
 Mode     Corner  Setup WNS   Hold WNS    Result
-=======  ======  ==========  ==========  ==========================================================
-func     SS      -12.8 ps    +18.7 ps    FAIL, ``scan_out[24]``, every budget met
+=======  ======  ==========  ==========  =========
+func     SS      +18.8 ps    +18.7 ps    PASS
 func     FF      +143.2 ps   +6.0 ps     PASS
 ring     SS      +1530.2 ps  +18.7 ps    PASS
 ring     FF      +1987.8 ps  +6.0 ps     PASS
-shift    SS      +4062.8 ps  +18.7 ps    FAIL, 584 pins over: ``scan_in[8]``, engine inputs (min)
-shift    FF      +5050.3 ps  +6.0 ps     FAIL, 582 pins over: ``scan_in[8]``, engine inputs (min)
-=======  ======  ==========  ==========  ==========================================================
+shift    SS      +4062.8 ps  +18.7 ps    PASS
+shift    FF      +5050.3 ps  +6.0 ps     PASS
+=======  ======  ==========  ==========  =========
 
-In func every slice port meets its budget in all eight places, and each slice keeps its delivery share:
+Every slice port meets its budget in all eight places, and each slice keeps its delivery share (func SS):
 
 .. code-block:: text
 
@@ -42,10 +42,16 @@ In func every slice port meets its budget in all eight places, and each slice ke
 
 The engine inputs are wired straight from the die port to the slice pin, so the top's own share there is under 2 ps.
 Their share is the offset of that slice's register mean from the mean over all 72,198 registers, from which the
-top's port delays count (func SS: 490.9 ps; ``u_slice6`` 477.7, ``u_slice3`` and ``u_slice7`` 496.9).
+top's port delays count (func SS: 490.9 ps; ``u_slice6`` 477.7, ``u_slice3`` and ``u_slice7`` 496.9). The thinnest
+margins, 1.2 ps at ``tess_credit`` and 4.9 ps at ``hull_data``, leave no room for a port buffer at the top. In shift
+the ring chain input of ``u_slice7`` takes 5,602.7 ps of its 6,000 (26 repeaters from the west edge).
 
-The func setup miss is a scan output, timed in func with 100 ps outside. Chain 6 of ``u_slice2`` leaves the die on the
-west edge, 12 repeaters and about 380 um away:
+Run f2, on top run r3
+---------------------
+
+On r3, with the shift budgets as they were (5 ns outside, no engine margin), func SS missed setup at ``scan_out[24]``
+by 12.8 ps, timed in func with 100 ps outside, where the top's own session had it met. Chain 6 of ``u_slice2`` leaves
+the die on the west edge, 12 repeaters and about 380 um away:
 
 .. code-block:: text
 
@@ -55,9 +61,9 @@ west edge, 12 repeaters and about 380 um away:
    scan_out[24] (output)                           1216.61   data arrival, required 1203.78
                                                     -12.83   slack (VIOLATED)
 
-The shift overruns are the ring chain inputs (``u_slice7/scan_in[8]`` 5,602.7 ps against 5,000, from the west edge
-through 26 repeaters) and the engine inputs' hold side (-3.2 ps against 0), whose shift budgets keep no margin for
-the levels' clock offset. Timing in shift has over 4 ns of setup slack and 6 ps of hold slack.
+Flat, the output delay counts from the mean over every register, about 11 ps ahead of the top's own registers. A
+second repair on extracted wires with 30 ps in hand (r5) closed it. Shift failed on budgets only:
+``u_slice7/scan_in[8]`` at 5,602.7 ps against 5,000, and the engine inputs' hold side at -3.2 ps against 0.
 
 Run f1, on top run r2
 ---------------------

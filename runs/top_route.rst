@@ -50,6 +50,7 @@ r2     final         +5.2      0          -4.7      -10.6      n/a          n/a 
 r3     cts           -28.4     -124       -5.3      -368       n/a          n/a       159,048 (65%)
 r3     route_global  -48.1     -130       -0.5      -6.9       0            n/a       160,236 (65%)
 r3     final         +0.8      0          +6.1      0          n/a          8         160,236 (65%)
+r5     final         +8.4      0          +6.1      0          n/a          8         160,237 (65%)
 =====  ============  ========  =========  ========  =========  ===========  ========  ==============
 
 The r2 global route left 44 tracks over on the first pass, 0 after the extra passes; the tightest gcell is 117% at
@@ -95,6 +96,10 @@ top from synthesis on the abstract of 23:40, and its router ended with 8 violati
 (``tess_data[83]`` in each place, M3 spacing to the slice at the engine edge, 0.003 um beside the pin). The port
 buffer fault is the floorplan's: the engine ports lie over their slice pins with no rows between (see below).
 
+Run r5 took r3's global route through detailed routing again, with a second repair on extracted wires that aims
+30 ps over and takes any gain (flat timing counts port delays from an earlier mean, see ``runs/flat_timing.rst``).
+It ended with 954,645 um of wire and the same 8 router markers.
+
 On r3, ``signoff run signoff/pcx_top.toml --only routing,lvs,drc,slack,electrical,clocks`` (00:39 to 01:07) passed
 five of the six checks. The router's 8 markers at ``tess_data[83]`` are not in sign-off's own routing check.
 
@@ -107,6 +112,19 @@ five of the six checks. The router's 8 markers at ``tess_data[83]`` are not in s
    PASS  drc          3 of 3 items passed
    FAIL  electrical   fail port_buffers: 2209 ports meet logic with no buffer or pad between: hull_data[0], ...
    figures: wire_length_um=9.5464e+05 period_ns=0.889 setup_slack_ns=0.008246 hold_slack_ns=0.003503
+
+On r5 the same checks (01:26 to 01:54) ended ``SIGNOFF PARTIAL``: slack, LVS, clocks, routing and DRC pass, and the
+port buffer fault is open on the pending list.
+
+.. code-block:: text
+
+   OPEN  electrical   fail port_buffers: 2209 ports meet logic with no buffer or pad between [open: ...]
+   PASS  slack        54 of 54 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   figures: wire_length_um=9.5465e+05 setup_slack_ns=0.008246 hold_slack_ns=0.003503
 
 Open
 ----
