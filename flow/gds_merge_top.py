@@ -77,4 +77,8 @@ if unexpected:
     sys.exit(f"no drawn layout for {' '.join(unexpected)}")
 
 layout.cleanup()
-layout.write(out)
+
+# no time stamps, so that the same layout always gives the same file, which the top's sign-off compares by content
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
