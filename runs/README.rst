@@ -8,25 +8,32 @@ log's. Overflow is the global route's after its last pass. DRC counts the routin
 routing check found, or the detailed router's own count where no sign-off ran, with the DRC deck's markers in
 parentheses. Each record gives the cause and fix.
 
-===  =====  =======  ============  =====  =======  =====  ========  =======  =====  =============================
-Run  Level  Commit   Stage         WNS    TNS      Hold   Overflow  DRC      Area   Record
-===  =====  =======  ============  =====  =======  =====  ========  =======  =====  =============================
-s1   slice  b546350  placement     -40.4  -159     n/a    n/a       n/a      55%    ``slice_placement.rst``
-s2   slice  991cbbb  placement     +45.7  0        n/a    0         n/a      55%    ``slice_placement.rst``
-s3   slice  577d179  placement     +50.5  0        n/a    0         n/a      54.7%  ``slice_placement.rst``
-t3   top    f25ad0c  placement     -298   n/a      n/a    n/a       n/a      n/a    ``top_crossbar_stations.rst``
-t6   top    2f7ff18  placement     +70.0  0        n/a    0         n/a      65%    ``top_crossbar_stations.rst``
-b1   slice  f4c8ede  sign-off      -81    n/a      -0.8   n/a       n/a      57%    ``slice_route.rst``
-b2   slice  f4c8ede  sign-off      -112   n/a      +2.5   0         4        57%    ``slice_route.rst``
-b4   slice  df5556c  sign-off      +25    0        +7.7   0         4 (0)    57%    ``slice_route.rst``
-p1   top    d611062  placement     +18.0  0        n/a    0         n/a      64.8%  ``top_route.rst``
-r1   top    464e689  global route  -43.5  -10,348  -16.0  0         n/a      65%    ``top_route.rst``
-r2   top    464e689  sign-off      +15.4  0        -0.8   0         270 (3)  65%    ``top_route.rst``
-b5   slice  a91b4b3  sign-off      +22.2  0        +6.4   0         0 (0)    57%    ``slice_route.rst``
-b6   slice  5f3558b  sign-off      +36.3  0        +7.2   0         0 (0)    57%    ``slice_route.rst``
-b7   slice  b6a0c0d  sign-off      +36.3  0        +7.2   0         0 (0)    57%    ``slice_route.rst``
-===  =====  =======  ============  =====  =======  =====  ========  =======  =====  =============================
+===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
+Run  Level  Commit   Stage          WNS    TNS      Hold   Overflow  DRC      Area   Record
+===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
+s1   slice  b546350  placement      -40.4  -159     n/a    n/a       n/a      55%    ``slice_placement.rst``
+s2   slice  991cbbb  placement      +45.7  0        n/a    0         n/a      55%    ``slice_placement.rst``
+s3   slice  577d179  placement      +50.5  0        n/a    0         n/a      54.7%  ``slice_placement.rst``
+t3   top    f25ad0c  placement      -298   n/a      n/a    n/a       n/a      n/a    ``top_crossbar_stations.rst``
+t6   top    2f7ff18  placement      +70.0  0        n/a    0         n/a      65%    ``top_crossbar_stations.rst``
+b1   slice  f4c8ede  sign-off       -81    n/a      -0.8   n/a       n/a      57%    ``slice_route.rst``
+b2   slice  f4c8ede  sign-off       -112   n/a      +2.5   0         4        57%    ``slice_route.rst``
+b4   slice  df5556c  sign-off       +25    0        +7.7   0         4 (0)    57%    ``slice_route.rst``
+p1   top    d611062  placement      +18.0  0        n/a    0         n/a      64.8%  ``top_route.rst``
+r1   top    464e689  global route   -43.5  -10,348  -16.0  0         n/a      65%    ``top_route.rst``
+r2   top    464e689  sign-off       +15.4  0        -0.8   0         270 (3)  65%    ``top_route.rst``
+b5   slice  a91b4b3  sign-off       +22.2  0        +6.4   0         0 (0)    57%    ``slice_route.rst``
+b6   slice  5f3558b  sign-off       +36.3  0        +7.2   0         0 (0)    57%    ``slice_route.rst``
+b7   slice  b6a0c0d  sign-off       +36.3  0        +7.2   0         0 (0)    57%    ``slice_route.rst``
+r3   top    05116d9  sign-off part  +8.2   0        +3.5   0         0 (0)    65%    ``top_route.rst``
+r5   top    67be653  sign-off part  +8.2   0        +3.5   0         0 (0)    65%    ``top_route.rst``
+c1   slice  67be653  sign-off       +36.3  0        +7.2   0         0 (0)    57%    ``signoff_clean.rst``
+c1   top    0c72b81  sign-off       +8.2   0        +3.5   0         0 (0)    65%    ``signoff_clean.rst``
+===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
-floorplan. Run r2 is listed with sign-off's figures. Its stage log gave +5.2 ps and -4.7 ps, with the slices timed by their
-views at both corners in one session. Flat timing of r2 with b4's slice is in ``flat_timing.rst``.
+floorplan. Run r2 is listed with sign-off's figures. Its stage log gave +5.2 ps and -4.7 ps, with the slices timed by
+their views at both corners in one session. A "sign-off part" run checks routing, DRC, LVS, slack, electrical and
+clocks alone. Run c1 is ``make signoff`` from a clean checkout. Flat timing of r2, r3 and r5 with the routed slice is
+in ``flat_timing.rst`` (runs f1 to f3). Run f3 passes in every mode at both corners with every slice port inside its
+budget. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the slice.

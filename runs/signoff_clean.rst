@@ -1,0 +1,40 @@
+Sign-off from a clean checkout
+==============================
+
+Run c1 was ``make signoff`` in a fresh clone of commit 67be653 with an empty ``build/``, one whole ``signoff`` run
+at a time on the machine. The slice went from RTL to GDS and views and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its scan shift through all nine chains, its four-state reset check, the SLVT share (0%) and the floorplan check then
+passed. The top stopped at global placement, because the layout hook that its placement stages run through had no
+allowance for two warnings that its routing stages already allowed:
+
+.. code-block:: text
+
+   [ERROR LPN-0300] flow/place_global.tcl line 5, global_placement: --no-guess stops here.
+   STA-3793 tied pins may make gates within a model switch as one, unseen here: u_slice0/slice_id[0] ...
+
+Earlier top runs had passed those stages only because the routing stages' settings leaked into them. Commit 0c72b81
+gives the placement stages the same two allowances with their reasons, and ``make signoff-top`` continued in the same
+tree. The changed hook made the slice's stages run again, with the same layout (its DEF kept the same SHA-256), but
+the merge wrote the slice's GDS again with a new time stamp. The top's run then failed ``levels``, since no run of the
+slice had judged that file:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pcx_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL pcx_top (not signed off): 27 passed; failed: levels; open: electrical, record
+
+Every other check of the top passed: bench, coverage (99.4% of lines, 99.1% of branches), mutants (96.7% and 85%),
+gatesim, equiv, rtl, crossings, routing (0 violations), DRC, LVS, slack (setup +8.2 ps, hold +3.5 ps), clocks, IR
+drop and goals. ``electrical`` (the engine ports' buffers) and ``record`` are on the pending list. The IR drop of this
+run (0.43%) and its power (9.85 mW) leave the slices' own power out, because the slice's run did not count for this
+GDS. Run r2 (1.28% with the slices' 25.7 mW each) is the figure to use until the next whole run. Flat timing, the
+top's SLVT share and its floorplan check were not reached, since ``make`` stops at a failed run.
+
+Commit 7363a9c writes both GDS files without time stamps, so that the same layout gives the same bytes (two merges
+of the slice gave equal SHA-256). Run c2 repeats the sign-off in the same tree from that commit.
