@@ -158,4 +158,5 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        and credit budgets came to 408 and 592 ps against 400 and 578, and hull inputs missed hold by 11 ps inside a
        slice, where the top has no room for a cell.
      - The slice's engine ports keep 20 ps each way: maximum delays 20 ps over the die port's, minimum delays -20 ps.
-     - ``make flat-timing`` on the next routed top (planned). Slice sign-off with the margins (run b6).
+     - ``make flat-timing`` on top run r5 (run f3, passes with every slice port inside its budget). Slice sign-off
+       with the margins (runs b6, b7 and c1, pass).
