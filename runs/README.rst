@@ -29,11 +29,12 @@ r3   top    05116d9  sign-off part  +8.2   0        +3.5   0         0 (0)    65
 r5   top    67be653  sign-off part  +8.2   0        +3.5   0         0 (0)    65%    ``top_route.rst``
 c1   slice  67be653  sign-off       +36.3  0        +7.2   0         0 (0)    57%    ``signoff_clean.rst``
 c1   top    0c72b81  sign-off       +8.2   0        +3.5   0         0 (0)    65%    ``signoff_clean.rst``
+c2   top    7363a9c  sign-off       +8.2   0        +3.5   0         0 (0)    65%    ``signoff_clean.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
 floorplan. Run r2 is listed with sign-off's figures. Its stage log gave +5.2 ps and -4.7 ps, with the slices timed by
 their views at both corners in one session. A "sign-off part" run checks routing, DRC, LVS, slack, electrical and
-clocks alone. Run c1 is ``make signoff`` from a clean checkout. Flat timing of r2, r3 and r5 with the routed slice is
+clocks alone. Runs c1 and c2 are ``make signoff`` from a clean checkout. Flat timing of r2, r3 and r5 with the routed slice is
 in ``flat_timing.rst`` (runs f1 to f3). Run f3 passes in every mode at both corners with every slice port inside its
 budget. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the slice.

@@ -37,4 +37,16 @@ GDS. Run r2 (1.28% with the slices' 25.7 mW each) is the figure to use until the
 top's SLVT share and its floorplan check were not reached, since ``make`` stops at a failed run.
 
 Commit 7363a9c writes both GDS files without time stamps, so that the same layout gives the same bytes (two merges
-of the slice gave equal SHA-256). Run c2 repeats the sign-off in the same tree from that commit.
+of the slice gave equal SHA-256). Run c2 repeated ``make signoff`` in the same tree from that commit. Only the GDS files were written again, and
+both levels ran whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN pcx_top (not signed off): 28 passed; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+   FLAT PASS func slow     worst setup slack 18.8 ps, worst hold slack 18.7 ps
+   FLAT PASS func fast     worst setup slack 143.2 ps, worst hold slack 6.0 ps
+
+``levels`` now passes, and the top's power (215.3 mW) and IR drop (1.30%) count the slices' own runs. Flat timing
+passed in all three modes at both corners, and the SLVT share (0%) and floorplan checks of both levels passed. The
+top stays open on its engine port buffers and its ``record`` row.
