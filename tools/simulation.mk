@@ -1,2 +1,3 @@
-# gate-level runs of the routed slice: four states from unknown, cell timing off, one seed
-GATE_SIM = $(SIM) sim -nospecify -f {files} --top {top}
+# gate-level runs of the routed netlists of both levels: four states from unknown, cell timing off, one seed,
+# at most four threads
+GATE_SIM = $(SIM) sim -nospecify --threads 4 --build-threads 4 -f {files} --top {top}
