@@ -178,6 +178,7 @@ signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds p
 
 signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	signoff run signoff/pcx_top.toml
+	$(MAKE) scan-shift-top reset-top
 	$(MAKE) flat-timing
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/place_detail.def

@@ -51,3 +51,14 @@ flat-timing: $(TOP)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# gate-level checks of the routed top, with the routed slice behind every slice instance: every scan chain shifted,
+# control outputs known after reset
+TOP_GATE_NETLISTS = --netlist $(TOP)/final.v --netlist $(SLICE)/final.v
+
+.PHONY: scan-shift-top reset-top
+scan-shift-top: $(TOP)/final.odb $(SLICE)/final.odb
+	SIMULATE="$(GATE_SIM)" python3 scripts/scan_shift.py --top pcx_top $(TOP_GATE_NETLISTS) --chains $(TOP)/scan_chains.txt \
+	  --slice-chains $(SLICE)/scan_chains.txt --work $(TOP)/scan_shift
+reset-top: $(TOP)/final.odb $(SLICE)/final.odb
+	SIMULATE="$(GATE_SIM)" python3 scripts/reset_check.py --top pcx_top $(TOP_GATE_NETLISTS) --work $(TOP)/reset

@@ -1,4 +1,4 @@
-"""Gate-level runs of a routed netlist with the kit's cell models, shared by the slice's scan and reset checks."""
+"""Gate-level runs of routed netlists with the kit's cell models, shared by the scan and reset checks of both levels."""
 
 import glob
 import os
@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
+SIMULATION_TIMEOUT = 1800
 
 
 def kit_model_files():
@@ -21,18 +22,47 @@ def kit_model_files():
     return files
 
 
-def netlist_copy(netlist, work):
+def netlist_copy(netlist, work, module):
     with open(netlist) as handle:
         text = handle.read()
-    if not re.search(r"^module pcx_slice\b", text, re.MULTILINE):
-        raise ValueError(f"{netlist} holds no module pcx_slice")
-    path = os.path.join(work, "netlist.v")
+    if not re.search(rf"^module {module}\b", text, re.MULTILINE):
+        raise ValueError(f"{netlist} holds no module {module}")
+    path = os.path.join(work, f"{module}.v")
     with open(path, "w") as handle:
         handle.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
     return path
 
 
-def simulate(sources, models, top, plusargs, work, log_name):
+def netlist_copies(netlists, modules, work):
+    """Copies one netlist for each module, the level under test first and the blocks it instantiates after it."""
+    if len(netlists) != len(modules):
+        raise ValueError(f"{len(modules)} netlists needed ({', '.join(modules)}), {len(netlists)} given")
+    return [netlist_copy(netlist, work, module) for netlist, module in zip(netlists, modules)]
+
+
+def block_instances(netlist, module):
+    """Names the instances of a hardened block in a netlist, in the order they appear."""
+    with open(netlist) as handle:
+        names = re.findall(rf"^\s*{module}\s+(\S+)\s*\(", handle.read(), re.MULTILINE)
+    if not names:
+        raise ValueError(f"{netlist} instantiates no {module}")
+    return names
+
+
+def port_width(netlist, module, port):
+    with open(netlist) as handle:
+        text = handle.read()
+    start = re.search(rf"^module {module}\b", text, re.MULTILINE)
+    pattern = re.compile(rf"^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?{port}\s*;", re.MULTILINE)
+    declaration = start and pattern.search(text, start.end())
+    if not declaration:
+        raise ValueError(f"{netlist}: module {module} has no port {port}")
+    if declaration.group(1) is None:
+        return 1
+    return abs(int(declaration.group(1)) - int(declaration.group(2))) + 1
+
+
+def simulate(sources, models, top, plusargs, work, log_name, timeout=SIMULATION_TIMEOUT):
     """Runs the simulator named in SIMULATE ({files} and {top} are filled in) and returns its log."""
     template = os.environ.get("SIMULATE")
     if not template:
@@ -47,7 +77,7 @@ def simulate(sources, models, top, plusargs, work, log_name):
     command = shlex.split(template.format(files=file_list, top=top)) + list(plusargs)
     log_path = os.path.join(work, log_name)
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     with open(log_path) as handle:
         return result.returncode, handle.read(), log_path
 
@@ -64,3 +94,6 @@ def verdict(name, returncode, log, log_path, pass_line):
 def fail_to_run(name, error):
     print(f"FAIL {name}: could not run: {error}", file=sys.stderr)
     return 2
+
+
+RUN_ERRORS = (OSError, ValueError, RuntimeError, subprocess.SubprocessError)
