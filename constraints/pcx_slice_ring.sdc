@@ -28,21 +28,23 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # hull stage
-# The engine ports keep 20 ps each way for the difference between this slice's mean clock arrival and the top's,
-# which the top's port delays count from. Flat timing of the first routed top missed hold by 11 ps inside a slice
-# and the hull budget by 8 ps without it.
+# The engine ports leave the top 50 ps on the setup side and 20 ps on the hold side. The top spends them on its
+# port buffer and on the difference between this slice's mean clock arrival and the top's, from which the die
+# port delays count. Flat timing put a slice's registers up to 13 ps off the top's mean, and a port buffer adds
+# about 20 ps at SS but only helps hold.
+set top_share 50
 set arrival_margin 20
 set hull_in [get_ports {hull_valid hull_data[*] hull_tag[*]}]
-set_input_delay {*}$core -max [expr {400 + $arrival_margin}] $hull_in
+set_input_delay {*}$core -max [expr {400 + $top_share}] $hull_in
 set_input_delay {*}$core -min [expr {-$arrival_margin}] $hull_in
-set_output_delay {*}$core -max [expr {400 + $arrival_margin}] [get_ports hull_ready]
+set_output_delay {*}$core -max [expr {400 + $top_share}] [get_ports hull_ready]
 set_output_delay {*}$core -min [expr {-$arrival_margin}] [get_ports hull_ready]
 
 # tessellator
 set tess_out [get_ports {tess_valid tess_data[*]}]
-set_output_delay {*}$core -max [expr {578 + $arrival_margin}] $tess_out
+set_output_delay {*}$core -max [expr {578 + $top_share}] $tess_out
 set_output_delay {*}$core -min [expr {-$arrival_margin}] $tess_out
-set_input_delay {*}$core -max [expr {578 + $arrival_margin}] [get_ports tess_credit]
+set_input_delay {*}$core -max [expr {578 + $top_share}] [get_ports tess_credit]
 set_input_delay {*}$core -min [expr {-$arrival_margin}] [get_ports tess_credit]
 
 # spine
