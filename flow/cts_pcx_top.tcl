@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] top_nets.tcl]
 load_stage_corners
 
 # port buffers
-# A port that meets only slice pins keeps none. The engine ports lie right over the slice pins, behind which the
-# slice has its own port buffer, and a second one would come out of the slice's share of the delivery budget.
+# The engine ports have theirs from the margin rows. These are kept from repair, which once took the buffer of
+# ring_rst_n out again and left the synchronizer's first stage on the port.
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered 0
+set port_buffers {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk ring_clk}} continue
@@ -16,19 +17,19 @@ foreach port [get_ports *] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set pins [$net getITerms]
   set masters [lsort -unique [lmap pin $pins { [[$pin getInst] getMaster] getName }]]
-  if {$masters eq $slice_master} continue
   set direction [get_property $port direction]
   if {[llength $pins] == 1} {
     set master [lindex $masters 0]
     if {[string match {BUF*} $master] || ($direction eq "output" && [string match {INV*} $master])} continue
   }
   if {$direction eq "input"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$buffered -net_name port_net_$buffered]
   } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer_$buffered -net_name port_net_$buffered]
   }
   incr buffered
 }
+set_dont_touch $port_buffers
 puts "port buffers: $buffered"
 detailed_placement
 
@@ -44,8 +45,8 @@ report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
 # The tree reaches the slices' clk pins ahead by the model's insertion delay, but the slice branches are mostly wire
 # and the spine branches mostly cells, so the two part at the fast corner. Timed by the slice models at FF, the engine
 # inputs missed hold by 19 ps with the tree as built (slices late), and the engine outputs by 16 ps with two buffers
-# more on the spine side (slices early). No cell can stand between an engine port and its slice pin, so the branches
-# that lead only to spine registers get one more buffer where they leave the slices' branches, which sits between.
+# more on the spine side (slices early). The branches that lead only to spine registers get one more buffer where
+# they leave the slices' branches, which sits between, since repair can put no cell on an engine port's nets.
 proc tree_buffer {iterm} {
   set master [[$iterm getInst] getMaster]
   expr {![$master isBlock] && [string match {[BI][UN][FV]*} [$master getName]]}
@@ -141,7 +142,7 @@ report_tree
 report_slack
 
 # timing repair
-set kept_nets [concat [scan_enable_nets] [engine_port_nets]]
+set kept_nets [scan_enable_nets]
 hold_nets $kept_nets
 repair_timing -setup -setup_margin 10
 repair_timing -hold -max_buffer_percent 40

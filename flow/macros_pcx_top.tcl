@@ -38,7 +38,8 @@ foreach row $slice_rows y [list $north_y $south_y] orientation {R0 MX} {
 }
 check_macro_placement $slices
 
-# spine and end zones hold the top's logic; margins and channels stay plain
+# spine and end zones hold the top's logic, channels stay plain, and the margins take only the rows of fixed port
+# buffers and taps that the next stages add, which a hard blockage would make illegal
 set spine_bottom [expr {$south_y + $slice_height + $macro_halo_y}]
 set spine_top [expr {$north_y - $macro_halo_y}]
 set spine_third [expr {($spine_top - $spine_bottom) / 3}]
@@ -50,9 +51,9 @@ foreach row $slice_rows {
     set box [[$block findInst $name] getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x_min y_min x_max y_max
     if {$y_min > $die_height / 2} {
-      create_blockage -region [list $x_min $y_max $x_max $die_height]
+      create_blockage -soft -region [list $x_min $y_max $x_max $die_height]
     } else {
-      create_blockage -region [list $x_min 0 $x_max $y_min]
+      create_blockage -soft -region [list $x_min 0 $x_max $y_min]
     }
     if {$previous ne ""} {
       create_blockage -region [list $previous $y_min $x_min $y_max]

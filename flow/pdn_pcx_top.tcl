@@ -27,8 +27,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: the M7 straps land on their M6 supply pins
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y]
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# The halo on the engine side is only the gap to the margin rows, so that rails and straps reach the port buffers.
+# For a mirrored slice the grid reads the halo in the slice's own frame but checks it against the rows in the die's,
+# so the south row gets the small halo on both long edges.
+foreach orient {R0 MX} halo [list [list $macro_halo_x $macro_halo_y $macro_halo_x $margin_row_gap] \
+    [list $macro_halo_x $margin_row_gap $macro_halo_x $margin_row_gap]] {
+  define_pdn_grid -name slices_$orient -macro -cells $slice_master -orient $orient -voltage_domains CORE -halo $halo
+  add_pdn_connect -grid slices_$orient -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 

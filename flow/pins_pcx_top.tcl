@@ -52,27 +52,30 @@ foreach iterm [$last_station getITerms] {
 }
 set east [spread [bus_ports {ring_in ring_clk ring_rst_n}] $spine_bottom $spine_top]
 lappend east {*}[spread [bus_ports ring_out] [tcl::mathfunc::min {*}$ring_out_heights] [tcl::mathfunc::max {*}$ring_out_heights]]
-place_edge right $pin_layer_vertical_edge $east
 
-# scan and test: north slices' chains above the spine, south slices' below, the top's own and the modes in between
+# scan and test: the west slices' chains and the top's own on the west edge, the east slices' on the east edge,
+# north slices' chains above the spine and south slices' below
+set columns [llength [lindex $slice_rows 0]]
 set slice_chains [expr {[llength [get_ports scan_in*]] - [llength $scan_core_bits] - [llength $scan_ring_bits]}]
-set north_bits {}
-set south_bits {}
+set chain_ports [dict create west_north {} west_south {} east_north {} east_south {}]
 for {set bit 0} {$bit < $slice_chains} {incr bit} {
-  if {$bit / $slice_scan_chains < [llength [lindex $slice_rows 0]]} {
-    lappend north_bits "scan_in\[$bit\]" "scan_out\[$bit\]"
-  } else {
-    lappend south_bits "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
+  set slice [expr {$bit / $slice_scan_chains}]
+  set side [expr {$slice % $columns < $columns / 2 ? "west" : "east"}]
+  set half [expr {$slice < $columns ? "north" : "south"}]
+  dict lappend chain_ports ${side}_$half "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set own {scan_en test_mode ring_access}
 foreach bit [concat $scan_core_bits $scan_ring_bits] {
   lappend own "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set west [spread [lreverse $north_bits] $spine_top [expr {$die_height - $slice_margin}]]
+set west [spread [lreverse [dict get $chain_ports west_north]] $spine_top [expr {$die_height - $slice_margin}]]
 lappend west {*}[spread $own $spine_bottom $spine_top]
-lappend west {*}[spread $south_bits $slice_margin $spine_bottom]
+lappend west {*}[spread [dict get $chain_ports west_south] $slice_margin $spine_bottom]
 place_edge left $pin_layer_vertical_edge $west
+
+lappend east {*}[spread [lreverse [dict get $chain_ports east_north]] $spine_top [expr {$die_height - $slice_margin}]]
+lappend east {*}[spread [dict get $chain_ports east_south] $slice_margin $spine_bottom]
+place_edge right $pin_layer_vertical_edge $east
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -8,7 +8,7 @@ $(fast_macro_lib): $(SRAM_LIB)
 	sed 's/^library *( *$(SRAM) *)/library ($(SRAM)_fast)/' $< > $@
 
 $(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
-$(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+$(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
 include tools/route.mk tools/simulation.mk
 
 # gds: the kit's cell layouts merged into the routed design, cells kept as instances

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 report_slack
 
 # repair on routed wires
-set kept_nets [concat [scan_enable_nets] [engine_port_nets]]
+set kept_nets [scan_enable_nets]
 hold_nets $kept_nets
 global_route -start_incremental
 repair_design

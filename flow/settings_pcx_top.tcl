@@ -34,6 +34,10 @@ set clock_ports {clk rst_n}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# engine port buffers, in rows of the margins between the engine edges and the slices
+set margin_row_gap 1.08
+set engine_buffer_master BUFx4_ASAP7_75t_L
+
 # power grid
 set supply_pin_layer M9
 set strap_pitch 5.4

@@ -243,18 +243,24 @@ def check_utilization(design, settings, macros, checker):
     checker.record(f"utilization {utilization:.1f}%", problems)
 
 
-def check_keep_out_areas(design, macros, areas, exempt, checker, name):
+def check_keep_out_areas(design, macros, areas, exempt, checker, name, allowed=None):
+    """Without allowed cells, areas lie under a hard placement blockage and hold no row and no cell. With them, a
+    soft blockage serves, rows may stand there, and only cells that allowed(name, master) admits."""
     dbu = design["dbu"]
     problems = []
     for area in areas:
-        if not any(covers(box, area) and not soft for box, soft in design["blockages"]):
-            problems.append(f"no hard placement blockage covers {[value / dbu for value in area]}")
+        if not any(covers(box, area) and (allowed is not None or not soft) for box, soft in design["blockages"]):
+            problems.append(f"no {'' if allowed is not None else 'hard '}placement blockage covers {[value / dbu for value in area]}")
+        if allowed is not None:
+            continue
         for x, y, end in design["rows"]:
             if overlaps((x, y, end, y + 1), area):
                 problems.append(f"a row at y {y / dbu} reaches into {[value / dbu for value in area]}")
                 break
     for component_name, component in design["components"].items():
         if component_name in exempt or component["location"] is None:
+            continue
+        if allowed is not None and allowed(component_name, component["master"]):
             continue
         box = component_box(component, macros, dbu)
         for area in areas:
@@ -378,15 +384,20 @@ def check_top_floorplan(design, settings, macros, checker):
             problems.append(f"spine of {spine / dbu} um, wanted {settings['spine_height']}")
     checker.record("macros", problems)
 
-    # margins and channels stay plain
-    areas = []
+    # channels stay plain, and the margins hold only taps and the engine port buffers
+    margins, channels = [], []
     for index, row in enumerate(rows):
         row_boxes = [boxes[name] for name in row if name in boxes]
         for box in row_boxes:
-            areas.append((box[0], box[3], box[2], die[3]) if index == 0 else (box[0], die[1], box[2], box[1]))
+            margins.append((box[0], box[3], box[2], die[3]) if index == 0 else (box[0], die[1], box[2], box[1]))
         for west, east in zip(row_boxes, row_boxes[1:]):
-            areas.append((west[2], west[1], east[0], west[3]))
-    check_keep_out_areas(design, macros, areas, set(boxes), checker, "keep-outs")
+            channels.append((west[2], west[1], east[0], west[3]))
+    check_keep_out_areas(design, macros, channels, set(boxes), checker, "keep-outs")
+
+    def margin_cell(name, master):
+        return (master == settings["tap_master"] and name.startswith("MARGIN_TAP_")) or (
+            master == settings["engine_buffer_master"] and name.startswith("engine_buffer_"))
+    check_keep_out_areas(design, macros, margins, set(boxes), checker, "margins", margin_cell)
 
     # engine ports over their slice's pins, ring east, scan and test west, clock in the channel between slices 1 and 2
     problems = []
@@ -416,6 +427,11 @@ def check_top_floorplan(design, settings, macros, checker):
             wanted = "right"
         elif matches(base, settings["test_ports"]):
             wanted = "left"
+            chains = int(settings["slice_scan_chains"])
+            if base in ("scan_in", "scan_out") and bit < chains * len(order):
+                slice_row = next(row for row in rows if order[bit // chains] in row)
+                if slice_row.index(order[bit // chains]) >= len(slice_row) // 2:
+                    wanted = "right"
         elif matches(base, settings["clock_ports"]):
             wanted = "top"
             west, east = boxes.get(rows[0][1]), boxes.get(rows[0][2])
