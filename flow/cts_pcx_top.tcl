@@ -36,78 +36,13 @@ detailed_placement
 # clock trees
 # The core tree grows from the clock mux at the spine centre, the ring tree from the ring_clk port on the east edge.
 # The slices' clk pins are sinks with the insertion delay of their timing model, so the tree reaches them that much
-# ahead of the spine registers and the registers on both sides of every slice port see one arrival.
+# ahead of the spine registers and the registers on both sides of every slice port see one arrival. A buffer that
+# once held the spine registers back for hold at the engine ports is gone, since the engine port buffers add that
+# delay now, and it took 21 ps of setup from the tessellator credit inputs.
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
 
-# spine registers held back
-# The tree reaches the slices' clk pins ahead by the model's insertion delay, but the slice branches are mostly wire
-# and the spine branches mostly cells, so the two part at the fast corner. Timed by the slice models at FF, the engine
-# inputs missed hold by 19 ps with the tree as built (slices late), and the engine outputs by 16 ps with two buffers
-# more on the spine side (slices early). The branches that lead only to spine registers get one more buffer where
-# they leave the slices' branches, which sits between, since repair can put no cell on an engine port's nets.
-proc tree_buffer {iterm} {
-  set master [[$iterm getInst] getMaster]
-  expr {![$master isBlock] && [string match {[BI][UN][FV]*} [$master getName]]}
-}
-
-proc driven_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc reaches_slice {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    return 1
-  }
-  if {![tree_buffer $iterm] || [set net [driven_net $inst]] eq "NULL"} {
-    return 0
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [reaches_slice $load]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set spine_delay_cell BUFx4f_ASAP7_75t_L
-set spine_delay_stages 1
-set held_back {}
-set nets [list [[[ord::get_db_block] findITerm $clock_mux_cell/Y] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set toward_slices {}
-  set spine_loads {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    if {[reaches_slice $load]} {
-      lappend toward_slices $load
-    } else {
-      lappend spine_loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    }
-  }
-  if {[llength $spine_loads] && [llength $toward_slices]} {
-    for {set i 0} {$i < $spine_delay_stages} {incr i} {
-      lappend held_back [insert_buffer -buffer_cell $spine_delay_cell -load_pins [get_pins $spine_loads] -buffer_name spine_clock_delay]
-      set spine_loads [get_full_name [get_pins -of_objects [lindex $held_back end] -filter "direction == input"]]
-    }
-    puts "spine loads of [$net getName] held back by $spine_delay_stages buffers"
-  }
-  foreach load $toward_slices {
-    if {[tree_buffer $load]} {
-      lappend nets [driven_net [$load getInst]]
-    }
-  }
-}
-set_dont_touch $held_back
 detailed_placement
 
 set_propagated_clock [all_clocks]
