@@ -28,32 +28,40 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # hull stage
-# The engine ports leave the top 50 ps on the setup side and 20 ps on the hold side. The top spends them on its
-# port buffer and on the difference between this slice's mean clock arrival and the top's, from which the die
-# port delays count. Flat timing put a slice's registers up to 13 ps off the top's mean, and a port buffer adds
-# about 20 ps at SS but only helps hold.
-set top_share 50
-set arrival_margin 20
+# The engine ports leave the top 60 ps on the setup side, for its port buffer (up to 38 ps at SS) and for the
+# difference between this slice's mean clock arrival and the top's, from which the die port delays count. On the
+# hold side the inputs leave 5 ps and the outputs 20 ps. At FF the top's buffer puts every engine input at least
+# 4.9 ps after the mean, where 20 ps had cost the credit input three hold buffers and 108 ps of setup at SS, while
+# an output with 5 ps reached its die port 9.7 ps early, since the top clocks the slices ahead of its own registers.
+set top_share 60
+set input_hold_share 5
+set output_hold_share 20
 set hull_in [get_ports {hull_valid hull_data[*] hull_tag[*]}]
 set_input_delay {*}$core -max [expr {400 + $top_share}] $hull_in
-set_input_delay {*}$core -min [expr {-$arrival_margin}] $hull_in
+set_input_delay {*}$core -min [expr {-$input_hold_share}] $hull_in
 set_output_delay {*}$core -max [expr {400 + $top_share}] [get_ports hull_ready]
-set_output_delay {*}$core -min [expr {-$arrival_margin}] [get_ports hull_ready]
+set_output_delay {*}$core -min [expr {-$output_hold_share}] [get_ports hull_ready]
 
 # tessellator
 set tess_out [get_ports {tess_valid tess_data[*]}]
 set_output_delay {*}$core -max [expr {578 + $top_share}] $tess_out
-set_output_delay {*}$core -min [expr {-$arrival_margin}] $tess_out
+set_output_delay {*}$core -min [expr {-$output_hold_share}] $tess_out
 set_input_delay {*}$core -max [expr {578 + $top_share}] [get_ports tess_credit]
-set_input_delay {*}$core -min [expr {-$arrival_margin}] [get_ports tess_credit]
+set_input_delay {*}$core -min [expr {-$input_hold_share}] [get_ports tess_credit]
 
 # spine
 set spine_out [get_ports {head_valid head_tag[*] head_cull head_work[*] xbar_out_valid xbar_out_dest[*] xbar_out_data[*] egress_free egress_taken}]
 set_output_delay {*}$core -max 712 $spine_out
 set_output_delay {*}$core -min 0 $spine_out
-set spine_in [get_ports {pop_valid pop_cull pop_dest[*] xbar_in_valid xbar_in_data[*] rst_n}]
+set spine_in [get_ports {pop_valid pop_cull pop_dest[*] xbar_in_valid xbar_in_data[*]}]
 set_input_delay {*}$core -max 600 $spine_in
 set_input_delay {*}$core -min 0 $spine_in
+
+# core reset
+# One pipeline at the spine centre resets all eight slices, and its wire to a corner slice took 604 ps in flat timing.
+# The slice registers the reset right behind its pin, so the reset gets the larger share outside.
+set_input_delay {*}$core -max 700 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan ports carry data only in shift, and take the spine's budgets here so that no endpoint is left untimed
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

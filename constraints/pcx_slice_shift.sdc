@@ -27,17 +27,18 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Every port has 6 ns outside in shift, which leaves the top 2 ns beside the die ports' 4 ns for the scan wires from
-# the end zones. The engine ports keep the 20 ps hold margin of the functional modes.
+# the end zones. The engine ports keep the hold margins of the functional modes.
 set outside 6000
-set arrival_margin 20
+set input_hold_share 5
+set output_hold_share 20
 
 # engine ports
 set engine_inputs [get_ports {hull_valid hull_data[*] hull_tag[*] tess_credit}]
 set_input_delay {*}$core -max $outside $engine_inputs
-set_input_delay {*}$core -min [expr {-$arrival_margin}] $engine_inputs
+set_input_delay {*}$core -min [expr {-$input_hold_share}] $engine_inputs
 set engine_outputs [get_ports {hull_ready tess_valid tess_data[*]}]
 set_output_delay {*}$core -max $outside $engine_outputs
-set_output_delay {*}$core -min [expr {-$arrival_margin}] $engine_outputs
+set_output_delay {*}$core -min [expr {-$output_hold_share}] $engine_outputs
 
 # spine ports
 set core_inputs [get_ports {pop_valid pop_cull pop_dest[*] xbar_in_valid xbar_in_data[*] rst_n}]
