@@ -180,6 +180,7 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	signoff run signoff/pcx_top.toml
 	$(MAKE) scan-shift-top reset-top
 	$(MAKE) flat-timing
+	$(MAKE) clock-report
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
 

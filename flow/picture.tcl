@@ -9,8 +9,12 @@ foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(
 }
 read_def $::env(DEF)
 
-# placement with pins and blockages, without the grid
-save_image -width 2000 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
+# placement with pins and blockages, without the grid, or the signal wires of a routed level
+if {[info exists ::env(SHOW_WIRES)]} {
+  save_image -width 2000 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)
+} else {
+  save_image -width 2000 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
+}
 
 # estimated wire congestion
 if {[info exists ::env(HEATMAP_IMAGE)]} {

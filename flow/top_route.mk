@@ -26,7 +26,7 @@ pcx_top-gds: $(TOP)/final.gds
 
 # routed picture
 pcx_top-route_picture: $(TOP)/final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/final.png EXTRA_LEFS="$(pcx_top_PICTURE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/final.png EXTRA_LEFS="$(pcx_top_PICTURE_LEFS)" SHOW_WIRES=1 \
 	  openroad -exit flow/picture.tcl > $(TOP)/final_picture.log 2>&1
 
 # flat timing across both levels: each mode at each corner, every slice port against its budget
@@ -62,3 +62,25 @@ scan-shift-top: $(TOP)/final.odb $(SLICE)/final.odb
 	  --slice-chains $(SLICE)/scan_chains.txt --work $(TOP)/scan_shift
 reset-top: $(TOP)/final.odb $(SLICE)/final.odb
 	SIMULATE="$(GATE_SIM)" python3 scripts/reset_check.py --top pcx_top $(TOP_GATE_NETLISTS) --work $(TOP)/reset
+
+# clock insertion delay and skew of each level alone and of both flat, in func mode at both corners
+CLOCKS := $(TOP)/clocks
+clock_sdc_pcx_slice = constraints/pcx_slice_func.sdc
+clock_sdc_pcx_top = constraints/pcx_top_func.sdc
+clock_sdc_flat = constraints/pcx_top_func.sdc
+
+.PHONY: clock-report
+clock-report: $(TOP)/final.odb $(SLICE)/final.odb scripts/clock_report.tcl
+	@mkdir -p $(CLOCKS)
+	@failed=0; \
+	for level in pcx_slice pcx_top flat; do \
+	  for corner in slow fast; do \
+	    report=$(CLOCKS)/$${level}_$${corner}.rpt; \
+	    $(flat_env) LEVEL=$$level CORNER=$$corner SLICE_LIB=$(SLICE)/pcx_slice_$$corner.lib SLICE_LEF=$(SLICE)/pcx_slice.lef \
+	      SDC=$$(case $$level in pcx_slice) echo $(clock_sdc_pcx_slice);; pcx_top) echo $(clock_sdc_pcx_top);; *) echo $(clock_sdc_flat);; esac) \
+	      $(PNR) -exit scripts/clock_report.tcl > $$report 2>&1 || failed=1; \
+	    sed -n '/^clock report/,/^CLOCK REPORT/p' $$report; \
+	    grep -qE '^CLOCK REPORT PASS' $$report || { echo "CLOCK REPORT FAIL $$level $$corner: no verdict, see $$report"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
