@@ -14,7 +14,7 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk ring_clk}} continue
   set net [[[ord::get_db_block] findBTerm $name] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
   set pins [$net getITerms]
   set masters [lsort -unique [lmap pin $pins { [[$pin getInst] getMaster] getName }]]
   set direction [get_property $port direction]
@@ -36,9 +36,7 @@ detailed_placement
 # clock trees
 # The core tree grows from the clock mux at the spine centre, the ring tree from the ring_clk port on the east edge.
 # The slices' clk pins are sinks with the insertion delay of their timing model, so the tree reaches them that much
-# ahead of the spine registers and the registers on both sides of every slice port see one arrival. A buffer that
-# once held the spine registers back for hold at the engine ports is gone, since the engine port buffers add that
-# delay now, and it took 21 ps of setup from the tessellator credit inputs.
+# ahead of the spine registers and the registers on both sides of every slice port see one arrival.
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt

@@ -4,12 +4,16 @@ load_stage
 
 # engine port buffers
 # Every engine port gets a buffer of its own in the margin rows of its slice, as close to the port's column as the
-# rows allow. Buffers and nets are kept from repair, which would otherwise resize a buffer over its neighbour or
-# hang cells on the nets that can only stand outside the margin.
+# rows allow. The core tree reaches the east slices up to 9 ps later than the west ones at FF, where their engine
+# inputs missed hold by up to 3.6 ps in sign-off, so their inputs take slower buffers: a hold buffer on the hull data
+# and tag, which have over 100 ps of setup slack, and an RVT buffer on the valid and credit inputs, whose larger loads
+# make a hold buffer too slow at SS. Buffers and nets are kept from repair, which would otherwise resize a buffer over
+# its neighbour or hang cells on the nets that can only stand outside the margin.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $engine_buffer_master]
-set buffer_width [$buffer_master getWidth]
+set buffer_width [tcl::mathfunc::max {*}[lmap name [concat $engine_buffer_master [dict values $engine_hold_buffers]] {
+  [[ord::get_db] findMaster $name] getWidth
+}]]
 
 # free stretches of each slice's margin rows, between its taps
 set stretches {}
@@ -92,6 +96,9 @@ foreach pattern $engine_ports {
   }
 }
 
+# the flow keeps repair off the hold buffers, which serve here by name
+unset_dont_use [get_lib_cells [lmap {pattern cell} $engine_hold_buffers { string cat */ $cell }]]
+
 set buffered 0
 foreach entry [lsort -integer -index 1 $ports] {
   lassign $entry bterm wanted
@@ -102,7 +109,16 @@ foreach entry [lsort -integer -index 1 $ports] {
     error "engine port $name reaches no slice"
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -buffer_cell $engine_buffer_master -net [get_nets [$net getName]] \
+    set master $engine_buffer_master
+    if {$slice in $engine_hold_slices} {
+      foreach {pattern cell} $engine_hold_buffers {
+        if {[string match $pattern $name]} {
+          set master $cell
+          break
+        }
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
       -buffer_name engine_buffer_$buffered -net_name engine_net_$buffered]
   } else {
     set buffer [insert_buffer -buffer_cell $engine_buffer_master -load_pins [get_ports $name] \

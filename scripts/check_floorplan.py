@@ -396,7 +396,8 @@ def check_top_floorplan(design, settings, macros, checker):
 
     def margin_cell(name, master):
         return (master == settings["tap_master"] and name.startswith("MARGIN_TAP_")) or (
-            master == settings["engine_buffer_master"] and name.startswith("engine_buffer_"))
+            master in [settings["engine_buffer_master"]] + settings["engine_hold_buffers"][1::2]
+            and name.startswith("engine_buffer_"))
     check_keep_out_areas(design, macros, margins, set(boxes), checker, "margins", margin_cell)
 
     # engine ports over their slice's pins, ring east, scan and test west, clock in the channel between slices 1 and 2
