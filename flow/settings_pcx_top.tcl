@@ -9,6 +9,7 @@ set utilization_target 65
 set utilization_tolerance 6
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set slice_edge_band 0.1
 
 # macros
 set slice_master pcx_slice
