@@ -111,8 +111,8 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        slice boundary registers. The port budgets count from that arrival, and the integration notes require it.
      - Skew at the port registers in sign-off of the routed slice (passes, 11 ps). Flat timing of both levels
        (``make flat-timing``, runs/flat_timing.rst) holds every slice port to its budget. It found the engine
-       inputs 8 to 14 ps over and 11 ps short of hold, and the slice now keeps 20 ps each way for the difference
-       between the levels' clock arrivals (S8).
+       inputs 8 to 14 ps over and 11 ps short of hold, and the slice now leaves the top 50 ps on the setup side and
+       20 ps on the hold side for its port buffers and the difference between the levels' clock arrivals (S8).
    * - S3
      - high
      - With an egress buffer of 8 beats one destination gets 2 record credits for a 12-cycle credit loop, so it
@@ -156,7 +156,9 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - Flat, each slice's registers are clocked a few ps off the mean over all registers, from which the top's die
        port delays count, and 5% derates on the top's deeper clock tree widen the gap at the fast corner. The hull
        and credit budgets came to 408 and 592 ps against 400 and 578, and hull inputs missed hold by 11 ps inside a
-       slice, where the top has no room for a cell.
-     - The slice's engine ports keep 20 ps each way: maximum delays 20 ps over the die port's, minimum delays -20 ps.
-     - ``make flat-timing`` on top run r5 (run f3, passes with every slice port inside its budget). Slice sign-off
-       with the margins (runs b6, b7 and c1, pass).
+       slice. Sign-off then asked for a buffer at every engine port of the top, which takes another 25 to 40 ps.
+     - The slice's engine ports leave the top 60 ps on the setup side, and on the hold side 5 ps at the inputs and
+       20 ps at the outputs: maximum delays 60 ps over the die port's, minimum delays -5 and -20 ps. The top buffers
+       each engine port in rows of its 5 um margins, with slower buffers at the east slices' inputs.
+     - ``make flat-timing`` on top run r26 (run f14, passes with every slice port inside its budget). Slice
+       sign-off with these budgets (run b12, pass) and the top's (run r26).

@@ -425,7 +425,16 @@ Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west en
 of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the ring ports, ``ring_clk``,
 ``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
 e's engine pins, 5 um away across the die margin, four engines on each long edge in engine order. ``clk`` and
-``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre.
+``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre. The top's own
+scan chains (72 to 76) enter on the west edge, because its chains are stitched from one edge.
+
+Each margin holds rows over the width of its slice, from the die edge to 1.08 um short of the slice, with end caps and
+taps. They carry one buffer for every engine port (``BUFx4_ASAP7_75t_L`` unless noted below), fixed next to its port
+and inside a fence that keeps every other cell out. The engine port nets are kept from repair, which could place a cell on them only
+outside the margin. The east slices' hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and their valid and credit
+inputs ``BUFx4_ASAP7_75t_R``, which hold them longer at FF, because the core tree can reach those slices later than
+the west ones (by up to 9 ps at FF in one layout, whose east hull inputs then missed hold by 3.6 ps). The top routes over the slices on M7 alone, and the layers below
+are blocked over each slice but for a 0.1 um band along its edges, which holds the slice pins.
 
 The top routes signals up to M7 and uses M8 and M9 for power.
 
@@ -490,9 +499,9 @@ outside on ``clk``, because the scan data pins of the flops are timed in every m
 889 - 27 - 100 - 262 = 500 ps from a ``scan_in`` die port to a slice pin, and 889 - 27 - 100 - 150 = 612 ps from a
 slice pin to a ``scan_out`` die port.
 
-The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, and the stub's RC on
-M4 (about 0.1 kOhm and 1 fF) adds well under 1 ps, so the slice takes the engine budget less the 20 ps allowance for
-the difference in clock arrival between the levels (264 ps and 442 ps, see Slice port budgets).
+The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, with the port
+buffer between them, so the slice takes the engine budget less 60 ps for that buffer and for the difference in clock
+arrival between the levels (224 ps and 402 ps, see Slice port budgets).
 
 Spine paths
 ~~~~~~~~~~~
@@ -546,11 +555,13 @@ The slice constraints use these delays, counted from the mean clock arrival at t
 uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps, except at the engine
 ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in ps.
 
-The engine ports keep 20 ps each way for the difference between the slice's own mean clock arrival and the top's, from
-which the die port delays count. Their maximum delays are 20 ps over the die port's and their minimum delays are
--20 ps. The first routed top, timed flat, put the mean arrival of a slice's registers a few ps off the top's mean, so
-that the hull and credit budgets came to 408 ps and 592 ps, and the 5% derates on the top's clock tree took the hold
-margin of the hull inputs to -11 ps at the fast corner.
+The engine ports leave the top 60 ps on the setup side. The top spends them on its port buffer, up to 38 ps at SS,
+and on the difference between the slice's own mean clock arrival and the top's, from which the die port delays count
+(up to 13 ps in flat timing). On the hold side the inputs leave the top 5 ps and the outputs 20 ps. The top's port
+buffer puts every engine input at least 4.9 ps after the mean at FF, and 20 ps of input hold margin had cost the credit
+input three hold buffers, 108 ps at SS. The outputs keep 20 ps, because the top clocks the slices ahead of its own
+registers and an output with 5 ps reached its die port 9.7 ps early at FF. The reset input gets 700 ps outside,
+since one pipeline at the spine centre resets all eight slices and its wire to a corner slice took up to 604 ps.
 
 .. list-table::
    :header-rows: 1
@@ -563,33 +574,38 @@ margin of the hull inputs to -11 ps at the fast corner.
    * - ``hull_valid``, ``hull_data``, ``hull_tag``
      - in
      - ``clk``
-     - 420 ps, minimum -20 ps
-     - 442 ps
+     - 460 ps, minimum -5 ps
+     - 402 ps
    * - ``hull_ready``
      - out
      - ``clk``
-     - 420 ps, minimum -20 ps
-     - 442 ps
+     - 460 ps, minimum -20 ps
+     - 402 ps
    * - ``tess_valid``, ``tess_data``
      - out
      - ``clk``
-     - 598 ps, minimum -20 ps
-     - 264 ps
+     - 638 ps, minimum -20 ps
+     - 224 ps
    * - ``tess_credit``
      - in
      - ``clk``
-     - 598 ps, minimum -20 ps
-     - 264 ps
+     - 638 ps, minimum -5 ps
+     - 224 ps
    * - ``head_*``, ``xbar_out_*``, ``egress_free``, ``egress_taken``
      - out
      - ``clk``
      - 712 ps
      - 150 ps
-   * - ``pop_*``, ``xbar_in_*``, ``rst_n``
+   * - ``pop_*``, ``xbar_in_*``
      - in
      - ``clk``
      - 600 ps
      - 262 ps
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 700 ps
+     - 162 ps
    * - ``ring_in``, ``ring_rst_n``
      - in
      - ``ring_clk``
@@ -620,7 +636,7 @@ margin of the hull inputs to -11 ps at the fast corner.
      - ``ring_clk``
      - 3,000 ps
      - 1,973 ps
-   * - Every port in ``shift`` mode (engine ports with a minimum of -20 ps)
+   * - Every port in ``shift`` mode (engine inputs with a minimum of -5 ps, engine outputs -20 ps)
      - in, out
      - every clock
      - 6,000 ps

@@ -30,6 +30,14 @@ r5   top    67be653  sign-off part  +8.2   0        +3.5   0         0 (0)    65
 c1   slice  67be653  sign-off       +36.3  0        +7.2   0         0 (0)    57%    ``signoff_clean.rst``
 c1   top    0c72b81  sign-off       +8.2   0        +3.5   0         0 (0)    65%    ``signoff_clean.rst``
 c2   top    7363a9c  sign-off       +8.2   0        +3.5   0         0 (0)    65%    ``signoff_clean.rst``
+b8   slice  c4ac336  sign-off       +28.4  0        +2.8   0         0 (0)    57%    ``top_port_buffers.rst``
+r8   top    a4483d6  routed         n/a    n/a      n/a    0         8        65%    ``top_port_buffers.rst``
+r12  top    f965217  final          +22.6  0        +4.1   0         0        65%    ``top_port_buffers.rst``
+b12  slice  f926c06  sign-off       +12.5  0        +1.9   0         0 (0)    57%    ``top_port_buffers.rst``
+r16  top    f926c06  sign-off       +19.5  0        -3.6   0         6 (0)    65%    ``top_port_buffers.rst``
+r20  top    a89a20a  sign-off part  +23.9  0        +3.8   0         4        65%    ``top_port_buffers.rst``
+r25  top    a89a20a  sign-off part  +20.4  0        +3.7   0         2        65%    ``top_port_buffers.rst``
+r26  top    7a2ff89  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -37,4 +45,7 @@ floorplan. Run r2 is listed with sign-off's figures. Its stage log gave +5.2 ps 
 their views at both corners in one session. A "sign-off part" run checks routing, DRC, LVS, slack, electrical and
 clocks alone. Runs c1 and c2 are ``make signoff`` from a clean checkout. Flat timing of r2, r3 and r5 with the routed slice is
 in ``flat_timing.rst`` (runs f1 to f3). Run f3 passes in every mode at both corners with every slice port inside its
-budget. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for the slice.
+budget. Runs b8 to b12 and r8 to r20 widened the slice's engine budgets and buffered the top's engine ports
+(``top_port_buffers.rst``). Runs r8 and r9 ran on flow changes that a4483d6 and 38637e0 then committed, and the
+slices b9 to b11 and tops r13 to r19 between the commits listed, each on the working tree of its record.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.

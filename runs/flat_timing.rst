@@ -9,6 +9,69 @@ session (min RC) read the same SPEF files. Each session then holds every slice p
 constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
 ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
+Run f14, on top run r26
+-----------------------
+
+Top run r26 (``runs/top_port_buffers.rst``) with its engine port buffers, against the slice b12 and its constraints
+as they stand now: 60 ps for the top on the setup side of every engine port, 5 ps on the hold side of the inputs and
+20 ps of the outputs, and 700 ps outside for the slice's reset.
+
+=======  ======  ==========  ==========  =========
+Mode     Corner  Setup WNS   Hold WNS    Result
+=======  ======  ==========  ==========  =========
+func     SS      +17.7 ps    +23.3 ps    PASS
+func     FF      +145.8 ps   +6.6 ps     PASS
+ring     SS      +1662.5 ps  +23.3 ps    PASS
+ring     FF      +2065.3 ps  +6.6 ps     PASS
+shift    SS      +4359.9 ps  +23.3 ps    PASS
+shift    FF      +5181.3 ps  +6.6 ps     PASS
+=======  ======  ==========  ==========  =========
+
+Every slice port meets its budget in all eight places. The thinnest margins at SS (func):
+
+.. code-block:: text
+
+   budget                       dir    side   pins worst pin                        share     limit    margin
+   hull_valid                   input  max       8 u_slice6/hull_valid              444.3     460.0      15.7
+   tess_credit                  input  max       8 u_slice6/tess_credit             619.3     638.0      18.7
+   xbar_in_data[*]              input  max    1024 u_slice7/xbar_in_data[29]        591.1     600.0       8.9
+   scan_in[1]                   input  max       8 u_slice6/scan_in[1]              593.3     600.0       6.7
+   tess_data[*]                 output max    1024 u_slice7/tess_data[106]          156.0     224.0      68.0
+
+At FF the engine inputs reach their slices at least 12.7 ps after the mean (hull data of ``u_slice4``), 17.7 ps inside
+their 5 ps hold allowance. The runs between f3 and f14 and what each decided are in ``top_port_buffers.rst``. Run f13,
+on r25, had ``u_slice5/scan_in[1]`` 14.3 ps over its budget in ``func``, where scan data is timed only so that no
+endpoint is left untimed.
+
+Clock insertion and skew
+------------------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the slice alone, the top alone and both levels flat, in
+``func`` at SS and FF. It gives the rising-edge arrival at every register clock pin (clock gates, SRAMs and the top's
+view of each slice's clock pin included) as minimum, mean and maximum, their spread as skew, and the earliest early
+arrival. On r26 and b12 at SS, in ps:
+
+==============================  =======  =======  =======  =======
+Group, ``clk``                  Min      Mean     Max      Skew
+==============================  =======  =======  =======  =======
+slice alone                     206.4    218.2    228.3    21.9
+top alone, own registers        449.4    477.4    487.6    38.2
+top alone, slice clock pins     274.8    281.0    284.3    9.6
+flat, every register            449.4    480.4    494.6    45.2
+flat, ``u_slice0``              468.9    480.7    490.9    21.9
+==============================  =======  =======  =======  =======
+
+``ring_clk`` spreads 1.3 ps in the slice and 15.5 ps flat. Flat at FF the slices' means lie between 286.6 and 295.1 ps
+and the top's own registers' at 287.8 ps. On r16 the east slices were the later ones, by up to 9 ps, which the east
+slices' slower engine input buffers answer (``top_port_buffers.rst``). A clock defined on a data port, so that it
+reaches no register (``tests/cases/clocks_on_data_port.sdc`` on the slice), fails the report as it must:
+
+.. code-block:: text
+
+   ring_clk   all              133      61.2      62.0      62.5       1.3      57.9
+     no register of all is clocked by clk
+   CLOCK REPORT FAIL pcx_slice slow: 1 problems
+
 Run f3, on top run r5
 ---------------------
 
