@@ -4,10 +4,15 @@ module scan_shift_tb;
 
   `include "scan_taps.svh"
 
-  logic       clk = 1'b0;
-  logic       ring_clk = 1'b0;
-  logic [8:0] scan_in = '0;
-  wire  [8:0] scan_out;
+  localparam int PORTS = 9;
+  localparam int CODED_LOADS = $clog2(LONGEST);
+  localparam int LOADS = CODED_LOADS + 1;
+  localparam int PASS_CYCLES = LONGEST + 8;
+
+  logic             clk = 1'b0;
+  logic             ring_clk = 1'b0;
+  logic [PORTS-1:0] scan_in = '0;
+  wire  [PORTS-1:0] scan_out;
 
   pcx_slice dut (
     .clk            (clk),
@@ -45,7 +50,7 @@ module scan_shift_tb;
   );
 
   // both clocks shift together at the 100 MHz shift rate
-  task automatic shift(input logic [8:0] bits);
+  task automatic shift(input logic [PORTS-1:0] bits);
     scan_in = bits;
     #5;
     clk = 1'b1;
@@ -55,62 +60,85 @@ module scan_shift_tb;
     ring_clk = 1'b0;
   endtask
 
-  logic [LONGEST-1:0] load [CHAINS];
-  logic [LONGEST+7:0] unload [CHAINS];
-  int                 mismatches [CHAINS];
-  int                 seed = 1;
+  // Pass 0 loads random bits. Pass k loads bit k-1 of each flop's position, inverted by a random mask of the chain,
+  // so that two registers listed in each other's place are told apart in at least one pass, which one random load
+  // misses half the time. The last pass unloads.
+  logic [PASS_CYCLES-1:0] shifted [LOADS+1][CHAINS];
+  int                     mismatches [CHAINS];
+  int                     seed = 1;
 
-  // a bit loaded in cycle t sits LONGEST-1-t flops from scan_in once the load ends
-  function automatic logic loaded_bit(int chain, int position);
-    return load[chain][LONGEST - 1 - position];
+  // the bit shifted in at cycle t sits LONGEST-1-t flops from scan_in once the pass ends
+  function automatic logic loaded_bit(int pass, int chain, int position);
+    return shifted[pass][chain][LONGEST - 1 - position];
+  endfunction
+
+  // each flop holds its bit inverted once by every flop on the way, its own included
+  function automatic logic held_bit(int pass, int chain, int position);
+    return loaded_bit(pass, chain, position) ^ logic'((position + 1) % 2);
+  endfunction
+
+  function automatic void mismatch(int chain, string what, logic seen, logic expected);
+    if (mismatches[chain] < 5) $display("ERROR chain %0d %s is %b, expected %b", chain, what, seen, expected);
+    mismatches[chain]++;
   endfunction
 
   initial begin
+    if (CHAINS != PORTS) begin
+      $error("scan shift: %0d chains listed for %0d scan ports", CHAINS, PORTS);
+      $finish;
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int c = 0; c < CHAINS; c++) begin
       mismatches[c] = 0;
-      for (int t = 0; t < LONGEST; t++) load[c][t] = $urandom_range(1);
-      for (int t = 0; t < LONGEST + 8; t++) unload[c][t] = $urandom_range(1);
-    end
-
-    // load
-    for (int t = 0; t < LONGEST; t++) begin
-      logic [8:0] bits;
-      for (int c = 0; c < CHAINS; c++) bits[c] = load[c][t];
-      shift(bits);
-    end
-
-    // each flop holds its bit, inverted once by every flop on the way, its own included
-    for (int c = 0; c < CHAINS; c++) begin
-      for (int i = 0; i < LENGTH[c]; i++) begin
-        logic expected;
-        expected = loaded_bit(c, i) ^ logic'((i + 1) % 2);
-        if (tap[c][i] !== expected) begin
-          if (mismatches[c] < 5) $display("ERROR chain %0d flop %0d holds %b, expected %b", c, i, tap[c][i], expected);
-          mismatches[c]++;
+      for (int t = 0; t < PASS_CYCLES; t++) begin
+        shifted[0][c][t] = $urandom_range(1);
+        shifted[LOADS][c][t] = $urandom_range(1);
+      end
+      for (int pass = 1; pass < LOADS; pass++) begin
+        logic mask;
+        mask = $urandom_range(1);
+        shifted[pass][c] = '0;
+        for (int t = 0; t < LONGEST; t++) begin
+          int position;
+          position = LONGEST - 1 - t;
+          shifted[pass][c][t] = logic'((position >> (pass - 1)) & 1) ^ mask ^ logic'((position + 1) % 2);
         end
       end
     end
 
-    // unload: the chain's bits leave scan_out in order, then the new bits follow after exactly LENGTH cycles
-    for (int k = 0; k < LONGEST + 8; k++) begin
-      logic [8:0] bits;
-      for (int c = 0; c < CHAINS; c++) begin
-        logic expected;
-        int   length;
-        length = LENGTH[c];
-        if (k < length) expected = loaded_bit(c, length - 1 - k) ^ logic'(length % 2);
-        else expected = unload[c][k - length] ^ logic'(length % 2);
-        if (k < length + 8) begin
+    for (int pass = 0; pass <= LOADS; pass++) begin
+      int cycles;
+      cycles = pass < LOADS ? LONGEST : PASS_CYCLES;
+
+      // scan_out shows the last pass's bits, then this pass's own after exactly LENGTH cycles, a bit leaving the
+      // chain inverted once by each of its LENGTH flops
+      for (int t = 0; t < cycles; t++) begin
+        logic [PORTS-1:0] bits;
+        for (int c = 0; c < CHAINS; c++) begin
+          int   length;
+          logic expected;
+          length = LENGTH[c];
+          bits[c] = shifted[pass][c][t];
+          if (pass == 0 && t < length) continue;
+          if (t >= length) expected = shifted[pass][c][t - length] ^ logic'(length % 2);
+          else expected = loaded_bit(pass - 1, c, length - 1 - t) ^ logic'(length % 2);
           if (scan_out[c] !== expected) begin
-            if (mismatches[c] < 5) $display("ERROR chain %0d scan_out cycle %0d is %b, expected %b", c, k, scan_out[c], expected);
-            mismatches[c]++;
+            mismatch(c, $sformatf("scan_out pass %0d cycle %0d", pass, t), scan_out[c], expected);
           end
         end
-        bits[c] = unload[c][k];
+        shift(bits);
       end
-      shift(bits);
+
+      if (pass < LOADS) begin
+        for (int c = 0; c < CHAINS; c++) begin
+          for (int i = 0; i < LENGTH[c]; i++) begin
+            if (tap[c][i] !== held_bit(pass, c, i)) begin
+              mismatch(c, $sformatf("flop %0d pass %0d", i, pass), tap[c][i], held_bit(pass, c, i));
+            end
+          end
+        end
+      end
     end
 
     begin
@@ -120,7 +148,7 @@ module scan_shift_tb;
         if (mismatches[c] != 0) failed++;
       end
       if (failed != 0) $error("scan shift: %0d chains failed", failed);
-      else $display("SCAN SHIFT PASS: %0d chains", CHAINS);
+      else $display("SCAN SHIFT PASS: %0d chains, %0d loads", CHAINS, LOADS);
     end
     $finish;
   end
