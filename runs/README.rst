@@ -38,6 +38,7 @@ r16  top    f926c06  sign-off       +19.5  0        -3.6   0         6 (0)    65
 r20  top    a89a20a  sign-off part  +23.9  0        +3.8   0         4        65%    ``top_port_buffers.rst``
 r25  top    a89a20a  sign-off part  +20.4  0        +3.7   0         2        65%    ``top_port_buffers.rst``
 r26  top    7a2ff89  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
+c3   top    32301e2  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar

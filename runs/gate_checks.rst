@@ -132,4 +132,6 @@ simulated. ``tess_data`` and ``scan_out`` are not checked after reset. The make 
 ``reset-top`` were only listed with ``make -n``, because both levels were being rebuilt. The swapped chain case fits
 the c2 layout, and on a top stitched in another order it fails for more than the swap. The eight swapped slice chain
 lists were made in the build folder from the b12 chain file and are not kept in ``tests/cases``, for the same reason.
-The top's checks and the slice's reset check were not run again after c2.
+Run c3 (``make signoff`` from a clean clone of 32301e2) ran ``scan-shift-top`` and ``reset-top`` through make on the
+layout of r26, and both passed (77 chains, 12 loads; control outputs known after a reset of 8 ring cycles), as did the
+slice's reset check on b12.

@@ -50,3 +50,26 @@ both levels ran whole:
 ``levels`` now passes, and the top's power (215.3 mW) and IR drop (1.30%) count the slices' own runs. Flat timing
 passed in all three modes at both corners, and the SLVT share (0%) and floorplan checks of both levels passed. The
 top stays open on its engine port buffers and its ``record`` row.
+
+Runs b12, r26 and c3
+--------------------
+
+With the engine port buffers in the top's margins and the slice budgets widened (``top_port_buffers.rst``), whole
+runs in the working tree gave SIGNOFF PASS for the slice (b12, commit f926c06) and for the top (r26, commit 7a2ff89),
+each with ``--record``, so ``runs/signoff.csv`` now holds both levels. Run c3 was ``make signoff`` in a fresh clone of
+commit 32301e2 with an empty ``build/``. It rebuilt both levels with the same DEF files and the same slice GDS bytes as
+b12 and r26, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcx_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pcx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS: 77 chains, 12 loads
+   RESET PASS: control outputs known for 64 core cycles after a reset of 8 ring cycles
+   FLAT PASS func slow     worst setup slack 17.7 ps, worst hold slack 23.3 ps
+   FLAT PASS func fast     worst setup slack 145.8 ps, worst hold slack 6.6 ps
+
+``record`` compared all 17 recorded figures of the top and passed. The slice's scan shift and reset checks, the SLVT
+share (0% at both levels), the clock report at both levels and flat, and both floorplan checks passed as well. In the
+clone ``lock`` had nothing to compare with, so it is not applicable there; it passed in runs b12 and r26. The slice's
+scan shift in c3 still used the one-load bench, which 8caeece replaced after the clone was made.
