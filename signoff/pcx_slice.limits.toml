@@ -36,3 +36,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw = { fakeram7_64x256 = 2.0 }
+
+# outline at 54% utilization of the frozen slice (54.7% placed on 19,443.9 um2), about 5:3
+[[goal]]
+figure = "die_area_um2"
+max = 19700

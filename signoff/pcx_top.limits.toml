@@ -84,3 +84,8 @@ min = 0.995
 [[goal]]
 figure = "bench_grant_to_beat_cycles"
 max = 9
+
+# 3:1 outline around eight slices of that outline, the spine, the channels and the end zones
+[[goal]]
+figure = "die_area_um2"
+max = 248000
