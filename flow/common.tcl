@@ -36,8 +36,16 @@ proc set_wire_estimates {} {
 proc load_stage {} {
   read_libraries
   read_db $::env(STAGE_INPUT)
+  design_settings
   read_sdc $::env(SDC_FILE)
   set_wire_estimates
+}
+
+# the router's own settings of a design, which the stage hook may give
+proc design_settings {} {
+  if {[info exists ::design_settings]} {
+    eval $::design_settings
+  }
 }
 
 proc save_stage {} {

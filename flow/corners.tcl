@@ -27,6 +27,7 @@ proc load_stage_corners {} {
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
   read_db $::env(STAGE_INPUT)
+  design_settings
   read_sdc $::env(SDC_FILE)
   set_wire_estimates
 }
