@@ -50,11 +50,12 @@ foreach iterm [$last_station getITerms] {
     lappend ring_out_heights [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
   }
 }
-set east [spread [bus_ports {ring_in ring_clk ring_rst_n}] $spine_bottom $spine_top]
-lappend east {*}[spread [bus_ports ring_out] [tcl::mathfunc::min {*}$ring_out_heights] [tcl::mathfunc::max {*}$ring_out_heights]]
+set ring_ports [bus_ports {ring_in ring_clk ring_rst_n}]
+set ring_out_ports [spread [bus_ports ring_out] [tcl::mathfunc::min {*}$ring_out_heights] \
+  [tcl::mathfunc::max {*}$ring_out_heights]]
 
-# scan and test: the west slices' chains and the top's own on the west edge, the east slices' on the east edge,
-# north slices' chains above the spine and south slices' below
+# scan and test: each slice's chains on the edge of its half, north slices' above the spine and south slices' below,
+# and the top's own chains on the edge of the half whose registers they hold, beside the spine
 set columns [llength [lindex $slice_rows 0]]
 set slice_chains [expr {[llength [get_ports scan_in*]] - [llength $scan_core_bits] - [llength $scan_ring_bits]}]
 set chain_ports [dict create west_north {} west_south {} east_north {} east_south {}]
@@ -65,14 +66,21 @@ for {set bit 0} {$bit < $slice_chains} {incr bit} {
   dict lappend chain_ports ${side}_$half "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set own {scan_en test_mode ring_access}
+set own_east {}
 foreach bit [concat $scan_core_bits $scan_ring_bits] {
-  lappend own "scan_in\[$bit\]" "scan_out\[$bit\]"
+  if {$bit in $scan_east_bits} {
+    lappend own_east "scan_in\[$bit\]" "scan_out\[$bit\]"
+  } else {
+    lappend own "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
 }
 set west [spread [lreverse [dict get $chain_ports west_north]] $spine_top [expr {$die_height - $slice_margin}]]
 lappend west {*}[spread $own $spine_bottom $spine_top]
 lappend west {*}[spread [dict get $chain_ports west_south] $slice_margin $spine_bottom]
 place_edge left $pin_layer_vertical_edge $west
 
+set east [spread [concat $ring_ports $own_east] $spine_bottom $spine_top]
+lappend east {*}$ring_out_ports
 lappend east {*}[spread [lreverse [dict get $chain_ports east_north]] $spine_top [expr {$die_height - $slice_margin}]]
 lappend east {*}[spread [dict get $chain_ports east_south] $slice_margin $spine_bottom]
 place_edge right $pin_layer_vertical_edge $east

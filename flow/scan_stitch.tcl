@@ -72,14 +72,13 @@ proc sync_partner {flop} {
   error "synchronizer first stage [$flop getName] feeds no second stage"
 }
 
-# a register's place as distance along the scan ports' edge and distance away from it
-proc place_from_ports {inst} {
-  global port_edge
+# a register's place as distance along a scan port edge and distance away from it
+proc place_from_edge {edge inst} {
   set box [$inst getBBox]
   set die [[ord::get_db_block] getDieArea]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  switch $port_edge {
+  switch $edge {
     bottom { return [list $x $y] }
     top    { return [list $x [expr {[$die yMax] - $y}]] }
     left   { return [list $y $x] }
@@ -170,11 +169,14 @@ proc drive_port {name net} {
   odb::dbNet_destroy $old
 }
 
-# the edge that holds the scan ports
-set die [$block getDieArea]
-set port_box [[lindex [[$block findBTerm "scan_in\[[lindex $scan_core_bits 0]\]"] getBPins] 0] getBBox]
-set port_edge [expr {[$port_box yMin] <= [$die yMin] ? "bottom" : [$port_box yMax] >= [$die yMax] ? "top" :
-  [$port_box xMin] <= [$die xMin] ? "left" : "right"}]
+# the edge that holds a port
+proc port_edge {name} {
+  global block
+  set die [$block getDieArea]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {[$box yMin] <= [$die yMin] ? "bottom" : [$box yMax] >= [$die yMax] ? "top" :
+    [$box xMin] <= [$die xMin] ? "left" : "right"}]
+}
 
 # registers by clock domain, synchronizer stages kept in pairs
 set first_stages {}
@@ -199,24 +201,50 @@ foreach inst [$block getInsts] {
     }
     lappend registers $partner
   }
-  dict lappend domains [clock_root $inst] [list {*}[place_from_ports $inst] $registers]
+  dict lappend domains [clock_root $inst] $registers
 }
 foreach root [dict keys $domains] {
   puts "scan stitch: [llength [dict get $domains $root]] units on clock $root"
 }
 
 # chains
+# A clock's registers are shared among its chains by the edges that hold the chains' ports: each register goes to
+# the nearest such edge, and the chains of one edge take equal strips along it.
+proc edge_chains {root units bits} {
+  set edges [dict create]
+  foreach bit $bits {
+    dict lappend edges [port_edge "scan_in\[$bit\]"] $bit
+  }
+  set shares [dict create]
+  foreach registers $units {
+    set best ""
+    foreach edge [dict keys $edges] {
+      set place [place_from_edge $edge [lindex $registers 0]]
+      if {$best eq "" || [lindex $place 1] < [lindex $best 1 1]} {
+        set best [list $edge $place]
+      }
+    }
+    lassign $best edge place
+    dict lappend shares $edge [list {*}$place $registers]
+  }
+  set plan {}
+  dict for {edge edge_bits} $edges {
+    if {![dict exists $shares $edge]} {
+      error "no register of clock $root is nearest the $edge edge of chains $edge_bits"
+    }
+    foreach strip [strips [dict get $shares $edge] [llength $edge_bits]] bit $edge_bits {
+      lappend plan $bit $root [serpentine $strip]
+    }
+  }
+  return $plan
+}
+
 set plan {}
-set core_units {}
 dict for {root units} $domains {
   if {$root eq $scan_ring_clock} {
-    foreach strip [strips $units [llength $scan_ring_bits]] bit $scan_ring_bits {
-      lappend plan $bit $root [serpentine $strip]
-    }
+    lappend plan {*}[edge_chains $root $units $scan_ring_bits]
   } elseif {$root eq $scan_core_clock} {
-    foreach strip [strips $units [llength $scan_core_bits]] bit $scan_core_bits {
-      lappend plan $bit $root [serpentine $strip]
-    }
+    lappend plan {*}[edge_chains $root $units $scan_core_bits]
   } else {
     error "registers on clock $root belong to no chain"
   }

@@ -55,6 +55,7 @@ set scan_core_clock u_clock_mux.u_mux/Y
 set scan_core_bits {72 73 74 75}
 set scan_ring_clock ring_clk
 set scan_ring_bits {76}
+set scan_east_bits {74 75 76}
 set scan_sync_first_stage {*stage1*}
 set scan_band_height 1.08
 set scan_enable_fanout 48
