@@ -34,9 +34,9 @@ puts "port buffers: $buffered"
 detailed_placement
 
 # clock trees
-# The core tree grows from the clock mux at the spine centre, the ring tree from the ring_clk port on the east edge.
-# The slices' clk pins are sinks with the insertion delay of their timing model, so the tree reaches them that much
-# ahead of the spine registers and the registers on both sides of every slice port see one arrival.
+# The core clock reaches the slices through the trunk placed before placement, and the tree builder grows the tree
+# of the spine's registers and clock gates from the mux output, balanced against the trunk and the slices' own
+# insertion delay. The ring tree grows from the ring_clk port on the east edge.
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt

@@ -4,11 +4,11 @@ load_stage
 
 # engine port buffers
 # Every engine port gets a buffer of its own in the margin rows of its slice, as close to the port's column as the
-# rows allow. The core tree reaches the east slices up to 9 ps later than the west ones at FF, where their engine
-# inputs missed hold by up to 3.6 ps in sign-off, so their inputs take slower buffers: a hold buffer on the hull data
-# and tag, which have over 100 ps of setup slack, and an RVT buffer on the valid and credit inputs, whose larger loads
-# make a hold buffer too slow at SS. Buffers and nets are kept from repair, which would otherwise resize a buffer over
-# its neighbour or hang cells on the nets that can only stand outside the margin.
+# rows allow. Slices listed in engine_hold_slices take slower buffers on their inputs, where a clock that reaches them
+# late would cost hold: a hold buffer on the hull data and tag, which have over 100 ps of setup slack, and an RVT
+# buffer on the valid and credit inputs, whose larger loads make a hold buffer too slow at SS. Buffers and nets are
+# kept from repair, which would otherwise resize a buffer over its neighbour or hang cells on the nets that can only
+# stand outside the margin.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_width [tcl::mathfunc::max {*}[lmap name [concat $engine_buffer_master [dict values $engine_hold_buffers]] {

@@ -38,8 +38,12 @@ set tap_distance 25
 # engine port buffers, in rows of the margins between the engine edges and the slices
 set margin_row_gap 1.08
 set engine_buffer_master BUFx4_ASAP7_75t_L
-set engine_hold_slices {u_slice2 u_slice3 u_slice6 u_slice7}
+set engine_hold_slices {}
 set engine_hold_buffers {tess_credit* BUFx4_ASAP7_75t_R hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_L}
+
+# clock trunk
+set clock_trunk_master BUFx16f_ASAP7_75t_L
+set clock_column_master BUFx8_ASAP7_75t_L
 
 # power grid
 set supply_pin_layer M9
