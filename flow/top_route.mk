@@ -69,6 +69,10 @@ clock_sdc_pcx_slice = constraints/pcx_slice_func.sdc
 clock_sdc_pcx_top = constraints/pcx_top_func.sdc
 clock_sdc_flat = constraints/pcx_top_func.sdc
 
+# spread of the core clock over the slices' clk pins that the engine port budgets take, by corner (ps)
+SLICE_PIN_SPREAD_slow ?= 20
+SLICE_PIN_SPREAD_fast ?= 10
+
 .PHONY: clock-report
 clock-report: $(TOP)/final.odb $(SLICE)/final.odb scripts/clock_report.tcl
 	@mkdir -p $(CLOCKS)
@@ -77,6 +81,7 @@ clock-report: $(TOP)/final.odb $(SLICE)/final.odb scripts/clock_report.tcl
 	  for corner in slow fast; do \
 	    report=$(CLOCKS)/$${level}_$${corner}.rpt; \
 	    $(flat_env) LEVEL=$$level CORNER=$$corner SLICE_LIB=$(SLICE)/pcx_slice_$$corner.lib SLICE_LEF=$(SLICE)/pcx_slice.lef \
+	      SLICE_PIN_SPREAD=$$(case $$corner in slow) echo $(SLICE_PIN_SPREAD_slow);; *) echo $(SLICE_PIN_SPREAD_fast);; esac) \
 	      SDC=$$(case $$level in pcx_slice) echo $(clock_sdc_pcx_slice);; pcx_top) echo $(clock_sdc_pcx_top);; *) echo $(clock_sdc_flat);; esac) \
 	      $(PNR) -exit scripts/clock_report.tcl > $$report 2>&1 || failed=1; \
 	    sed -n '/^clock report/,/^CLOCK REPORT/p' $$report; \

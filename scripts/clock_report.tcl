@@ -114,6 +114,35 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
   }
 }
 
+# each slice's clock pins at the top, and the spread of the core clock over them against the engine port budgets
+if {$level eq "pcx_top"} {
+  set spread_limit $::env(SLICE_PIN_SPREAD)
+  foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+    set arrivals {}
+    foreach slice $slices {
+      set pin [get_pins -quiet $slice/$clock]
+      if {$pin eq ""} continue
+      set late [get_property $pin arrival_max_rise]
+      if {$late eq "" || abs($late) > 1e20} {
+        lappend failures "$slice/$clock has no arrival"
+        continue
+      }
+      lappend arrivals $late
+      puts [format "%-10s %-12s %9.1f" $clock $slice/$clock $late]
+    }
+    if {$clock ne "clk"} continue
+    if {[llength $arrivals] != [llength $slices]} {
+      lappend failures "clk reaches [llength $arrivals] of [llength $slices] slice pins"
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "clk slice pin spread %.1f ps, limit %.1f ps" $spread $spread_limit]
+    if {$spread > $spread_limit} {
+      lappend failures [format "clk slice pin spread %.1f ps over %.1f ps" $spread $spread_limit]
+    }
+  }
+}
+
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "  $failure"
