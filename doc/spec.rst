@@ -323,6 +323,36 @@ enable.
 Floorplan
 ---------
 
+Each level is drawn in its own frame with the origin at the south-west corner of the die, and every position below is
+in um. The tables of this section are the floorplan and pin rules. The floorplan check (``scripts/check_floorplan.py``)
+holds a level's DEF to all of them, and its rule table carries the same values. It reads the floorplan with pins
+(``pins.def``, the floorplan DEF of the hand-off), the placed level and the routed level. Where a rule differs between
+these stages, the table says so.
+
+Pin placement
+~~~~~~~~~~~~~
+
+The ports of a level are placed in groups. A group takes a stretch of one edge, and its ports follow one another
+along it in the order of the tables. Port k of n is wanted at begin + (k + 1/2) x (end - begin) / n, so the pitch of
+a group is the length of its stretch over its port count. In the slice's scan groups a chain's ``scan_in`` and
+``scan_out`` form a pair that shares one wanted place. Positions along the north and south edges count from the west
+corner, along the east and west edges from the south corner.
+
+The pins of one edge are then taken in the order of their wanted places, and pins with the same wanted place in the
+order of the tables. Each stands on the first track of its layer that lies at least 0.009 um past its wanted place and
+at least two tracks past the pin before it. The flow rounds a wanted place up to the pitch grid of the layer and then
+moves the pin onto the nearest track, which lies 0.009 um further on both layers. Every signal pin is fixed, and every
+port has exactly one pin.
+
+=========  ======  ==================  ==================================
+Edge       Layer   Tracks              Least distance between two pins
+=========  ======  ==================  ==================================
+North      M3      0.009 + 0.036k      0.072
+South      M3      0.009 + 0.036k      0.072
+East       M4      0.012 + 0.048k      0.096
+West       M4      0.012 + 0.048k      0.096
+=========  ======  ==================  ==================================
+
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
@@ -362,28 +392,108 @@ The four SRAMs stand in two columns of two at the short edges, flush with the en
 (the west column mirrored). The two SRAMs of a column stand 0.96 um apart (20 M4 tracks), because abutting pin edges
 left router shorts at the seam, so a column is 2 x 46.8 + 0.96 = 94.56 um tall, which leaves a strip of 13.44 um
 between each column and the crossbar edge. The strips are placement blockages. The centre region between the columns is
-180.036 - 2 x 33.25 = 113.5 um wide.
+180.036 - 2 x 33.25 = 113.5 um wide. With the 4 um halo beside each column, the rows and the pins of the long edges
+keep to 33.25 + 4 = 37.25 um from each short edge.
 
 Ingress and egress sit in the centre near the engine pins. The send register and the ``xbar_out`` and ``xbar_in``
 registers sit along the crossbar edge. The ring station sits at the east end of the centre region, just west of the
 east SRAM column, and its wires cross the east strip to the ring pins. Pins sit in groups over the logic they reach.
 
-.. list-table::
+.. list-table:: Slice floorplan rules
    :header-rows: 1
+   :widths: 22 78
 
-   * - Edge
-     - Ports
-     - Pins
-   * - Engine (north)
-     - ``hull_*``, ``tess_*``
-     - 276
-   * - Crossbar (south)
-     - ``head_*``, ``pop_*``, ``xbar_out_*``, ``xbar_in_*``, ``egress_*``, ``clk``, ``rst_n``, ``scan_*``,
-       ``test_mode``
-     - 321
-   * - Ring (east end)
-     - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, ``slice_id``
-     - 101
+   * - Item
+     - Rule
+   * - Outline
+     - Die (0, 0) to (180.036, 108.0). The core spans the full width and stops 0.27 um short of the north and south
+       edges.
+   * - Rows
+     - Site ``asap7sc7p5t`` (0.054 x 0.27). Row k = 0 to 397 stands at y = 0.27 + 0.27k, R0 (N) for even k and MX
+       (FS) for odd k.
+   * - Row extent, floorplan with pins
+     - Rows 0 to 48, which reach below y = 13.44, run from x 37.26 to 142.776. Rows 49 to 397 run the full width.
+   * - Row extent, from taps on
+     - Every row runs from x 37.26 to 142.776, the centre region less the halos, on whole sites.
+   * - SRAMs
+     - ``fakeram7_64x256``, fixed. ``u_queue.u_west0.u_ram`` at (0, 13.44) and ``u_queue.u_west1.u_ram`` at
+       (0, 61.2), MY. ``u_queue.u_east0.u_ram`` at (146.786, 13.44) and ``u_queue.u_east1.u_ram`` at
+       (146.786, 61.2), R0. No other block.
+   * - Halos
+     - 4.0 um east and west and 2.0 um north and south of each SRAM. From taps on no row reaches into a halo, and no
+       cell ever stands in one.
+   * - Placement blockages
+     - Exactly two, both hard: (0, 0) to (37.25, 13.44) and (142.786, 0) to (180.036, 13.44). No cell stands in
+       them.
+   * - Routing blockages
+     - None.
+   * - Regions
+     - None.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+   :widths: 16 40 8 7 19 10
+
+   * - Group
+     - Ports, in order
+     - Edge
+     - Layer
+     - Stretch
+     - Pitch
+   * - Ingress
+     - ``hull_valid``, ``hull_ready``, ``hull_tag[0:15]``, ``hull_data[0:127]`` (146)
+     - North
+     - M3
+     - 37.25 to 90.018 (centre)
+     - 0.3614
+   * - Egress
+     - ``tess_valid``, ``tess_credit``, ``tess_data[0:127]`` (130)
+     - North
+     - M3
+     - 90.018 to 142.786
+     - 0.4059
+   * - Crossbar out
+     - ``xbar_out_valid``, ``xbar_out_dest[0:2]``, ``xbar_out_data[0:127]`` (132)
+     - South
+     - M3
+     - 37.25 to 82.458
+     - 0.3425
+   * - Sequencer, clock and test
+     - ``head_valid``, ``head_cull``, ``head_tag[0:15]``, ``head_work[0:12]``, ``rst_n``, ``clk``, ``scan_en``,
+       ``test_mode``, ``pop_valid``, ``pop_cull``, ``pop_dest[0:2]``, ``egress_free``, ``egress_taken`` (42)
+     - South
+     - M3
+     - Centre +- 7.56, 82.458 to 97.578
+     - 0.36
+   * - Crossbar in
+     - ``xbar_in_valid``, ``xbar_in_data[0:127]`` (129)
+     - South
+     - M3
+     - 97.578 to 142.786
+     - 0.3505
+   * - Core scan
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 7, one pair in each eighth of the stretch
+     - South
+     - M3
+     - 37.25 to 142.786
+     - 13.192 a pair
+   * - Ring scan
+     - ``scan_in[8]``, ``scan_out[8]``
+     - South
+     - M3
+     - Both wanted at 142.786
+     - None
+   * - Ring
+     - ``ring_in[0:47]``, ``ring_clk``, ``ring_rst_n``, ``slice_id[0:2]``, ``ring_out[0:47]`` (101)
+     - East
+     - M4
+     - 1.0 to 13.4, below the east column
+     - 0.1228
+
+Every bus is listed from bit 0, and the ports run west to east on the north and south edges and south to north on the
+east edge. The scan pairs sit among the crossbar pins, which the spacing rule then moves apart where they meet. In
+the b12 slice the first pins of the groups stand at 37.449 (``hull_valid``), 90.261 (``tess_valid``), 37.449
+(``xbar_out_valid``), 82.665 (``head_valid``) and 97.785 (``xbar_in_valid``), and ``ring_in[0]`` at 1.116.
 
 The slice routes on M1 to M6.
 
@@ -421,6 +531,14 @@ Die width at 3:1                                     858.0 um
 End zones, (858.0 - 750.144) / 2                     53.928 um each
 ==================================================  ==========================
 
+The slices stand on a grid that keeps their pins on the die's tracks, so the placed sizes differ slightly from these.
+Slice c of a row (c = 0 to 3, west to east) stands at x = 0.144 x round((53.928 + 190.036c) / 0.144), because a step
+of 0.144 um keeps its M3 and M5 pins on the die's tracks. The north row's y is rounded down to the 0.048 um M4 pitch,
+0.048 x floor(173.0 / 0.048) = 172.992. A mirrored slice's M4 pins land on the tracks only with its origin half a
+pitch off them, so the south row stands at 0.024 + 0.048 x round(4.976 / 0.048) = 5.016. That gives channels of 9.9,
+10.044 and 10.044 um, end zones of 54.0 um (west) and 53.868 um (east), margins of 5.008 um (north) and 5.016 um
+(south) and a spine of 59.976 um.
+
 Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west end zone takes the scan and test ports
 of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the ring ports, ``ring_clk``,
 ``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
@@ -430,13 +548,155 @@ scan chains (72 to 76) enter on the west edge, because its chains are stitched f
 
 Each margin holds rows over the width of its slice, from the die edge to 1.08 um short of the slice, with end caps and
 taps. They carry one buffer for every engine port (``BUFx4_ASAP7_75t_L`` unless noted below), fixed next to its port
-and inside a fence that keeps every other cell out. The engine port nets are kept from repair, which could place a cell on them only
-outside the margin. The east slices' hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and their valid and credit
-inputs ``BUFx4_ASAP7_75t_R``, which hold them longer at FF, because the core tree can reach those slices later than
-the west ones (by up to 9 ps at FF in one layout, whose east hull inputs then missed hold by 3.6 ps). The top routes over the slices on M7 alone, and the layers below
-are blocked over each slice but for a 0.1 um band along its edges, which holds the slice pins.
+and inside a fence that keeps every other cell out. The engine port nets are kept from repair, which could place a
+cell on them only outside the margin. The east slices' hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and their
+valid and credit inputs ``BUFx4_ASAP7_75t_R``, which hold them longer at FF, because the core tree can reach those
+slices later than the west ones (by up to 9 ps at FF in one layout, whose east hull inputs then missed hold by
+3.6 ps). The top routes over the slices on M7 alone, and the layers below are blocked over each slice but for a 0.1 um
+band along its edges, which holds the slice pins.
 
 The top routes signals up to M7 and uses M8 and M9 for power.
+
+.. list-table:: Top floorplan rules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - Outline
+     - Die (0, 0) to (858.0, 286.0). The core spans the full width and stops 0.27 um short of the north and south
+       edges.
+   * - Rows
+     - Site ``asap7sc7p5t``. Row k = 0 to 1056 stands at y = 0.27 + 0.27k, R0 (N) for even k and MX (FS) for odd k.
+   * - Row extent, floorplan with pins
+     - Every row runs from x 0 to 857.952.
+   * - Row extent, from taps on
+     - Rows 0 to 436 and 621 to 1056 run in the end zones only, from x 0 to 48.978 and from 809.136 to 857.952.
+       Rows 437 to 620 (y 118.26 to 167.94) cross the spine from x 0 to 857.952. The margin rows are rows 0 to 12
+       (south) and 1044 to 1056 (north) over each slice column, from x 54.0 to 234.036, 243.972 to 423.954,
+       434.052 to 614.034 and 624.132 to 804.114. No other row.
+   * - Slices
+     - ``pcx_slice``, fixed. ``u_slice0`` to ``u_slice3`` at x 54.0, 243.936, 434.016 and 624.096, y 172.992, R0.
+       ``u_slice4`` to ``u_slice7`` at the same x, y 5.016, MX. No other block.
+   * - Clock root
+     - ``u_clock_mux.u_mux`` fixed at (428.976, 142.83), R0, on the site nearest the die centre in the row at the
+       middle of the spine.
+   * - Halos
+     - 5.0 um east and west of each slice and on its spine side, 1.08 um on its engine side. From taps on no row
+       reaches into a halo, and no cell ever stands in one.
+   * - Channels
+     - 9.9, 10.044 and 10.044 um between neighbouring slices of a row, west to east, and never more than 12 um. A
+       hard placement blockage covers each channel over the slices' height. From taps on no row reaches into a
+       channel, and no cell ever stands in one.
+   * - Margins
+     - North 5.008 um and south 5.016 um between the slices and the die edge. A soft placement blockage covers each
+       margin over its slice's width. The only cells there are the taps and end caps ``MARGIN_TAP_*``
+       (``TAPCELL_ASAP7_75t_R``) and the engine port buffers ``engine_buffer_*`` (``BUFx4_ASAP7_75t_L``,
+       ``BUFx4_ASAP7_75t_R``, ``HB2xp67_ASAP7_75t_L``), and fillers and decaps once routed.
+   * - Placement blockages
+     - Exactly the eight soft margin blockages and the six hard channel blockages above.
+   * - Routing blockages
+     - None before global routing. From then on M2, M3, M4, M5 and M6 are blocked over each slice, inset 0.1 um from
+       its edges, except for supply nets, and nothing else.
+   * - Regions
+     - ``sequencer`` (238.964, 134.675) to (619.036, 151.333) and ``ring_station`` (809.072, 0) to (858.0, 286.0).
+       From the engine port buffers on, also one fence ``margin_u_slice<e>`` over the margin rows of each slice,
+       y 282.15 to 285.66 in the north and 0.27 to 3.78 in the south, over the x of its margin rows.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 16 40 8 7 19 10
+
+   * - Group
+     - Ports, in order
+     - Edge
+     - Layer
+     - Stretch
+     - Pitch
+   * - Engines 0 to 3
+     - Every ``hull_*`` and ``tess_*`` bit of engines 0 to 3 (1,104)
+     - North
+     - M3
+     - Each wanted at the x of its slice pin
+     - The slice's
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - North
+     - M3
+     - 427.994 to 429.994, round the channel between slices 1 and 2
+     - 1.0
+   * - Engines 4 to 7
+     - Every ``hull_*`` and ``tess_*`` bit of engines 4 to 7 (1,104)
+     - South
+     - M3
+     - Each wanted at the x of its slice pin
+     - The slice's
+   * - Scan of slices 0 and 1
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 17, north to south
+     - West
+     - M4
+     - 281.0 down to 172.992
+     - 3.0002
+   * - Top scan and test, west
+     - ``scan_en``, ``test_mode``, ``ring_access``, then ``scan_in[b]``, ``scan_out[b]`` of the top's own chains
+       on the west edge, south to north
+     - West
+     - M4
+     - 113.016 to 172.992, the spine
+     - 4.6135
+   * - Scan of slices 4 and 5
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 36 to 53, south to north
+     - West
+     - M4
+     - 5.0 to 113.016
+     - 3.0004
+   * - Ring in, top scan east
+     - ``ring_in[0:47]``, ``ring_clk``, ``ring_rst_n``, then ``scan_in[b]``, ``scan_out[b]`` of the top's own
+       chains on the east edge, south to north
+     - East
+     - M4
+     - 113.016 to 172.992, the spine
+     - 1.1995
+   * - Ring out
+     - ``ring_out[0:47]``, south to north
+     - East
+     - M4
+     - 99.66 to 105.42, the span of the centres of ``u_slice7``'s ``ring_out`` pins
+     - 0.12
+   * - Scan of slices 2 and 3
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 18 to 35, north to south
+     - East
+     - M4
+     - 281.0 down to 172.992
+     - 3.0002
+   * - Scan of slices 6 and 7
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 54 to 71, south to north
+     - East
+     - M4
+     - 5.0 to 113.016
+     - 3.0004
+
+An engine port takes the place of the slice pin that it feeds or is fed from. Bit b of slice e's pin of a bus that is
+W bits wide in the slice is bit W x e + b of the die port, and a one-bit slice pin (``hull_valid``) gives bit e. The
+slice pin's x follows from the slice's place in the rules above and the pin's centre in the slice abstract. The slice
+pins lie on the die's M3 tracks, so the track rule puts every engine port exactly one track (0.036 um) east of its
+slice pin, as all 2,208 of them stand in run r26 (``hull_valid[0]`` at 91.485 over the slice pin at 91.449).
+
+Each of the top's own chains enters and leaves by one edge, and joins the spine group of that edge:
+
+======  ==========================  ======
+Bit     Chain                       Edge
+======  ==========================  ======
+72      Top core chain 0            West
+73      Top core chain 1            West
+74      Top core chain 2            West
+75      Top core chain 3            West
+76      Top ring chain              West
+======  ==========================  ======
+
+The assignment is one entry of the floorplan check's rule table (``TOP_SCAN_EDGES``), which builds both spine groups
+from it. A chain moved to the east edge follows ``ring_rst_n`` in the east spine group. The top's pin script places
+all five on the west edge, so it changes together with the table.
 
 Power grid
 ----------
