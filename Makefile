@@ -174,7 +174,9 @@ signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds p
 	signoff run signoff/pcx_slice.toml
 	$(MAKE) scan-shift-slice reset-slice
 	python3 scripts/vt_share.py $(SLICE)/final.v
+	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(SLICE)/place_detail.def
+	python3 scripts/check_floorplan.py $(SLICE)/final.def --stage routed
 
 signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	signoff run signoff/pcx_top.toml
@@ -182,7 +184,22 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	$(MAKE) flat-timing
 	$(MAKE) clock-report
 	python3 scripts/vt_share.py $(TOP)/final.v
+	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
+	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
+
+# floorplan rules on the DEFs that a build left, and bad floorplans made from them, each of which must fail
+.PHONY: floorplan-check floorplan-check-cases
+floorplan-check:
+	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
+	python3 scripts/check_floorplan.py $(SLICE)/place_detail.def
+	python3 scripts/check_floorplan.py $(SLICE)/final.def --stage routed
+	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
+	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
+	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
+
+floorplan-check-cases:
+	python3 scripts/floorplan_cases.py tests/cases/floorplan_cases.txt --out build/floorplan_cases
 
 # protocol models
 .PHONY: model
@@ -221,6 +238,7 @@ ci-equiv-slice: equiv-slice
 ci-early-slice: early-slice
 ci-early-top: early-top
 ci-floorplan-slice: $(SLICE_PLACED)
+	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(SLICE_PLACED:.odb=.def)
 
 .PHONY: clean

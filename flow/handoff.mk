@@ -21,7 +21,7 @@ pcx_top-views: $(TOP)/pcx_top.lef $(foreach corner,slow typical fast,$(TOP)/pcx_
 # hand-off: layout, abstract, timing views, netlist, parasitics and constraints of both levels, the floorplans with
 # their pins, and the flat timing reports
 HANDOFF := build/handoff
-handoff_level = mkdir -p $(HANDOFF)/$(1) && \
+handoff_level = python3 scripts/check_floorplan.py build/$(1)/pins.def --stage pins && mkdir -p $(HANDOFF)/$(1) && \
   cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib $(HANDOFF)/$(1)/ && \
   cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \

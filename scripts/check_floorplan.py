@@ -2,12 +2,187 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
 import tomllib
 
+# floorplan rules of both levels, in um
+SITE = ("asap7sc7p5t", 0.054, 0.27)
+ASPECT_TOLERANCE = 0.02
+EDGES = {"north": "top", "south": "bottom", "west": "left", "east": "right"}
+
+# pin tracks: pitch and first track of each layer
+# The pins of an edge are taken in order of wanted place, and each stands on the first track that lies at least
+# PIN_LEAD past its wanted place and PIN_SPACING tracks past the pin before it.
+PIN_TRACKS = {"M3": (0.036, 0.009), "M4": (0.048, 0.012)}
+PIN_LEAD = 0.009
+PIN_SPACING = 2
+
+# edge by which each of the top's own chains enters and leaves, scan_in and scan_out alike
+TOP_SCAN_EDGES = {72: "west", 73: "west", 74: "west", 75: "west", 76: "west"}
+
+
+def ports(*items):
+    names = []
+    for item in items:
+        if isinstance(item, tuple):
+            names += [f"{item[0]}[{bit}]" for bit in range(item[1])]
+        else:
+            names.append(item)
+    return names
+
+
+def chains(bits):
+    return [f"scan_{side}[{bit}]" for bit in bits for side in ("in", "out")]
+
+
+def top_chains(edge):
+    return chains(bit for bit, side in sorted(TOP_SCAN_EDGES.items()) if side == edge)
+
+
+# slice
+# The crossbar edge holds the sequencer, clock and test ports at a fixed pitch round its centre. The centre region
+# between the SRAM columns and their halos starts 37.25 um from either short edge.
+SLICE_MIDDLE_PORTS = ports("head_valid", "head_cull", ("head_tag", 16), ("head_work", 13), "rst_n", "clk", "scan_en",
+                           "test_mode", "pop_valid", "pop_cull", ("pop_dest", 3), "egress_free", "egress_taken")
+SLICE_MIDDLE_PITCH = 0.36
+SLICE_MIDDLE_HALF = SLICE_MIDDLE_PITCH * len(SLICE_MIDDLE_PORTS) / 2
+SLICE_CENTRE_EDGE = 37.25
+
+SLICE_HALO_X, SLICE_HALO_Y = 4.0, 2.0
+
+SLICE = {
+    "die": (180.036, 108.0),
+    "aspect": (5, 3),
+    "core_margin": 0.27,
+    "rows": {
+        "pins": [(0, 48, 37.26, 142.776), (49, 397, 0.0, 180.036)],
+        "placed": [(0, 397, 37.26, 142.776)],
+    },
+    "macros": {
+        "u_queue.u_west0.u_ram": ("fakeram7_64x256", 0.0, 13.44, "MY"),
+        "u_queue.u_west1.u_ram": ("fakeram7_64x256", 0.0, 61.2, "MY"),
+        "u_queue.u_east0.u_ram": ("fakeram7_64x256", 146.786, 13.44, "R0"),
+        "u_queue.u_east1.u_ram": ("fakeram7_64x256", 146.786, 61.2, "R0"),
+    },
+    "halos": {"u_queue.*": (SLICE_HALO_X, SLICE_HALO_Y, SLICE_HALO_X, SLICE_HALO_Y)},
+    "placement_blockages": [((0.0, 0.0, 37.25, 13.44), "hard"), ((142.786, 0.0, 180.036, 13.44), "hard")],
+    "routing_blockages": None,
+    "regions": {"pins": {}, "placed": {}},
+    "ports": [
+        {"group": "ingress", "edge": "north", "layer": "M3",
+         "ports": ports("hull_valid", "hull_ready", ("hull_tag", 16), ("hull_data", 128)),
+         "place": ("spread", ("west", SLICE_CENTRE_EDGE), ("centre", 0.0))},
+        {"group": "egress", "edge": "north", "layer": "M3",
+         "ports": ports("tess_valid", "tess_credit", ("tess_data", 128)),
+         "place": ("spread", ("centre", 0.0), ("east", -SLICE_CENTRE_EDGE))},
+        {"group": "crossbar out", "edge": "south", "layer": "M3",
+         "ports": ports("xbar_out_valid", ("xbar_out_dest", 3), ("xbar_out_data", 128)),
+         "place": ("spread", ("west", SLICE_CENTRE_EDGE), ("centre", -SLICE_MIDDLE_HALF))},
+        {"group": "sequencer, clock and test", "edge": "south", "layer": "M3", "ports": SLICE_MIDDLE_PORTS,
+         "place": ("spread", ("centre", -SLICE_MIDDLE_HALF), ("centre", SLICE_MIDDLE_HALF))},
+        {"group": "crossbar in", "edge": "south", "layer": "M3",
+         "ports": ports("xbar_in_valid", ("xbar_in_data", 128)),
+         "place": ("spread", ("centre", SLICE_MIDDLE_HALF), ("east", -SLICE_CENTRE_EDGE))},
+        {"group": "core scan", "edge": "south", "layer": "M3", "ports": chains(range(8)),
+         "place": ("spread", ("west", SLICE_CENTRE_EDGE), ("east", -SLICE_CENTRE_EDGE), 2)},
+        {"group": "ring scan", "edge": "south", "layer": "M3", "ports": chains([8]),
+         "place": ("spread", ("east", -SLICE_CENTRE_EDGE), ("east", -SLICE_CENTRE_EDGE), 2)},
+        {"group": "ring", "edge": "east", "layer": "M4",
+         "ports": ports(("ring_in", 48), "ring_clk", "ring_rst_n", ("slice_id", 3), ("ring_out", 48)),
+         "place": ("spread", ("south", 1.0), ("south", 13.4))},
+    ],
+}
+
+# top
+TOP_SLICE_ROWS = (("u_slice0", "u_slice1", "u_slice2", "u_slice3"), ("u_slice4", "u_slice5", "u_slice6", "u_slice7"))
+TOP_HALO, TOP_MARGIN_ROW_GAP = 5.0, 1.08
+TOP_PIN_MARGIN = 5.0
+TOP_SPINE = (113.016, 172.992)
+TOP_COLUMNS = ((54.0, 234.036), (243.972, 423.954), (434.052, 614.034), (624.132, 804.114))
+TOP_MARGIN_FENCES = ((282.15, 285.66), (0.27, 3.78))
+TOP_REGIONS = {"sequencer": ((238.964, 134.675, 619.036, 151.333), None),
+               "ring_station": ((809.072, 0.0, 858.0, 286.0), None)}
+
+TOP = {
+    "die": (858.0, 286.0),
+    "aspect": (3, 1),
+    "core_margin": 0.27,
+    "rows": {
+        "pins": [(0, 1056, 0.0, 857.952)],
+        "placed": [(0, 436, 0.0, 48.978), (621, 1056, 0.0, 48.978), (437, 620, 0.0, 857.952),
+                   (0, 436, 809.136, 857.952), (621, 1056, 809.136, 857.952)]
+                  + [(first, last, *column) for column in TOP_COLUMNS for first, last in ((0, 12), (1044, 1056))],
+    },
+    "macros": {
+        "u_slice0": ("pcx_slice", 54.0, 172.992, "R0"),
+        "u_slice1": ("pcx_slice", 243.936, 172.992, "R0"),
+        "u_slice2": ("pcx_slice", 434.016, 172.992, "R0"),
+        "u_slice3": ("pcx_slice", 624.096, 172.992, "R0"),
+        "u_slice4": ("pcx_slice", 54.0, 5.016, "MX"),
+        "u_slice5": ("pcx_slice", 243.936, 5.016, "MX"),
+        "u_slice6": ("pcx_slice", 434.016, 5.016, "MX"),
+        "u_slice7": ("pcx_slice", 624.096, 5.016, "MX"),
+        "u_clock_mux.u_mux": (None, 428.976, 142.83, "R0"),
+    },
+    "halos": {"u_slice[0-3]": (TOP_HALO, TOP_HALO, TOP_HALO, TOP_MARGIN_ROW_GAP),
+              "u_slice[4-7]": (TOP_HALO, TOP_MARGIN_ROW_GAP, TOP_HALO, TOP_HALO)},
+    "channels": [9.9, 10.044, 10.044],
+    "channel_limit": 12.0,
+    "margins": {"north": 5.008, "south": 5.016},
+    "margin_cells": [("MARGIN_TAP_*", "TAPCELL_ASAP7_75t_R"), ("engine_buffer_*", "BUFx4_ASAP7_75t_L"),
+                     ("engine_buffer_*", "BUFx4_ASAP7_75t_R"), ("engine_buffer_*", "HB2xp67_ASAP7_75t_L")],
+    "margin_fill": ["FILLER*", "DECAP*"],
+    "routing_blockages": {"layers": ["M2", "M3", "M4", "M5", "M6"], "inset": 0.1},
+    "regions": {
+        "pins": TOP_REGIONS,
+        "placed": {**TOP_REGIONS, **{f"margin_{name}": ((x0, y0, x1, y1), "FENCE")
+                                     for row, (y0, y1) in zip(TOP_SLICE_ROWS, TOP_MARGIN_FENCES)
+                                     for name, (x0, x1) in zip(row, TOP_COLUMNS)}},
+    },
+    "ports": [
+        {"group": "engines 0 to 3", "edge": "north", "layer": "M3",
+         "place": ("over", TOP_SLICE_ROWS[0], ("hull_*", "tess_*"))},
+        {"group": "clock and reset", "edge": "north", "layer": "M3", "ports": ["clk", "rst_n"],
+         "place": ("spread", ("west", 427.994), ("west", 429.994))},
+        {"group": "engines 4 to 7", "edge": "south", "layer": "M3",
+         "place": ("over", TOP_SLICE_ROWS[1], ("hull_*", "tess_*"))},
+        {"group": "scan of slices 0 and 1", "edge": "west", "layer": "M4", "ports": chains(range(0, 18)),
+         "place": ("spread", ("north", -TOP_PIN_MARGIN), ("south", TOP_SPINE[1]))},
+        {"group": "top scan and test, west", "edge": "west", "layer": "M4",
+         "ports": ["scan_en", "test_mode", "ring_access"] + top_chains("west"),
+         "place": ("spread", ("south", TOP_SPINE[0]), ("south", TOP_SPINE[1]))},
+        {"group": "scan of slices 4 and 5", "edge": "west", "layer": "M4", "ports": chains(range(36, 54)),
+         "place": ("spread", ("south", TOP_PIN_MARGIN), ("south", TOP_SPINE[0]))},
+        {"group": "ring in, top scan east", "edge": "east", "layer": "M4",
+         "ports": ports(("ring_in", 48), "ring_clk", "ring_rst_n") + top_chains("east"),
+         "place": ("spread", ("south", TOP_SPINE[0]), ("south", TOP_SPINE[1]))},
+        {"group": "ring out", "edge": "east", "layer": "M4", "ports": ports(("ring_out", 48)),
+         "place": ("span", "u_slice7", "ring_out*")},
+        {"group": "scan of slices 2 and 3", "edge": "east", "layer": "M4", "ports": chains(range(18, 36)),
+         "place": ("spread", ("north", -TOP_PIN_MARGIN), ("south", TOP_SPINE[1]))},
+        {"group": "scan of slices 6 and 7", "edge": "east", "layer": "M4", "ports": chains(range(54, 72)),
+         "place": ("spread", ("south", TOP_PIN_MARGIN), ("south", TOP_SPINE[0]))},
+    ],
+}
+
+RULES = {"pcx_slice": SLICE, "pcx_top": TOP}
+
+# the flow's settings that must agree with the rules
+SETTINGS_RULES = {
+    "pcx_slice": {"die_width": SLICE["die"][0], "die_height": SLICE["die"][1], "core_margin": SLICE["core_margin"],
+                  "macro_halo_x": SLICE_HALO_X, "macro_halo_y": SLICE_HALO_Y, "crossbar_pin_pitch": SLICE_MIDDLE_PITCH,
+                  "pin_layer_horizontal_edge": "M3", "pin_layer_vertical_edge": "M4"},
+    "pcx_top": {"die_width": TOP["die"][0], "die_height": TOP["die"][1], "core_margin": TOP["core_margin"],
+                "macro_halo_x": TOP_HALO, "macro_halo_y": TOP_HALO, "margin_row_gap": TOP_MARGIN_ROW_GAP,
+                "slice_margin": TOP_PIN_MARGIN, "slice_edge_band": TOP["routing_blockages"]["inset"],
+                "pin_layer_horizontal_edge": "M3", "pin_layer_vertical_edge": "M4"},
+}
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+DEF_ORIENTATIONS = {value: key for key, value in ORIENTATIONS.items()}
 
 
 def layer_number(name):
@@ -52,10 +227,12 @@ def read_lefs(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": None, "pins": {}}
+                    macro = {"size": None, "class": None, "pins": {}}
                     macros[words[1]] = macro
                 elif macro is None:
                     continue
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = words[1]
                 elif words[0] == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -65,8 +242,12 @@ def read_lefs(paths):
                     pin["direction"] = words[1]
                 elif words[0] == "USE" and pin is not None:
                     pin["use"] = words[1]
-                elif words[0] == "RECT" and pin is not None and "rect" not in pin:
-                    pin["rect"] = tuple(float(value) for value in words[1:5])
+                elif words[0] == "RECT" and pin is not None:
+                    rect = tuple(float(value) for value in words[1:5])
+                    if "rect" in pin:
+                        rect = (min(rect[0], pin["rect"][0]), min(rect[1], pin["rect"][1]),
+                                max(rect[2], pin["rect"][2]), max(rect[3], pin["rect"][3]))
+                    pin["rect"] = rect
                 elif words[0] == "END" and len(words) > 1 and words[1] in macro["pins"]:
                     pin = None
     return macros
@@ -88,6 +269,10 @@ def def_statements(text, section):
     end = text.index(f"END {section}", start.end())
     body = text[start.end():end]
     return [statement.strip() for statement in body.split(";") if statement.strip()]
+
+
+def cannot_read(section, statement):
+    raise ValueError(f"cannot read {section} statement '{' '.join(statement.split())[:120]}'")
 
 
 def read_def(path):
@@ -114,26 +299,50 @@ def read_def(path):
     design = {"name": re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)}
     design["dbu"] = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise ValueError(f"{path}: no rectangular DIEAREA")
     design["die"] = tuple(int(value) for value in die.groups())
+
     design["rows"] = []
-    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
-        site, x, y, count, _, step, _ = match.groups()
-        design["rows"].append((int(x), int(y), int(x) + int(count) * int(step)))
-    design["tracks"] = set(re.findall(r"^TRACKS [XY] -?\d+ DO \d+ STEP \d+ LAYER (\S+) ;", text, re.M))
+    for line in re.findall(r"^ROW .*", text, re.M):
+        match = re.fullmatch(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", line.strip())
+        if not match:
+            cannot_read("ROW", line)
+        name, site, x, y, orientation, count, step = match.groups()
+        design["rows"].append({"name": name, "site": site, "x": int(x), "y": int(y), "orientation": orientation,
+                               "end": int(x) + int(count) * int(step), "step": int(step)})
+    design["tracks"] = set()
+    for line in re.findall(r"^TRACKS .*", text, re.M):
+        match = re.fullmatch(r"TRACKS [XY] -?\d+ DO \d+ STEP \d+ (?:MASK \d+ (?:SAMEMASK )?)?LAYER (\S+) ;",
+                             line.strip())
+        if not match:
+            cannot_read("TRACKS", line)
+        design["tracks"].add(match.group(1))
+
     design["components"] = {}
     for statement in def_statements(text, "COMPONENTS"):
         match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            cannot_read("COMPONENTS", statement)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if place and place.group(4) not in ORIENTATIONS:
+            cannot_read("COMPONENTS", statement)
         design["components"][unescape(match.group(1))] = {
             "master": match.group(2),
+            "status": place.group(1) if place else None,
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
             "orientation": place.group(4) if place else None,
         }
+
     design["pins"] = {}
     for statement in def_statements(text, "PINS"):
+        if not statement.startswith("- "):
+            cannot_read("PINS", statement)
         name = unescape(statement.split()[1])
         layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if place and place.group(4) not in ORIENTATIONS:
+            cannot_read("PINS", statement)
         box = None
         if place and layers:
             x, y = int(place.group(2)), int(place.group(3))
@@ -141,21 +350,43 @@ def read_def(path):
                        ((layers[0][1], layers[0][2]), (layers[0][3], layers[0][4]))]
             box = (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
                    x + max(c[0] for c in corners), y + max(c[1] for c in corners))
-        special = "+ SPECIAL" in statement
         direction = re.search(r"\+ DIRECTION (\S+)", statement)
         design["pins"][name] = {
             "direction": direction.group(1) if direction else None,
             "layers": [layer for layer, *_ in layers],
+            "status": place.group(1) if place else None,
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
             "box": box,
-            "special": special,
+            "special": "+ SPECIAL" in statement,
         }
+
     design["blockages"] = []
+    design["routing_blockages"] = []
     for statement in def_statements(text, "BLOCKAGES"):
-        match = re.match(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement, re.S)
-        if match:
-            soft = "+ SOFT" in match.group(1) or "+ PARTIAL" in match.group(1)
-            design["blockages"].append((tuple(int(value) for value in match.groups()[1:]), soft))
+        rects = [tuple(int(value) for value in rect) for rect in
+                 re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+        placement = re.fullmatch(r"- PLACEMENT((?: \+ (?:SOFT|PARTIAL \S+|COMPONENT \S+|PUSHDOWN))*)( RECT .*)+",
+                                 " ".join(statement.split()))
+        layer = re.fullmatch(r"- LAYER (\S+)((?: \+ (?:EXCEPTPGNET|COMPONENT \S+|PUSHDOWN|FILLS|SLOTS|SPACING \S+"
+                             r"|DESIGNRULEWIDTH \S+|MASK \S+))*)( RECT .*)+", " ".join(statement.split()))
+        if placement and rects:
+            soft = "SOFT" in placement.group(1) or "PARTIAL" in placement.group(1)
+            design["blockages"] += [(rect, soft) for rect in rects]
+        elif layer and rects:
+            design["routing_blockages"] += [(layer.group(1), rect, "EXCEPTPGNET" in layer.group(2)) for rect in rects]
+        else:
+            cannot_read("BLOCKAGES", statement)
+
+    design["regions"] = {}
+    for statement in def_statements(text, "REGIONS"):
+        match = re.fullmatch(r"- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)( \+ TYPE (FENCE|GUIDE))?",
+                             " ".join(statement.split()))
+        if not match:
+            cannot_read("REGIONS", statement)
+        values = [int(value) for value in re.findall(r"-?\d+", match.group(2))]
+        boxes = [tuple(values[index:index + 4]) for index in range(0, len(values), 4)]
+        design["regions"][match.group(1)] = (boxes, match.group(4))
+
     design["special_layers"] = set()
     for statement in def_statements(text, "SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", statement))
@@ -220,16 +451,379 @@ def pin_side(pin, die):
             box[3] >= die[3]: "top"}.get(True)
 
 
-def check_die(design, settings, checker):
-    dbu, die = design["dbu"], design["die"]
-    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+def um(value, dbu):
+    return round(value * dbu)
+
+
+def show(box, dbu):
+    return "(" + ", ".join(f"{value / dbu:g}" for value in box) + ")"
+
+
+def rule_component(rules, name, dbu):
+    master, x, y, orientation = rules["macros"][name]
+    return {"master": master, "location": (um(x, dbu), um(y, dbu)), "orientation": DEF_ORIENTATIONS[orientation]}
+
+
+def macro_boxes(rules, macros, dbu):
+    return {name: component_box(rule_component(rules, name, dbu), macros, dbu)
+            for name, (master, *_) in rules["macros"].items() if master}
+
+
+def placed_cells(design, macros, dbu, skip=()):
+    for name, component in design["components"].items():
+        if component["location"] is None or name in skip:
+            continue
+        yield name, component, component_box(component, macros, dbu)
+
+
+def row_box(row, dbu):
+    return (row["x"], row["y"], row["end"], row["y"] + um(SITE[2], dbu))
+
+
+def check_settings(design, settings, checker):
     problems = []
-    if abs(width - float(settings["die_width"])) > 1 / dbu or abs(height - float(settings["die_height"])) > 1 / dbu:
-        problems.append(f"die {width} x {height} um, settings {settings['die_width']} x {settings['die_height']}")
-    long_side, short_side = (float(side) for side in settings["aspect_ratio"].split(":"))
-    if abs(width / height / (long_side / short_side) - 1) > 0.02:
-        problems.append(f"aspect {width / height:.3f}, wanted {settings['aspect_ratio']}")
-    checker.record("die", problems)
+    for name, value in SETTINGS_RULES[design["name"]].items():
+        if name not in settings:
+            problems.append(f"the settings have no {name}")
+        elif isinstance(value, str) and settings[name] != value:
+            problems.append(f"{name} is {settings[name]}, the rule {value}")
+        elif not isinstance(value, str) and abs(float(settings[name]) - value) > 1e-6:
+            problems.append(f"{name} is {settings[name]}, the rule {value:g}")
+    checker.record("settings", problems)
+
+
+def check_outline(design, rules, checker):
+    dbu, die = design["dbu"], design["die"]
+    width, height = rules["die"]
+    problems = []
+    if die != (0, 0, um(width, dbu), um(height, dbu)):
+        problems.append(f"die {show(die, dbu)}, the rule (0, 0, {width:g}, {height:g})")
+    long_side, short_side = rules["aspect"]
+    if abs((die[2] - die[0]) / (die[3] - die[1]) / (long_side / short_side) - 1) > ASPECT_TOLERANCE:
+        problems.append(f"aspect {(die[2] - die[0]) / (die[3] - die[1]):.3f}, wanted {long_side}:{short_side}")
+    bottom, top = um(rules["core_margin"], dbu), die[3] - um(rules["core_margin"], dbu)
+    for row in design["rows"]:
+        box = row_box(row, dbu)
+        if box[1] < bottom or box[3] > top or box[0] < die[0] or box[2] > die[2]:
+            problems.append(f"row {row['name']} at {show(box, dbu)} leaves the core")
+    checker.record("outline", problems)
+
+
+def check_rows(design, rules, stage, checker):
+    dbu = design["dbu"]
+    site, site_width, site_height = SITE
+    wanted = {}
+    for first, last, begin, end in rules["rows"]["pins" if stage == "pins" else "placed"]:
+        for index in range(first, last + 1):
+            y = um(rules["core_margin"] + index * site_height, dbu)
+            wanted[(y, um(begin, dbu), um(end, dbu))] = "N" if index % 2 == 0 else "FS"
+    problems = []
+    found = set()
+    for row in design["rows"]:
+        key = (row["y"], row["x"], row["end"])
+        if row["site"] != site or row["step"] != um(site_width, dbu):
+            problems.append(f"row {row['name']} has site {row['site']} at step {row['step']}")
+        if key not in wanted:
+            problems.append(f"row {row['name']} at {show(row_box(row, dbu), dbu)} is not in the rules")
+        elif row["orientation"] != wanted[key]:
+            problems.append(f"row {row['name']} is {row['orientation']}, the rule {wanted[key]}")
+        if key in found:
+            problems.append(f"row {row['name']} doubles another")
+        found.add(key)
+    for key in sorted(set(wanted) - found):
+        problems.append(f"no row at y {key[0] / dbu:g} from x {key[1] / dbu:g} to {key[2] / dbu:g}")
+    checker.record(f"rows ({len(design['rows'])}, {stage})", problems)
+
+
+def check_macros(design, rules, macros, checker):
+    dbu = design["dbu"]
+    problems = []
+    for name, (master, x, y, orientation) in rules["macros"].items():
+        component = design["components"].get(name)
+        if component is None:
+            problems.append(f"no {name}")
+            continue
+        if master and component["master"] != master:
+            problems.append(f"{name} is a {component['master']}, the rule {master}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{name} is {component['status'] or 'not placed'}, the rule fixed")
+            continue
+        if component["location"] != (um(x, dbu), um(y, dbu)):
+            location = component["location"]
+            problems.append(f"{name} at ({location[0] / dbu:g}, {location[1] / dbu:g}), the rule ({x:g}, {y:g})")
+        if ORIENTATIONS[component["orientation"]] != orientation:
+            problems.append(f"{name} is {ORIENTATIONS[component['orientation']]}, the rule {orientation}")
+    for name, component in sorted(design["components"].items()):
+        if macros[component["master"]]["class"] == "BLOCK" and name not in rules["macros"]:
+            problems.append(f"{name} is a block that the rules do not place")
+    checker.record("macros", problems)
+
+
+def check_halos(design, rules, macros, stage, checker):
+    dbu = design["dbu"]
+    boxes = macro_boxes(rules, macros, dbu)
+    problems = []
+    for name, box in boxes.items():
+        west, south, east, north = next(halo for pattern, halo in rules["halos"].items() if matches(name, pattern))
+        halo = (box[0] - um(west, dbu), box[1] - um(south, dbu), box[2] + um(east, dbu), box[3] + um(north, dbu))
+        if stage != "pins":
+            problems += [f"row {row['name']} reaches into the halo of {name}" for row in design["rows"]
+                         if overlaps(row_box(row, dbu), halo)]
+        problems += [f"{cell} lies in the halo of {name}" for cell, _, cell_box in
+                     placed_cells(design, macros, dbu, boxes) if overlaps(cell_box, halo)]
+    checker.record("halos", problems)
+
+
+def top_blockages(rules, macros, dbu):
+    boxes = macro_boxes(rules, macros, dbu)
+    height = um(rules["die"][1], dbu)
+    blockages = []
+    for index, row in enumerate(TOP_SLICE_ROWS):
+        for name in row:
+            box = boxes[name]
+            blockages.append(((box[0], box[3], box[2], height) if index == 0 else (box[0], 0, box[2], box[1]), True))
+        for west, east in zip(row, row[1:]):
+            blockages.append(((boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3]), False))
+    return blockages
+
+
+def check_placement_blockages(design, rules, macros, stage, checker):
+    dbu = design["dbu"]
+    if "placement_blockages" in rules:
+        wanted = [(tuple(um(value, dbu) for value in box), kind == "soft")
+                  for box, kind in rules["placement_blockages"]]
+    else:
+        wanted = top_blockages(rules, macros, dbu)
+    problems = []
+    for box, soft in design["blockages"]:
+        if (box, soft) not in wanted:
+            problems.append(f"{'soft' if soft else 'hard'} blockage {show(box, dbu)} is not in the rules")
+    for box, soft in wanted:
+        if (box, soft) not in design["blockages"]:
+            problems.append(f"no {'soft' if soft else 'hard'} blockage {show(box, dbu)}")
+    for box, soft in wanted:
+        if soft:
+            continue
+        problems += [f"{name} lies in the hard blockage {show(box, dbu)}" for name, _, cell_box in
+                     placed_cells(design, macros, dbu, rules["macros"]) if overlaps(cell_box, box)]
+        if stage != "pins":
+            problems += [f"row {row['name']} reaches into the hard blockage {show(box, dbu)}" for row in design["rows"]
+                         if overlaps(row_box(row, dbu), box)]
+    checker.record("placement blockages", problems)
+
+
+def check_routing_blockages(design, rules, macros, stage, checker):
+    dbu = design["dbu"]
+    wanted = set()
+    if stage == "routed" and rules["routing_blockages"]:
+        inset = um(rules["routing_blockages"]["inset"], dbu)
+        for name, box in macro_boxes(rules, macros, dbu).items():
+            for layer in rules["routing_blockages"]["layers"]:
+                wanted.add((layer, (box[0] + inset, box[1] + inset, box[2] - inset, box[3] - inset), True))
+    found = set(design["routing_blockages"])
+    problems = [f"{layer} blockage {show(box, dbu)}{'' if pg else ' without EXCEPTPGNET'} is not in the rules"
+                for layer, box, pg in sorted(found - wanted)]
+    problems += [f"no {layer} blockage {show(box, dbu)} except supply nets"
+                 for layer, box, pg in sorted(wanted - found)]
+    checker.record(f"routing blockages ({len(found)}, {stage})", problems)
+
+
+def check_channels(design, rules, macros, stage, checker):
+    dbu = design["dbu"]
+    boxes = macro_boxes(rules, macros, dbu)
+    found = {name: component_box(design["components"][name], macros, dbu) for name in boxes
+             if name in design["components"] and design["components"][name]["location"]}
+    problems = []
+    for row in TOP_SLICE_ROWS:
+        for (west, east), width in zip(zip(row, row[1:]), rules["channels"]):
+            if west not in found or east not in found:
+                problems.append(f"no channel between {west} and {east}")
+                continue
+            gap = found[east][0] - found[west][2]
+            if gap != um(width, dbu) or gap > um(rules["channel_limit"], dbu):
+                problems.append(f"channel between {west} and {east} is {gap / dbu:g} um, the rule {width:g} "
+                                f"(at most {rules['channel_limit']:g})")
+            channel = (boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3])
+            problems += [f"{name} lies in the channel between {west} and {east}" for name, _, cell_box in
+                         placed_cells(design, macros, dbu, boxes) if overlaps(cell_box, channel)]
+            if stage != "pins":
+                problems += [f"row {row_item['name']} reaches into the channel between {west} and {east}"
+                             for row_item in design["rows"] if overlaps(row_box(row_item, dbu), channel)]
+    checker.record("channels", problems)
+
+
+def check_margins(design, rules, macros, stage, checker):
+    dbu, die = design["dbu"], design["die"]
+    boxes = macro_boxes(rules, macros, dbu)
+    problems = []
+    for index, row in enumerate(TOP_SLICE_ROWS):
+        edge = "north" if index == 0 else "south"
+        for name in row:
+            component = design["components"].get(name)
+            if component is None or component["location"] is None:
+                continue
+            box = component_box(component, macros, dbu)
+            width = die[3] - box[3] if index == 0 else box[1] - die[1]
+            if width != um(rules["margins"][edge], dbu):
+                problems.append(f"{name} stands {width / dbu:g} um from the {edge} edge, "
+                                f"the rule {rules['margins'][edge]:g}")
+    fill = rules["margin_fill"] if stage == "routed" else []
+    margins = [(box[0], box[3], box[2], die[3]) if name in TOP_SLICE_ROWS[0] else (box[0], die[1], box[2], box[1])
+               for name, box in boxes.items() if name.startswith("u_slice")]
+    for name, component, cell_box in placed_cells(design, macros, dbu, boxes):
+        if not any(overlaps(cell_box, margin) for margin in margins):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) and component["master"] == master
+               for pattern, master in rules["margin_cells"]) or matches(component["master"], fill):
+            continue
+        problems.append(f"{name} ({component['master']}) lies in a margin")
+    checker.record("margins", problems)
+
+
+def check_regions(design, rules, stage, checker):
+    dbu = design["dbu"]
+    wanted = rules["regions"]["pins" if stage == "pins" else "placed"]
+    problems = []
+    for name, (box, kind) in wanted.items():
+        if name not in design["regions"]:
+            problems.append(f"no region {name}")
+            continue
+        boxes, found_kind = design["regions"][name]
+        if boxes != [tuple(um(value, dbu) for value in box)] or found_kind != kind:
+            problems.append(f"region {name} is {' '.join(show(item, dbu) for item in boxes)} {found_kind or ''}, "
+                            f"the rule {show(tuple(um(value, dbu) for value in box), dbu)} {kind or ''}")
+    problems += [f"region {name} is not in the rules" for name in sorted(set(design["regions"]) - set(wanted))]
+    checker.record("regions", problems)
+
+
+def along(edge, point):
+    return point[0] if edge in ("north", "south") else point[1]
+
+
+def reference(rules, edge, point):
+    name, offset = point
+    length = rules["die"][0] if edge in ("north", "south") else rules["die"][1]
+    bases = {"centre": length / 2}
+    bases.update({"west": 0.0, "east": length} if edge in ("north", "south") else {"south": 0.0, "north": length})
+    if name not in bases:
+        raise ValueError(f"{name} is no reference on the {edge} edge")
+    return bases[name] + offset
+
+
+def wanted_places(rules, group, macros, dbu):
+    """Ports of a group in their order, each with its wanted place along the edge, in um."""
+    kind = group["place"][0]
+    if kind == "spread":
+        begin, end = (reference(rules, group["edge"], point) for point in group["place"][1:3])
+        share = group["place"][3] if len(group["place"]) > 3 else 1
+        step = (end - begin) / (len(group["ports"]) // share)
+        return [(port, begin + (index // share + 0.5) * step) for index, port in enumerate(group["ports"])]
+    if kind == "over":
+        order = [name for row in TOP_SLICE_ROWS for name in row]
+        places = []
+        for name in group["place"][1]:
+            engine = order.index(name)
+            component = rule_component(rules, name, dbu)
+            pins = macros[component["master"]]["pins"]
+            widths = {}
+            for pin in pins:
+                widths[pin.split("[")[0]] = widths.get(pin.split("[")[0], 0) + 1
+            for pin in pins:
+                base = pin.split("[")[0]
+                if not matches(base, group["place"][2]):
+                    continue
+                bit = engine if "[" not in pin else widths[base] * engine + int(pin.split("[")[1][:-1])
+                port = f"{base}[{bit}]"
+                places.append((port, pin_centre(component, pin, macros, dbu)[0] / dbu))
+        return sorted(places, key=lambda place: (place[1], place[0]))
+    if kind == "span":
+        component = rule_component(rules, group["place"][1], dbu)
+        pins = [pin for pin in macros[component["master"]]["pins"] if fnmatch.fnmatchcase(pin, group["place"][2])]
+        heights = [along(group["edge"], pin_centre(component, pin, macros, dbu)) / dbu for pin in pins]
+        step = (max(heights) - min(heights)) / len(group["ports"])
+        return [(port, min(heights) + (index + 0.5) * step) for index, port in enumerate(group["ports"])]
+    raise ValueError(f"pin group {group['group']}: unknown placement {kind}")
+
+
+def expected_pins(rules, macros, dbu):
+    """Each port's group and its place along its edge, in dbu, as the pin rule sets it."""
+    groups, places = {}, {}
+    for edge in EDGES:
+        wanted = []
+        for group in rules["ports"]:
+            if group["edge"] != edge:
+                continue
+            group_places = wanted_places(rules, group, macros, dbu)
+            group["ports"] = [port for port, _ in group_places]
+            for port, place in group_places:
+                if port in groups:
+                    raise ValueError(f"{port} is in two pin groups")
+                groups[port] = group
+                wanted.append((port, place))
+        pitch, first = PIN_TRACKS[next((group["layer"] for group in rules["ports"] if group["edge"] == edge), "M3")]
+        last = None
+        for port, place in sorted(wanted, key=lambda item: item[1]):
+            least = place + PIN_LEAD if last is None else max(place + PIN_LEAD, last + PIN_SPACING * pitch)
+            last = first + math.ceil((least - first) / pitch - 1e-6) * pitch
+            places[port] = um(last, dbu)
+    return groups, places
+
+
+def check_pins(design, rules, macros, checker):
+    dbu, die = design["dbu"], design["die"]
+    groups, places = expected_pins(rules, macros, dbu)
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    problems = {name: [] for name in ("pin edges", "pin layers", "pin order", "pin pitch", "pin offsets", "pin places")}
+    problems["pin places"] += [f"{name} is in no pin group" for name in sorted(set(pins) - set(groups))]
+    problems["pin places"] += [f"{name} has no pin" for name in sorted(set(groups) - set(pins))]
+    problems["pin places"] += [f"{name} has no placed pin" for name in sorted(pins)
+                               if name in groups and pins[name]["box"] is None]
+    placed = {name: pin for name, pin in pins.items() if name in groups and pin["box"] is not None}
+    for name, pin in sorted(placed.items()):
+        group = groups[name]
+        side = pin_side(pin, die)
+        if side != EDGES[group["edge"]]:
+            problems["pin edges"].append(f"{name} on the {side or 'no'} edge, "
+                                         f"the rule {group['edge']} ({group['group']})")
+        if pin["layers"] != [group["layer"]]:
+            problems["pin layers"].append(f"{name} on {' '.join(pin['layers'])}, the rule {group['layer']}")
+        if along(group["edge"], pin["location"]) != places[name]:
+            problems["pin places"].append(f"{name} at {along(group['edge'], pin['location']) / dbu:g}, "
+                                          f"the rule {places[name] / dbu:g}")
+        if pin["status"] != "FIXED":
+            problems["pin places"].append(f"{name} is {pin['status']}, the rule FIXED")
+    for group in rules["ports"]:
+        names = [name for name in group["ports"] if name in placed]
+        if not names:
+            continue
+        edge = group["edge"]
+        found = [along(edge, placed[name]["location"]) for name in names]
+        falling = places[names[-1]] < places[names[0]]
+        ordered = [name for _, name in sorted(zip(found, names), reverse=falling)]
+        if ordered != names:
+            index = next(index for index, (a, b) in enumerate(zip(ordered, names)) if a != b)
+            problems["pin order"].append(f"{group['group']}: {ordered[index]} stands where "
+                                         f"the rule puts {names[index]}")
+        origin = reference(rules, edge, group["place"][1]) if group["place"][0] == "spread" else 0.0
+        if found[0] != places[names[0]]:
+            problems["pin offsets"].append(f"{group['group']}: {names[0]} at {(found[0] / dbu - origin):g} um from its "
+                                           f"reference, the rule {(places[names[0]] / dbu - origin):g}")
+        for index in range(1, len(names)):
+            gap, rule_gap = found[index] - found[index - 1], places[names[index]] - places[names[index - 1]]
+            if gap != rule_gap:
+                problems["pin pitch"].append(f"{group['group']}: {names[index - 1]} to {names[index]} "
+                                             f"is {gap / dbu:g} um, the rule {rule_gap / dbu:g}")
+    for edge in EDGES:
+        layer = next((group["layer"] for group in rules["ports"] if group["edge"] == edge), None)
+        if layer is None:
+            continue
+        on_edge = sorted(along(edge, pin["location"]) for pin in placed.values() if pin_side(pin, die) == EDGES[edge])
+        spacing = um(PIN_SPACING * PIN_TRACKS[layer][0], dbu)
+        crowded = sum(1 for a, b in zip(on_edge, on_edge[1:]) if b - a < spacing)
+        if crowded:
+            problems["pin pitch"].append(f"{crowded} pin(s) on the {edge} edge stand closer than {spacing / dbu:g} um")
+    for name, found in problems.items():
+        checker.record(name, found)
 
 
 def check_utilization(design, settings, macros, checker):
@@ -241,212 +835,6 @@ def check_utilization(design, settings, macros, checker):
     if abs(utilization - target) > float(settings["utilization_tolerance"]):
         problems.append(f"utilization {utilization:.1f}%, target {target:.0f}% +- {settings['utilization_tolerance']}")
     checker.record(f"utilization {utilization:.1f}%", problems)
-
-
-def check_keep_out_areas(design, macros, areas, exempt, checker, name, allowed=None):
-    """Without allowed cells, areas lie under a hard placement blockage and hold no row and no cell. With them, a
-    soft blockage serves, rows may stand there, and only cells that allowed(name, master) admits."""
-    dbu = design["dbu"]
-    problems = []
-    for area in areas:
-        if not any(covers(box, area) and (allowed is not None or not soft) for box, soft in design["blockages"]):
-            problems.append(f"no {'' if allowed is not None else 'hard '}placement blockage covers {[value / dbu for value in area]}")
-        if allowed is not None:
-            continue
-        for x, y, end in design["rows"]:
-            if overlaps((x, y, end, y + 1), area):
-                problems.append(f"a row at y {y / dbu} reaches into {[value / dbu for value in area]}")
-                break
-    for component_name, component in design["components"].items():
-        if component_name in exempt or component["location"] is None:
-            continue
-        if allowed is not None and allowed(component_name, component["master"]):
-            continue
-        box = component_box(component, macros, dbu)
-        for area in areas:
-            if overlaps(box, area):
-                problems.append(f"{component_name} lies in a keep-out at {box[0] / dbu}, {box[1] / dbu}")
-                break
-    checker.record(name, problems)
-
-
-def check_slice_floorplan(design, settings, macros, checker):
-    dbu, die = design["dbu"], design["die"]
-    srams = {name: c for name, c in design["components"].items() if c["master"] == settings["sram_master"]}
-    columns = {"west": [], "east": []}
-    problems = []
-    for name, component in sorted(srams.items()):
-        box = component_box(component, macros, dbu)
-        orientation = ORIENTATIONS[component["orientation"]]
-        if matches(name, settings["sram_west_column"]):
-            columns["west"].append(box)
-            if orientation != "MY" or box[0] != die[0]:
-                problems.append(f"{name}: {orientation} at x {box[0] / dbu}, wanted MY at the west edge (pins east)")
-        elif matches(name, settings["sram_east_column"]):
-            columns["east"].append(box)
-            if orientation != "R0" or box[2] != die[2]:
-                problems.append(f"{name}: {orientation} ending at x {box[2] / dbu}, wanted R0 at the east edge (pins west)")
-        else:
-            problems.append(f"{name} belongs to no column")
-    for side, boxes in columns.items():
-        if len(boxes) != 2:
-            problems.append(f"{side} column holds {len(boxes)} SRAMs, wanted 2")
-            continue
-        boxes.sort(key=lambda box: box[1])
-        if boxes[1][3] != die[3]:
-            problems.append(f"{side} column ends {(die[3] - boxes[1][3]) / dbu} um below the engine edge")
-        gap = boxes[1][1] - boxes[0][3]
-        if gap != round(float(settings["sram_gap"]) * dbu):
-            problems.append(f"{side} column SRAMs stand {gap / dbu} um apart, wanted {settings['sram_gap']} um")
-    checker.record("macros", problems)
-
-    # strips under the columns and the halos beside them
-    halo_x = round(float(settings["macro_halo_x"]) * dbu)
-    areas = []
-    for side, boxes in columns.items():
-        if len(boxes) != 2:
-            continue
-        bottom = min(box[1] for box in boxes)
-        if side == "west":
-            areas.append((die[0], die[1], boxes[0][2] + halo_x, bottom))
-        else:
-            areas.append((boxes[0][0] - halo_x, die[1], die[2], bottom))
-    halos = [(box[0] - halo_x, box[1], box[2] + halo_x, box[3]) for boxes in columns.values() for box in boxes]
-    check_keep_out_areas(design, macros, areas, set(srams), checker, "keep-outs")
-    overlapping = [name for name, c in design["components"].items() if name not in srams and c["location"]
-                   and any(overlaps(component_box(c, macros, dbu), halo) for halo in halos)]
-    checker.record("SRAM halos", [f"{name} lies in an SRAM halo" for name in overlapping])
-
-    # pin sides and layers
-    problems = []
-    groups = [(settings["engine_edge"], settings["engine_ports"]), (settings["crossbar_edge"], settings["crossbar_ports"]),
-              (settings["ring_edge"], settings["ring_ports"])]
-    west_end = max((box[2] for box in columns["west"]), default=die[0]) + halo_x
-    east_start = min((box[0] for box in columns["east"]), default=die[2]) - halo_x
-    column_bottom = min((box[1] for boxes in columns.values() for box in boxes), default=die[3])
-    for name, pin in sorted(design["pins"].items()):
-        if pin["special"]:
-            continue
-        if pin["location"] is None:
-            problems.append(f"{name} has no pin")
-            continue
-        x, y = pin["location"]
-        side = pin_side(pin, die)
-        wanted = [edge for edge, patterns in groups if matches(name.split("[")[0], patterns)]
-        if len(wanted) != 1:
-            problems.append(f"{name} belongs to {len(wanted)} pin groups")
-            continue
-        if side != wanted[0]:
-            problems.append(f"{name} on the {side} edge, wanted {wanted[0]}")
-        layer = settings["pin_layer_horizontal_edge"] if side in ("top", "bottom") else settings["pin_layer_vertical_edge"]
-        if pin["layers"] != [layer]:
-            problems.append(f"{name} on {pin['layers']}, wanted {layer}")
-        if wanted[0] == settings["engine_edge"] and not west_end <= x <= east_start:
-            problems.append(f"{name} at x {x / dbu} lies over an SRAM column")
-        if wanted[0] == settings["ring_edge"] and y >= column_bottom:
-            problems.append(f"{name} at y {y / dbu} lies beside the east column, not at the crossbar end")
-    checker.record("pin sides", problems)
-
-
-def slice_order(settings):
-    return [name for row in settings["slice_rows"] for name in row.split()]
-
-
-def check_top_floorplan(design, settings, macros, checker):
-    dbu, die = design["dbu"], design["die"]
-    components = design["components"]
-    rows = [row.split() for row in settings["slice_rows"]]
-    margin = float(settings["slice_margin"]) * dbu
-    problems = []
-    boxes = {}
-    for index, (row, orientation) in enumerate(zip(rows, ("R0", "MX"))):
-        previous = None
-        for name in row:
-            component = components.get(name)
-            if component is None or component["master"] != settings["slice_master"]:
-                problems.append(f"no slice {name}")
-                continue
-            box = component_box(component, macros, dbu)
-            boxes[name] = box
-            if ORIENTATIONS[component["orientation"]] != orientation:
-                problems.append(f"{name} is {ORIENTATIONS[component['orientation']]}, its row is {orientation}")
-            edge_gap = die[3] - box[3] if index == 0 else box[1] - die[1]
-            if abs(edge_gap - margin) > 0.1 * dbu:
-                problems.append(f"{name} stands {edge_gap / dbu} um from the engine edge, wanted {margin / dbu}")
-            if previous:
-                channel = box[0] - previous[2]
-                if channel < 0 or channel > 12 * dbu or abs(channel / dbu - float(settings["slice_channel"])) > 0.2:
-                    problems.append(f"channel of {channel / dbu} um west of {name}")
-            previous = box
-    if len(boxes) == 8:
-        spine = min(boxes[name][1] for name in rows[0]) - max(boxes[name][3] for name in rows[1])
-        if abs(spine / dbu - float(settings["spine_height"])) > 0.2:
-            problems.append(f"spine of {spine / dbu} um, wanted {settings['spine_height']}")
-    checker.record("macros", problems)
-
-    # channels stay plain, and the margins hold only taps and the engine port buffers
-    margins, channels = [], []
-    for index, row in enumerate(rows):
-        row_boxes = [boxes[name] for name in row if name in boxes]
-        for box in row_boxes:
-            margins.append((box[0], box[3], box[2], die[3]) if index == 0 else (box[0], die[1], box[2], box[1]))
-        for west, east in zip(row_boxes, row_boxes[1:]):
-            channels.append((west[2], west[1], east[0], west[3]))
-    check_keep_out_areas(design, macros, channels, set(boxes), checker, "keep-outs")
-
-    def margin_cell(name, master):
-        return (master == settings["tap_master"] and name.startswith("MARGIN_TAP_")) or (
-            master in [settings["engine_buffer_master"]] + settings["engine_hold_buffers"][1::2]
-            and name.startswith("engine_buffer_"))
-    check_keep_out_areas(design, macros, margins, set(boxes), checker, "margins", margin_cell)
-
-    # engine ports over their slice's pins, ring east, scan and test west, clock in the channel between slices 1 and 2
-    problems = []
-    widths = {}
-    for name in design["pins"]:
-        base = name.split("[")[0]
-        widths[base] = widths.get(base, 0) + 1
-    order = slice_order(settings)
-    for name, pin in sorted(design["pins"].items()):
-        if pin["special"]:
-            continue
-        if pin["location"] is None:
-            problems.append(f"{name} has no pin")
-            continue
-        base = name.split("[")[0]
-        bit = int(name.split("[")[1][:-1]) if "[" in name else 0
-        side = pin_side(pin, die)
-        if matches(base, settings["engine_ports"]):
-            lane = widths[base] // len(order)
-            engine, slice_bit = divmod(bit, lane)
-            wanted = "top" if order[engine] in rows[0] else "bottom"
-            slice_pin = base if lane == 1 else f"{base}[{slice_bit}]"
-            component = components.get(order[engine])
-            if component and abs(pin_centre(component, slice_pin, macros, dbu)[0] - pin["location"][0]) > 0.05 * dbu:
-                problems.append(f"{name} is not over {order[engine]}/{slice_pin}")
-        elif matches(base, settings["ring_ports"]):
-            wanted = "right"
-        elif matches(base, settings["test_ports"]):
-            wanted = "left"
-            chains = int(settings["slice_scan_chains"])
-            if base in ("scan_in", "scan_out") and bit < chains * len(order):
-                slice_row = next(row for row in rows if order[bit // chains] in row)
-                if slice_row.index(order[bit // chains]) >= len(slice_row) // 2:
-                    wanted = "right"
-        elif matches(base, settings["clock_ports"]):
-            wanted = "top"
-            west, east = boxes.get(rows[0][1]), boxes.get(rows[0][2])
-            if west and east and not west[2] <= pin["location"][0] <= east[0]:
-                problems.append(f"{name} is not in the channel between {rows[0][1]} and {rows[0][2]}")
-        else:
-            problems.append(f"{name} belongs to no pin group")
-            continue
-        if side != wanted:
-            problems.append(f"{name} on the {side} edge, wanted {wanted}")
-        layer = settings["pin_layer_horizontal_edge"] if side in ("top", "bottom") else settings["pin_layer_vertical_edge"]
-        if pin["layers"] != [layer]:
-            problems.append(f"{name} on {pin['layers']}, wanted {layer}")
-    checker.record("pin sides", problems)
 
 
 def check_routing_layers(design, settings, limits, checker):
@@ -472,6 +860,10 @@ def check_routing_layers(design, settings, limits, checker):
         if f"M{number}" not in design["tracks"]:
             problems.append(f"M{number} has no tracks")
     checker.record("routing layers", problems)
+
+
+def slice_order(settings):
+    return [name for row in settings["slice_rows"] for name in row.split()]
 
 
 class Netlist:
@@ -623,9 +1015,14 @@ def check_scan(design, settings, netlist, checker):
     checker.record(f"scan enable tree ({len(enable_nets)} nets)", problems)
 
 
+
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed level to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a level's DEF to its floorplan and pin rules, and a placed "
+                                                 "level to its utilization and scan targets.")
     parser.add_argument("def_file")
+    parser.add_argument("--stage", choices=("pins", "placed", "routed"), default="placed",
+                        help="pins: the floorplan with pins, before taps; placed (default): from placement on, with "
+                             "utilization and scan; routed: from global routing on, with the routing blockages")
     parser.add_argument("--settings", help="default: flow/settings_DESIGN.tcl")
     parser.add_argument("--limits", help="default: signoff/DESIGN.limits.toml")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a block, in place of the settings' own")
@@ -633,6 +1030,9 @@ def main():
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     design = read_def(arguments.def_file)
+    if design["name"] not in RULES:
+        raise ValueError(f"no floorplan rules for {design['name']}")
+    rules = RULES[design["name"]]
     settings = read_settings(arguments.settings or os.path.join(root, "flow", f"settings_{design['name']}.tcl"))
     with open(arguments.limits or os.path.join(root, "signoff", f"{design['name']}.limits.toml"), "rb") as handle:
         limits = tomllib.load(handle)
@@ -644,17 +1044,28 @@ def main():
     if missing:
         raise ValueError(f"no LEF for {missing}")
 
+    stage = arguments.stage
     checker = Checker()
-    check_die(design, settings, checker)
-    check_utilization(design, settings, macros, checker)
-    if "slice_rows" in settings:
-        check_top_floorplan(design, settings, macros, checker)
-    else:
-        check_slice_floorplan(design, settings, macros, checker)
+    check_settings(design, settings, checker)
+    check_outline(design, rules, checker)
+    check_rows(design, rules, stage, checker)
+    check_macros(design, rules, macros, checker)
+    check_halos(design, rules, macros, stage, checker)
+    check_placement_blockages(design, rules, macros, stage, checker)
+    check_routing_blockages(design, rules, macros, stage, checker)
+    if "channels" in rules:
+        check_channels(design, rules, macros, stage, checker)
+        check_margins(design, rules, macros, stage, checker)
+    check_regions(design, rules, stage, checker)
+    check_pins(design, rules, macros, checker)
     check_routing_layers(design, settings, limits, checker)
-    check_scan(design, settings, Netlist(design, macros), checker)
+    if stage == "placed":
+        check_utilization(design, settings, macros, checker)
+        check_scan(design, settings, Netlist(design, macros), checker)
 
-    print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} floorplan and scan: {checker.failures} check(s) failed")
+    checks = "floorplan and scan" if stage == "placed" else "floorplan"
+    print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} {checks} ({stage}): "
+          f"{checker.failures} check(s) failed")
     return 1 if checker.failures else 0
 
 
