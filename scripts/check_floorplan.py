@@ -421,10 +421,6 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
-
-
 def component_box(component, macros, dbu):
     width, height = macros[component["master"]]["size"]
     if component["orientation"] in ("W", "E", "FW", "FE"):
