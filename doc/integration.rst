@@ -135,18 +135,25 @@ Hand-off views
    * - View
      - Levels
    * - GDS
-     - ``pcx_top``, with ``pcx_slice`` merged in all eight places
+     - ``pcx_slice``, and ``pcx_top`` with ``pcx_slice`` merged in all eight places
    * - LEF
      - ``pcx_slice``, ``pcx_top``
    * - Liberty, slow, typical and fast
      - ``pcx_slice``, ``pcx_top``
    * - Verilog netlist
      - ``pcx_slice``, ``pcx_top``
-   * - SPEF, slow and fast
+   * - SPEF, one set for every corner
+     - ``pcx_slice``, ``pcx_top``
+   * - Floorplan DEF with pins
      - ``pcx_slice``, ``pcx_top``
    * - SDC, ``func``, ``ring`` and ``shift``
      - ``pcx_slice``, ``pcx_top``
+   * - Port budgets (the slice's constraints of the three modes)
+     - ``pcx_slice``
+   * - Flat timing reports, every mode at SS and FF
+     - both levels flat
 
-Every view is built by make from a clean checkout of the repository and the installed tools. The SRAM timing views are
-the kit's typical-only fakeram7_64x256 models, so any figure that rests on them is an estimate. No view has been
-built from a routed layout yet.
+``make handoff RUN=NAME`` builds every view from the routed layouts and writes them to ``build/handoff`` with a
+manifest (``MANIFEST.tsv``) of each file's size, SHA-256, run and commit. The SRAM timing views are the kit's
+typical-only fakeram7_64x256 models, so any figure that rests on them is an estimate, and the manifest marks every
+timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.

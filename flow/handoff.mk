@@ -19,20 +19,46 @@ $(TOP)/pcx_top_%.lib: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_%.lib
 pcx_top-views: $(TOP)/pcx_top.lef $(foreach corner,slow typical fast,$(TOP)/pcx_top_$(corner).lib)
 
 # hand-off: layout, abstract, timing views, netlist, parasitics and constraints of both levels, the floorplans with
-# their pins, and the flat timing reports
+# their pins, the partition budgets and the flat timing reports, with a manifest
 HANDOFF := build/handoff
+HANDOFF_LEVELS := pcx_slice pcx_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func ring shift
+
+# every run of the hand-off is named, and a tree with changes is marked as such
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make handoff needs a run name, for example RUN=v1)
+endif
+endif
+handoff_commit = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain),-dirty)
+
+handoff_level_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
+  $(1)_floorplan.def $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_level = mkdir -p $(HANDOFF)/$(1) && \
   cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
-  cp build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib $(HANDOFF)/$(1)/ && \
+  cp build/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
   cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
   cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
   cp build/$(1)/pins.def $(HANDOFF)/$(1)/$(1)_floorplan.def && \
-  cp constraints/$(1)_func.sdc constraints/$(1)_ring.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+  cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
+
+HANDOFF_FILES = README.rst $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_level_files,$(level)))) \
+  $(foreach mode,$(HANDOFF_MODES),budgets/pcx_slice_$(mode).sdc) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat/$(mode)_$(corner).rpt))
+
+# Every timing view and timing report comes from a session that reads the SRAM's typical-only view at every corner,
+# so each is marked as an estimate.
+HANDOFF_ESTIMATES := *.lib *.rpt
 
 .PHONY: handoff
-handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views flat-timing
+handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views flat-timing scripts/handoff_manifest.py \
+  flow/handoff_readme.rst
 	rm -rf $(HANDOFF)
-	$(call handoff_level,pcx_slice)
-	$(call handoff_level,pcx_top)
-	mkdir -p $(HANDOFF)/flat
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) && ) true
+	mkdir -p $(HANDOFF)/budgets $(HANDOFF)/flat
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/pcx_slice_$(mode).sdc) $(wildcard $(FLAT)/*budget*.rpt) $(HANDOFF)/budgets/
 	cp $(FLAT)/*.rpt $(HANDOFF)/flat/
+	cp flow/handoff_readme.rst $(HANDOFF)/README.rst
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --run $(RUN) --commit $(handoff_commit) \
+	  $(foreach pattern,$(HANDOFF_ESTIMATES),--estimate '$(pattern)') $(HANDOFF_FILES)
