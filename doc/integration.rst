@@ -157,3 +157,6 @@ Hand-off views
 manifest (``MANIFEST.tsv``) of each file's size, SHA-256, run and commit. The SRAM timing views are the kit's
 typical-only fakeram7_64x256 models, so any figure that rests on them is an estimate, and the manifest marks every
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
+They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
+their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
+constraints as they are.
