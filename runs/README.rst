@@ -50,3 +50,7 @@ budget. Runs b8 to b12 and r8 to r20 widened the slice's engine budgets and buff
 (``top_port_buffers.rst``). Runs r8 and r9 ran on flow changes that a4483d6 and 38637e0 then committed, and the
 slices b9 to b11 and tops r13 to r19 between the commits listed, each on the working tree of its record.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.
+
+Runs v1 (commit 7ba6fa8) and v2 (commit 64aafe8) are ``make handoff`` on slice b12 and top r26. They built no layout
+again, and their record (``handoff.rst``) compares the top's Liberty with the routed top and with sign-off's timing at
+the engine ports.
