@@ -50,7 +50,14 @@ flat-timing: $(TOP)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl
 	    grep -E '^FLAT (PASS|FAIL)' $$report || { echo "FLAT FAIL $$mode $$corner: no verdict, see $$report"; failed=1; }; \
 	  done; \
 	done; \
+	$(MAKE) --no-print-directory port-budgets || failed=1; \
 	test $$failed -eq 0
+
+# worst margin of each slice port group over the eight instances, from the reports of flat-timing
+.PHONY: port-budgets
+port-budgets:
+	python3 scripts/port_budgets.py --flat $(FLAT) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+	  --out $(FLAT)/port_budgets.rpt
 
 # gate-level checks of the routed top, with the routed slice behind every slice instance: every scan chain shifted,
 # control outputs known after reset
