@@ -5,7 +5,10 @@ Jorhat-PCX is one hard block of 858.0 x 286.0 um in ASAP7, placed between the fo
 engines. Engines 0 to 3 connect on the north edge and engines 4 to 7 on the south edge, each engine's ports above or
 below its own slice. The ring, ``ring_clk`` and ``ring_rst_n`` enter on the east edge, scan and test on both short
 edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports and their behaviour are given in the
-interface specification and the port delays in the Jorhat-PCX specification (Budgets).
+interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
+slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
+
+Figures name the run that made them (``runs/README.rst``). Slice run b12 and top run r26 are the signed-off layouts.
 
 Clocks
 ------
@@ -28,28 +31,87 @@ Clocks
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing inside the block has its own synchronizers.
 
-The engine port budgets count from the mean arrival of the block's clock at its port registers, the boundary
-registers of the slices. The chip must therefore clock the hull stages' and tessellators' port registers with the same
-arrival, measured from the block's ``clk`` port in ``func`` mode and from its ``ring_clk`` port in ``ring`` mode. An
-engine clocked earlier than this takes the difference out of the block's 284 ps delivery budget.
+Engine clock arrival
+~~~~~~~~~~~~~~~~~~~~
 
-The arrival is the top's clock tree delay from the ``clk`` port to a slice's ``clk`` pin plus the slice's own
-insertion delay. The sign-off run of the first routed slice gives the slice's part as a mean of 210 ps at SS, 155 ps
-at typical and 126 ps at FF. The top's part comes from the top's clock tree run, which has not been made yet, so the
-full figure is not given here.
+The die-port delays count from the mean clock arrival at the block's registers, and the engine port registers are the
+boundary registers of the slices. The chip must therefore clock the hull stages' and tessellators' port registers with
+that arrival after the edge at the block's ``clk`` port, or after the edge at its ``ring_clk`` port in ``ring`` mode.
+The figures are rising-edge arrivals with propagated clocks, extracted wires and 5% derates, late unless noted. They
+belong to the present core clock tree and change with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival, ps
+     - SS
+     - FF
+     - Run
+   * - ``clk`` port to the mean of every register, the reference of the die-port delays
+     - 480.4
+     - 291.3
+     - r26, b12
+   * - ``clk`` port to the mean of one slice, lowest and highest of the eight
+     - 473.5 to 484.5
+     - 286.6 to 295.1
+     - r26, b12
+   * - ``clk`` port to the earliest and the latest register
+     - 449.4 to 494.6
+     - 271.4 to 303.8
+     - r26, b12
+   * - ``clk`` port to the mean of every register, early
+     - 410.8
+     - 250.1
+     - f15
+   * - ``ring_clk`` port to the mean of every core register, ``ring`` mode
+     - 595.6
+     - 380.1
+     - k1
+
+The ``clk`` rows come from ``make clock-report`` on r26 and b12 (``scripts/clock_report.tcl``, flat, ``func``). The
+``ring`` row is the sum of two measurements of run k1 on the same layouts: the ``ring_clk`` port to the clock mux
+output (222.7 ps at SS, 145.2 ps at FF, with ``ring_clk`` propagated through the mux) and the mux output to the mean
+register (372.9 ps and 234.9 ps, the clock report with the ``ring`` constraints). The ``ring`` constraints generate the
+core clock at the mux output without the latency ahead of it, so the timer's own ``ring`` figures count from the mux
+output.
+
+An engine clocked away from the reference arrival takes the difference out of the die-port slack. A later engine
+costs the hull and credit inputs setup (``tess_credit`` has +20.1 ps at SS in r26's sign-off), and an earlier one
+costs the tessellator outputs setup (``tess_data`` has +84.0 ps). Typical-corner arrivals were not measured.
+
+Clock mux and ``ring_access``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pcx_clock_mux`` is one AO22 cell that selects ``clk`` when ``ring_access`` is 0 and ``ring_clk`` when it is 1. It
+is not glitch-free, so a change of ``ring_access`` can put a runt pulse on the whole core network. The change must be
+made inside a core reset:
+
+1. Assert ``rst_n`` with the present core clock running and hold it for at least 40 ns, so that the reset is in
+   effect at every port.
+2. Change ``ring_access``, and switch the hull stages and tessellators to the clock of the new mode.
+3. Hold ``rst_n`` for at least another 40 ns with the new clock running, then release it.
+
+``ring_rst_n`` need not be asserted, because the ring stations run on ``ring_clk`` in both modes. No run switched
+``ring_access`` in simulation. The testbench sets it only at the start of a run, inside the first reset.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each must be held low for
-at least 8 ``ring_clk`` cycles (40 ns) with both clocks running. The hull stages and tessellators must be reset by the
-same ``rst_n`` as the block, because the block restarts beat framing, sequence numbers and beat credits at a core
-reset.
+at least 8 ``ring_clk`` cycles (40 ns) with both clocks running. The hull stages and tessellators must be
+reset by the same ``rst_n`` as the block, because the block restarts beat framing, sequence numbers and beat credits
+at a core reset.
 
 After the release of ``rst_n``, ``hull_ready`` rises within 8 core cycles and the hull stages wait for it. A ring
-access to a core register is answered normally from ``ring_clk`` edge 8 after the release. After the release of
-``ring_rst_n`` the first ring request may be sampled at ``ring_clk`` edge 8. Either reset may be applied alone, and
-the order of release is free. The interface specification gives what each reset clears.
+access to a core register is answered normally if its request enters ``ring_in`` at ``ring_clk`` edge 8 after the
+release or later. After the release of ``ring_rst_n`` the first ring request may be sampled at ``ring_clk`` edge 8, and
+the requester drives idle flits until then. Each rule counts from the release of its own reset, and a ring access
+needs both. Either reset may be applied alone, and the order of release is free. The interface specification
+(Resets) gives what each reset clears.
+
+The top testbench holds its mid-run resets for 40 ns and makes its first ring access after them at edge 8 (sign-off
+``bench``, runs b12 and r26). The gate-level reset check of the routed top passed with 8 ring cycles and failed with 5
+(run c2, ``runs/gate_checks.rst``).
 
 Static inputs
 -------------
@@ -74,8 +136,7 @@ Static inputs
      - 1
      - 1
 
-The mode inputs must be stable in each mode. ``ring_access`` may change only while ``rst_n`` is asserted, because it
-switches the clock of the whole core network.
+The mode inputs must be stable in each mode. ``ring_access`` changes only as given above.
 
 Ring bring-up
 -------------
@@ -102,51 +163,262 @@ a head that must not be delivered.
 Scan
 ----
 
+Shift runs at 100 MHz (10 ns on both clocks) with ``test_mode`` and ``scan_en`` at 1 and ``ring_access`` at 0. No
+chain mixes clocks. The lengths are those of the stitched layouts b12 and r26.
+
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
      - Chain
      - Clock
-   * - 9e + c, c = 0 to 7
+     - Flops
+     - Ports
+   * - 9e + c, e = 0, 1, 4, 5, c = 0 to 7
      - Core chain c of slice e
      - ``clk``
-   * - 9e + 8
+     - 1,085
+     - West edge
+   * - 9e + c, e = 2, 3, 6, 7, c = 0 to 7
+     - Core chain c of slice e
+     - ``clk``
+     - 1,085
+     - East edge
+   * - 9e + 8, e = 0, 1, 4, 5
      - Ring chain of slice e
      - ``ring_clk``
-   * - 72 to 75
+     - 133
+     - West edge
+   * - 9e + 8, e = 2, 3, 6, 7
+     - Ring chain of slice e
+     - ``ring_clk``
+     - 133
+     - East edge
+   * - 72, 73, 74, 75
      - Top core chains 0 to 3
      - ``clk``
+     - 690, 689, 690, 689
+     - West edge
    * - 76
      - Top ring chain
      - ``ring_clk``
+     - 134
+     - West edge
 
-Shift runs at 10 ns with ``test_mode`` and ``scan_en`` at 1. No chain mixes clocks. The order of the flops in each
-chain is written by the scan stitch step of each level. The ports of the chains of slices 0, 1, 4 and 5 and of the
-top's own chains stand on the west edge, those of slices 2, 3, 6 and 7 on the east edge. Every engine port has a
-buffer of the top's right behind it, so the engine ports load and drive like single cells.
+That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The order of the flops in each
+chain is in ``scan_chains.txt`` of each level's build, written by the scan stitch step. A slice's chain appears at the
+top with the instance name in front of each flop. Every scan port reaches its slice through buffers alone, with no
+inversion. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
+on run c2 (``runs/gate_checks.rst``).
+
+Power
+-----
+
+The slice's grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and its M6 straps (0.288 um, one of each
+supply every 5.4 um) are its supply pins. The top adds M7 vertical straps (0.544 um, 10.8 um pitch) that land on the
+slices' M6 pins, M8 horizontal straps and M9 vertical straps, each 1.6 um wide with 25 um between two straps of one
+supply. The top's supply pins are its 35 VDD and 35 VSS straps on M9, over the full height of the die, each VDD strap
+3.2 um from a VSS strap.
+
+The static IR-drop limit of 3% of the supply is shared between the levels, because their drops add at every cell.
+Sign-off fed each level over the whole length of its supply pins, since no feed points are configured: the top along
+every M9 strap, and the slice along every M6 strap. The chip's bumps or grid must therefore reach every M9 strap of the
+block at the 25 um pitch and along its length. A sparser bump array, such as one point every 50 um on each supply, has
+not been analysed.
+
+=====  ========  ====================  =====================================================  ======
+Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
+=====  ========  ====================  =====================================================  ======
+Slice  1%        0.39%, 0.43%          25.2 mW, each SRAM taken as 2 mW                       b12
+Top    2%        0.90%, 1.27%          212.1 mW with the eight slices                         r26
+Sum    3%        1.29%, 1.70%
+=====  ========  ====================  =====================================================  ======
+
+The drops rest on the SRAM's assumed 2 mW and are estimates.
+
+Port drivers and loads
+----------------------
+
+The block's constraints assume that every die input is driven by BUFx4_ASAP7_75t_R and that every die output drives
+5 fF. Each engine port has a buffer of the top next to it in the 5 um die margin, so the engine ports load and drive
+as single cells. Every engine output is driven by BUFx4_ASAP7_75t_L. The engine inputs load the chip as follows:
+
+========================================================  ====================  ==========
+Engine inputs                                             Buffer                Pin at SS
+========================================================  ====================  ==========
+Every engine input of slices 0, 1, 4 and 5                BUFx4_ASAP7_75t_L     0.53 fF
+``hull_data`` and ``hull_tag`` of slices 2, 3, 6 and 7    HB2xp67_ASAP7_75t_L   0.47 fF
+``hull_valid`` and ``tess_credit`` of slices 2, 3, 6, 7   BUFx4_ASAP7_75t_R     0.51 fF
+========================================================  ====================  ==========
+
+The pin capacitances are the kit's SS Liberty figures, and the wire to the port is not included. Inside the block
+every slice input is taken as driven by BUFx4_ASAP7_75t_R and every slice output as loaded with 6 fF, the 5 fF die
+load and a stub, or the first spine repeater and its wire.
+
+Partition port budgets
+----------------------
+
+The slice's constraints (``constraints/pcx_slice_func.sdc``, ``_ring.sdc`` and ``_shift.sdc``) are the partition
+constraint set, and the same netlist meets them in all eight places. Each port delay counts from the mean clock
+arrival at the slice's own registers. On the setup side the slice's share and the share outside (the top, and the
+engine or the other slice beyond it) add up to the period less the 27 ps setup uncertainty. On the hold side they add
+up to the 8 ps hold uncertainty: the share outside is the minimum port delay, and a negative one lets an input arrive
+that much before the mean, or lets the receiver of an output take that much hold.
+
+================  ==============================================================  ===  ============
+Group             Ports                                                           Dir  Clock
+================  ==============================================================  ===  ============
+hull in           ``hull_valid``, ``hull_data``, ``hull_tag``                     in   ``clk``
+hull out          ``hull_ready``                                                  out  ``clk``
+tessellator out   ``tess_valid``, ``tess_data``                                   out  ``clk``
+tessellator in    ``tess_credit``                                                 in   ``clk``
+spine head        ``head_valid``, ``head_tag``, ``head_cull``, ``head_work``      out  ``clk``
+spine pop         ``pop_valid``, ``pop_cull``, ``pop_dest``                       in   ``clk``
+crossbar out      ``xbar_out_valid``, ``xbar_out_dest``, ``xbar_out_data``        out  ``clk``
+crossbar in       ``xbar_in_valid``, ``xbar_in_data``                             in   ``clk``
+egress            ``egress_free``, ``egress_taken``                               out  ``clk``
+ring in           ``ring_in``                                                     in   ``ring_clk``
+ring out          ``ring_out``                                                    out  ``ring_clk``
+scan core in      ``scan_in[7:0]``                                                in   ``clk``
+scan core out     ``scan_out[7:0]``                                               out  ``clk``
+scan ring in      ``scan_in[8]``                                                  in   ``ring_clk``
+scan ring out     ``scan_out[8]``                                                 out  ``ring_clk``
+core reset        ``rst_n``                                                       in   ``clk``
+ring reset        ``ring_rst_n``                                                  in   ``ring_clk``
+slice_id          ``slice_id``                                                    in   ``clk``
+================  ==============================================================  ===  ============
+
+``clk`` and ``ring_clk`` are clocks, and ``test_mode`` and ``scan_en`` are set by case analysis in each mode, so these
+four ports have no budget. The figures outside the slice follow from the requirements:
+
+* Engine ports leave outside the die-port delay (400 ps for the hull stage, 578 ps for the tessellator) and 60 ps for
+  the top, which spends them on its port buffer (up to 38 ps at SS) and on the offset between a slice's own mean clock
+  arrival and the block's (up to 13 ps). The slice keeps 889 - 27 - 460 = 402 ps and 889 - 27 - 638 = 224 ps. On the
+  hold side the inputs leave 5 ps and the outputs 20 ps, because the top clocks the slices ahead of its own registers.
+* Spine outputs keep 150 ps in the slice for a register driving its pin, and spine inputs 262 ps, which covers the
+  hold buffers that an input needs at FF. The top has 889 - 27 - 150 = 712 ps and 600 ps for the spine wire and
+  logic.
+* Ring links keep 1,973 ps in each slice, which leaves 5,000 - 27 - 2 x 1,973 = 1,027 ps for the top's wire between
+  two stations, against the die ports' 2.5 ns.
+* ``rst_n`` leaves 700 ps outside for the distribution from the spine centre, whose wire to a corner slice took up to
+  604 ps. ``slice_id`` is tied at the top and gets 100 ps, which keeps its path into the ring station inside the
+  889 ps bound of the clock crossing.
+* Scan ports take the spine's or the ring's figures in ``func`` and ``ring``. In ``shift`` every port leaves 6 ns
+  outside, the die ports' 4 ns and 2 ns for the scan wires from the end zones, and the slice keeps
+  10,000 - 27 - 6,000 = 3,973 ps.
+
+Beside each budget stands the least margin of flat timing run f15 (top r26 with slice b12 in all eight places, in ps)
+over the eight instances and every pin of the group. Flat timing judges an input by the time outside, from the
+instance's mean register arrival to the slice pin, and an output by the time in the slice, from that mean to the pin.
+``make flat-timing`` writes the figures to ``build/pcx_top/flat/port_budgets.rpt`` (``scripts/port_budgets.py``).
+
+``func``, period 889 ps on both ``clk`` and the engines:
+
+================  ======  ========  ======  ========  ========  ========  =======  =======
+Group             Setup             Hold              f15 setup            f15 hold
+----------------  ----------------  ----------------  ------------------  ----------------
+\                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
+================  ======  ========  ======  ========  ========  ========  =======  =======
+hull in           402     460       13      -5        +15.7     +33.4     +30.1    +17.7
+hull out          402     460       28      -20       +248.7    +329.2    +101.2   +35.2
+tessellator out   224     638       28      -20       +68.0     +153.8    +62.4    +12.5
+tessellator in    224     638       13      -5        +18.7     +36.2     +30.2    +17.8
+spine head        150     712       8       0         +38.4     +93.0     +48.3    +25.3
+spine pop         262     600       8       0         +133.4    +361.8    +117.8   +59.7
+crossbar out      150     712       8       0         +28.5     +91.1     +50.8    +22.6
+crossbar in       262     600       8       0         +8.9      +291.8    +92.8    +42.8
+egress            150     712       8       0         +46.5     +96.1     +58.1    +29.6
+ring in           1973    3000      8       0         +2131.2   +2563.7   +95.0    +51.8
+ring out          1973    3000      8       0         +1829.6   +1909.4   +77.6    +34.7
+scan core in      262     600       8       0         +6.7      +201.8    +79.6    +38.4
+scan core out     150     712       8       0         +30.0     +90.0     +64.8    +29.7
+scan ring in      1973    3000      8       0         +2208.0   +2565.3   +104.2   +52.8
+scan ring out     1973    3000      8       0         +1828.5   +1906.2   +102.3   +45.3
+core reset        162     700       8       0         +165.7    +411.9    +270.7   +142.2
+ring reset        1973    3000      8       0         +1473.3   +2264.5   +170.6   +85.7
+slice_id          762     100       8       0         tied      tied      tied     tied
+================  ======  ========  ======  ========  ========  ========  =======  =======
+
+``ring``, core network and engines on the 5 ns ring clock, every delay kept in ps:
+
+================  ======  ========  ======  ========  ========  ========  =======  =======
+Group             Setup             Hold              f15 setup            f15 hold
+----------------  ----------------  ----------------  ------------------  ----------------
+\                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
+================  ======  ========  ======  ========  ========  ========  =======  =======
+hull in           4513    460       13      -5        +15.7     +32.6     +30.1    +16.9
+hull out          4513    460       28      -20       +4359.7   +4440.2   +101.2   +35.2
+tessellator out   4335    638       28      -20       +4179.0   +4264.8   +62.4    +12.5
+tessellator in    4335    638       13      -5        +18.7     +35.4     +30.2    +17.0
+spine head        4261    712       8       0         +4149.4   +4204.0   +48.3    +25.3
+spine pop         4373    600       8       0         +133.4    +361.8    +117.8   +59.7
+crossbar out      4261    712       8       0         +4139.5   +4202.1   +50.8    +22.6
+crossbar in       4373    600       8       0         +8.9      +291.8    +92.8    +42.8
+egress            4261    712       8       0         +4157.5   +4207.1   +58.1    +29.6
+ring in           1973    3000      8       0         +2131.2   +2563.7   +95.0    +51.8
+ring out          1973    3000      8       0         +1829.6   +1909.4   +77.6    +34.7
+scan core in      4373    600       8       0         +6.7      +201.0    +79.6    +37.6
+scan core out     4261    712       8       0         +4141.0   +4201.0   +64.8    +29.7
+scan ring in      1973    3000      8       0         +2208.0   +2565.3   +104.2   +52.8
+scan ring out     1973    3000      8       0         +1828.5   +1906.2   +102.3   +45.3
+core reset        4273    700       8       0         +165.7    +411.9    +270.7   +142.2
+ring reset        1973    3000      8       0         +1473.3   +2264.5   +170.6   +85.7
+slice_id          4873    100       8       0         tied      tied      tied     tied
+================  ======  ========  ======  ========  ========  ========  =======  =======
+
+``shift``, every clock 10 ns:
+
+================  ======  ========  ======  ========  ========  ========  =======  =======
+Group             Setup             Hold              f15 setup            f15 hold
+----------------  ----------------  ----------------  ------------------  ----------------
+\                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
+================  ======  ========  ======  ========  ========  ========  =======  =======
+hull in           3973    6000      13      -5        +1955.7   +1973.4   +30.1    +17.7
+hull out          3973    6000      28      -20       +3819.7   +3900.2   +101.2   +35.2
+tessellator out   3973    6000      28      -20       +3817.0   +3902.8   +62.4    +12.5
+tessellator in    3973    6000      13      -5        +1958.7   +1976.2   +30.2    +17.8
+spine head        3973    6000      8       0         +3861.4   +3916.0   +48.3    +25.3
+spine pop         3973    6000      8       0         +5533.4   +5761.8   +117.8   +59.7
+crossbar out      3973    6000      8       0         +3851.5   +3914.1   +50.8    +22.6
+crossbar in       3973    6000      8       0         +5408.9   +5691.8   +92.8    +42.8
+egress            3973    6000      8       0         +3869.5   +3919.1   +58.1    +29.6
+ring in           3973    6000      8       0         +5131.2   +5563.7   +95.0    +51.8
+ring out          3973    6000      8       0         +3829.6   +3909.4   +77.6    +34.7
+scan core in      3973    6000      8       0         +1506.7   +1701.8   +79.6    +38.4
+scan core out     3973    6000      8       0         +3853.0   +3913.0   +64.8    +29.7
+scan ring in      3973    6000      8       0         +1308.0   +1665.3   +104.2   +52.8
+scan ring out     3973    6000      8       0         +3828.5   +3906.2   +102.3   +45.3
+core reset        3973    6000      8       0         +5465.7   +5711.9   +270.7   +142.2
+ring reset        3973    6000      8       0         +4473.3   +5264.5   +170.6   +85.7
+slice_id          3973    6000      8       0         tied      tied      tied     tied
+================  ======  ========  ======  ========  ========  ========  =======  =======
+
+Every group meets its budget in every mode at both corners, so no group is a miss. The thinnest margins are the
+``func`` and ``ring`` setup of ``scan_in[1]`` of ``u_slice6`` (6.7 ps), ``xbar_in_data[29]`` of ``u_slice7``
+(8.9 ps) and ``hull_valid`` of ``u_slice6`` (15.7 ps), and the FF hold of ``tess_data`` (12.5 ps). ``slice_id`` is
+tied by cells of the top, so no path reaches its pins in flat timing and its budget is checked only in the slice's own
+sign-off.
 
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
+``make handoff`` writes, for each level, the GDS (the top's with the slice merged in all eight places), the abstract
+LEF, a Liberty timing view for each of the slow, typical and fast corners, the routed netlist, the SPEF, the floorplan
+DEF with its pins, and the constraints of the three modes, together with the flat timing reports. The GDS is merged by
+KLayout from the final DEF and the kit's cell layouts. The abstract keeps the shapes within a micron of the edge as
+drawn. Each timing view is written by the router's timer from the final database, that corner's libraries, the SPEF
+and the ``func`` constraints without their driving cells. ASAP7 has one set of extraction rules, so one SPEF serves
+every corner. The SRAMs are the kit's fakeram7_64x256, which has no layout and a typical-only timing view, so their
+cells are empty in the GDS and every figure that rests on their timing or power is an estimate.
 
-   * - View
-     - Levels
-   * - GDS
-     - ``pcx_top``, with ``pcx_slice`` merged in all eight places
-   * - LEF
-     - ``pcx_slice``, ``pcx_top``
-   * - Liberty, slow, typical and fast
-     - ``pcx_slice``, ``pcx_top``
-   * - Verilog netlist
-     - ``pcx_slice``, ``pcx_top``
-   * - SPEF, slow and fast
-     - ``pcx_slice``, ``pcx_top``
-   * - SDC, ``func``, ``ring`` and ``shift``
-     - ``pcx_slice``, ``pcx_top``
+Not checked
+-----------
 
-Every view is built by make from a clean checkout of the repository and the installed tools. The SRAM timing views are
-the kit's typical-only fakeram7_64x256 models, so any figure that rests on them is an estimate. No view has been
-built from a routed layout yet.
+* Nothing was timed at the typical corner, and the timing views hold ``func`` mode alone.
+* A change of ``ring_access`` was not simulated, and the reset length was checked at gate level in ``func`` mode only.
+* The IR drop was analysed with each level fed along the whole of its supply pins, not from a bump array, and current
+  density was not judged.
+* The ``ring`` mode arrival in the clock table is the sum of two measurements, since the ``ring`` constraints leave
+  the latency from the ``ring_clk`` port to the mux out of the generated core clock.
+* ``slice_id`` has no timed path in flat timing.
+* The hold margin of each engine die port against an engine clocked early or late was not extracted.

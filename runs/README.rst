@@ -49,4 +49,5 @@ in ``flat_timing.rst`` (runs f1 to f3). Run f3 passes in every mode at both corn
 budget. Runs b8 to b12 and r8 to r20 widened the slice's engine budgets and buffered the top's engine ports
 (``top_port_buffers.rst``). Runs r8 and r9 ran on flow changes that a4483d6 and 38637e0 then committed, and the
 slices b9 to b11 and tops r13 to r19 between the commits listed, each on the working tree of its record.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.
+Run f15 repeats the flat timing of r26 and b12 and writes the least margin of each slice port group against its
+budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timing.rst``). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.

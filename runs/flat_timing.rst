@@ -9,6 +9,58 @@ session (min RC) read the same SPEF files. Each session then holds every slice p
 constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
 ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
+Run f15, on top run r26
+-----------------------
+
+Run f15 is ``make flat-timing NUM_CORES=2`` on the layouts of f14 (top r26, slice b12) with the slice constraints of
+commit 931bd16, and the first with ``scripts/port_budgets.py`` hooked to the end of the target. Every mode and corner
+gave the figures of f14 (func SS setup +17.7 ps, func FF hold +6.6 ps) and passed. The script reads the budget table of
+each of the six reports, puts every budget of a slice port into one of 18 groups, and writes the least margin of each
+group over the eight instances to ``build/pcx_top/flat/port_budgets.rpt``. The integration notes (Partition port
+budgets) give the whole table. The thinnest groups in ``func``:
+
+.. code-block:: text
+
+   mode   group            dir   setup SS  setup FF   hold SS   hold FF
+   func   hull in          in       +15.7     +33.4     +30.1     +17.7
+   func   tessellator out  out      +68.0    +153.8     +62.4     +12.5
+   func   tessellator in   in       +18.7     +36.2     +30.2     +17.8
+   func   crossbar in      in        +8.9    +291.8     +92.8     +42.8
+   func   scan core in     in        +6.7    +201.8     +79.6     +38.4
+   PORT BUDGETS PASS: 18 groups in 3 modes at 2 corners, every group within its budget
+
+No group misses its budget. ``slice_id`` is tied at the top in every instance, so it has no margin and is printed as
+tied.
+
+The script was made to fail on bad inputs, each a copy of the f15 reports in the build folder:
+
+=====================================================================  ==========================================
+Input                                                                  Result, exit status
+=====================================================================  ==========================================
+``shift_fast.rpt`` removed                                             FAIL, no such file, 2
+``402.0`` of the ``hull_ready`` row in ``func_slow.rpt`` as ``402,0``  FAIL, unparsed line, 2
+``egress_free`` renamed ``egress_full`` in ``ring_fast.rpt``           FAIL, port falls into no group, 2
+``hull_parity`` added to the unbudgeted ports in ``func_fast.rpt``     FAIL, ports in no group, 2
+hold row of ``tess_credit`` removed from ``shift_slow.rpt``            FAIL, no budget for a group's side, 2
+slice ``func`` constraints with 800 ps outside the spine outputs       FAIL, 3 misses, 1
+=====================================================================  ==========================================
+
+The last case ran through ``make flat-timing`` with ``FLAT_MODES=func FLAT_CORNERS=slow`` and ``FLAT_BUDGET_SDC`` set
+to a copy of ``constraints/pcx_slice_func.sdc`` whose spine outputs have 800 ps outside in place of 712, so that the
+slice keeps 62 ps. Flat timing itself then fails, and the script lists the misses and fails the target:
+
+.. code-block:: text
+
+   FLAT FAIL func slow: 1320 pins over their budget
+   3 group figures over their budget:
+     func slow setup spine head: u_slice5/head_work[4] over by 49.6 ps
+     func slow setup crossbar out: u_slice5/xbar_out_data[1] over by 59.5 ps
+     func slow setup egress: u_slice1/egress_taken over by 41.5 ps
+   PORT BUDGETS FAIL: 3 misses
+
+A report that cannot be read leaves no ``port_budgets.rpt`` behind, so that a stale one is never taken as current. A
+miss is written to the report like any other figure.
+
 Run f14, on top run r26
 -----------------------
 
@@ -71,6 +123,37 @@ reaches no register (``tests/cases/clocks_on_data_port.sdc`` on the slice), fail
    ring_clk   all              133      61.2      62.0      62.5       1.3      57.9
      no register of all is clocked by clk
    CLOCK REPORT FAIL pcx_slice slow: 1 problems
+
+Run k1, on r26 and b12
+----------------------
+
+Run k1 measured the core clock arrival of ``ring`` mode, which the clock report does not cover. ``make clock-report``
+ran with ``clock_sdc_pcx_slice``, ``clock_sdc_pcx_top`` and ``clock_sdc_flat`` set to the ``ring`` constraints. There
+the core clock is generated at the clock mux output, and the timer warned that it has no way from its master:
+
+.. code-block:: text
+
+   [WARNING STA-1062] generated clock clk has a pin with no way from its master ring_clk
+   clk        all            72230     341.8     372.9     387.1      45.2     299.2
+
+So the generated clock starts at 0 ps at the mux output (``u_clock_mux.u_mux/Y``), and its arrivals leave out the
+path from the ``ring_clk`` port. A session of the router's timer on both levels flat, with ``ring_clk`` created on its
+port and propagated through the mux (``ring_access`` 1, ``clk`` 0, the derates of the ``ring`` constraints), gave the
+rest:
+
+==================================  ========  ========
+Arrival, ps                         SS        FF
+==================================  ========  ========
+``ring_clk`` port to mux output     222.7     145.2
+mux output to mean core register    372.9     234.9
+``ring_clk`` port to mean, sum      595.6     380.1
+==================================  ========  ========
+
+In ``func`` the mux output is 107.3 ps after the ``clk`` port at SS, and the mean register 480.4 ps, so the tree
+below the mux takes 373.1 ps there against 372.9 ps in ``ring``. The one-off constraints and script of this session
+live in the build folder and are not part of the project. Inside the block the core port delays count from the core
+clock's own mean register and the crossings are bounded without clock latency, so the omission moves no port delay
+against its registers. It changes the arrival that the chip must be told, which the integration notes give as the sum.
 
 Run f3, on top run r5
 ---------------------
