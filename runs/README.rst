@@ -54,3 +54,6 @@ slices b9 to b11 and tops r13 to r19 between the commits listed, each on the wor
 Runs v1 (commit 7ba6fa8) and v2 (commit 64aafe8) are ``make handoff`` on slice b12 and top r26. They built no layout
 again, and their record (``handoff.rst``) compares the top's Liberty with the routed top and with sign-off's timing at
 the engine ports.
+
+Run f15 repeats the flat timing of r26 and b12 and writes the least margin of each slice port group against its
+budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timing.rst``). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.
