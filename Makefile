@@ -183,6 +183,7 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	$(MAKE) scan-shift-top reset-top
 	$(MAKE) flat-timing
 	$(MAKE) clock-report
+	$(MAKE) cell-kinds
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
@@ -200,6 +201,14 @@ floorplan-check:
 
 floorplan-check-cases:
 	python3 scripts/floorplan_cases.py tests/cases/floorplan_cases.txt --out build/floorplan_cases
+
+# placed cells of each routed level by kind, from synthesis, the tree, repair, ports, taps and fill
+cell_kind_lefs = $(foreach lef,$(SC_LEF_FILES) $(SRAM_LEF),--lef $(lef)) --block $(SRAM)
+.PHONY: cell-kinds
+cell-kinds: $(SLICE)/final.odb $(TOP)/final.odb
+	python3 scripts/cell_kinds.py $(SLICE)/final.def $(cell_kind_lefs) | tee $(SLICE)/cell_kinds.rpt
+	python3 scripts/cell_kinds.py $(TOP)/final.def $(cell_kind_lefs) --lef $(SLICE)/pcx_slice.lef --block pcx_slice \
+	  | tee $(TOP)/cell_kinds.rpt
 
 # protocol models
 .PHONY: model
