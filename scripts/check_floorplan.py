@@ -21,7 +21,7 @@ PIN_LEAD = 0.009
 PIN_SPACING = 2
 
 # edge by which each of the top's own chains enters and leaves, scan_in and scan_out alike
-TOP_SCAN_EDGES = {72: "west", 73: "west", 74: "west", 75: "west", 76: "west"}
+TOP_SCAN_EDGES = {72: "west", 73: "west", 74: "east", 75: "east", 76: "east"}
 
 
 def ports(*items):
