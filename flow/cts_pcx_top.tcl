@@ -41,6 +41,21 @@ set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
 
+# The tree builder aims the spine's registers at the slices' latest registers, and lands them 10 to 12 ps behind the
+# mean of the slices' own registers (run e8), where every port budget counts from. Stages added ahead of the trunk's
+# root after the tree is built bring the slices level.
+set trunk_root [[ord::get_db_block] findInst clock_trunk_root]
+for {set stage 0} {$stage < $clock_trunk_delay_stages} {incr stage} {
+  $trunk_root setDoNotTouch 0
+  set delay [insert_buffer -buffer_cell $clock_trunk_master -load_pins [get_pins clock_trunk_root/A] \
+    -buffer_name clock_trunk_delay$stage -net_name clock_trunk_delay${stage}_net]
+  $trunk_root setDoNotTouch 1
+  set net [[$trunk_root findITerm A] getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  $net setDoNotTouch 1
+  [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
+}
+
 detailed_placement
 
 set_propagated_clock [all_clocks]

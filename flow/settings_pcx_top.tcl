@@ -44,6 +44,7 @@ set engine_hold_buffers {tess_credit* BUFx4_ASAP7_75t_R hull_valid* BUFx4_ASAP7_
 # clock trunk
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
+set clock_trunk_delay_stages 1
 
 # power grid
 set supply_pin_layer M9
