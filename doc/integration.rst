@@ -122,9 +122,10 @@ Scan
      - ``ring_clk``
 
 Shift runs at 10 ns with ``test_mode`` and ``scan_en`` at 1. No chain mixes clocks. The order of the flops in each
-chain is written by the scan stitch step of each level. The ports of the chains of slices 0, 1, 4 and 5 and of the
-top's own chains stand on the west edge, those of slices 2, 3, 6 and 7 on the east edge. Every engine port has a
-buffer of the top's right behind it, so the engine ports load and drive like single cells.
+chain is written by the scan stitch step of each level. The slice's clock tree stage then reorders each of its chains
+by clock leaf and writes the list again. The ports of the chains of slices 0, 1, 4 and 5 and of the top's own chains
+stand on the west edge, those of slices 2, 3, 6 and 7 on the east edge. Every engine port has a buffer of the top's
+right behind it, so the engine ports load and drive like single cells.
 
 Hand-off views
 --------------

@@ -317,8 +317,9 @@ Top ring chain             76
 =========================  ============================
 
 The RTL declares ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` and ties ``scan_out`` low. The flow replaces
-the flops with scan flops and stitches the chains by location. Clock gates take ``scan_en | test_mode`` as their test
-enable.
+the flops with scan flops and stitches the chains by location. Once the slice's clock tree is built, each slice chain
+is reordered so that neighbouring flops share a leaf buffer of the tree wherever the chain allows. Clock gates take
+``scan_en | test_mode`` as their test enable.
 
 Floorplan
 ---------

@@ -39,6 +39,9 @@ set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
 
+# scan chains by clock leaf
+source $flow_dir/scan_reorder.tcl
+
 # port budgets against the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -9,6 +9,7 @@ $(fast_macro_lib): $(SRAM_LIB)
 
 $(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
 $(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
+pcx_slice_cts_INPUTS += flow/scan_reorder.tcl
 include tools/route.mk tools/simulation.mk
 
 # gds: the kit's cell layouts merged into the routed design, cells kept as instances
