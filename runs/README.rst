@@ -39,6 +39,8 @@ r20  top    a89a20a  sign-off part  +23.9  0        +3.8   0         4        65
 r25  top    a89a20a  sign-off part  +20.4  0        +3.7   0         2        65%    ``top_port_buffers.rst``
 r26  top    7a2ff89  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
 c3   top    32301e2  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
+b20  slice  1edfbd5  sign-off part  +12.2  0        +2.0   0         0        57%    ``slice_scan_order.rst``
+b21  slice  n/a      final          +2.8   0        +7.6   0         0        57%    ``slice_scan_order.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -49,4 +51,6 @@ in ``flat_timing.rst`` (runs f1 to f3). Run f3 passes in every mode at both corn
 budget. Runs b8 to b12 and r8 to r20 widened the slice's engine budgets and buffered the top's engine ports
 (``top_port_buffers.rst``). Runs r8 and r9 ran on flow changes that a4483d6 and 38637e0 then committed, and the
 slices b9 to b11 and tops r13 to r19 between the commits listed, each on the working tree of its record.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote for each level.
+Run b20 ran on the working tree of 1edfbd5, and b22 rebuilt the same layout from that commit. Run b21 ran on a
+reorder variant that was not committed. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
+each level.
