@@ -206,7 +206,8 @@ chain mixes clocks. The lengths are those of the stitched layouts b12 and r26.
      - West edge
 
 That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The order of the flops in each
-chain is in ``scan_chains.txt`` of each level's build, written by the scan stitch step. A slice's chain appears at the
+chain is in ``scan_chains.txt`` of each level's build, written by the scan stitch step. The slice's clock tree stage
+then reorders each of its chains by clock leaf and writes the list again. A slice's chain appears at the
 top with the instance name in front of each flop. Every scan port reaches its slice through buffers alone, with no
 inversion. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
 on run c2 (``runs/gate_checks.rst``).
