@@ -137,9 +137,33 @@ module pcx_ring_requester
                              station, address, response[31:0], data));
   endtask
 
+  // two requests one ring cycle apart, which only a broken requester sends, and every response in the order seen
+  bit          pair_active = 1'b0;
+  logic [47:0] pair_responses [$];
+  int          pair_after [$];
+
+  task automatic access_pair(input logic [47:0] first, input logic [47:0] second, input int wait_cycles);
+    wait (!request_pending);
+    pair_responses.delete();
+    pair_after.delete();
+    pair_active = 1'b1;
+    @(posedge ring_clk);
+    ring_in <= first;
+    @(posedge ring_clk);
+    ring_in <= second;
+    @(posedge ring_clk);
+    ring_in <= '0;
+    repeat (wait_cycles)
+      @(posedge ring_clk);
+    pair_active = 1'b0;
+  endtask
+
   // responses
   always @(posedge ring_clk)
-    if (outstanding && ring_out[VALID_BIT] === 1'b1 && ring_out[RESPONSE_BIT] === 1'b1) begin
+    if (pair_active && ring_out[VALID_BIT] === 1'b1 && ring_out[RESPONSE_BIT] === 1'b1) begin
+      pair_responses.push_back(ring_out);
+      pair_after.push_back(cycles_since_sample);
+    end else if (outstanding && ring_out[VALID_BIT] === 1'b1 && ring_out[RESPONSE_BIT] === 1'b1) begin
       captured = ring_out;
       captured_after = cycles_since_sample;
       outstanding = 1'b0;

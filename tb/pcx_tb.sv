@@ -91,12 +91,13 @@ module pcx_tb;
   logic [127:0]  model_hull_tag;
   logic [7:0]    model_tess_credit;
   logic [47:0]   model_ring_in;
+  logic [7:0]    credit_extra = '0;
 
   always @(negedge engine_clk) begin
     hull_valid <= model_hull_valid;
     hull_data <= model_hull_data;
     hull_tag <= model_hull_tag;
-    tess_credit <= model_tess_credit;
+    tess_credit <= model_tess_credit | credit_extra;
   end
 
   always @(negedge ring_clk)
@@ -789,6 +790,11 @@ module pcx_tb;
     check_destination_mask();
     check_tag_error();
     check_credit_error();
+    check_error_clear_meeting();
+    check_sequencer_meetings();
+    check_counters();
+    check_access_to_busy_station();
+    check_access_in_reset();
     check_counters(1'b1);
   endtask
 
@@ -1169,6 +1175,10 @@ module pcx_tb;
     check_full_queue();
     check_repeated_tag();
     check_late_number();
+    check_credit_with_beat();
+    check_grant_on_free();
+    check_rank_ties();
+    check_sram_meeting();
     check_counters(1'b1);
   endtask
 
@@ -1294,6 +1304,457 @@ module pcx_tb;
     check_retire_after_pop();
     check_repeated_tag();
     check_counters();
+  endtask
+
+  // timed ring accesses
+  // the top registers a request two ring edges after the access starts, and every later station one edge after
+  // the station before it
+  localparam int TIMED_LEAD = 3;
+  real station_edge_ns = 0.0;
+
+  function automatic int station_hops(int station);
+    int order [9] = '{TOP, 3, 2, 1, 0, 4, 5, 6, 7};
+    foreach (order[i])
+      if (order[i] == station)
+        return i;
+    return 0;
+  endfunction
+
+  // rising core edge k, counted from the first one after the station's edge
+  function automatic real core_edge_ns(int k);
+    real high = real'(int'(period_ns * 500.0)) / 1000.0;
+    return high + period_ns * ($floor((station_edge_ns - high) / period_ns) + real'(k));
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns < $realtime)
+      report_error($sformatf("timed step at %0.3f ns is already past", time_ns));
+    else
+      #(time_ns - $realtime);
+  endtask
+
+  // a start whose station edge lies at least 100 ps from every core edge
+  task automatic plan_access(int station);
+    real margin;
+    do begin
+      @(posedge ring_clk);
+      station_edge_ns = $realtime + real'(TIMED_LEAD + 2 + station_hops(station)) * RING_PERIOD_NS;
+      margin = station_edge_ns - core_edge_ns(0);
+    end while (margin < 0.1 || margin > period_ns - 0.1);
+  endtask
+
+  task automatic timed_access(int station, logic [7:0] address, bit write, logic [31:0] data,
+                              output logic [47:0] response);
+    bit answered;
+    fork
+      begin
+        ring_cycles(TIMED_LEAD);
+        ring.access(station, address, write, data, 1'b0, answered, response);
+      end
+      begin
+        wait_until(station_edge_ns - real'(station_hops(station)) * RING_PERIOD_NS - 1.0);
+        if (ring_in[VALID_BIT] !== 1'b1 || ring_in[RESPONSE_BIT] !== 1'b0 || ring_in[43:40] !== 4'(station))
+          report_error($sformatf("timed request for station %0d is not on ring_in at its planned edge", station));
+      end
+    join
+    if (!answered || response[ERROR_BIT])
+      report_error($sformatf("timed access to station %0d address 0x%02h answered %0d with 0x%012h", station,
+                             address, answered, response));
+  endtask
+
+  // tess_credit of an engine sampled at core edge k alone
+  task automatic credit_pulse(int engine, int k);
+    wait_until(core_edge_ns(k - 1) + 0.1);
+    credit_extra[engine] = 1'b1;
+    wait_until(core_edge_ns(k) + 0.1);
+    credit_extra[engine] = 1'b0;
+  endtask
+
+  // a ring write of 1 to ERRORS bit 2 of slice 4 against a tess_credit pulse that sets the bit
+  // reads first find the pulse whose set falls in the cycle in which an access is performed, and a write met by
+  // that pulse must leave the bit set
+  localparam int PULSE_FIRST = -2;
+  localparam int PULSE_OFFSETS = 7;
+
+  task automatic check_error_clear_meeting();
+    logic [47:0] response;
+    logic [31:0] value;
+    bit          error;
+    bit          seen [PULSE_OFFSETS];
+    int          unseen = PULSE_OFFSETS;
+
+    for (int i = 0; i < PULSE_OFFSETS; i++) begin
+      ring.write(4, SLICE_ERRORS, 32'd4);
+      plan_access(4);
+      fork
+        timed_access(4, SLICE_ERRORS, 1'b0, 32'd0, response);
+        credit_pulse(4, PULSE_FIRST + i);
+      join
+      seen[i] = response[2];
+      if (!seen[i] && unseen == PULSE_OFFSETS)
+        unseen = i;
+    end
+    for (int i = 0; i < PULSE_OFFSETS; i++)
+      if (seen[i] != (i < unseen) || unseen == 0 || unseen == PULSE_OFFSETS)
+        report_error($sformatf("ERRORS reads of slice 4 against a set at core edge %0d to %0d show no single step",
+                               PULSE_FIRST, PULSE_FIRST + PULSE_OFFSETS - 1));
+    $display("%t: slice 4 performs a ring access in the cycle of a set by a credit at core edge %0d", $realtime,
+             PULSE_FIRST + unseen);
+
+    for (int i = 0; i < PULSE_OFFSETS; i++) begin
+      credit_inject[4] = 1;
+      core_cycles(10);
+      plan_access(4);
+      fork
+        timed_access(4, SLICE_ERRORS, 1'b1, 32'd4, response);
+        credit_pulse(4, PULSE_FIRST + i);
+      join
+      ring.read(4, SLICE_ERRORS, value, error);
+      if (error || value[2] != (i >= unseen))
+        report_error($sformatf("ERRORS bit 2 of slice 4 reads %0d after a clear against a set at core edge %0d, expected %0d",
+                               value[2], PULSE_FIRST + i, i >= unseen));
+    end
+    ring.write(4, SLICE_ERRORS, 32'd4);
+    ring.check_read(4, SLICE_ERRORS, 32'd0);
+  endtask
+
+  // a live patch from engine 1 into its empty slice, queued just after core edge k
+  task automatic patch_at(int k, output int serial);
+    wait_until(core_edge_ns(k) + 0.1);
+    serial = send(1, stimulus::random_record(0));
+  endtask
+
+  // ring writes to the top against the grant of that patch
+  // NEXT_SEQ reads first find the patch whose grant falls in the cycle in which a top access is performed
+  localparam int PATCH_FIRST = -9;
+  localparam int PATCH_OFFSETS = 7;
+
+  task automatic check_sequencer_meetings();
+    logic [47:0] response;
+    logic [31:0] value;
+    bit          error;
+    int          serial;
+    int          stray;
+    int          tag;
+    int          unseen = PATCH_OFFSETS;
+    int          forced_before;
+
+    for (int i = 0; i < PATCH_OFFSETS; i++) begin
+      tag = (tag_base + next_position) % 65536;
+      plan_access(TOP);
+      fork
+        timed_access(TOP, NEXT_SEQ, 1'b0, 32'd0, response);
+        patch_at(PATCH_FIRST + i, serial);
+      join
+      drain(500, "next_seq read");
+      if (response[15:0] == 16'(tag) && unseen == PATCH_OFFSETS)
+        unseen = i;
+      if (response[15:0] != (i < unseen ? 16'(tag + 1) : 16'(tag)))
+        report_error($sformatf("NEXT_SEQ read against a patch at core edge %0d gave %0d, tag %0d", PATCH_FIRST + i,
+                               response[15:0], tag));
+    end
+    if (unseen == 0 || unseen == PATCH_OFFSETS)
+      report_error("NEXT_SEQ reads against a grant show no step");
+    $display("%t: the top performs a ring access in the cycle of the grant of a patch at core edge %0d", $realtime,
+             PATCH_FIRST + unseen);
+
+    // NEXT_SEQ rewritten with its own value, so that a grant held back by the write follows one cycle later
+    for (int i = unseen - 2; i <= unseen + 2; i++) begin
+      tag = (tag_base + next_position) % 65536;
+      plan_access(TOP);
+      fork
+        timed_access(TOP, NEXT_SEQ, 1'b1, 32'(tag), response);
+        patch_at(PATCH_FIRST + i, serial);
+      join
+      drain(500, "next_seq write");
+      ring.read(TOP, NEXT_SEQ, value, error);
+      if (error || value[15:0] != (i > unseen ? 16'(tag + 1) : 16'(tag)))
+        report_error($sformatf("NEXT_SEQ reads %0d after a write of %0d against a patch at core edge %0d, expected %0d",
+                               value[15:0], tag, PATCH_FIRST + i, i > unseen ? tag + 1 : tag));
+      if (value[15:0] == 16'(tag))
+        ring.write(TOP, NEXT_SEQ, 32'((tag + 1) % 65536));
+    end
+
+    // DEST_ENABLE moved from destination 0 to destination 1
+    ring.write(TOP, DEST_ENABLE, 32'h0000_0001);
+    for (int i = unseen - 2; i <= unseen + 2; i++) begin
+      plan_access(TOP);
+      fork
+        timed_access(TOP, DEST_ENABLE, 1'b1, 32'h0000_0002, response);
+        patch_at(PATCH_FIRST + i, serial);
+      join
+      drain(500, "dest_enable write");
+      if (board.destination[serial] != (i > unseen ? 1 : 0))
+        report_error($sformatf("patch at core edge %0d went to destination %0d against a DEST_ENABLE write, expected %0d",
+                               PATCH_FIRST + i, board.destination[serial], i > unseen ? 1 : 0));
+      ring.write(TOP, DEST_ENABLE, 32'h0000_0001);
+    end
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+
+    // RETIRE_HEAD of slice 1, whose patch is followed by a stray one that waits at the head
+    for (int i = unseen - 3; i <= unseen + 2; i++) begin
+      tag = (tag_base + next_position) % 65536;
+      ring.read(TOP, FORCED_RETIRES, value, error);
+      forced_before = int'(value[15:0]);
+      plan_access(TOP);
+      fork
+        timed_access(TOP, RETIRE_HEAD, 1'b1, 32'd1, response);
+        begin
+          patch_at(PATCH_FIRST + i, serial);
+          stray = send(1, stimulus::random_record(0), 0, (tag + 20000) % 65536, 1'b1);
+        end
+      join
+      core_cycles(60);
+      ring.read(TOP, FORCED_RETIRES, value, error);
+      if (i == unseen + 1) begin
+        if (int'(value[15:0]) != forced_before + 1 || board.state[serial] == board.DELIVERED)
+          report_error($sformatf("RETIRE_HEAD in the cycle of the grant: FORCED_RETIRES %0d to %0d, patch %0d %s",
+                                 forced_before, value[15:0], serial, board.state[serial].name()));
+        ring.check_read(TOP, NEXT_SEQ, 32'(tag), 32'h0000_FFFF);
+        ring.check_read(TOP, HEAD + 8'd1, {14'd0, 2'b10, 16'((tag + 20000) % 65536)}, 32'h0003_FFFF);
+        board.forget(serial);
+        stray_by_engine[1]++;
+        forced_retires++;
+        skipped++;
+        ring.write(TOP, NEXT_SEQ, 32'((tag + 1) % 65536));
+        retire_head(1);
+      end else if (i <= unseen) begin
+        if (int'(value[15:0]) != forced_before + 1 || board.state[serial] != board.DELIVERED)
+          report_error($sformatf("RETIRE_HEAD after the grant of a patch at core edge %0d: FORCED_RETIRES %0d to %0d, patch %0d %s",
+                                 PATCH_FIRST + i, forced_before, value[15:0], serial, board.state[serial].name()));
+        ring.check_read(TOP, HEAD + 8'd1, 32'd0, 32'h0002_0000);
+        forced_retires++;
+      end else begin
+        if (int'(value[15:0]) != forced_before || board.state[serial] != board.DELIVERED)
+          report_error($sformatf("RETIRE_HEAD before a patch at core edge %0d: FORCED_RETIRES %0d to %0d, patch %0d %s",
+                                 PATCH_FIRST + i, forced_before, value[15:0], serial, board.state[serial].name()));
+        retire_head(1);
+      end
+      drain(500, "retire_head write");
+    end
+
+    // the stray tags ran ahead of the later ones
+    ring.write(1, SLICE_ERRORS, 32'd1);
+  endtask
+
+  // a second request that reaches slice 5 while it performs the first
+  task automatic check_access_to_busy_station();
+    logic [31:0] value;
+    bit          error;
+    int          refusal_cycles;
+    ring.check_error(9, SCRATCH, 1'b0);
+    refusal_cycles = ring.captured_after;
+    ring.write(5, SCRATCH, 32'h0B5E_0001);
+    ring.access_pair(request_flit(5, SCRATCH, 1'b0, 32'd0), request_flit(5, SCRATCH, 1'b1, 32'h0B5E_0002), 40);
+    if (ring.pair_responses.size() != 2 ||
+        ring.pair_responses[0] !== {4'b1111, 4'd5, SCRATCH, 32'd0} ||
+        ring.pair_responses[1] !== {4'b1100, 4'd5, SCRATCH, 32'h0B5E_0001})
+      report_error($sformatf("two requests at busy slice 5 gave %0d responses, first 0x%012h", ring.pair_responses.size(),
+                             ring.pair_responses.size() > 0 ? ring.pair_responses[0] : 48'd0));
+    else if (ring.pair_after[0] != refusal_cycles)
+      report_error($sformatf("the refusal of the second request left %0d ring cycles after it, a refusal takes %0d",
+                             ring.pair_after[0], refusal_cycles));
+    ring.read(5, SCRATCH, value, error);
+    if (error || value !== 32'h0B5E_0001)
+      report_error($sformatf("the refused write to slice 5 left SCRATCH at 0x%08h", value));
+  endtask
+
+  // requests that reach a station while it sees its core in reset
+  task automatic check_access_in_reset();
+    bit          answered;
+    logic [47:0] response;
+    int          refusal_cycles;
+    int          stations [3] = '{3, 7, TOP};
+    realtime     release_time;
+
+    // the top refuses station 9 at once, which sets the time of a refusal
+    ring.check_error(9, SCRATCH, 1'b0);
+    refusal_cycles = ring.captured_after;
+
+    $display("%t: rst_n asserted", $realtime);
+    rst_n <= 1'b0;
+    core_fall_edges = 0;
+    core_cycles(2);
+    restart_sequence();
+    ring_cycles(RESET_RING_CYCLES);
+    foreach (stations[i]) begin
+      ring.access(stations[i], stations[i] == TOP ? NEXT_SEQ : SCRATCH, i == 1, 32'h0D0D_0000, 1'b0, answered,
+                  response);
+      if (!answered || !response[ERROR_BIT] || ring.captured_after != refusal_cycles || rst_n !== 1'b0)
+        report_error($sformatf("access to station %0d in core reset: answered %0d with 0x%012h after %0d ring cycles, a refusal takes %0d",
+                               stations[i], answered, response, ring.captured_after, refusal_cycles));
+    end
+
+    release_time = $realtime;
+    while (near_edge(release_time))
+      release_time += 0.004;
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    first_access_read(7, SCRATCH, 32'd0);
+    ring.check_read(TOP, NEXT_SEQ, 32'd0);
+  endtask
+
+  // tess_credit in the cycles of beats to destination 6, then the eight beats that its count allows
+  int credit_beat_cycles = 0;
+  bit credit_beat_watch = 1'b0;
+
+  always @(posedge engine_clk)
+    if (credit_beat_watch && tess_valid[6] && tess_credit[6])
+      credit_beat_cycles++;
+
+  task automatic check_credit_with_beat();
+    int      earlier;
+    int      serial;
+    realtime edge_time;
+
+    ring.write(TOP, DEST_ENABLE, 32'h0000_0040);
+    credit_beat_cycles = 0;
+    credit_beat_watch = 1'b1;
+    repeat (24)
+      void'(send(spread_engine(), stimulus::random_record(0)));
+    drain(2000, "credits with beats");
+    credit_beat_watch = 1'b0;
+    if (credit_beat_cycles == 0)
+      report_error("no tess_credit pulse of destination 6 came in the cycle of a beat");
+    tess_hold[6] = 1'b1;
+    earlier = int'(beats_received[32*6 +: 32]);
+    repeat (3)
+      void'(send(spread_engine(), stimulus::random_record(0)));
+    core_cycles(200);
+    if (int'(beats_received[32*6 +: 32]) - earlier != 8)
+      report_error($sformatf("after %0d credits that met beats, tessellator 6 got %0d beats against 8 credits",
+                             credit_beat_cycles, int'(beats_received[32*6 +: 32]) - earlier));
+    tess_hold[6] = 1'b0;
+    drain(1000, "credit count");
+    ring.check_read(6, SLICE_ERRORS, 32'd0);
+
+    // a credit while all eight are held, sampled two cycles before beat 0 of a record appears
+    tess_hold[6] = 1'b1;
+    earlier = int'(beats_received[32*6 +: 32]);
+    @(posedge engine_clk);
+    edge_time = $realtime;
+    #0.1;
+    serial = send(2, stimulus::random_record(0));
+    void'(send(3, stimulus::random_record(0)));
+    void'(send(4, stimulus::random_record(0)));
+    fork
+      begin
+        wait_until(edge_time + 14.0 * period_ns + 0.1);
+        credit_extra[6] = 1'b1;
+        wait_until(edge_time + 15.0 * period_ns + 0.1);
+        credit_extra[6] = 1'b0;
+      end
+      begin
+        wait_until(edge_time + 16.0 * period_ns - 0.2);
+        if (tess_valid[6] !== 1'b0)
+          report_error("tess_valid[6] rose before the credit was counted");
+        wait_until(edge_time + 17.0 * period_ns - 0.2);
+        if (tess_valid[6] !== 1'b1)
+          report_error("beat 0 of the record did not come two cycles after the credit");
+      end
+    join
+    core_cycles(200);
+    if (int'(beats_received[32*6 +: 32]) - earlier != 8)
+      report_error($sformatf("a credit at the count of 8 in the cycle of a beat: tessellator 6 got %0d beats, expected 8",
+                             int'(beats_received[32*6 +: 32]) - earlier));
+    ring.check_read(6, SLICE_ERRORS, 32'd4, 32'h0000_0007);
+    tess_hold[6] = 1'b0;
+    drain(1000, "credit at eight");
+    ring.write(6, SLICE_ERRORS, 32'd4);
+    ring.check_read(6, SLICE_ERRORS, 32'd0);
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+  endtask
+
+  // destination 0 alone, whose record credits stay at 0 while every grant spends the credit freed in its cycle
+  task automatic check_grant_on_free();
+    int first = next_serial;
+    int read_start;
+    int read_end;
+    ring.write(TOP, DEST_ENABLE, 32'h0000_0001);
+    repeat (96)
+      void'(send(spread_engine(), stimulus::random_record(0)));
+    core_cycles(120);
+    read_start = int'(cycle);
+    ring.check_read(TOP, CREDITS + 8'd0, 32'd0, 32'h0000_0003);
+    read_end = int'(cycle);
+    drain(2000, "grant on free");
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+
+    // beat 0 of each record comes 9 cycles after the last beat of the record three before it
+    for (int serial = first + 16; serial < next_serial - 4; serial++)
+      if (board.first_beat_cycle[serial] - (board.first_beat_cycle[serial - 3] + 3) != 9)
+        report_error($sformatf("destination 0 alone: record %0d starts %0d cycles after the last beat of record %0d",
+                               serial, board.first_beat_cycle[serial] - board.first_beat_cycle[serial - 3] - 3,
+                               serial - 3));
+    if (board.first_beat_cycle[first + 16] > read_start || board.first_beat_cycle[next_serial - 5] < read_end)
+      report_error("the CREDITS_0 read fell outside the steady stream");
+  endtask
+
+  // records of equal work to every destination in turn, from the one after the last granted
+  function automatic record_t equal_work_record();
+    record_t raw = stimulus::random_record(0);
+    raw[3:0] = {2'(INTEGER), 2'(QUAD)};
+    for (int i = 0; i < 6; i++)
+      raw = set_dword(raw, FACTOR0 + i, TWO);
+    return raw;
+  endfunction
+
+  task automatic check_rank_ties();
+    int serials [16];
+    ring.write(TOP, DEST_ENABLE, 32'h0000_0008);
+    void'(send(spread_engine(), stimulus::random_record(0)));
+    drain(500, "last grant to 3");
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+    for (int d = 0; d < 8; d++)
+      ring.check_read(TOP, WORK + 8'(d), 32'd0, 32'h0000_FFFF);
+    for (int e = 0; e < 8; e++)
+      tess_hold[e] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      serials[i] = send(spread_engine(), equal_work_record());
+      core_cycles(16);
+      if (i == 7)
+        for (int d = 0; d < 8; d++)
+          ring.check_read(TOP, WORK + 8'(d), 32'd4, 32'h0000_FFFF);
+    end
+    core_cycles(40);
+    for (int e = 0; e < 8; e++)
+      tess_hold[e] = 1'b0;
+    drain(1000, "rank ties");
+    for (int i = 0; i < 16; i++)
+      if (board.destination[serials[i]] != (4 + i) % 8)
+        report_error($sformatf("record %0d of equal work went to destination %0d, expected %0d", i,
+                               board.destination[serials[i]], (4 + i) % 8));
+  endtask
+
+  // a record written to slice 2's SRAMs around the cycle in which its following head is read
+  // slice 2 holds two patches behind a missing number from engine 5, and its third patch ends m + 7 + j edges
+  // after the missing one, where edge m + 7 writes it in the cycle of the read
+  task automatic check_sram_meeting();
+    int      missing;
+    realtime edge_time;
+    for (int j = -3; j <= 3; j++) begin
+      if ((sent_by_engine[2] + 2) % 64 == 0) begin
+        void'(send(2, stimulus::random_record(100)));
+        drain(500, "sram padding");
+      end
+      missing = next_position;
+      next_position++;
+      void'(send(2, stimulus::random_record(0)));
+      void'(send(2, stimulus::random_record(0)));
+      core_cycles(40);
+      @(posedge engine_clk);
+      edge_time = $realtime;
+      #0.1;
+      begin
+        int keep = next_position;
+        next_position = missing;
+        void'(send(5, stimulus::random_record(0)));
+        next_position = keep;
+      end
+      wait_until(edge_time + real'(7 + j) * period_ns + 0.1);
+      void'(send(2, stimulus::random_record(0)));
+      drain(500, "sram read and write");
+    end
   endtask
 
   // watchdog
