@@ -447,7 +447,7 @@ cycle t+3.
 
 The testbench checks the outcome of the ranking, not each choice: every record goes to an enabled destination, no
 destination receives two grants within four cycles, and at light load no destination receives more than twice its
-share.
+share. The order of ties is checked on its own (Concurrent requests).
 
 Record credits
 ~~~~~~~~~~~~~~
@@ -855,39 +855,102 @@ block's ``clk`` port (``ring_clk`` port in ``ring`` mode). The figure is given i
 Concurrent requests
 -------------------
 
-Where two requests meet on one address or resource, the outcome is as follows.
+Where two requests can meet on one address or resource, the table gives the outcome, or says that the order is free.
+Each row names the testbench run (``+test=``) and the task in it that shows the outcome. A case that cannot arise at
+the ports is marked so, and no run shows it.
+
+A ring access is performed in one core cycle. A read and a write that reach a station at the same phase of the core
+clock are performed the same number of core cycles after the station registers them. The directed checks of the
+``ring`` run use this from the ports alone. They sweep an event over seven core edges against timed reads, which find
+the edge whose effect falls in the cycle of the access, and then sweep the same event around that edge against the
+write.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - Case
      - Outcome
+     - Testbench run and task
    * - Two heads with the same tag equal to ``next_seq`` in one cycle
      - The lower slice is taken. ``next_seq`` moves past the other head, which stays at its slice's head until a
        RETIRE_HEAD or a NEXT_SEQ rewrite. It would otherwise match again after 65,536 sequence numbers.
+     - ``review`` and ``murphi``, ``check_repeated_tag``
    * - The same tag on two engines a few cycles apart
      - The first to reach the sequencer is taken, and the other is left behind as above.
-   * - A head read and a record write on one SRAM pair in one cycle
-     - The read is performed and the write waits in the write buffer. No record is lost or read stale, and nothing is
-       seen at the ports.
-   * - A ring read of a counter or status register during traffic
-     - The value held in the core cycle in which the read is performed. The order against traffic in that cycle is
-       free.
-   * - A ring write of 1 to an ERRORS bit in the cycle in which the bit is set
-     - The bit stays set.
-   * - A ring write to DEST_ENABLE during traffic
-     - Applies to the decisions after the cycle of the write. Grants already made complete.
-   * - RETIRE_HEAD of slice e within three cycles after a pop of slice e
-     - The forced retire waits until the slice is no longer masked and then acts on the new head, if it is valid.
-   * - RETIRE_HEAD of slice e in a cycle in which slice e's head would be granted or retired
-     - The forced retire wins, and the head is dropped without a record.
+     - ``review`` and ``murphi``, ``check_repeated_tag``
+   * - Ties in the work ranking
+     - Destinations of equal W are taken in cyclic order, starting from the destination after the one last granted.
+     - ``review``, ``check_rank_ties``: 16 records of equal work, with every W read before each round of eight
+   * - A grant to destination d in the cycle in which an ``egress_free`` pulse of slice d, registered at the
+       sequencer, returns a record credit
+     - The grant spends the returned credit, so d is granted with no credit left and CREDITS_d stays 0. At the ports,
+       beat 0 of that record appears 9 cycles after the last beat of the record whose credit it spent.
+     - ``review``, ``check_grant_on_free``: destination 0 alone reads CREDITS_0 = 0 in steady traffic
+   * - A head read and a record write on one SRAM in one cycle
+     - The read is performed. The write is repeated in the next cycle from the ingress registers, which hold the
+       words for two cycles. Nothing is seen at the ports, and every record is delivered unchanged.
+     - ``review``, ``check_sram_meeting``: slice 2's third patch swept over seven cycles around the read
+   * - A pop that frees a tag FIFO entry while beat 0 of a patch waits for one
+     - Beat 0 takes the freed entry in a later cycle, and no transfer is lost.
+     - ``review``, ``check_full_queue`` (the cycle is not checked)
+   * - A ``tess_credit`` pulse in cycle t and a beat on ``tess_valid`` in cycle t+2, with the beat credit count
+       below 8
+     - The credit is counted in cycle t+1, in which the beat is spent. Both count, and the pair leaves the count
+       unchanged.
+     - ``review``, ``check_credit_with_beat``: after 24 records with credits in beat cycles, exactly 8 beats
+       against a held tessellator
+   * - The same pulse and beat with the count at 8
+     - The credit is judged against the count before the spend. It is dropped, ERRORS bit 2 is set, and the count
+       falls to 7.
+     - ``review``, ``check_credit_with_beat``
+   * - A ring read of a counter or status register in the cycle in which an event changes it
+     - The value from before the event. The core cycle of the access is not seen at the ports, so the order against
+       traffic is free.
+     - ``ring``, ``check_error_clear_meeting`` and ``check_sequencer_meetings``
+   * - A ring write of 1 to a slice ERRORS bit in the cycle in which the bit is set
+     - The bit stays set. A set in an earlier cycle is cleared, and one in a later cycle sets the bit again.
+     - ``ring``, ``check_error_clear_meeting``: slice 4's bit 2 set by a ``tess_credit`` pulse
+   * - A ring write of 1 to the top's ERRORS bit 0 in the cycle of a crossbar collision
+     - The bit stays set. This cannot arise at the ports.
+     - none
+   * - A ring write to DEST_ENABLE in the cycle of a grant
+     - The grant decided in the cycle in which the write is performed uses the old value, and every later one the
+       new value. Grants already made complete.
+     - ``ring``, ``check_sequencer_meetings``
    * - A NEXT_SEQ write and a grant or retire in the same cycle
-     - The write wins. No head is matched in that cycle, and ``next_seq`` takes the written value.
+     - The write reaches the sequencer one core cycle after it is performed. In that cycle no head is matched, and
+       ``next_seq`` takes the written value. A head held back so is matched in the next cycle if its tag equals the
+       written value. A grant or retire in the cycle in which the write is performed takes place, and the write then
+       replaces its advance of ``next_seq``.
+     - ``ring``, ``check_sequencer_meetings``: NEXT_SEQ rewritten with its own value
    * - A NEXT_SEQ write with grants in flight
      - The records already granted are delivered. A popped head cannot be taken again, because its slice is masked.
-   * - A ``tess_credit`` pulse in a cycle in which a beat is sent
-     - Both count, and the credit count is unchanged.
-   * - Two requests in flight on the ring
-     - Not allowed. A request that reaches a station still busy with an earlier one gets an error response.
+     - ``murphi``, ``check_rewrite_to_retired``
+   * - RETIRE_HEAD of slice e within three cycles after a pop of slice e
+     - The forced retire waits until the slice is no longer masked and then acts on the new head, if it is valid.
+     - ``ring``, ``check_sequencer_meetings``: a stray patch follows the popped one
+   * - RETIRE_HEAD of slice e in the cycle in which slice e's head would be granted or retired
+     - The forced retire wins. The head is dropped without a record, and ``next_seq`` is unchanged.
+     - ``ring``, ``check_sequencer_meetings``
+   * - RETIRE_HEAD of slice e while its head is not valid
+     - No effect, and the response is normal.
+     - ``ring``, ``check_sequencer_meetings``, and ``review``, ``check_late_number``
+   * - A request that reaches a station while the station sees its core in reset
+     - Error response at once, in the time of a refusal, without crossing to the core.
+     - ``ring``, ``check_access_in_reset``: slices 3 and 7 and the top, with ``rst_n`` held low over each access
+   * - A request that reaches a station still busy with an earlier one
+     - Error response at once, which leaves ``ring_out`` before the response to the earlier request. The refused
+       access has no effect. Only a broken requester sends two requests in flight.
+     - ``ring``, ``check_access_to_busy_station``
+   * - A beat on ``xbar_in`` while the egress buffer is full, in a cycle in which a beat leaves it
+     - The buffer is judged before the beat leaves, so the arriving beat is dropped and ERRORS bit 1 is set. This
+       cannot arise at the ports, because the record credits keep at most three records in the buffer.
+     - none
+   * - Two sources sending to one crossbar destination in one cycle
+     - The destination receives the OR of both beats, and the top's ERRORS bit 0 is set. This cannot arise at the
+       ports, because a destination takes at most one grant in four cycles and every record takes the same path.
+     - none
    * - Resets during a ring access
      - See Reset during a ring access.
+     - ``reset_core``, ``core_reset_sweep``; ``reset_ring``, ``ring_reset_sweep``; ``reset_both``, ``access_with_reset``
