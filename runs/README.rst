@@ -61,3 +61,8 @@ budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timi
 Run b20 ran on the working tree of 1edfbd5, and b22 rebuilt the same layout from that commit. Run b21 ran on a
 reorder variant that was not committed. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level.
+
+Runs e1 to e11 built the top with a designed core clock trunk and without the router's crosstalk buffering, on
+slice b12 and, from e10, on the reordered slice of b20, with the flow's own timing and ``make clock-report`` alone
+(``top_clock_trunk.rst``). Runs e1 to e9 ran on the working tree between commits 931bd16 and 4b23b80, e10 and e11 on
+changes that were not committed.
