@@ -714,12 +714,22 @@ the length of the die. Each SRAM is taken as 2 mW.
 Clock structure
 ---------------
 
-The core clock root and ``pcx_clock_mux`` sit at the spine centre, a short route from the ``clk`` port. A trunk runs
-east and west along the spine with a tap at each slice's ``clk`` pin and at the spine's registers (sequencer, crossbar
-stations, top registers). A slice pin is reached earlier than the spine registers by the slice's own insertion delay,
-so that flat timing sees the slice boundary registers and the spine registers at one arrival. The ring tree starts at
-the ``ring_clk`` port on the east edge and reaches the top station, each slice's ``ring_clk`` pin and the ring input of
-the mux.
+The core clock root and ``pcx_clock_mux`` sit at the spine centre, a short route from the ``clk`` port. The slices'
+``clk`` pins are reached through a trunk that is fixed before placement (``flow/clock_trunk_pcx_top.tcl``): a root
+buffer halfway between two half buffers, each half buffer halfway between its two columns, and a column buffer on the
+spine's middle line under each pair of facing slices. Every pin is reached through the same stages and wire length
+(190 um to each half, 95 um to each column, 30 um to each pin). The spine's registers and clock gates stay on the
+mux output, and the tree builder grows their tree from there, balanced against the trunk and the slices' own
+insertion delay. A stage ahead of the trunk's root, added once that tree is built, brings the slices' own registers
+level with the spine's. The ring tree is the tree builder's, from the ``ring_clk`` port on the east edge to the top
+station, each slice's ``ring_clk`` pin and the ring input of the mux.
+
+A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
+``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than
+20 ps at SS or 10 ps at FF. The FF figure is about the hold margin that the thinnest engine input group kept in flat
+timing of r26 (``hull_valid`` +17.7 ps at FF, f15, less the 8 ps hold uncertainty), and the SS figure the setup
+margin of the crossbar inputs and hull inputs (8.9 and 15.7 ps, f15) with the derates' share of a 20 ps shift.
+Runs e7 to e9 kept within both (``runs/top_clock_trunk.rst``).
 
 The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
 the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
