@@ -97,8 +97,8 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 
 # layout stages
 # Each stage script reads STAGE_INPUT (the netlist or the previous stage's database) and writes STAGE_OUTPUT
-# (the router's database), STAGE_DEF and STAGE_VERILOG. flow/*.mk may set DESIGN_STAGES, DESIGN_STAGE_SCRIPT
-# and DESIGN_STAGE_INPUTS.
+# (the router's database), STAGE_DEF and STAGE_VERILOG. flow/*.mk may set DESIGN_STAGES, DESIGN_STAGE_SCRIPT,
+# DESIGN_STAGE_INPUTS and DESIGN_STAGE_WORDS, words that rebuild the stage when they change.
 -include $(wildcard flow/*.mk)
 pcx_slice_STAGES ?= floorplan place_global place_detail
 pcx_top_STAGES ?= floorplan place_global place_detail
@@ -107,7 +107,7 @@ pcx_top_SDC ?= constraints/pcx_top_func.sdc
 
 # $(1) design, $(2) stage, $(3) input database or netlist
 define layout_stage
-build/$(1)/$(2).sha: STAMP_WORDS = $(VT)
+build/$(1)/$(2).sha: STAMP_WORDS = $(VT)$$(if $$($(1)_$(2)_WORDS), $$($(1)_$(2)_WORDS))
 build/$(1)/$(2).sha: $(3) $$(or $$($(1)_$(2)_SCRIPT),flow/$(2).tcl) $$($(1)_$(2)_INPUTS) $$($(1)_SDC) $$(layout_hook) FORCE
 	$$(stamp)
 

@@ -16,6 +16,10 @@ $(foreach stage,$(pcx_top_STAGES),$(eval pcx_top_$(stage)_INPUTS = $(call layout
 pcx_top_floorplan_INPUTS += build/pcx_slice/pcx_slice.lef build/pcx_slice/pcx_slice_slow.lib
 pcx_top_PICTURE_LEFS = build/pcx_slice/pcx_slice.lef
 
+# a placement seed other than the default one rebuilds from global placement on
+pcx_slice_place_global_WORDS = $(if $(PLACE_SEED),seed $(PLACE_SEED))
+pcx_top_place_global_WORDS = $(pcx_slice_place_global_WORDS)
+
 # pictures of a placed level: cells, pins and blockages, and estimated congestion
 .PHONY: pcx_slice-pictures pcx_top-pictures
 pcx_slice-pictures pcx_top-pictures: %-pictures: build/%/place_detail.odb

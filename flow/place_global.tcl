@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage
 
-global_placement -timing_driven -density $place_density
+# PLACE_SEED draws another placement, to see how far a result depends on the draw
+set seed 1
+if {[info exists ::env(PLACE_SEED)]} {
+  set seed $::env(PLACE_SEED)
+}
+global_placement -timing_driven -density $place_density -random_seed $seed
 
 # one tie cell beside each load, since the top ties every slice_id from one cell per value
 set tie_masters {}
