@@ -5,8 +5,10 @@ load_stage_corners
 
 # port buffers
 # Every switching port gets a buffer of its own, because sign-off wants one between each port and the gates or flops
-# behind it. Clock ports are left to the tree.
+# behind it. Clock ports are left to the tree. A pinned input takes a delay cell instead, kept from repair, which
+# gives its path the hold delay that repair would otherwise add in one to three buffers of its own choice.
 set port_buffer BUFx2_ASAP7_75t_R
+unset_dont_use [get_lib_cells [lmap {port cell} $port_delay_cells { string cat */ $cell }]]
 set buffered 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -21,7 +23,15 @@ foreach port [get_ports *] {
   }
   set direction [get_property $port direction]
   if {[string match {BUF*} $master] || ($direction eq "output" && [string match {INV*} $master])} continue
-  if {$direction eq "input"} {
+  if {[dict exists $port_delay_cells $name]} {
+    set buffer [insert_buffer -buffer_cell [dict get $port_delay_cells $name] -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$buffered -net_name port_net_$buffered]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    if {$name in $pinned_inputs} {
+      [[ord::get_db_block] findGroup pinned_$name] addInst $inst
+    }
+  } elseif {$direction eq "input"} {
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$buffered -net_name port_net_$buffered
   } else {
     insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer_$buffered -net_name port_net_$buffered
@@ -29,6 +39,7 @@ foreach port [get_ports *] {
   incr buffered
 }
 puts "port buffers: $buffered"
+set_dont_use [get_lib_cells [lmap {port cell} $port_delay_cells { string cat */ $cell }]]
 detailed_placement
 
 # clock trees
@@ -38,6 +49,22 @@ detailed_placement
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
+
+# pinned inputs
+# The register and the logic of each pinned input take fixed cells and are kept from repair, since sizing and
+# threshold swaps on this short path moved its setup slack by up to 14 ps between builds. The tree must be built
+# first, because a kept cell takes no new clock net.
+foreach port $pinned_inputs {
+  foreach inst [[[ord::get_db_block] findGroup pinned_$port] getInsts] {
+    foreach {pattern master} $pinned_input_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+}
 
 # port budgets against the built tree
 set_propagated_clock [all_clocks]

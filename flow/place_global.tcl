@@ -2,6 +2,56 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage
 
+# input registers at their pins
+# Timing-driven placement pulled the credit input register 26 to 37 um from its pin toward the credit counter, since
+# with ideal clocks its input path showed over 100 ps of slack, and the wire, the hold buffers and the clock leaf of
+# that path then changed with every draw. Each input named here keeps its first register and the logic ahead of it
+# in an inclusive square region under its pin, twice the reach on a side.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port $pinned_inputs {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set cells {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {$cell in $cells} continue
+      lappend cells $cell
+      if {[[$cell getMaster] isSequential]} continue
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $cells] > $pinned_input_limit} {
+    error "$port reaches [llength $cells] cells before its registers"
+  }
+
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach [expr {round($pinned_input_reach * $dbu)}]
+  set left [expr {max([$core xMin], min($x - $reach, [$core xMax] - 2 * $reach))}]
+  set bottom [expr {max([$core yMin], min($y - $reach, [$core yMax] - 2 * $reach))}]
+  set region [odb::dbRegion_create $block pinned_$port]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom [expr {$left + 2 * $reach}] [expr {$bottom + 2 * $reach}]
+  set group [odb::dbGroup_create $region pinned_$port]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+  puts "pinned input $port: [join [lmap cell $cells {$cell getName}] {, }]"
+}
+
 # PLACE_SEED draws another placement, to see how far a result depends on the draw
 set seed 1
 if {[info exists ::env(PLACE_SEED)]} {

@@ -42,6 +42,13 @@ set strap_pitch 5.4
 # placement
 set place_density 0.60
 set max_wire_length 150
+set pinned_inputs {tess_credit}
+set pinned_input_reach 1.5
+set pinned_input_limit 4
+
+# clock tree and port buffers
+set port_delay_cells {tess_credit HB4xp67_ASAP7_75t_R}
+set pinned_input_masters {SDFH* SDFHx1_ASAP7_75t_L AND2* AND2x2_ASAP7_75t_L}
 
 # scan
 set scan_core_clock clk

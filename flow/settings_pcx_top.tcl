@@ -49,6 +49,7 @@ set upper_strap_pitch 25.0
 # placement
 set place_density 0.60
 set max_wire_length 100
+set pinned_inputs {}
 
 # scan
 set scan_core_clock u_clock_mux.u_mux/Y
