@@ -10,10 +10,25 @@ foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(
 read_def $::env(DEF)
 
 # placement with pins and blockages, without the grid, or the signal wires of a routed level
+set hidden_layers {}
+if {[info exists ::env(HIDE_LAYERS)]} {
+  foreach layer $::env(HIDE_LAYERS) {
+    lappend hidden_layers -display_option [list Layers/$layer false]
+  }
+}
 if {[info exists ::env(SHOW_WIRES)]} {
-  save_image -width 2000 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)
+  save_image -width 2000 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} {*}$hidden_layers \
+    $::env(IMAGE)
 } else {
   save_image -width 2000 -display_option {{Nets/*} false} -display_option {{Shape Types/Routing/*} false} $::env(IMAGE)
+}
+
+# the straps alone on black, to be laid over a picture whose signal wires would hide them
+if {[info exists ::env(GRID_IMAGE)]} {
+  save_image -width 2000 -display_option {{Layers/*} false} -display_option {{Layers/M5} true} \
+    -display_option {{Layers/M6} true} -display_option {{Nets/*} false} -display_option {{Nets/Power} true} \
+    -display_option {{Nets/Ground} true} -display_option {{Instances/*} false} -display_option {{Blockages/*} false} \
+    $::env(GRID_IMAGE)
 }
 
 # estimated wire congestion

@@ -39,10 +39,18 @@ pcx_slice-gds: $(SLICE)/final.gds
 pcx_slice-views: $(SLICE)/pcx_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pcx_slice_$(corner).lib)
 
 # routed picture
-.PHONY: pcx_slice-route_picture
+# Signal wires are shown on M3 and M4 with the pins, and the straps are laid over them, because the wires of M5
+# and M6 would hide the straps and the SRAM pin edges.
+.PHONY: pcx_slice-route_picture pcx_slice-doc_picture
 pcx_slice-route_picture: $(SLICE)/final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final.png \
-	  openroad -exit flow/picture.tcl > $(SLICE)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final.def IMAGE=$(SLICE)/final_wires.png GRID_IMAGE=$(SLICE)/final_grid.png \
+	  SHOW_WIRES=1 HIDE_LAYERS="M1 M2 M5 M6" openroad -exit flow/picture.tcl > $(SLICE)/final_picture.log 2>&1
+	magick $(SLICE)/final_wires.png \( $(SLICE)/final_grid.png -transparent black \) -compose over -composite \
+	  $(SLICE)/final.png
+
+# the README's picture, reduced
+pcx_slice-doc_picture: pcx_slice-route_picture
+	magick $(SLICE)/final.png -resize 1200x -colors 256 PNG8:doc/images/pcx_slice.png
 
 # gate-level checks of the routed slice in the simulator: every scan chain shifted, control outputs known after reset
 .PHONY: scan-shift-slice reset-slice
