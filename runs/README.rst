@@ -39,6 +39,13 @@ r20  top    a89a20a  sign-off part  +23.9  0        +3.8   0         4        65
 r25  top    a89a20a  sign-off part  +20.4  0        +3.7   0         2        65%    ``top_port_buffers.rst``
 r26  top    7a2ff89  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
 c3   top    32301e2  sign-off       +20.1  0        +7.0   0         0 (0)    65%    ``signoff_clean.rst``
+b13  slice  9b40667  routed         +8.5   0        +2.0   n/a       0        58%    ``slice_credit.rst``
+b14  slice  9b40667  routed         +2.3   0        +5.3   n/a       0        57%    ``slice_credit.rst``
+b15  slice  9b40667  routed         +4.5   0        +3.1   n/a       0        57%    ``slice_credit.rst``
+b16  slice  82759e6  sign-off part  +15.3  0        +0.4   n/a       0        57%    ``slice_credit.rst``
+b17  slice  82759e6  routed         +9.7   0        +2.8   n/a       0        57%    ``slice_credit.rst``
+b18  slice  82759e6  routed         +11.8  0        +6.6   n/a       0        57%    ``slice_credit.rst``
+b19  slice  82759e6  routed         +8.2   0        +2.6   n/a       0        57%    ``slice_credit.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
