@@ -39,6 +39,12 @@ $(SLICE)/pcx_slice_%.lib: $(SLICE)/final.odb $(SLICE)/views.sdc flow/timing_view
 pcx_slice-gds: $(SLICE)/final.gds
 pcx_slice-views: $(SLICE)/pcx_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pcx_slice_$(corner).lib)
 
+# the slice's mean register clock arrival at SS and FF, which the top balances its own registers against
+$(SLICE)/clock_insertion.tcl: $(SLICE)/final.odb flow/clock_insertion.tcl flow/corners.tcl $(fast_macro_lib)
+	$(view_env) LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" FAST_MACRO_LIB_FILES=$(fast_macro_lib) \
+	  SDC_FILE=constraints/pcx_slice_func.sdc SPEF_FILE=$(SLICE)/final.spef OUTPUT=$@ \
+	  $(PNR) -exit flow/clock_insertion.tcl > $(SLICE)/clock_insertion.log 2>&1 || $(call log_tail,$(SLICE)/clock_insertion.log)
+
 # routed picture
 # Signal wires are shown on M3 and M4 with the pins, and the straps are laid over them, because the wires of M5
 # and M6 would hide the straps and the SRAM pin edges.

@@ -31,6 +31,85 @@ global_route -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].conges
 estimate_parasitics -global_routing
 report_slack
 
+# clock balance between the slices and the spine
+# The die's engine ports count from the mean clock arrival of the top's own registers, and the slices' port budgets
+# from the mean of the slices' registers, so the two means must meet. The tree builder's latency for the spine's
+# registers moved by 28 ps at SS between two builds of one design (runs e14 and e15), and its estimate of the trunk at
+# the clock tree stage by 39 ps, while the routed trunk stayed within 1 ps. With both trees globally routed, the
+# slices' mean (clk pin arrival, midway between early and late, plus the slice's own mean from its routed build) is
+# measured against the spine's at FF, and buffer stages go in ahead of the trunk's root, which makes the slices
+# later, or ahead of the spine tree's root, which makes the spine later, until the slices lag the spine by the
+# target within the tolerance.
+source $slice_clock_file
+
+proc mid_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+  if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} {
+    error "no rising clk arrival at $pin: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc slice_lag {corner} {
+  global slice_rows slice_clock_insertion
+  set slices [concat {*}$slice_rows]
+  set sum 0.0
+  foreach slice $slices {
+    set sum [expr {$sum + [mid_arrival $slice/clk $corner]}]
+  }
+  return [expr {$sum / [llength $slices] + [dict get $slice_clock_insertion $corner] - [mean_clock_arrival clk $corner]}]
+}
+
+proc report_balance {} {
+  puts [format "clock balance: slices' registers lag the spine's by %+.1f ps at FF and %+.1f ps at SS" \
+    [slice_lag fast] [slice_lag slow]]
+}
+
+set block [ord::get_db_block]
+set core_net [[[$block findInst $clock_mux_cell] findITerm Y] getNet]
+report_balance
+global_route -start_incremental
+for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+  set miss [expr {[slice_lag fast] - $slice_clock_lag}]
+  if {abs($miss) <= $clock_balance_tolerance} break
+  if {$miss < 0} {
+    set name clock_trunk_balance$stage
+    set loads [get_pins clock_trunk_root/A]
+    set kept [$block findInst clock_trunk_root]
+  } else {
+    set name clock_spine_balance$stage
+    set loads [lmap iterm [$core_net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clock_trunk* [[$iterm getInst] getName]]} continue
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set kept ""
+  }
+  set load_net [[$block findITerm [get_full_name [lindex $loads 0]]] getNet]
+  set net_kept [$load_net isDoNotTouch]
+  $load_net setDoNotTouch 0
+  if {$kept ne ""} {
+    $kept setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell $clock_trunk_master -load_pins $loads -buffer_name $name -net_name ${name}_net]
+  if {$kept ne ""} {
+    $kept setDoNotTouch 1
+  }
+  $load_net setDoNotTouch $net_kept
+  set inst [$block findInst [get_full_name $buffer]]
+  set net [[$inst findITerm Y] getNet]
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  $net setDoNotTouch 1
+  $inst setDoNotTouch 1
+  puts [format "clock balance: %s ahead of %s, the slices lagged by %+.1f ps at FF" $name \
+    [join [lmap pin $loads { get_full_name $pin }]] [expr {$miss + $slice_clock_lag}]]
+  detailed_placement
+  estimate_parasitics -global_routing
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_balance
+
 # repair on routed wires
 set kept_nets [scan_enable_nets]
 hold_nets $kept_nets

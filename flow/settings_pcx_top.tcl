@@ -38,13 +38,19 @@ set tap_distance 25
 # engine port buffers, in rows of the margins between the engine edges and the slices
 set margin_row_gap 1.08
 set engine_buffer_master BUFx4_ASAP7_75t_L
-set engine_hold_slices {}
-set engine_hold_buffers {tess_credit* BUFx4_ASAP7_75t_R hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_L}
+set engine_hold_slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
+set engine_hold_buffers {hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_L}
 
 # clock trunk
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
 set clock_trunk_delay_stages 1
+# The slices' registers should lag the spine's by 5 ps at FF: the engine outputs' hold wants the slices late, the
+# engine inputs' hold wants them early (5 ps of share), and the credit input's setup at SS wants them late.
+set slice_clock_file build/pcx_slice/clock_insertion.tcl
+set slice_clock_lag 5.0
+set clock_balance_tolerance 6.0
+set clock_balance_stages 3
 
 # power grid
 set supply_pin_layer M9

@@ -12,6 +12,7 @@ $(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private export
 $(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private layout_hook = tools/top_route_stage.tcl))
 
 # repair on extracted wires after detailed routing
+pcx_top_route_global_INPUTS += $(SLICE)/clock_insertion.tcl
 pcx_top_route_detail_INPUTS += tools/top_post_route.tcl
 $(TOP)/route_detail.odb: private export POST_ROUTE_TCL = tools/top_post_route.tcl
 
