@@ -106,15 +106,37 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   detailed_placement
   estimate_parasitics -global_routing
 }
+
+# The stages move the lag by about 11 ps at FF. What is left is trimmed by the root buffer's drive: a weaker root,
+# no wider than the placed one, makes the slices later by a few ps, and the master nearest the target is kept.
+set root [$block findInst clock_trunk_root]
+$root setDoNotTouch 0
+set best ""
+foreach master $clock_trim_masters {
+  replace_cell clock_trunk_root $master
+  set miss [expr {abs([slice_lag fast] - $slice_clock_lag)}]
+  puts [format "clock balance: root %s, the slices lag by %+.1f ps at FF" $master [slice_lag fast]]
+  if {$best eq "" || $miss < [lindex $best 1]} {
+    set best [list $master $miss]
+  }
+}
+replace_cell clock_trunk_root [lindex $best 0]
+$root setDoNotTouch 1
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_balance
 
 # repair on routed wires
+# Design repair runs with the scan enable tree free and out of case analysis, since the tree that placement built can
+# exceed the slew limit on routed wires (r27: a BUFx2 driving 14 SE pins over 108 um reached 384 ps at SS against
+# 320), and a net held constant has no slew to repair. It keeps 10 ps of slew margin for the detailed route. Timing
+# repair then keeps the tree, which the constraints hold at 0.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set kept_nets [scan_enable_nets]
 hold_nets $kept_nets
-global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 detailed_placement

@@ -45,12 +45,16 @@ set engine_hold_buffers {hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
 set clock_trunk_delay_stages 1
-# The slices' registers should lag the spine's by 5 ps at FF: the engine outputs' hold wants the slices late, the
-# engine inputs' hold wants them early (5 ps of share), and the credit input's setup at SS wants them late.
+# The slices' registers should lag the spine's by -5 ps at FF. The engine inputs' hold at FF wants the slices early,
+# and the credit inputs' setup at SS and the engine outputs' hold want them late. In sign-off, a lag of +3.2 ps at FF
+# (+9.2 ps at SS, r27) left the hull inputs' hold +1.6 ps and the credit inputs' setup +25.2 ps, and a lag of -8.0 ps
+# at FF (-9.1 ps at SS, e19) left the credit inputs +3.6 ps; the two meet near -5 ps at FF. The root's trim masters
+# are the trunk master and weaker ones no wider than it.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag 5.0
+set slice_clock_lag -5.0
 set clock_balance_tolerance 6.0
 set clock_balance_stages 3
+set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # power grid
 set supply_pin_layer M9
