@@ -208,24 +208,50 @@ foreach root [dict keys $domains] {
 }
 
 # chains
-# A clock's registers are shared among its chains by the edges that hold the chains' ports: each register goes to
-# the nearest such edge, and the chains of one edge take equal strips along it.
+# A clock's registers are shared among its chains by the edges that hold the chains' ports, and the chains of one
+# edge take equal strips along it. With two edges, the registers are ranked by how much nearer they lie to the first
+# edge than to the second, and each edge takes its chains' share from its end of that ranking, so that every chain
+# has the same length; by nearest edge alone the top's west chains had 723 registers and its east ones 657. With
+# another count of edges, each register goes to the nearest one.
 proc edge_chains {root units bits} {
   set edges [dict create]
   foreach bit $bits {
     dict lappend edges [port_edge "scan_in\[$bit\]"] $bit
   }
   set shares [dict create]
-  foreach registers $units {
-    set best ""
-    foreach edge [dict keys $edges] {
-      set place [place_from_edge $edge [lindex $registers 0]]
-      if {$best eq "" || [lindex $place 1] < [lindex $best 1 1]} {
-        set best [list $edge $place]
+  if {[dict size $edges] == 2} {
+    lassign [dict keys $edges] first second
+    set ranked {}
+    set total 0
+    foreach registers $units {
+      set near [place_from_edge $first [lindex $registers 0]]
+      set far [place_from_edge $second [lindex $registers 0]]
+      lappend ranked [list [expr {[lindex $near 1] - [lindex $far 1]}] $near $far $registers]
+      incr total [llength $registers]
+    }
+    set wanted [expr {round(double($total) * [llength [dict get $edges $first]] / [llength $bits])}]
+    set taken 0
+    foreach entry [lsort -integer -index 0 $ranked] {
+      lassign $entry gap near far registers
+      if {$taken < $wanted} {
+        dict lappend shares $first [list {*}$near $registers]
+        incr taken [llength $registers]
+      } else {
+        dict lappend shares $second [list {*}$far $registers]
       }
     }
-    lassign $best edge place
-    dict lappend shares $edge [list {*}$place $registers]
+  } else {
+    foreach registers $units {
+      set best ""
+      foreach edge [dict keys $edges] {
+        set place [place_from_edge $edge [lindex $registers 0]]
+        if {$best eq "" || [lindex $place 1] < [lindex $best 1 1]} {
+          set best [list $edge $place]
+        }
+      }
+      lassign $best edge place
+      dict lappend shares $edge [list {*}$place $registers]
+    }
   }
   set plan {}
   dict for {edge edge_bits} $edges {
