@@ -67,12 +67,12 @@ proc report_balance {} {
 
 set block [ord::get_db_block]
 set core_net [[[$block findInst $clock_mux_cell] findITerm Y] getNet]
-report_balance
-global_route -start_incremental
-for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
-  set miss [expr {[slice_lag fast] - $slice_clock_lag}]
-  if {abs($miss) <= $clock_balance_tolerance} break
-  if {$miss < 0} {
+set root [$block findInst clock_trunk_root]
+
+# a buffer stage ahead of the trunk's root (the slices later) or of the spine tree's root (the spine later)
+proc balance_stage {side stage} {
+  global block core_net clock_trunk_master
+  if {$side eq "trunk"} {
     set name clock_trunk_balance$stage
     set loads [get_pins clock_trunk_root/A]
     set kept [$block findInst clock_trunk_root]
@@ -101,26 +101,52 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   assign_ndr -ndr clock_trunk -net [$net getName]
   $net setDoNotTouch 1
   $inst setDoNotTouch 1
-  puts [format "clock balance: %s ahead of %s, the slices lagged by %+.1f ps at FF" $name \
-    [join [lmap pin $loads { get_full_name $pin }]] [expr {$miss + $slice_clock_lag}]]
+  puts [format "clock balance: %s ahead of %s" $name [join [lmap pin $loads { get_full_name $pin }]]]
   detailed_placement
   estimate_parasitics -global_routing
 }
 
-# The stages move the lag by about 11 ps at FF. What is left is trimmed by the root buffer's drive: a weaker root,
-# no wider than the placed one, makes the slices later by a few ps, and the master nearest the target is kept.
-set root [$block findInst clock_trunk_root]
-$root setDoNotTouch 0
-set best ""
-foreach master $clock_trim_masters {
-  replace_cell clock_trunk_root $master
-  set miss [expr {abs([slice_lag fast] - $slice_clock_lag)}]
-  puts [format "clock balance: root %s, the slices lag by %+.1f ps at FF" $master [slice_lag fast]]
-  if {$best eq "" || $miss < [lindex $best 1]} {
-    set best [list $master $miss]
+# The trunk's root takes each trim master in turn, from the strongest, and keeps the one that leaves the lag nearest
+# the target; the lag with each is returned.
+proc trim_root {} {
+  global root clock_trim_masters slice_clock_lag
+  set lags {}
+  set best ""
+  foreach master $clock_trim_masters {
+    replace_cell clock_trunk_root $master
+    set lag [slice_lag fast]
+    lappend lags $lag
+    puts [format "clock balance: root %s, the slices lag by %+.1f ps at FF" $master $lag]
+    if {$best eq "" || abs($lag - $slice_clock_lag) < abs([lindex $best 1] - $slice_clock_lag)} {
+      set best [list $master $lag]
+    }
   }
+  replace_cell clock_trunk_root [lindex $best 0]
+  return $lags
 }
-replace_cell clock_trunk_root [lindex $best 0]
+
+# A stage moves the lag by 11 to 14 ps at FF, and the root's drive by up to about 10 ps, always making the slices
+# later. So the spine takes stages while the slices lag by more than the target with the strongest root, then the
+# root is trimmed, and the trunk takes a stage while even the weakest root leaves the slices short of the target
+# by more than the tolerance.
+report_balance
+global_route -start_incremental
+$root setDoNotTouch 0
+for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+  replace_cell clock_trunk_root [lindex $clock_trim_masters 0]
+  if {[slice_lag fast] > $slice_clock_lag + $clock_balance_tolerance} {
+    $root setDoNotTouch 1
+    balance_stage spine $stage
+    $root setDoNotTouch 0
+    continue
+  }
+  set lags [trim_root]
+  set reached [tcl::mathfunc::min {*}[lmap lag $lags { expr {abs($lag - $slice_clock_lag)} }]]
+  if {$reached <= $clock_balance_tolerance || [lindex $lags end] >= $slice_clock_lag} break
+  $root setDoNotTouch 1
+  balance_stage trunk $stage
+  $root setDoNotTouch 0
+}
 $root setDoNotTouch 1
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -129,11 +155,12 @@ report_balance
 # repair on routed wires
 # Design repair runs with the scan enable tree free and out of case analysis, since the tree that placement built can
 # exceed the slew limit on routed wires (r27: a BUFx2 driving 14 SE pins over 108 um reached 384 ps at SS against
-# 320), and a net held constant has no slew to repair. It keeps 10 ps of slew margin for the detailed route. Timing
-# repair then keeps the tree, which the constraints hold at 0.
+# 320), and a net held constant has no slew to repair. It keeps 20% of the slew limit in hand, because the routed tree
+# is repaired no more: sign-off read a 255 um net of the tree 15% over the limit after a repair here with 10% (e22).
+# Timing repair then keeps the tree, which the constraints hold at 0.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set kept_nets [scan_enable_nets]
 hold_nets $kept_nets

@@ -52,7 +52,7 @@ set clock_trunk_delay_stages 1
 # are the trunk master and weaker ones no wider than it.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
 set slice_clock_lag -5.0
-set clock_balance_tolerance 6.0
+set clock_balance_tolerance 3.0
 set clock_balance_stages 3
 set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
