@@ -276,7 +276,14 @@ dict for {root units} $domains {
   }
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+# A level whose chains are reordered after its clock tree takes its chain list from that stage alone: a rerun of this
+# stage that leaves the layout as it was, and so reruns no later stage, would otherwise leave the stitched order in
+# the list beside a netlist in the reordered one, which failed the top's scan shift once.
+set chain_list scan_chains.txt
+if {[info exists scan_reorder_after_tree] && $scan_reorder_after_tree} {
+  set chain_list scan_chains_stitched.txt
+}
+set report [open $::env(RESULTS_DIR)/$chain_list w]
 foreach {bit root units} $plan {
   set previous [port_net "scan_in\[$bit\]"]
   set length 0

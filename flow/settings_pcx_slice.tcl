@@ -58,3 +58,5 @@ set scan_ring_bits {8}
 set scan_sync_first_stage {*stage1*}
 set scan_band_height 1.08
 set scan_enable_fanout 48
+# the chains are reordered by clock leaf after the tree, which writes the chain list
+set scan_reorder_after_tree 1
