@@ -166,6 +166,35 @@ set kept_nets [scan_enable_nets]
 hold_nets $kept_nets
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+
+# slice outputs against their budget
+# The slice keeps 150 ps of its spine and crossbar outputs' cycle, from its registers' mean to the pin, with the
+# output loaded as its constraints assume (6 fF). Repair at the top may hang a long wire on such a pin, because the
+# path beyond has slack: on e24 u_slice6/xbar_out_data[119] drove 17.8 fF to a buffer 65 um away and took 158.6 ps in
+# flat timing. Every such output whose share, counted here from the slice's mean (clk pin midway between early and
+# late, plus the slice's own mean) to the late arrival at the pin, exceeds the limit gets a buffer of its own at the
+# pin. This count read 26 ps above flat timing's on that pin, so the limit errs on the safe side.
+set buffered_outputs 0
+foreach slice [concat {*}$slice_rows] {
+  set mean [expr {[mid_arrival $slice/clk slow] + [dict get $slice_clock_insertion slow]}]
+  foreach pin [get_pins -of_objects [get_cells $slice] -filter "direction == output"] {
+    set name [get_full_name $pin]
+    if {![regexp $slice_output_budget_pins $name]} continue
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} continue
+    set share [expr {max($rise, $fall) - $mean}]
+    if {$share <= $slice_output_share_limit} continue
+    set net [[$block findITerm $name] getNet]
+    set buffer [insert_buffer -buffer_cell $slice_output_buffer -net [get_nets [$net getName]] \
+      -buffer_name slice_output_buffer_$buffered_outputs -net_name slice_output_net_$buffered_outputs]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    puts [format "slice output %s: share %.1f ps, buffered" $name $share]
+    incr buffered_outputs
+  }
+}
+puts "slice outputs buffered: $buffered_outputs"
+
 detailed_placement
 global_route -end_incremental
 release_nets $kept_nets

@@ -56,6 +56,11 @@ set clock_balance_tolerance 3.0
 set clock_balance_stages 3
 set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
+# slice outputs with a 150 ps share inside the slice, and the share above which the top buffers them at the pin
+set slice_output_budget_pins {/(xbar_out_|head_|egress_)}
+set slice_output_share_limit 145.0
+set slice_output_buffer BUFx4_ASAP7_75t_R
+
 # power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
