@@ -70,7 +70,8 @@ SLICE = {
     "halos": {"u_queue.*": (SLICE_HALO_X, SLICE_HALO_Y, SLICE_HALO_X, SLICE_HALO_Y)},
     "placement_blockages": [((0.0, 0.0, 37.25, 13.44), "hard"), ((142.786, 0.0, 180.036, 13.44), "hard")],
     "routing_blockages": None,
-    "regions": {"pins": {}, "placed": {}},
+    # the credit input's register and gate, in a 3 um square under the tess_credit pin, clipped at the core's top
+    "regions": {"pins": {}, "placed": {"pinned_tess_credit": ((89.157, 104.73, 92.157, 107.73), None)}},
     "ports": [
         {"group": "ingress", "edge": "north", "layer": "M3",
          "ports": ports("hull_valid", "hull_ready", ("hull_tag", 16), ("hull_data", 128)),
