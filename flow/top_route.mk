@@ -30,6 +30,11 @@ pcx_top-route_picture: $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$(TOP)/final.png EXTRA_LEFS="$(pcx_top_PICTURE_LEFS)" SHOW_WIRES=1 \
 	  openroad -exit flow/picture.tcl > $(TOP)/final_picture.log 2>&1
 
+# the README's picture, reduced
+.PHONY: pcx_top-doc_picture
+pcx_top-doc_picture: pcx_top-route_picture
+	magick $(TOP)/final.png -resize 1200x -colors 256 PNG8:doc/images/pcx_top.png
+
 # flat timing across both levels: each mode at each corner, every slice port against its budget
 FLAT_MODES ?= func ring shift
 FLAT_CORNERS ?= slow fast
