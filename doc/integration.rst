@@ -48,27 +48,31 @@ belong to the present core clock tree and change with it.
      - FF
      - Run
    * - ``clk`` port to the mean of every register, the reference of the die-port delays
-     - 480.4
-     - 291.3
-     - r26, b12
+     - 550.4
+     - 323.7
+     - r30, b28
    * - ``clk`` port to the mean of one slice, lowest and highest of the eight
-     - 473.5 to 484.5
-     - 286.6 to 295.1
-     - r26, b12
+     - 549.2 to 553.3
+     - 322.6 to 325.4
+     - r30, b28
+   * - ``clk`` port to the mean of the spine's registers, the reference in the top's own timing
+     - 534.7
+     - 324.3
+     - r30, b28
    * - ``clk`` port to the earliest and the latest register
-     - 449.4 to 494.6
-     - 271.4 to 303.8
-     - r26, b12
+     - 519.7 to 568.0
+     - 310.4 to 336.0
+     - r30, b28
    * - ``clk`` port to the mean of every register, early
-     - 410.8
-     - 250.1
-     - f15
+     - 475.0
+     - 280.6
+     - f19
    * - ``ring_clk`` port to the mean of every core register, ``ring`` mode
      - 595.6
      - 380.1
      - k1
 
-The ``clk`` rows come from ``make clock-report`` on r26 and b12 (``scripts/clock_report.tcl``, flat, ``func``). The
+The ``clk`` rows come from ``make clock-report`` on r30 and b28 (``scripts/clock_report.tcl``, flat, ``func``). The
 ``ring`` row is the sum of two measurements of run k1 on the same layouts: the ``ring_clk`` port to the clock mux
 output (222.7 ps at SS, 145.2 ps at FF, with ``ring_clk`` propagated through the mux) and the mux output to the mean
 register (372.9 ps and 234.9 ps, the clock report with the ``ring`` constraints). The ``ring`` constraints generate the
@@ -247,9 +251,9 @@ as single cells. Every engine output is driven by BUFx4_ASAP7_75t_L. The engine 
 ========================================================  ====================  ==========
 Engine inputs                                             Buffer                Pin at SS
 ========================================================  ====================  ==========
-Every engine input of slices 0, 1, 4 and 5                BUFx4_ASAP7_75t_L     0.53 fF
-``hull_data`` and ``hull_tag`` of slices 2, 3, 6 and 7    HB2xp67_ASAP7_75t_L   0.47 fF
-``hull_valid`` and ``tess_credit`` of slices 2, 3, 6, 7   BUFx4_ASAP7_75t_R     0.51 fF
+``tess_credit`` of every slice                            BUFx4_ASAP7_75t_L     0.53 fF
+``hull_data`` and ``hull_tag`` of every slice             HB2xp67_ASAP7_75t_L   0.47 fF
+``hull_valid`` of every slice                             BUFx4_ASAP7_75t_R     0.51 fF
 ========================================================  ====================  ==========
 
 The pin capacitances are the kit's SS Liberty figures, and the wire to the port is not included. Inside the block
@@ -308,7 +312,7 @@ four ports have no budget. The figures outside the slice follow from the require
   outside, the die ports' 4 ns and 2 ns for the scan wires from the end zones, and the slice keeps
   10,000 - 27 - 6,000 = 3,973 ps.
 
-Beside each budget stands the least margin of flat timing run f15 (top r26 with slice b12 in all eight places, in ps)
+Beside each budget stands the least margin of flat timing run f19 (top r30 with slice b28 in all eight places, in ps)
 over the eight instances and every pin of the group. Flat timing judges an input by the time outside, from the
 instance's mean register arrival to the slice pin, and an output by the time in the slice, from that mean to the pin.
 ``make flat-timing`` writes the figures to ``build/pcx_top/flat/port_budgets.rpt`` (``scripts/port_budgets.py``).
@@ -316,87 +320,88 @@ instance's mean register arrival to the slice pin, and an output by the time in 
 ``func``, period 889 ps on both ``clk`` and the engines:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f15 setup            f15 hold
+Group             Setup             Hold              f19 setup            f19 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           402     460       13      -5        +15.7     +33.4     +30.1    +17.7
-hull out          402     460       28      -20       +248.7    +329.2    +101.2   +35.2
-tessellator out   224     638       28      -20       +68.0     +153.8    +62.4    +12.5
-tessellator in    224     638       13      -5        +18.7     +36.2     +30.2    +17.8
-spine head        150     712       8       0         +38.4     +93.0     +48.3    +25.3
-spine pop         262     600       8       0         +133.4    +361.8    +117.8   +59.7
-crossbar out      150     712       8       0         +28.5     +91.1     +50.8    +22.6
-crossbar in       262     600       8       0         +8.9      +291.8    +92.8    +42.8
-egress            150     712       8       0         +46.5     +96.1     +58.1    +29.6
-ring in           1973    3000      8       0         +2131.2   +2563.7   +95.0    +51.8
-ring out          1973    3000      8       0         +1829.6   +1909.4   +77.6    +34.7
-scan core in      262     600       8       0         +6.7      +201.8    +79.6    +38.4
-scan core out     150     712       8       0         +30.0     +90.0     +64.8    +29.7
-scan ring in      1973    3000      8       0         +2208.0   +2565.3   +104.2   +52.8
-scan ring out     1973    3000      8       0         +1828.5   +1906.2   +102.3   +45.3
-core reset        162     700       8       0         +165.7    +411.9    +270.7   +142.2
-ring reset        1973    3000      8       0         +1473.3   +2264.5   +170.6   +85.7
+hull in           402     460       13      -5        +11.9     +35.6     +32.6    +19.7
+hull out          402     460       28      -20       +236.3    +332.8    +105.5   +30.1
+tessellator out   224     638       28      -20       +77.0     +155.3    +61.4    +15.2
+tessellator in    224     638       13      -5        +24.5     +41.5     +26.7    +17.4
+spine head        150     712       8       0         +25.8     +93.2     +54.6    +24.2
+spine pop         262     600       8       0         +180.7    +375.6    +100.1   +51.7
+crossbar out      150     712       8       0         +24.1     +93.4     +46.6    +19.5
+crossbar in       262     600       8       0         +100.2    +333.0    +67.6    +43.4
+egress            150     712       8       0         +36.1     +99.5     +55.0    +24.8
+ring in           1973    3000      8       0         +2475.8   +2741.8   +105.1   +53.4
+ring out          1973    3000      8       0         +1808.3   +1904.7   +78.1    +35.1
+scan core in      262     600       8       0         +96.2     +277.7    +67.9    +34.7
+scan core out     150     712       8       0         +21.5     +91.4     +63.6    +31.0
+scan ring in      1973    3000      8       0         +2491.6   +2693.2   +82.1    +42.2
+scan ring out     1973    3000      8       0         +1784.1   +1895.0   +114.9   +49.5
+core reset        162     700       8       0         +279.5    +443.3    +125.6   +75.7
+ring reset        1973    3000      8       0         +1826.5   +2419.4   +172.6   +79.4
 slice_id          762     100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``ring``, core network and engines on the 5 ns ring clock, every delay kept in ps:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f15 setup            f15 hold
+Group             Setup             Hold              f19 setup            f19 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           4513    460       13      -5        +15.7     +32.6     +30.1    +16.9
-hull out          4513    460       28      -20       +4359.7   +4440.2   +101.2   +35.2
-tessellator out   4335    638       28      -20       +4179.0   +4264.8   +62.4    +12.5
-tessellator in    4335    638       13      -5        +18.7     +35.4     +30.2    +17.0
-spine head        4261    712       8       0         +4149.4   +4204.0   +48.3    +25.3
-spine pop         4373    600       8       0         +133.4    +361.8    +117.8   +59.7
-crossbar out      4261    712       8       0         +4139.5   +4202.1   +50.8    +22.6
-crossbar in       4373    600       8       0         +8.9      +291.8    +92.8    +42.8
-egress            4261    712       8       0         +4157.5   +4207.1   +58.1    +29.6
-ring in           1973    3000      8       0         +2131.2   +2563.7   +95.0    +51.8
-ring out          1973    3000      8       0         +1829.6   +1909.4   +77.6    +34.7
-scan core in      4373    600       8       0         +6.7      +201.0    +79.6    +37.6
-scan core out     4261    712       8       0         +4141.0   +4201.0   +64.8    +29.7
-scan ring in      1973    3000      8       0         +2208.0   +2565.3   +104.2   +52.8
-scan ring out     1973    3000      8       0         +1828.5   +1906.2   +102.3   +45.3
-core reset        4273    700       8       0         +165.7    +411.9    +270.7   +142.2
-ring reset        1973    3000      8       0         +1473.3   +2264.5   +170.6   +85.7
+hull in           4513    460       13      -5        +12.8     +35.8     +33.5    +20.0
+hull out          4513    460       28      -20       +4347.3   +4443.8   +105.5   +30.1
+tessellator out   4335    638       28      -20       +4188.0   +4266.3   +61.4    +15.2
+tessellator in    4335    638       13      -5        +25.4     +41.8     +27.5    +17.7
+spine head        4261    712       8       0         +4136.8   +4204.2   +54.6    +24.2
+spine pop         4373    600       8       0         +180.6    +375.6    +100.1   +51.7
+crossbar out      4261    712       8       0         +4135.1   +4204.4   +46.6    +19.5
+crossbar in       4373    600       8       0         +100.1    +333.0    +67.6    +43.4
+egress            4261    712       8       0         +4147.1   +4210.5   +55.0    +24.8
+ring in           1973    3000      8       0         +2475.8   +2741.8   +105.1   +53.4
+ring out          1973    3000      8       0         +1808.3   +1904.7   +78.1    +35.1
+scan core in      4373    600       8       0         +97.1     +278.0    +68.8    +35.0
+scan core out     4261    712       8       0         +4132.5   +4202.4   +63.6    +31.0
+scan ring in      1973    3000      8       0         +2491.6   +2693.2   +82.1    +42.2
+scan ring out     1973    3000      8       0         +1784.1   +1895.0   +114.9   +49.5
+core reset        4273    700       8       0         +279.5    +443.2    +125.7   +75.7
+ring reset        1973    3000      8       0         +1826.5   +2419.4   +172.6   +79.4
 slice_id          4873    100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``shift``, every clock 10 ns:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f15 setup            f15 hold
+Group             Setup             Hold              f19 setup            f19 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           3973    6000      13      -5        +1955.7   +1973.4   +30.1    +17.7
-hull out          3973    6000      28      -20       +3819.7   +3900.2   +101.2   +35.2
-tessellator out   3973    6000      28      -20       +3817.0   +3902.8   +62.4    +12.5
-tessellator in    3973    6000      13      -5        +1958.7   +1976.2   +30.2    +17.8
-spine head        3973    6000      8       0         +3861.4   +3916.0   +48.3    +25.3
-spine pop         3973    6000      8       0         +5533.4   +5761.8   +117.8   +59.7
-crossbar out      3973    6000      8       0         +3851.5   +3914.1   +50.8    +22.6
-crossbar in       3973    6000      8       0         +5408.9   +5691.8   +92.8    +42.8
-egress            3973    6000      8       0         +3869.5   +3919.1   +58.1    +29.6
-ring in           3973    6000      8       0         +5131.2   +5563.7   +95.0    +51.8
-ring out          3973    6000      8       0         +3829.6   +3909.4   +77.6    +34.7
-scan core in      3973    6000      8       0         +1506.7   +1701.8   +79.6    +38.4
-scan core out     3973    6000      8       0         +3853.0   +3913.0   +64.8    +29.7
-scan ring in      3973    6000      8       0         +1308.0   +1665.3   +104.2   +52.8
-scan ring out     3973    6000      8       0         +3828.5   +3906.2   +102.3   +45.3
-core reset        3973    6000      8       0         +5465.7   +5711.9   +270.7   +142.2
-ring reset        3973    6000      8       0         +4473.3   +5264.5   +170.6   +85.7
+hull in           3973    6000      13      -5        +1951.9   +1975.6   +32.6    +19.7
+hull out          3973    6000      28      -20       +3807.3   +3903.8   +105.5   +30.1
+tessellator out   3973    6000      28      -20       +3826.0   +3904.3   +61.4    +15.2
+tessellator in    3973    6000      13      -5        +1964.5   +1981.5   +26.7    +17.4
+spine head        3973    6000      8       0         +3848.8   +3916.2   +54.6    +24.2
+spine pop         3973    6000      8       0         +5580.7   +5775.6   +100.1   +51.7
+crossbar out      3973    6000      8       0         +3847.1   +3916.4   +46.6    +19.5
+crossbar in       3973    6000      8       0         +5500.2   +5733.0   +67.6    +43.4
+egress            3973    6000      8       0         +3859.1   +3922.5   +55.0    +24.8
+ring in           3973    6000      8       0         +5475.8   +5741.8   +105.1   +53.4
+ring out          3973    6000      8       0         +3808.3   +3904.7   +78.1    +35.1
+scan core in      3973    6000      8       0         +1596.2   +1777.7   +67.9    +34.7
+scan core out     3973    6000      8       0         +3844.5   +3914.4   +63.6    +31.0
+scan ring in      3973    6000      8       0         +1591.6   +1793.2   +82.1    +42.2
+scan ring out     3973    6000      8       0         +3784.1   +3895.0   +114.9   +49.5
+core reset        3973    6000      8       0         +5579.5   +5743.3   +125.6   +75.7
+ring reset        3973    6000      8       0         +4826.5   +5419.4   +172.6   +79.4
 slice_id          3973    6000      8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 Every group meets its budget in every mode at both corners, so no group is a miss. The thinnest margins are the
-``func`` and ``ring`` setup of ``scan_in[1]`` of ``u_slice6`` (6.7 ps), ``xbar_in_data[29]`` of ``u_slice7``
-(8.9 ps) and ``hull_valid`` of ``u_slice6`` (15.7 ps), and the FF hold of ``tess_data`` (12.5 ps). ``slice_id`` is
+``func`` setup at SS of ``hull_data[127]`` of ``u_slice4`` (11.9 ps), ``scan_out[4]`` of ``u_slice0`` (21.5 ps)
+and ``xbar_out_data[103]`` of ``u_slice1`` (24.1 ps), and the FF hold of ``tess_data[54]`` of ``u_slice3``
+(15.2 ps). ``slice_id`` is
 tied by cells of the top, so no path reaches its pins in flat timing and its budget is checked only in the slice's own
 sign-off.
 

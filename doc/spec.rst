@@ -550,10 +550,11 @@ scan chains (72 to 76) enter on the west edge, because its chains are stitched f
 Each margin holds rows over the width of its slice, from the die edge to 1.08 um short of the slice, with end caps and
 taps. They carry one buffer for every engine port (``BUFx4_ASAP7_75t_L`` unless noted below), fixed next to its port
 and inside a fence that keeps every other cell out. The engine port nets are kept from repair, which could place a
-cell on them only outside the margin. The east slices' hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and their
-valid and credit inputs ``BUFx4_ASAP7_75t_R``, which hold them longer at FF, because the core tree can reach those
-slices later than the west ones (by up to 9 ps at FF in one layout, whose east hull inputs then missed hold by
-3.6 ps). The top routes over the slices on M7 alone, and the layers below are blocked over each slice but for a 0.1 um
+cell on them only outside the margin. Every slice's hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and its
+``hull_valid`` input ``BUFx4_ASAP7_75t_R``, which hold them longer at FF: the top's clock paths to the slices and to
+its own registers are long, and with the slices' registers level with the spine's the hull inputs kept only about
+2 ps of hold (run e16, ``runs/top_clock_trunk.rst``). The credit inputs keep ``BUFx4_ASAP7_75t_L``, since the slice
+has its own delay cell on that path. The top routes over the slices on M7 alone, and the layers below are blocked over each slice but for a 0.1 um
 band along its edges, which holds the slice pins.
 
 The top routes signals up to M7 and uses M8 and M9 for power.
@@ -719,10 +720,28 @@ The core clock root and ``pcx_clock_mux`` sit at the spine centre, a short route
 buffer halfway between two half buffers, each half buffer halfway between its two columns, and a column buffer on the
 spine's middle line under each pair of facing slices. Every pin is reached through the same stages and wire length
 (190 um to each half, 95 um to each column, 30 um to each pin). The spine's registers and clock gates stay on the
-mux output, and the tree builder grows their tree from there, balanced against the trunk and the slices' own
-insertion delay. A stage ahead of the trunk's root, added once that tree is built, brings the slices' own registers
-level with the spine's. The ring tree is the tree builder's, from the ``ring_clk`` port on the east edge to the top
+mux output, and the tree builder grows their tree from there. Once both are globally routed, the top measures the
+slices' mean register arrival (their clk pins plus the slice's own mean, written by the routed slice's build) against
+the spine registers' mean at FF, and adds ``BUFx16f_ASAP7_75t_L`` stages ahead of the trunk's root or of the spine
+tree's root until the slices' lag is within 6 ps of its target, -5 ps at FF, since the engine ports' die delays count
+from the spine's mean and the slices' budgets from their own. The rest is trimmed by the root buffer's drive (one of
+``BUFx16f``, ``BUFx12f``, ``BUFx10`` and ``BUFx8``, whichever leaves the lag nearest the target). The target lies
+between the engine inputs' hold at FF, which wants the slices early, and the credit inputs' setup at SS, which wants
+them late (``runs/top_clock_trunk.rst``). The tree builder's own latency for the spine moved by 28 ps between
+builds, so the balance is measured, not set. The ring tree is the tree builder's, from the ``ring_clk`` port on the east edge to the top
 station, each slice's ``ring_clk`` pin and the ring input of the mux.
+
+The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
+and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain
+run against that order, from the east edge past slices 7 to 4 and 0 to 3 to the top station, would make every hop
+safe for hold by construction and cost setup only the hop's skew, which 5 ns absorbs. It is not built, because the
+ring's die ports count from the mean arrival at the top's own ring registers (the top station): ``ring_out`` leaves
+slice 7, which such a chain clocks first, eight hops of about 190 um ahead of the top station (some 300 ps at SS by
+estimate; not built or measured), and with a minimum output delay of 0 it would miss hold at the die port by about
+that much. A retiming register at the top station's clock would
+need an RTL change, and the RTL is frozen. The balanced tree keeps every ring hop's hold with the skew of the eight
+``ring_clk`` pins, which ``make clock-report`` prints (20.4 ps at SS and 14.1 ps at FF on run r30), and flat timing
+checks every hop in each mode.
 
 A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
 ``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than

@@ -48,6 +48,15 @@ b18  slice  82759e6  routed         +11.8  0        +6.6   n/a       0        57
 b19  slice  82759e6  routed         +8.2   0        +2.6   n/a       0        57%    ``slice_credit.rst``
 b20  slice  1edfbd5  sign-off part  +12.2  0        +2.0   0         0        57%    ``slice_scan_order.rst``
 b21  slice  n/a      final          +2.8   0        +7.6   0         0        57%    ``slice_scan_order.rst``
+b24  slice  67aeb8c  sign-off       +7.0   0        +7.0   0         0 (0)    57%    ``signoff_clean.rst``
+b25  slice  67aeb8c  routed         +6.2   0        +3.5   n/a       0        57%    ``slice_credit.rst``
+b26  slice  67aeb8c  routed         +13.0  0        +5.7   n/a       0        57%    ``slice_credit.rst``
+b27  slice  67aeb8c  routed         +10.0  0        +4.3   n/a       0        57%    ``slice_credit.rst``
+r27  top    67aeb8c  sign-off       +25.2  0        +1.6   0         0 (0)    65%    ``signoff_clean.rst``
+r28  top    a401dfa  sign-off       +17.9  0        +6.1   0         0 (0)    65%    ``signoff_clean.rst``
+r29  top    cbb5bfb  stopped        +35.9  0        +4.6   0         n/a      65%    ``top_clock_trunk.rst``
+b28  slice  3329c78  sign-off       +7.0   0        +7.0   0         0 (0)    57%    ``signoff_clean.rst``
+r30  top    3329c78  sign-off       +37.9  0        +4.7   0         0 (0)    65%    ``signoff_clean.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -68,6 +77,15 @@ budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timi
 Run b20 ran on the working tree of 1edfbd5, and b22 rebuilt the same layout from that commit. Run b21 ran on a
 reorder variant that was not committed. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level.
+
+Runs b24 to b27 rebuilt the slice with its credit cells moved to the pin after global placement, on four placement
+seeds; b24 is the default seed, and commits up to cbb5bfb rebuild it to the same DEF and GDS. Runs e12 to e24 built
+the top on it with the flow's own timing, the clock balance at global route from e16, and sign-off's slack and
+electrical checks alone on e19, e20, e22, e23 and e24 (``top_clock_trunk.rst``). Run r27 is the whole sign-off of
+e17, which failed ``electrical`` on the scan enable tree's slew; r28 of e20, which passed, but whose top chains failed
+the floorplan check's balance rule; r29 of e24, stopped after its flat timing failed (its figures are the slack and
+electrical run's); r30 of e25, which passed. b28 is the slice's sign-off at commit 3329c78, whose layout is b24's
+(same DEF and GDS); its run with ``--record`` wrote the slice's figures again (``signoff_clean.rst``).
 
 Runs e1 to e11 built the top with a designed core clock trunk and without the router's crosstalk buffering, on
 slice b12 and, from e10, on the reordered slice of b20, with the flow's own timing and ``make clock-report`` alone

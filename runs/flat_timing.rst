@@ -9,6 +9,45 @@ session (min RC) read the same SPEF files. Each session then holds every slice p
 constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
 ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
+Runs f16 to f19, on top runs r27 to r30
+---------------------------------------
+
+Runs f16 to f19 are ``make flat-timing`` (four threads) on the layouts of the core clock trunk with the balance at
+global route, and the slice with its credit cells at the pin (b24, and b28 with the same DEF and GDS). f16 (top r27,
+commit 67aeb8c) and f17 (r28, a401dfa) passed, with func SS setup +20.7 and +22.5 ps and FF hold +5.8 ps. f18 (e24,
+cbb5bfb) failed one pin: ``u_slice6/xbar_out_data[119]`` took 158.6 ps of its 150 ps share inside the slice, because
+the top hung 17.8 fF on it, a wire to a buffer 65 um away:
+
+.. code-block:: text
+
+   u_slice6/xbar_out_data[119]    output max share 158.6 limit 150.0 over by 8.6
+   FLAT FAIL func slow: 1 pins over their budget
+
+The top now buffers at the pin every such output whose share, as its global route stage counts it, exceeds 145 ps
+(122 outputs on e25). Run f19 (top r30, slice b28, commit 3329c78) passed every mode and corner:
+
+.. code-block:: text
+
+   FLAT PASS func slow     worst setup slack 22.1 ps, worst hold slack 18.6 ps
+   FLAT PASS func fast     worst setup slack 150.7 ps, worst hold slack 6.0 ps
+   FLAT PASS ring slow     worst setup slack 1569.1 ps, worst hold slack 18.6 ps
+   FLAT PASS ring fast     worst setup slack 2037.0 ps, worst hold slack 6.0 ps
+   FLAT PASS shift slow    worst setup slack 5069.1 ps, worst hold slack 18.6 ps
+   FLAT PASS shift fast    worst setup slack 5537.0 ps, worst hold slack 6.0 ps
+
+   mode   group            dir   setup SS  setup FF   hold SS   hold FF
+   func   hull in          in       +11.9     +35.6     +32.6     +19.7
+   func   tessellator out  out      +77.0    +155.3     +61.4     +15.2
+   func   tessellator in   in       +24.5     +41.5     +26.7     +17.4
+   func   crossbar out     out      +24.1     +93.4     +46.6     +19.5
+   func   scan core out    out      +21.5     +91.4     +63.6     +31.0
+   PORT BUDGETS PASS: 18 groups in 3 modes at 2 corners, every group within its budget
+
+Against f15 (r26 with b12), the crossbar and scan inputs gained 91 and 90 ps of setup at SS, the credit inputs 6 ps,
+and the crossbar outputs and the hull inputs lost 4 ps each. The integration notes (Partition port budgets) give
+the whole table. The mean clock arrival over all 72,198 registers on ``clk`` was 550.4 ps late and 475.0 ps early at
+SS, 323.7 and 280.6 ps at FF.
+
 Run f15, on top run r26
 -----------------------
 

@@ -73,3 +73,36 @@ b12 and r26, and every step passed:
 share (0% at both levels), the clock report at both levels and flat, and both floorplan checks passed as well. In the
 clone ``lock`` had nothing to compare with, so it is not applicable there; it passed in runs b12 and r26. The slice's
 scan shift in c3 still used the one-load bench, which 8caeece replaced after the clone was made.
+
+Runs b24, b28 and r27 to r30
+----------------------------
+
+These signed off the layouts of the designed core clock trunk and of the slice with its credit cells at the pin, in
+the working tree, one whole ``signoff`` run at a time, each with ``--record`` and with the lock present.
+
+Slice run b24 (commit 67aeb8c) first failed ``record`` alone, since its figures differed from b12's (wire length
+2.7376e+05 against 2.5243e+05 um), and then passed with ``--record``. Commits up to 3329c78 rebuild the same DEF and
+GDS (SHA-256 compared), and run b28 on 3329c78 passed again:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=19444 ... power_mw=24.905 period_ns=0.889 setup_slack_ns=0.006953 hold_slack_ns=0.007032
+
+Top run r27 (layout e17) failed ``electrical``: 56 pins of the scan enable tree over the 320 ps slew limit (384 ps at
+SS). Run r28 (e20) passed, but its top chains failed the floorplan check's balance rule (723 against 657 registers).
+Run r29 (e24) was stopped once its flat timing (f18) had failed a slice output's budget and its scan shift had failed
+on a stale chain list (``top_clock_trunk.rst``, ``flat_timing.rst``). Run r30 (e25, commit 3329c78) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... die_area_um2=2.4539e+05 ... power_mw=208.52 period_ns=0.889 setup_slack_ns=0.03792 hold_slack_ns=0.00471
+   PASS  lock         2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+
+On the same layouts: ``make scan-shift-top`` (SCAN SHIFT PASS: 77 chains, 12 loads), ``make reset-top``,
+``make scan-shift-slice`` (9 chains), ``make reset-slice``, flat timing f19 (every mode and corner, PORT BUDGETS PASS),
+``make clock-report`` (every level and corner), ``make cell-kinds``, ``scripts/vt_share.py`` (0% SLVT at both levels),
+``make floorplan-check`` and ``make floorplan-check-cases`` (23 of 23 bad inputs fail) all passed.

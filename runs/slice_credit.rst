@@ -63,6 +63,29 @@ Sign-off
 +0.4 ps, both on ``rst_n`` to ``core_rst_n$_DFF_P_`` (b12: +12.5 ps and +1.9 ps). The credit path had +30.2 ps of
 setup at SS and +18.1 ps of hold at FF there.
 
+Moved after global placement
+----------------------------
+
+Held in the region from the start of global placement, the credit cells changed the whole placement: the slice's
+register tree came out with 228.0 to 248.1 ps of latency at SS on seed 1, against 207.3 to 222.3 ps without the
+region, and its registers' mean arrival rose by about 10 ps at FF. The top's hold paths into the hull inputs, which
+count from that mean, then missed by up to 9.5 ps (top run e12). Since commit a1cd980 the cells are moved into the
+region after global placement, which leaves the rest of the placement as the placer drew it (latency 215.7 to
+226.5 ps). Runs b24 to b27 are commit 67aeb8c with seeds 1 to 4, read as above:
+
+=====  ====  ==============  ============  ============  ==================  ==========
+Run    Seed  Register from   Credit        Credit        Register tree       Slice WNS,
+             pin (um)        setup (ps)    hold (ps)     latency, SS (ps)    hold (ps)
+=====  ====  ==============  ============  ============  ==================  ==========
+b24    1     3.3             +37.3         +16.6         215.7-226.5         +9.7, +5.9
+b25    2     2.5             +34.0         +12.8         222.0-232.3         +6.2, +3.5
+b26    3     2.5             +36.3         +12.8         213.8-223.4         +13.0, +5.7
+b27    4     2.0             +33.3         +13.8         201.5-216.6         +10.0, +4.3
+=====  ====  ==============  ============  ============  ==================  ==========
+
+Over the four seeds the credit setup slack now spreads over 4.0 ps (33.3 to 37.3) and its hold over 3.9 ps. b24 is
+the build that went through sign-off (``signoff_clean.rst`` and ``runs/README.rst``).
+
 Not checked
 -----------
 
