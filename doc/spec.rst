@@ -754,6 +754,31 @@ The port budgets count from the mean clock arrival at the registers behind the p
 the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
 from the block's ``clk`` port. The figure is taken from the clock tree run and given in the integration notes.
 
+Placed cells
+------------
+
+Placed cells of each level by kind, from ``make cell-kinds`` on the final DEFs of the release (runs b28 and r30, the
+same layouts as c4). Fill, taps and the slices and SRAMs are not counted.
+
+==========================================  =======  =======
+Kind                                        Slice    Top
+==========================================  =======  =======
+registers (scan flip-flops)                 8,813    2,892
+clock gates                                 151      8
+other logic from synthesis                  9,204    11,799
+tie cells                                   11       29
+clock trunk and tree buffers                1,061    243
+port buffers (die ports and slice pins)     349      2,454
+setup repair                                1,793    7,511
+slew, load and length repair                4        2,259
+hold repair                                 2,365    793
+placed in all                               23,751   27,988
+==========================================  =======  =======
+
+With the eight slices the design places 8 x 23,751 + 27,988 = 217,996 cells. Repair is 22.9% of the slice's logic,
+mostly hold buffers at its inputs, and 71.7% of the top's, mostly repeaters on the spine-to-slice wires of up to
+380 um (``runs/top_clock_trunk.rst``).
+
 Budgets
 -------
 
@@ -841,7 +866,10 @@ wire, against under 200 um between neighbouring stations.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. Setup
+The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. The
+integration notes (Partition port budgets) give the same budgets for every port group and mode, on the setup and on
+the hold side, with the least margin of each group in flat timing of the release (run f19); that table is the one to
+read, and this one gives the derivation. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps, except at the engine
 ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in ps.
 

@@ -91,3 +91,8 @@ Runs e1 to e11 built the top with a designed core clock trunk and without the ro
 slice b12 and, from e10, on the reordered slice of b20, with the flow's own timing and ``make clock-report`` alone
 (``top_clock_trunk.rst``). Runs e1 to e9 ran on the working tree between commits 931bd16 and 4b23b80, e10 and e11 on
 changes that were not committed.
+
+Release 1.0 is commit 0ba8683: run c4 is ``make signoff`` in a fresh clone of it, g1 and g2 are ``signoff run
+--release`` of the slice and the top in the same tree, v3 is ``make handoff RUN=rel1`` and m1 ``make model``
+(``release_1_0.rst``). c4 rebuilt the layouts of b28 and r30 with the same SHA-256, so the rows of b28 and r30 hold for
+it.
