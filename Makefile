@@ -184,6 +184,7 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	$(MAKE) flat-timing
 	$(MAKE) clock-report
 	$(MAKE) cell-kinds
+	$(MAKE) scan-table
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(TOP)/place_detail.def

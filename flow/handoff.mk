@@ -18,6 +18,23 @@ $(TOP)/pcx_top_%.lib: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_%.lib
 .PHONY: pcx_top-views
 pcx_top-views: $(TOP)/pcx_top.lef $(foreach corner,slow typical fast,$(TOP)/pcx_top_$(corner).lib)
 
+# scan chains of each level, traced in its routed netlist, with the die edge of every scan port
+scan_chain_lefs = $(foreach lef,$(SC_LEF_FILES) $(SRAM_LEF),--lef $(lef))
+
+$(SLICE)/pcx_slice_scan.txt: $(SLICE)/final.odb constraints/pcx_slice_shift.sdc scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(SLICE)/final.v --def $(SLICE)/final.def --sdc constraints/pcx_slice_shift.sdc \
+	  $(scan_chain_lefs) -o $@
+
+$(TOP)/pcx_top_scan.txt: $(TOP)/final.odb $(SLICE)/pcx_slice.lef $(SLICE)/pcx_slice_scan.txt \
+  constraints/pcx_top_shift.sdc scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(TOP)/final.v --def $(TOP)/final.def --sdc constraints/pcx_top_shift.sdc \
+	  $(scan_chain_lefs) --lef $(SLICE)/pcx_slice.lef --block pcx_slice=$(SLICE)/pcx_slice_scan.txt -o $@
+
+# the scan table of the integration notes against the top's chains
+.PHONY: scan-table
+scan-table: $(TOP)/pcx_top_scan.txt scripts/check_scan_table.py doc/integration.rst
+	python3 scripts/check_scan_table.py doc/integration.rst $<
+
 # hand-off: layout, abstract, timing views, netlist, parasitics and constraints of both levels, the floorplans with
 # their pins, the partition budgets and the flat timing reports, with a manifest
 HANDOFF := build/handoff
@@ -34,13 +51,14 @@ endif
 handoff_commit = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain),-dirty)
 
 handoff_level_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-  $(1)_floorplan.def $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+  $(1)_floorplan.def $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_scan.txt
 handoff_level = python3 scripts/check_floorplan.py build/$(1)/pins.def --stage pins && mkdir -p $(HANDOFF)/$(1) && \
   cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp build/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
   cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
   cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
   cp build/$(1)/pins.def $(HANDOFF)/$(1)/$(1)_floorplan.def && \
+  cp build/$(1)/$(1)_scan.txt $(HANDOFF)/$(1)/ && \
   cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 
 HANDOFF_FILES = README.rst $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_level_files,$(level)))) \
@@ -53,12 +71,13 @@ HANDOFF_ESTIMATES := *.lib *.rpt
 
 .PHONY: handoff
 handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views flat-timing scripts/handoff_manifest.py \
-  flow/handoff_readme.rst
+  flow/handoff_readme.rst $(SLICE)/pcx_slice_scan.txt $(TOP)/pcx_top_scan.txt scripts/check_scan_table.py
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) && ) true
 	mkdir -p $(HANDOFF)/budgets $(HANDOFF)/flat
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/pcx_slice_$(mode).sdc) $(wildcard $(FLAT)/*budget*.rpt) $(HANDOFF)/budgets/
 	cp $(FLAT)/*.rpt $(HANDOFF)/flat/
 	cp flow/handoff_readme.rst $(HANDOFF)/README.rst
+	python3 scripts/check_scan_table.py doc/integration.rst $(HANDOFF)/pcx_top/pcx_top_scan.txt
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --run $(RUN) --commit $(handoff_commit) \
 	  $(foreach pattern,$(HANDOFF_ESTIMATES),--estimate '$(pattern)') $(HANDOFF_FILES)
