@@ -8,7 +8,8 @@ edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports 
 interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
 slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
 
-Figures name the run that made them (``runs/README.rst``). Slice run b12 and top run r26 are the signed-off layouts.
+Figures name the run that made them (``runs/README.rst``). The layouts of release 1.0 are slice run b28 and top run r30,
+which run c4 rebuilt from a clean checkout with the same SHA-256 and sign-off passed at both levels (runs g1 and g2).
 
 Clocks
 ------
@@ -80,8 +81,9 @@ core clock at the mux output without the latency ahead of it, so the timer's own
 output.
 
 An engine clocked away from the reference arrival takes the difference out of the die-port slack. A later engine
-costs the hull and credit inputs setup (``tess_credit`` has +20.1 ps at SS in r26's sign-off), and an earlier one
-costs the tessellator outputs setup (``tess_data`` has +84.0 ps). Typical-corner arrivals were not measured.
+costs the hull and credit inputs setup (``tess_credit`` has +37.9 ps at SS in the release's sign-off, g2), and an
+earlier one costs the tessellator outputs setup (``tess_data`` has +75.9 ps). Typical-corner arrivals were not
+measured.
 
 Clock mux and ``ring_access``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,8 +116,8 @@ needs both. Either reset may be applied alone, and the order of release is free.
 (Resets) gives what each reset clears.
 
 The top testbench holds its mid-run resets for 40 ns and makes its first ring access after them at edge 8 (sign-off
-``bench``, runs b12 and r26). The gate-level reset check of the routed top passed with 8 ring cycles and failed with 5
-(run c2, ``runs/gate_checks.rst``).
+``bench``, runs g1 and g2). The gate-level reset check of the routed release top passed with a reset of 8 ring cycles
+(run c4). On the earlier layout of run c2 the same check failed with 5 (``runs/gate_checks.rst``).
 
 Static inputs
 -------------
@@ -168,7 +170,7 @@ Scan
 ----
 
 Shift runs at 100 MHz (10 ns on both clocks) with ``test_mode`` and ``scan_en`` at 1 and ``ring_access`` at 0. No
-chain mixes clocks. The lengths are those of the stitched layouts b12 and r26.
+chain mixes clocks. The lengths and edges are those of the release's layouts (runs b28 and r30).
 
 .. list-table::
    :header-rows: 1
@@ -198,23 +200,41 @@ chain mixes clocks. The lengths are those of the stitched layouts b12 and r26.
      - ``ring_clk``
      - 133
      - East edge
-   * - 72, 73, 74, 75
-     - Top core chains 0 to 3
+   * - 72
+     - Top core chain 0
      - ``clk``
-     - 690, 689, 690, 689
+     - 690
      - West edge
+   * - 73
+     - Top core chain 1
+     - ``clk``
+     - 689
+     - West edge
+   * - 74
+     - Top core chain 2
+     - ``clk``
+     - 690
+     - East edge
+   * - 75
+     - Top core chain 3
+     - ``clk``
+     - 689
+     - East edge
    * - 76
      - Top ring chain
      - ``ring_clk``
      - 134
-     - West edge
+     - East edge
 
-That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The order of the flops in each
-chain is in ``scan_chains.txt`` of each level's build, written by the scan stitch step. The slice's clock tree stage
-then reorders each of its chains by clock leaf and writes the list again. A slice's chain appears at the
-top with the instance name in front of each flop. Every scan port reaches its slice through buffers alone, with no
-inversion. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
-on run c2 (``runs/gate_checks.rst``).
+That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The hand-off holds a chain
+file for each level (``pcx_slice_scan.txt`` and ``pcx_top_scan.txt``), traced in the final netlist by
+``scripts/scan_chains.py``: each chain's ports and their die edges, its clock, its length, the count of inverting
+stages from ``scan_in`` to ``scan_out`` (every flop's ``QN`` output included), and its flops in shift order. At the
+top a slice's chain appears as one part, which the slice's file lists. ``make handoff`` checks the table above against
+the top's file (``scripts/check_scan_table.py``). Between a die port and its slice pin a scan path holds buffers and
+an even number of inverters (up to 10, on 38 of the 72 slice scan paths in r30), so the polarity at the slice is
+kept. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
+on the release in run c4 (``runs/release_1_0.rst``).
 
 Power
 -----
@@ -234,9 +254,9 @@ not been analysed.
 =====  ========  ====================  =====================================================  ======
 Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
 =====  ========  ====================  =====================================================  ======
-Slice  1%        0.39%, 0.43%          25.2 mW, each SRAM taken as 2 mW                       b12
-Top    2%        0.90%, 1.27%          212.1 mW with the eight slices                         r26
-Sum    3%        1.29%, 1.70%
+Slice  1%        0.31%, 0.33%          24.9 mW, each SRAM taken as 2 mW                       b28
+Top    2%        0.89%, 1.26%          208.5 mW with the eight slices                         r30
+Sum    3%        1.20%, 1.59%
 =====  ========  ====================  =====================================================  ======
 
 The drops rest on the SRAM's assumed 2 mW and are estimates.

@@ -493,7 +493,7 @@ east SRAM column, and its wires cross the east strip to the ring pins. Pins sit 
 
 Every bus is listed from bit 0, and the ports run west to east on the north and south edges and south to north on the
 east edge. The scan pairs sit among the crossbar pins, which the spacing rule then moves apart where they meet. In
-the b12 slice the first pins of the groups stand at 37.449 (``hull_valid``), 90.261 (``tess_valid``), 37.449
+the release slice (run b28) the first pins of the groups stand at 37.449 (``hull_valid``), 90.261 (``tess_valid``), 37.449
 (``xbar_out_valid``), 82.665 (``head_valid``) and 97.785 (``xbar_in_valid``), and ``ring_in[0]`` at 1.116.
 
 The slice routes on M1 to M6.
@@ -545,7 +545,9 @@ of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the 
 ``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
 e's engine pins, 5 um away across the die margin, four engines on each long edge in engine order. ``clk`` and
 ``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre. The top's own
-scan chains (72 to 76) enter on the west edge, because its chains are stitched from one edge.
+core chains 0 and 1 (bits 72 and 73) enter and leave on the west edge, and its core chains 2 and 3 and its ring chain
+(bits 74 to 76) on the east edge. The core registers are shared between the two edges so that each chain takes
+those nearer its own edge and the four core chains have equal lengths.
 
 Each margin holds rows over the width of its slice, from the die edge to 1.08 um short of the slice, with end caps and
 taps. They carry one buffer for every engine port (``BUFx4_ASAP7_75t_L`` unless noted below), fixed next to its port
@@ -682,7 +684,8 @@ An engine port takes the place of the slice pin that it feeds or is fed from. Bi
 W bits wide in the slice is bit W x e + b of the die port, and a one-bit slice pin (``hull_valid``) gives bit e. The
 slice pin's x follows from the slice's place in the rules above and the pin's centre in the slice abstract. The slice
 pins lie on the die's M3 tracks, so the track rule puts every engine port exactly one track (0.036 um) east of its
-slice pin, as all 2,208 of them stand in run r26 (``hull_valid[0]`` at 91.485 over the slice pin at 91.449).
+slice pin, as all 2,208 of them stand in the release top, run r30 (``hull_valid[0]`` at 91.485 over the slice pin at
+91.449).
 
 Each of the top's own chains enters and leaves by one edge, and joins the spine group of that edge:
 
@@ -691,14 +694,15 @@ Bit     Chain                       Edge
 ======  ==========================  ======
 72      Top core chain 0            West
 73      Top core chain 1            West
-74      Top core chain 2            West
-75      Top core chain 3            West
-76      Top ring chain              West
+74      Top core chain 2            East
+75      Top core chain 3            East
+76      Top ring chain              East
 ======  ==========================  ======
 
 The assignment is one entry of the floorplan check's rule table (``TOP_SCAN_EDGES``), which builds both spine groups
-from it. A chain moved to the east edge follows ``ring_rst_n`` in the east spine group. The top's pin script places
-all five on the west edge, so it changes together with the table.
+from it. A chain on the east edge follows ``ring_rst_n`` in the east spine group. The top's pin script places bits
+74 to 76 on the east edge (``scan_east_bits`` in ``flow/settings_pcx_top.tcl``), so it changes together with the
+table.
 
 Power grid
 ----------
@@ -745,10 +749,12 @@ checks every hop in each mode.
 
 A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
 ``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than
-20 ps at SS or 10 ps at FF. The FF figure is about the hold margin that the thinnest engine input group kept in flat
-timing of r26 (``hull_valid`` +17.7 ps at FF, f15, less the 8 ps hold uncertainty), and the SS figure the setup
-margin of the crossbar inputs and hull inputs (8.9 and 15.7 ps, f15) with the derates' share of a 20 ps shift.
-Runs e7 to e9 kept within both (``runs/top_clock_trunk.rst``).
+20 ps at SS or 10 ps at FF. The limits were set from flat timing f15 of the earlier top r26, and are kept as set
+then: the FF figure is about the hold margin that the thinnest engine input group kept there (``hull_valid`` +17.7 ps
+at FF, less the 8 ps hold uncertainty), and the SS figure the setup margin of the crossbar inputs and hull inputs
+(8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In the release the spread is 3.7 ps at SS and 2.7 ps at
+FF (r30), and flat timing f19 leaves the hull inputs +19.7 ps of hold at FF, and the crossbar and hull inputs +100.2
+and +11.9 ps of setup at SS.
 
 The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
 the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
