@@ -467,7 +467,10 @@ typical-only fakeram7_64x256 models, so any figure that rests on them is an esti
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
 They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
-constraints as they are.
+constraints as they are. Against the release's sign-off the views are slightly optimistic at the engine ports: the
+fast view's hold constraints at the hull and credit inputs are 4.7 to 4.8 ps smaller, and the setup constraints and
+clock-to-output delays lie within 1.3 and 4.7 ps (run v5, ``runs/handoff.rst``). A parent that times the block from the
+fast view should therefore keep 5 ps more hold margin at those inputs.
 
 Not checked
 -----------

@@ -18,6 +18,16 @@ $(TOP)/pcx_top_%.lib: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_%.lib
 .PHONY: pcx_top-views
 pcx_top-views: $(TOP)/pcx_top.lef $(foreach corner,slow typical fast,$(TOP)/pcx_top_$(corner).lib)
 
+# the routed top's own timing of every engine port arc, with and without derates, to set beside its timing views
+view_compare_run = $(top_view_env) BLOCK_LIBS=$(SLICE)/pcx_slice_$(1).lib LIB_FILES="$(corner_libs_$(1)) $(SRAM_LIB)" \
+  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(TOP)/final.spef DERATES=$(2) OUT=$(TOP)/view_compare/$(1)_$(2).tsv \
+  $(PNR) -exit scripts/view_compare.tcl > $(TOP)/view_compare/$(1)_$(2).log 2>&1 || $(call log_tail,$(TOP)/view_compare/$(1)_$(2).log)
+
+.PHONY: view-compare
+view-compare: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_slow.lib $(SLICE)/pcx_slice_fast.lib scripts/view_compare.tcl
+	@mkdir -p $(TOP)/view_compare
+	$(foreach corner,slow fast,$(foreach derates,keep none,$(call view_compare_run,$(corner),$(derates)) && )) true
+
 # scan chains of each level, traced in its routed netlist, with the die edge of every scan port
 scan_chain_lefs = $(foreach lef,$(SC_LEF_FILES) $(SRAM_LEF),--lef $(lef))
 
