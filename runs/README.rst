@@ -96,3 +96,7 @@ Release 1.0 is commit 0ba8683: run c4 is ``make signoff`` in a fresh clone of it
 --release`` of the slice and the top in the same tree, v3 is ``make handoff RUN=rel1`` and m1 ``make model``
 (``release_1_0.rst``). c4 rebuilt the layouts of b28 and r30 with the same SHA-256, so the rows of b28 and r30 hold for
 it.
+
+Release 1.0.1 is commit 141391e: run c5 rebuilt both levels in a fresh clone of it with the final DEF and GDS of c4,
+and v4 is ``make handoff RUN=v4`` in the same tree (``release_1_0_1.rst``). Run v5 compares the top's Liberty with the
+routed top and with the release's sign-off timing at the engine ports (``handoff.rst``).
