@@ -254,12 +254,14 @@ not been analysed.
 =====  ========  ====================  =====================================================  ======
 Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
 =====  ========  ====================  =====================================================  ======
-Slice  1%        0.31%, 0.33%          24.9 mW, each SRAM taken as 2 mW                       b28
+Slice  1%        0.31%, 0.33%          24.9 mW, each SRAM 3.2 mW from its view and 2 mW more  b28
 Top    2%        0.89%, 1.26%          208.5 mW with the eight slices                         r30
 Sum    3%        1.20%, 1.59%
 =====  ========  ====================  =====================================================  ======
 
-The drops rest on the SRAM's assumed 2 mW and are estimates.
+The drops rest on the SRAM's assumed 2 mW and are estimates. Sign-off's power counts each SRAM at the power of its
+typical-only view (3.165 mW under the ``workload`` activity) and adds the assumed 2 mW, so the SRAMs take 20.7 mW of the
+slice's 24.9 mW (``runs/power_groups.rst``).
 
 Port drivers and loads
 ----------------------
