@@ -1,4 +1,4 @@
-backend_stages = cts route_global route_detail final
+backend_stages = cts route_global route_detail eco final
 pcx_slice_STAGES += $(backend_stages)
 
 # the SRAM has one view, so the fast corner reads it again under another library name
@@ -10,6 +10,7 @@ $(fast_macro_lib): $(SRAM_LIB)
 $(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
 $(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
 pcx_slice_cts_INPUTS += flow/scan_reorder.tcl
+pcx_slice_eco_INPUTS += scripts/eco_changes.py scripts/cell_kinds.py
 include tools/route.mk tools/simulation.mk
 
 # gds: the kit's cell layouts merged into the routed design, cells kept as instances

@@ -20,13 +20,6 @@ set drc_report [file rootname $::env(STAGE_OUTPUT)].drc.rpt
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $drc_report -verbose 1
 
-# repair on extracted wires
-# Hold that met on global routes can miss by a picosecond or two once the wires are extracted. A hook may repair
-# timing on extracted wires here and route the changes again.
-if {[info exists ::env(POST_ROUTE_TCL)]} {
-  source $::env(POST_ROUTE_TCL)
-}
-
 # antennas
 # ASAP7's technology file has no antenna rules, so this finds nothing unless the kit gains them.
 check_antennas -report_file [file rootname $::env(STAGE_OUTPUT)].antenna.rpt

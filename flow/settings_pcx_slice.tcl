@@ -60,3 +60,10 @@ set scan_band_height 1.08
 set scan_enable_fanout 48
 # the chains are reordered by clock leaf after the tree, which writes the chain list
 set scan_reorder_after_tree 1
+
+# closing repair on extracted wires
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_slew_margin 0
+set eco_keep_scan_enable 0
+set eco_rounds 3

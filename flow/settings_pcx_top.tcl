@@ -81,3 +81,15 @@ set scan_sync_first_stage {*stage1*}
 set scan_band_height 1.08
 set scan_enable_fanout 48
 set slice_scan_chains 9
+
+# closing repair on extracted wires
+# Sign-off read hold 4.4 ps below the router on a scan input of slice 7 (e22: +2.2 there, -2.2 in sign-off) and slew
+# 15% over it on a 255 um net driven by a BUFx5 (368 ps at SS against the 320 ps limit), so hold and slew keep a
+# margin. The top's port delays count, in flat timing, from the mean arrival over every register of both levels, about
+# 11 ps ahead of the top's own registers, so setup aims 30 ps over: without that scan_out[24] (slice 2's chain 6,
+# 380 um to the west edge) met here and missed by 12.8 ps flat.
+set eco_setup_margin 30
+set eco_hold_margin 6
+set eco_slew_margin 15
+set eco_keep_scan_enable 1
+set eco_rounds 3

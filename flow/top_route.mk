@@ -1,4 +1,4 @@
-top_backend_stages = cts route_global route_detail final
+top_backend_stages = cts route_global route_detail eco final
 pcx_top_STAGES += $(top_backend_stages)
 pcx_top_cts_SCRIPT = flow/cts_pcx_top.tcl
 pcx_top_route_global_SCRIPT = flow/route_global_pcx_top.tcl
@@ -11,10 +11,9 @@ $(foreach stage,$(top_backend_stages),$(eval pcx_top_$(stage)_INPUTS = $(top_sta
 $(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
 $(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private layout_hook = tools/top_route_stage.tcl))
 
-# repair on extracted wires after detailed routing
+# the slice's clock arrivals at global route, and the report of the closing repair
 pcx_top_route_global_INPUTS += $(SLICE)/clock_insertion.tcl
-pcx_top_route_detail_INPUTS += tools/top_post_route.tcl
-$(TOP)/route_detail.odb: private export POST_ROUTE_TCL = tools/top_post_route.tcl
+pcx_top_eco_INPUTS += scripts/eco_changes.py scripts/cell_kinds.py
 
 # gds: the kit's cells and the slice's own layout in its eight places
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(SLICE)/pcx_slice.lef flow/gds_merge_top.py
