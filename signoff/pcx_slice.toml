@@ -110,3 +110,8 @@ reason = "read data and status stay still in the core domain until the ring side
 scheme = "static"
 from = ["slice_id"]
 reason = "slice_id is tied to the slice's number at the top and never changes"
+
+[frozen]
+start = "build/pcx_slice/route_detail.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the eco stage repairs the routed slice by sizing and buffering alone, and a resized cell that no longer fits its place moves to the nearest free sites"

@@ -67,3 +67,8 @@ scheme = "qualified"
 from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
 to = ["u_ring_node.response_rdata", "u_ring_node.response_error"]
 reason = "read data and status stay still in the core domain until the ring side has seen the synchronized acknowledge toggle"
+
+[frozen]
+start = "build/pcx_top/route_detail.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the eco stage repairs the routed top by sizing and buffering alone, and a resized cell that no longer fits its place moves to the nearest free sites"
