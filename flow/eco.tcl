@@ -86,10 +86,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: misses [expr {[llength $misses] ? $misses : {none}}]"
   if {[llength $misses] == 0} break
 
+  # A setup slack between 0 and the aim gets one round, since a later round can lose what the first gained, and no
+  # round is taken back.
+  if {$round > 1 && $misses eq "setup" && [worst_slack -max] >= 0} {
+    puts "eco round $round: setup misses only its aim"
+    break
+  }
+
+  remove_fillers
   set round_cells [cell_places]
   set round_pins [net_pins]
 
-  remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -97,15 +104,33 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # legalize the changed cells alone
   set locked {}
+  set changed_cells 0
+  set kept_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $round_cells $name] || [lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $round_cells $name]} {
+      incr changed_cells
+      continue
+    }
+    incr kept_cells
+    if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr changed_cells
       continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  incr changed_cells [expr {[dict size $round_cells] - $kept_cells}]
+  if {$changed_cells == 0} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    global_route -end_incremental
+    puts "eco round $round: repair changed no cell"
+    break
   }
   detailed_placement
   foreach inst $locked {
@@ -118,7 +143,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $round_cells $name] || [string match FILLER_* $name]} continue
+    if {![dict exists $round_cells $name]} continue
     set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {$place ne [dict get $round_cells $name]} {
       dict set moved $name 1
