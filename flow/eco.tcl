@@ -154,7 +154,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set changed [expr {![dict exists $round_pins $name] || [dict get $round_pins $name] ne $pins}]
     foreach pin $pins {
       if {$changed} break
-      set changed [dict exists $moved [lindex [split $pin /] 0]]
+      set changed [dict exists $moved [string range $pin 0 [string last / $pin]-1]]
     }
     if {!$changed} continue
     set wire [[$block findNet $name] getWire]
