@@ -57,6 +57,9 @@ r28  top    a401dfa  sign-off       +17.9  0        +6.1   0         0 (0)    65
 r29  top    cbb5bfb  stopped        +35.9  0        +4.6   0         n/a      65%    ``top_clock_trunk.rst``
 b28  slice  3329c78  sign-off       +7.0   0        +7.0   0         0 (0)    57%    ``signoff_clean.rst``
 r30  top    3329c78  sign-off       +37.9  0        +4.7   0         0 (0)    65%    ``signoff_clean.rst``
+k2   slice  f862142  sign-off part  +7.0   0        +7.0   0         0        57%    ``eco_stage.rst``
+k3   top    f862142  final          +10.2  0        +8.6   0         0        65%    ``eco_stage.rst``
+k4   top    n/a      sign-off part  +31.8  0        +5.2   0         0        65%    ``eco_stage.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -73,6 +76,9 @@ the engine ports.
 
 Run f15 repeats the flat timing of r26 and b12 and writes the least margin of each slice port group against its
 budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timing.rst``).
+
+Runs k2 to k4 try the eco stage: k2 and k3 rebuilt the slice and the top with it, and k4 took r30's routed top
+through it in a scratch copy of the tree, against b28's slice views (``eco_stage.rst``).
 
 Run b20 ran on the working tree of 1edfbd5, and b22 rebuilt the same layout from that commit. Run b21 ran on a
 reorder variant that was not committed. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
