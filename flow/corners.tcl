@@ -39,3 +39,16 @@ proc report_slack {} {
   report_worst_slack -min
   report_tns -min
 }
+
+# hold repair, with the kit's delay cells freed for it alone and the options that the stage hook gives the router
+proc repair_hold {args} {
+  global hold_delay_cells
+  set options {}
+  if {[info exists ::hold_repair_options]} {
+    set options $::hold_repair_options
+  }
+  set delay_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args {*}$options
+  set_dont_use $delay_cells
+}

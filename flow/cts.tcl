@@ -97,7 +97,8 @@ foreach net $enable_nets {
   $net setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -max_buffer_percent 40
+# only ends that miss, since global route repairs hold again on better wires
+repair_hold -hold_margin 0 -max_buffer_percent 40
 foreach net $enable_nets {
   $net setDoNotTouch 0
 }

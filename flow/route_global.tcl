@@ -23,8 +23,9 @@ foreach net $enable_nets {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-# 3 ps of hold margin, since extraction took about 1 ps off the tightest reset input at FF
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+# Hold repair aims at 8 ps, since the slice keeps 7 ps and extraction takes about 1 ps off. It may not take setup
+# below 10 ps, because sign-off read the slice's setup 1.6 to 2.8 ps below the flow's final figure (b28, h3).
+repair_hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
 foreach net $enable_nets {

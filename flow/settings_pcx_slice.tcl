@@ -46,6 +46,11 @@ set pinned_inputs {tess_credit}
 set pinned_input_reach 1.5
 set pinned_input_limit 4
 
+# hold repair
+# The kit's delay cells are barred with the other xp cells, and hold repair alone may use them. One of them gives the
+# delay of a chain of two or three buffers.
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+
 # clock tree and port buffers
 set port_delay_cells {tess_credit HB4xp67_ASAP7_75t_R}
 set pinned_input_masters {SDFH* SDFHx1_ASAP7_75t_L AND2* AND2x2_ASAP7_75t_L}
