@@ -5,4 +5,7 @@
 # The technology LEF's metal density rules have no step in the router (DRT-9890), and the kit has no antenna rules
 # (ANT-9700). Density is left to the decks, and the antenna check stays in the flow for a kit that has rules.
 check_run -allow {STA-1122 STA-1556 DRT-9890 ANT-9700} $::env(STAGE_CHECKS)
+# Hold repair otherwise pads ends that already meet the margin, which took 883 buffers for 110 failing ends at
+# global route on b28.
+set ::hold_repair_options {-hold_missed_only}
 source $::env(STAGE_SCRIPT)
