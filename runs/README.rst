@@ -57,6 +57,14 @@ r28  top    a401dfa  sign-off       +17.9  0        +6.1   0         0 (0)    65
 r29  top    cbb5bfb  stopped        +35.9  0        +4.6   0         n/a      65%    ``top_clock_trunk.rst``
 b28  slice  3329c78  sign-off       +7.0   0        +7.0   0         0 (0)    57%    ``signoff_clean.rst``
 r30  top    3329c78  sign-off       +37.9  0        +4.7   0         0 (0)    65%    ``signoff_clean.rst``
+h1   slice  221196f  final          +0.3   0        +7.2   0         n/a      n/a    ``slice_repair.rst``
+h2   slice  221196f  final          +5.0   0        +7.3   0         n/a      n/a    ``slice_repair.rst``
+h3   slice  221196f  sign-off part  +11.0  0        +5.7   0         0        56%    ``slice_repair.rst``
+h4   slice  221196f  final          +12.1  0        -0.1   0         n/a      n/a    ``slice_repair.rst``
+h5   slice  221196f  final          -16.0  n/a      +7.1   0         n/a      n/a    ``slice_repair.rst``
+h6   slice  221196f  sign-off part  +10.9  0        +5.6   0         0        56%    ``slice_repair.rst``
+h7   slice  221196f  sign-off part  +10.4  0        +8.2   0         0        56%    ``slice_repair.rst``
+h8   slice  91cc577  sign-off part  +11.0  0        +8.1   0         0        56%    ``slice_repair.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -70,6 +78,10 @@ slices b9 to b11 and tops r13 to r19 between the commits listed, each on the wor
 Runs v1 (commit 7ba6fa8) and v2 (commit 64aafe8) are ``make handoff`` on slice b12 and top r26. They built no layout
 again, and their record (``handoff.rst``) compares the top's Liberty with the routed top and with sign-off's timing at
 the engine ports.
+
+Runs h1 to h8 change the slice's hold repair on the working tree of commit 221196f, and h8 is commit 91cc577
+(``slice_repair.rst``). Their "sign-off part" is sign-off's timing checks alone. Runs h1, h2, h4 and h5 give the flow's
+final figures, and their area was not read.
 
 Run f15 repeats the flat timing of r26 and b12 and writes the least margin of each slice port group against its
 budget, and run k1 measures the core clock arrival in ``ring`` mode (``flat_timing.rst``).
