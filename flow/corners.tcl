@@ -47,6 +47,10 @@ proc repair_hold {args} {
   if {[info exists ::hold_repair_options]} {
     set options $::hold_repair_options
   }
+  if {[llength $hold_delay_cells] == 0} {
+    repair_timing -hold {*}$args {*}$options
+    return
+  }
   set delay_cells [get_lib_cells $hold_delay_cells]
   unset_dont_use $delay_cells
   repair_timing -hold {*}$args {*}$options

@@ -5,6 +5,11 @@ load_stage_corners
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# Pins whose hold sign-off reads below the router here take more uncertainty for the repair alone. The final stage
+# reads the constraints again.
+foreach {pattern uncertainty} $eco_pin_hold_uncertainty {
+  set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
@@ -86,9 +91,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: misses [expr {[llength $misses] ? $misses : {none}}]"
   if {[llength $misses] == 0} break
 
-  # A setup slack between 0 and the aim gets one round, since a later round can lose what the first gained, and no
-  # round is taken back.
-  if {$round > 1 && $misses eq "setup" && [worst_slack -max] >= 0} {
+  # A setup slack between 0 and its aim gets no round of its own. No round is taken back, and on r30's routed top
+  # such a round raised the router's setup and cost 6.1 ps of sign-off's (k4).
+  if {$misses eq "setup" && [worst_slack -max] >= 0} {
     puts "eco round $round: setup misses only its aim"
     break
   }
@@ -100,7 +105,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
   # legalize the changed cells alone
   set locked {}

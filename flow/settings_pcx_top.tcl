@@ -82,6 +82,9 @@ set scan_band_height 1.08
 set scan_enable_fanout 48
 set slice_scan_chains 9
 
+# hold repair keeps to buffers at the top
+set hold_delay_cells {}
+
 # closing repair on extracted wires
 # Sign-off read hold 4.4 ps below the router on a scan input of slice 7 (e22: +2.2 there, -2.2 in sign-off) and slew
 # 15% over it on a 255 um net driven by a BUFx5 (368 ps at SS against the 320 ps limit), so hold and slew keep a
@@ -90,6 +93,8 @@ set slice_scan_chains 9
 # 380 um to the west edge) met here and missed by 12.8 ps flat.
 set eco_setup_margin 30
 set eco_hold_margin 6
+set eco_hold_setup_margin 0
+set eco_pin_hold_uncertainty {}
 set eco_slew_margin 15
 set eco_keep_scan_enable 1
 set eco_rounds 3
