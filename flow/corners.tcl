@@ -56,3 +56,24 @@ proc repair_hold {args} {
   repair_timing -hold {*}$args {*}$options
   set_dont_use $delay_cells
 }
+
+# The registers that take some inputs first get more hold uncertainty for repair alone, so that those inputs keep
+# hold margin for the level above. The final stage reads the constraints again.
+proc guard_input_hold {} {
+  global input_hold_guard
+  foreach {ports uncertainty} $input_hold_guard {
+    set clock_pins {}
+    foreach cell [get_fanout -from [get_ports $ports] -endpoints_only -flat -only_cells] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+          lappend clock_pins $pin
+        }
+      }
+    }
+    if {[llength $clock_pins] == 0} {
+      error "no register takes $ports first"
+    }
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+    puts "input hold guard: [llength $clock_pins] registers behind $ports at $uncertainty ps of hold uncertainty"
+  }
+}

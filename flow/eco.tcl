@@ -10,6 +10,7 @@ read_sdc $::env(SDC_FILE)
 foreach {pattern uncertainty} $eco_pin_hold_uncertainty {
   set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
 }
+guard_input_hold
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
@@ -129,11 +130,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   incr changed_cells [expr {[dict size $round_cells] - $kept_cells}]
   if {$changed_cells == 0} {
+    # a repair that changes no cell can still take the wires off the nets that it tried
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     filler_placement $fill_cells
     global_route -end_incremental
+    detailed_route -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -verbose 1
     puts "eco round $round: repair changed no cell"
     break
   }

@@ -25,6 +25,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 # Hold repair aims at 8 ps, since the slice keeps 7 ps and extraction takes about 1 ps off. It may not take setup
 # below 10 ps, because sign-off read the slice's setup 1.6 to 2.8 ps below the flow's final figure (b28, h3).
+guard_input_hold
 repair_hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental

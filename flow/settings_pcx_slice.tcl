@@ -50,6 +50,10 @@ set pinned_input_limit 4
 # The kit's delay cells are barred with the other xp cells, and hold repair alone may use them. One of them gives the
 # delay of a chain of two or three buffers.
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+# The top times its engine inputs' hold against this slice's view, with its own port buffer and no repair of its own
+# on those nets. Repaired to the slice's margin alone, the hull inputs left the top -4.6 ps at FF (i1), so their first
+# registers take 12 ps more hold uncertainty in repair, about the excess that b28 had there.
+set input_hold_guard {{hull_valid hull_data[*] hull_tag[*]} 20 tess_credit 14}
 
 # clock tree and port buffers
 set port_delay_cells {tess_credit HB4xp67_ASAP7_75t_R}

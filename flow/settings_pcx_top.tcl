@@ -84,6 +84,7 @@ set slice_scan_chains 9
 
 # hold repair keeps to buffers at the top
 set hold_delay_cells {}
+set input_hold_guard {}
 
 # closing repair on extracted wires
 # Sign-off read hold 4.4 ps below the router on a scan input of slice 7 (e22: +2.2 there, -2.2 in sign-off) and slew
