@@ -16,6 +16,7 @@ KINDS = [
     ("tie", "tie cells"),
     ("clock", "clock trunk and tree buffers"),
     ("port", "port buffers (die ports and slice pins)"),
+    ("repeater", "planned spine repeaters"),
     ("setup", "setup repair (buffers, rebuilt logic)"),
     ("slew", "slew, load and length repair"),
     ("hold", "hold repair"),
@@ -27,6 +28,7 @@ NAMED = [
     (r"(TAP_|PHY_EDGE_|MARGIN_TAP_)", "tap"),
     (r"(clkbuf_|clkload|clock_trunk_|clock_spine_|clock_tap_)", "clock"),
     (r"(port_buffer_|engine_buffer_|slice_output_buffer_)", "port"),
+    (r"spine_repeater_", "repeater"),
     (r"(rebuffer|remap|split|wire|gate_clone|clone)\d", "setup"),
     (r"(load_slew|max_length)\d", "slew"),
     (r"hold\d", "hold"),
@@ -122,6 +124,9 @@ def main():
     synthesis = sum(counts[kind] for kind in ("register", "gate", "logic", "tie"))
     repair = sum(counts[kind] for kind in ("setup", "slew", "hold"))
     print(f"{'repair against logic from synthesis':40s} {100.0 * repair / synthesis:7.1f}%")
+    if counts["repeater"]:
+        planned = repair + counts["repeater"]
+        print(f"{'repair and planned repeaters against it':40s} {100.0 * planned / synthesis:7.1f}%")
     return 0
 
 
