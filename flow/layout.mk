@@ -6,13 +6,15 @@ pcx_slice_pins_SCRIPT = flow/pins_pcx_slice.tcl
 pcx_slice_pdn_SCRIPT = flow/pdn_pcx_slice.tcl
 $(foreach stage,$(pcx_slice_STAGES),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice)))
 
-pcx_top_STAGES = floorplan macros pins taps port_buffers clock_trunk scan_swap pdn place_global scan_stitch place_detail
+pcx_top_STAGES = floorplan macros pins taps port_buffers clock_trunk scan_swap pdn spine_repeaters place_global scan_stitch \
+  place_detail
 pcx_top_macros_SCRIPT = flow/macros_pcx_top.tcl
 pcx_top_pins_SCRIPT = flow/pins_pcx_top.tcl
 pcx_top_taps_SCRIPT = flow/taps_pcx_top.tcl
 pcx_top_port_buffers_SCRIPT = flow/port_buffers_pcx_top.tcl
 pcx_top_clock_trunk_SCRIPT = flow/clock_trunk_pcx_top.tcl
 pcx_top_pdn_SCRIPT = flow/pdn_pcx_top.tcl
+pcx_top_spine_repeaters_SCRIPT = flow/spine_repeaters_pcx_top.tcl
 $(foreach stage,$(pcx_top_STAGES),$(eval pcx_top_$(stage)_INPUTS = $(call layout_settings,pcx_top)))
 pcx_top_floorplan_INPUTS += build/pcx_slice/pcx_slice.lef build/pcx_slice/pcx_slice_slow.lib
 pcx_top_PICTURE_LEFS = build/pcx_slice/pcx_slice.lef

@@ -61,6 +61,13 @@ set slice_output_budget_pins {/(xbar_out_|head_|egress_)}
 set slice_output_share_limit 145.0
 set slice_output_buffer BUFx4_ASAP7_75t_R
 
+# spine repeaters, from the slice pins of the spine wires toward the die centre
+set spine_wire_pins {^(xbar_out|xbar_in|head|pop|egress)_}
+set spine_repeater_master BUFx12f_ASAP7_75t_L
+set spine_repeater_distance 200.0
+set spine_repeater_min_length 120.0
+set spine_lane 8.0
+
 # power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
