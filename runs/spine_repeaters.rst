@@ -1,0 +1,222 @@
+Top spine wires: planned repeaters
+==================================
+
+The spine wires run from the slice pins on the spine edges of the slices to the crossbar stations and the
+sequencer at the die centre. Release 1.0's top (r30) left their buffering to repair, and repair is 71.7% of the
+logic from synthesis there (10,563 cells against 14,728). This record counts that repair by wire, derives a
+repeater plan from the kit's figures, and judges the plan, built by ``flow/spine_repeaters_pcx_top.tcl``, against
+r30. The slice is b28 throughout.
+
+Repair on the spine wires in r30
+--------------------------------
+
+``scripts/spine_repair.py`` reads a routed DEF and gives each repair cell (named as ``scripts/cell_kinds.py``
+names them) the wire that it serves. It follows the cell's input back and its output forward through buffers and
+inverters until it meets a slice pin, a die port, a register or other logic. A cell between a slice output and
+the top's logic counts for that output, and a cell ahead of a slice input counts for that input. The length of a
+wire is the Manhattan distance from the slice pin to the farthest cell at its other end. On r30's ``final.def``:
+
+.. code-block:: text
+
+   class       cells  setup   slew   hold  bits  per bit  near um  far um  max um
+   xbar_out     3328   2749    550     29  1056     3.15    187.2   246.7   416.5
+   xbar_in      1820   1272    548      0  1032     1.76    179.3   179.3   356.8
+   head          554    334    198     22   248     2.23    220.7   220.7   492.7
+   pop            76     59     17      0    40     1.90    136.4   136.4   470.0
+   egress         31     17     11      3    16     1.94    182.4   182.4   451.6
+   reset          24     19      5      0
+   scan          992    509    312    171
+   ring          950    635    231     84
+   other        2788   1917    387    484
+   total       10563
+   spine wires: 5809 repair cells on 2392 bits
+
+The spine wires take 5,809 of the 10,563 repair cells. Per bit, the end slices carry most of them: 4.4 to 4.8
+on the crossbar outputs of slices 0, 3, 4 and 7 (321 to 361 um), against 1.2 to 2.0 on slices 1, 2, 5 and 6
+(131 to 172 um). The crossbar inputs of slices 1 and 5, whose stations stand within 45 um of the pins, have none.
+"Other" is the sequencer's grant and ranking logic, the stations' select fan-out and the ring station, none of
+which is a spine wire.
+
+Counting the same on each stage's DEF shows where the cells come from. Timing-driven global placement already
+adds 8,462 repair cells, the placement repair brings the total to 10,892, and the clock tree and global routing
+stages change it by less than 1,000. The spine wires carry 6,858 cells after placement and 5,809 at the end.
+Both placement steps price every wire at the platform's mean wire values (``set_wire_rc -signal``, 32.3 ohm/um
+and 0.173 fF/um) and cut wires at 100 um (``max_wire_length``). A plan that only acts at global routing would
+therefore come too late.
+
+Plan
+----
+
+Wire figures are the kit's layer values that the flow loads from the platform's ``setRC.tcl`` for global-route
+estimates. Vias are counted as one stack from M1 to the layer at each end of a segment.
+
+=====  ===========  ============  ================
+Layer  ohm/um       fF/um         Stack from M1
+=====  ===========  ============  ================
+M4     20.3         0.189         51.6 ohm
+M5     19.3         0.172         63.4 ohm
+M6     11.9         0.176         75.2 ohm
+M7     12.5         0.147         83.4 ohm
+=====  ===========  ============  ================
+
+Buffer figures are read from the SS Liberty at 40 ps input slew, by a straight line through the delay and the
+output transition between 11.5 and 46.1 fF (mean of rise and fall). LVT is free in this design and RVT is slower.
+None of these cells is in ``DONT_USE_CELLS``.
+
+====================  ========  =======  ========  ==================
+Cell                  Rd ohm    Cin fF   t0 ps     Slew slope ohm
+====================  ========  =======  ========  ==================
+BUFx4_ASAP7_75t_L     1,152     0.53     37.6      2,428
+BUFx6f_ASAP7_75t_L    768       1.16     25.2      1,651
+BUFx8_ASAP7_75t_L     620       0.82     34.7      1,237
+BUFx12f_ASAP7_75t_L   422       2.26     24.6      874
+BUFx16f_ASAP7_75t_L   346       2.26     28.0      695
+BUFx12f_ASAP7_75t_R   521       2.18     32.3      1,057
+====================  ========  =======  ========  ==================
+
+A segment of length l driven by a repeater into the next one takes
+t = t0 + (Rd + Rv)(cl + Cin) + 0.38 rcl² + 0.69 rlCin + Rv Cin, with Rv the via stack. The optimum distance is
+sqrt((t0 + (Rd + 2Rv) Cin) / 0.38rc). The slew at the far end, s0 + Sslope (cl + Cin) + 0.9 rcl² + 2.2 rlCin,
+must stay below 256 ps, the 320 ps limit less the 20% that the repair at global routing keeps in hand.
+
+=====  ====================  ============  =========  ==================
+Layer  Cell                  Optimum um    ps/mm      Longest for slew
+=====  ====================  ============  =========  ==================
+M4     BUFx6f_ASAP7_75t_L    134           563        220 um
+M4     BUFx12f_ASAP7_75t_L   133           509        231 um
+M5     BUFx12f_ASAP7_75t_L   143           474        249 um
+M6     BUFx4_ASAP7_75t_L     220           569        262 um
+M6     BUFx6f_ASAP7_75t_L    182           447        288 um
+M6     BUFx8_ASAP7_75t_L     211           464        302 um
+M6     BUFx12f_ASAP7_75t_L   181           393        310 um
+M6     BUFx16f_ASAP7_75t_L   191           397        316 um
+M7     BUFx12f_ASAP7_75t_L   192           363        332 um
+=====  ====================  ============  =========  ==================
+
+Over the slices only M7 is open, and the top's M5, M6 and M7 straps take part of those layers in the spine. The
+spine's horizontal runs therefore lie on M4 and M6, with short vertical hops on M5 or M7 between the slice edge
+and the run. The plan takes ``BUFx12f_ASAP7_75t_L``, the fastest cell for its size, at 200 um. That is within 10%
+of the optimum on M6 (181 um, 393 ps/mm) and still meets the slew limit if the router puts the run on M4 (231 um).
+BUFx16f gains nothing over it.
+
+The timing budgets do not set the count. The top's share at SS, less 5% derate, leaves 403 ps for a crossbar
+output wire (712 ps less 255 ps of station logic and 20 ps of setup), 511 ps for a crossbar input or pop wire
+(600 ps less 60 ps of clock to output) and 658 ps for a head or egress wire. The longest wire of each class,
+368 um from an end slice's crossbar pins to the die centre, takes 172 ps on M6 with one repeater at the pin, well
+inside its budget, but its slew reaches 342 ps. With two repeaters it takes 145 ps on M6 (196 ps on M4) at
+127 ps of slew (201 ps on M4). The slew limit alone sets the count.
+
+Each spine wire longer than 120 um to the die centre (the Manhattan distance from the slice pin to the middle of
+the spine at x = 429 um) gets ceil(length / 200 um) repeaters, the first at the pin and the rest along the path.
+Shorter wires are left to repair, since a 120 um wire meets the slew limit from any driver that repair would
+choose.
+
+==========  ========  =============  ====================
+Class       Planned   r30 repair     r30 against plan
+==========  ========  =============  ====================
+xbar_out    1,320     3,328          2.52
+xbar_in     1,290     1,820          1.41
+head        358       554            1.55
+pop         50        76             1.52
+egress      20        31             1.55
+Total       3,038     5,809          1.91
+==========  ========  =============  ====================
+
+r30's repair on these wires is 91% above the plan, far outside 10%, so the plan was built.
+
+Flow change
+-----------
+
+``flow/spine_repeaters_pcx_top.tcl`` runs as a stage of its own between the power grid and global placement. It
+finds each spine pin of each slice by query, measures its distance to the die centre, and inserts the chain:
+an output's chain takes over the loads of its net in turn, an input's chain grows from the pin toward the driver.
+Each repeater is placed on the free site nearest its planned point (into the spine by 8 um, along the spine to
+the centre column, then to the middle line), fixed there, and kept from repair together with the nets of its
+chain, so that neither placement step prices these wires at the mean wire values. The settings stand in
+``flow/settings_pcx_top.tcl``. ``scripts/cell_kinds.py`` counts the repeaters as a kind of their own, apart from
+repair.
+
+Runs
+----
+
+Run s1 (plan as above, nets held through global routing)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage placed 3,038 repeaters on 1,842 wires. Placement repair then found 1,110 long wires and 389 slew misses,
+against 2,937 and 745 in r30, and inserted 1,495 buffers against 3,633.
+
+.. code-block:: text
+
+   spine repeaters: 3038 on 1842 wires, BUFx12f_ASAP7_75t_L every 200.0 um
+   [INFO RSZ-0037] Found 1110 long wires.
+   [INFO RSZ-0038] Inserted 1495 buffers in 1343 nets.
+   slice outputs buffered: 15
+   worst slack max -4.77
+   worst slack min 6.51
+
+At global routing, against r30 at the same stage:
+
+=====================================  ==========  ==========
+Figure                                 r30         s1
+=====================================  ==========  ==========
+Setup repair                           7,511       3,627
+Slew, load and length repair           2,259       1,144
+Hold repair                            793         715
+Repair on spine wires                  5,809       825
+Planned repeaters                      0           3,038
+Slice outputs buffered at the pin      122         15
+Placed cells without fill and taps     27,988      26,211
+Repair against logic from synthesis    71.7%       36.3%
+Repair and repeaters against it        71.7%       56.5%
+WNS at SS, ps                          +21.9       -4.8
+TNS at SS, ps                          0           -17.6
+Worst hold, ps                         +5.6        +6.5
+Overflow after the last pass           0           0
+Die above 100% of routing capacity     1.0%        2.3%
+Wire length                            985,209 um  1,016,767 um
+=====================================  ==========  ==========
+
+The five failing endpoints are the ``tess_credit`` inputs of slices 0, 1, 3, 4 and 5, which start at die ports and
+pass only an engine port buffer. None is a spine wire. The clock balance at global routing gave the spine tree a
+stage of its own and ended with the slices lagging the spine by -5.7 ps at FF and -4.1 ps at SS, against -5.1 and
++18.6 ps in r30. The credit inputs want the slices late at SS, and with the lag 23 ps smaller they miss by up to
+4.8 ps. The spine wires themselves meet setup, and their repair fell from 5,809 to 825 cells.
+
+Repair without the repeaters is 36.3% of the logic, below the target of half. Counted as repair, the repeaters
+bring it to 56.5%, which is above half.
+
+Global routing had no overflow and setup missed only on the credit inputs, by 4.8 ps, so s1 went on to the final
+stage. Detailed routing ended with no violation and no antenna fault, the repair after it added no cell, and the
+credit inputs met once the routed wires were extracted.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   u_slice0/tess_credit (pcx_slice)     1180.77 1166.37   14.39 (MET)
+   worst slack max 14.39
+   worst slack min 6.37
+
+==========================  ==========  ==========
+Final stage log             r30         s1
+==========================  ==========  ==========
+WNS at SS, ps               +24.3       +14.4
+TNS at SS, ps               0           0
+Worst hold, ps              +6.0        +6.4
+Router DRC count            0           0
+Worst setup endpoint        tess_data   tess_credit
+==========================  ==========  ==========
+
+The 10 ps lost against r30 is the credit inputs' share of the clock balance, not the spine. Sign-off gave r30
++37.9 ps, so the stage log reads about 14 ps low on this design.
+
+Not checked
+-----------
+
+The layer of each run was left to the router. The project's own commands give no per-net layer range, so the plan
+holds for M4 and M6 alike. Flat timing, the port budgets, sign-off's timing and the other sign-off checks were not
+run on s1, so its figures are the stage logs' only. The clock balance's target was not changed for the credit
+inputs. A run that releases the chain nets to repair at global routing, with the routed layers known, was not
+made. The
+hold-time effect of the faster repeaters at FF was read only from the stage's own report. The run names s1 and
+on repeat those of the early slice placement runs in ``runs/README.rst`` and need other names before this record
+lands.
