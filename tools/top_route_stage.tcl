@@ -7,5 +7,10 @@
 # the slices is built by script and kept from the tree builder, which names each of its nets (CTS-9354). The
 # crosstalk buffers stay off, as layout_stage.tcl gives the reason.
 set ::design_settings {set_signoff_parts -noise_cures 0}
+
+# Global routing balances the clock trees by their estimated arrivals. On the layer values alone the spine's tree read
+# 56 ps later at FF than extraction then gave, and the slices' clk pins 38 ps later (s5), so that stage estimates from
+# the kit's extraction rules.
+set ::route_estimates "set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 check_run -allow {STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3793 RSZ-9702 CTS-9354} $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
