@@ -723,11 +723,12 @@ spine's middle line under each pair of facing slices. Every pin is reached throu
 mux output, and the tree builder grows their tree from there. Once both are globally routed, the top measures the
 slices' mean register arrival (their clk pins plus the slice's own mean, written by the routed slice's build) against
 the spine registers' mean at FF, and adds ``BUFx16f_ASAP7_75t_L`` stages ahead of the trunk's root or of the spine
-tree's root until the slices' lag is within 6 ps of its target, -5 ps at FF, since the engine ports' die delays count
-from the spine's mean and the slices' budgets from their own. The rest is trimmed by the root buffer's drive (one of
+tree's root until the slices' lag is within 6 ps of its target, +6 ps at FF, since the engine ports' die delays count
+from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for this from the
+kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction. The rest is trimmed by the root buffer's drive (one of
 ``BUFx16f``, ``BUFx12f``, ``BUFx10`` and ``BUFx8``, whichever leaves the lag nearest the target). The target lies
-between the engine inputs' hold at FF, which wants the slices early, and the credit inputs' setup at SS, which wants
-them late (``runs/top_clock_trunk.rst``). The tree builder's own latency for the spine moved by 28 ps between
+between the engine inputs' hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit
+inputs' setup at SS, which want them late (``runs/top_clock_trunk.rst``, ``runs/spine_repeaters.rst``). The tree builder's own latency for the spine moved by 28 ps between
 builds, so the balance is measured, not set. The ring tree is the tree builder's, from the ``ring_clk`` port on the east edge to the top
 station, each slice's ``ring_clk`` pin and the ring input of the mux.
 

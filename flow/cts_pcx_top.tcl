@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_nets.tcl]
 
 load_stage_corners
+set_signal_wire_estimate
 
 # port buffers
 # The engine ports have theirs from the margin rows. These are kept from repair, which once took the buffer of

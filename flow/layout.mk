@@ -15,8 +15,12 @@ pcx_top_port_buffers_SCRIPT = flow/port_buffers_pcx_top.tcl
 pcx_top_clock_trunk_SCRIPT = flow/clock_trunk_pcx_top.tcl
 pcx_top_pdn_SCRIPT = flow/pdn_pcx_top.tcl
 pcx_top_spine_repeaters_SCRIPT = flow/spine_repeaters_pcx_top.tcl
+pcx_top_place_global_SCRIPT = flow/place_global_pcx_top.tcl
+pcx_top_place_detail_SCRIPT = flow/place_detail_pcx_top.tcl
 $(foreach stage,$(pcx_top_STAGES),$(eval pcx_top_$(stage)_INPUTS = $(call layout_settings,pcx_top)))
 pcx_top_floorplan_INPUTS += build/pcx_slice/pcx_slice.lef build/pcx_slice/pcx_slice_slow.lib
+pcx_top_place_global_INPUTS += flow/top_nets.tcl
+pcx_top_place_detail_INPUTS += flow/top_nets.tcl
 pcx_top_PICTURE_LEFS = build/pcx_slice/pcx_slice.lef
 
 # a placement seed other than the default one rebuilds from global placement on

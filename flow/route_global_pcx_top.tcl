@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_nets.tcl]
 
 load_stage_corners
+route_estimates
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -45,13 +45,14 @@ set engine_hold_buffers {hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
 set clock_trunk_delay_stages 1
-# The slices' registers should lag the spine's by -5 ps at FF. The engine inputs' hold at FF wants the slices early,
-# and the credit inputs' setup at SS and the engine outputs' hold want them late. In sign-off, a lag of +3.2 ps at FF
-# (+9.2 ps at SS, r27) left the hull inputs' hold +1.6 ps and the credit inputs' setup +25.2 ps, and a lag of -8.0 ps
-# at FF (-9.1 ps at SS, e19) left the credit inputs +3.6 ps; the two meet near -5 ps at FF. The root's trim masters
-# are the trunk master and weaker ones no wider than it.
+# The slices' registers should lag the spine's by +6 ps at FF, as global routing estimates the trees from the kit's
+# extraction rules. The engine inputs' hold at FF wants the slices early, and the engine outputs' hold and the credit
+# inputs' setup at SS want them late. Release 1.0 (r30) balanced to -5 ps on plain layer values and came out of
+# extraction at +4.8 ps at FF and +29.4 ps at SS. With the spine repeaters the plain values read the spine's tree
+# 56 ps later than extraction and the slices' clk pins 38 ps later (s5). On the rules, s9 read +4.2 ps and extraction
+# gave -0.8 ps. The root's trim masters are the trunk master and weaker ones no wider than it.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag -5.0
+set slice_clock_lag 6.0
 set clock_balance_tolerance 3.0
 set clock_balance_stages 3
 set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -74,8 +75,14 @@ set strap_pitch 5.4
 set upper_strap_pitch 25.0
 
 # placement
+# Placement prices signal wires as M4 in place of the platform's mean (32.3 ohm/um, 0.173 fF/um). On s1, the long top
+# wires that repair had cut came out of extraction at 18.9 to 20.1 ohm/um and 0.158 to 0.173 fF/um of their
+# placement length, against M4's 20.3 ohm/um and 0.189 fF/um.
 set place_density 0.60
-set max_wire_length 100
+set signal_wire_layer M4
+# The longest wire that a BUFx12f_ASAP7_75t_L drives on M4 within 256 ps of slew, the limit less the 20% that repair
+# keeps in hand at global routing. Shorter cuts add buffers that no limit asks for, most on the scan and ring wires.
+set max_wire_length 230
 set pinned_inputs {}
 
 # scan
