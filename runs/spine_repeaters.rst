@@ -209,14 +209,139 @@ Worst setup endpoint        tess_data   tess_credit
 The 10 ps lost against r30 is the credit inputs' share of the clock balance, not the spine. Sign-off gave r30
 +37.9 ps, so the stage log reads about 14 ps low on this design.
 
+Round 2: repair at its causes
+-----------------------------
+
+Each change set below was judged at global routing on top of the one before it, unless the run is marked as
+withdrawn. The repair counts are those of ``scripts/cell_kinds.py`` on the DEF of global routing. Percentages are of
+the 14,728 cells of logic from synthesis, without and with the 3,038 planned repeaters.
+
+Wire estimate during placement (s2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both placement steps and the clock tree stage's repair priced signal wires at the platform's mean of 32.3 ohm/um and
+0.173 fF/um. Placement-time parasitics of s1 were compared with its global-route estimate and its extraction, per
+um of each net's placement length:
+
+=================================  ==========  ==========  ==========
+Nets of 100 um or more on s1       Placement   Global      Extracted
+                                               route
+=================================  ==========  ==========  ==========
+Repeater chains (2,105), ohm/um    32.8        31.7        25.3
+Repeater chains, fF/um             0.173       0.255       0.237
+Other nets (356), ohm/um           32.7        26.1        19.7
+Other nets, fF/um                  0.175       0.188       0.169
+=================================  ==========  ==========  ==========
+
+The nets that placement repairs came out of extraction near M4's values (20.3 ohm/um, 0.189 fF/um), so the top's
+placement stages and its clock tree stage now price signal wires as M4 (``signal_wire_layer`` in
+``flow/settings_pcx_top.tcl``, applied by top placement scripts of their own, since the shared ones also build the
+slice). The repeater chains are not priced this way, being held, and read more capacitance when routed because the
+spine is crowded.
+
+Length limit (s3)
+~~~~~~~~~~~~~~~~~
+
+Placement repair cut wires at 100 um, well under the length below which the router itself warns that cuts add
+delay (213 um on the M4 estimate). The limit is now 230 um, the longest M4 wire that a
+``BUFx12f_ASAP7_75t_L`` drives within 256 ps of slew. Placement repair then found 63 long wires instead of 1,259.
+
+Clock balance (s5 to s9)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+s3 met setup at global routing but left the slices' ``tess_data`` outputs 1.1 ps of hold at FF, with the slices
+lagging the spine by -6.6 ps. Moving the target to -2 ps (s5) cleared that at global routing, but the routed layout
+missed hold on the hull inputs of slice 2 by 4.6 ps:
+
+.. code-block:: text
+
+   clock balance: slices' registers lag the spine's by -1.7 ps at FF and +32.5 ps at SS
+   u_slice2/hull_tag[13] (pcx_slice)   -4.64 slack (VIOLATED)
+
+Read from the extracted layout, the slices lagged by +16.9 ps at FF and +51 ps at SS. The plain layer values of
+global routing put the spine's tree 56 ps later at FF than extraction did and the slices' clk pins 38 ps later, so
+the lag shifted by 19 ps between the two, against 10 ps in r30. s6 gave the clock tree stage the platform's mean
+again, to see whether the M4 estimate had shaped the tree. The tree kept its size (145 buffers against 144), the shift
+stayed at 20 ps, and that stage's repair added 1,013 buffers instead of 239, so s6 was withdrawn. s8 kept the plain
+values and aimed 19 ps early (-14.5 ps), which worked but bought 1,123 hold cells at global routing on paths that
+extraction then found safe.
+
+s9 has global routing estimate from the kit's extraction rules, which the stage hook in ``tools/`` sets, and aims at
++6 ps at FF, near r30's extracted lag of +4.8 ps. The balance took one trunk stage
+and read +4.2 ps at FF, and extraction gave -0.8 ps, a shift of 5 ps. The slack right after routing moved from
+-72.9 to +6.8 ps (setup) and from -25.7 to +2.1 ps (hold), so that repair at global routing added 45 buffers and 135
+hold cells in place of several hundred. An earlier attempt (s7) set the rules ahead of the flow's own
+``set_wire_rc -clock`` line, which ends them. Its estimates stayed as before, three trunk stages went in, and the
+routed layout missed setup by 19.8 ps and hold by 21.7 ps.
+
+Placement repair kept (s4, withdrawn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven global placement inserts about 2,800 of the cells counted as setup repair (713 of them on ring wires,
+in chains of up to three ``BUFx2`` and ``BUFx3`` cells). s4 had the placer keep none of its repairs. Placement repair
+and global routing then did the work on worse placements, with 5,857 repair cells and hold at -10.0 ps, so the
+placer keeps its repairs.
+
+Repeater chains released at global routing (s10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Post-route repair on s9 left 684 pins over the 320 ps slew limit at SS, 540 of them repeater inputs, up to
+580 ps (s1 had 705 and r30 none). The chains are held from every repair. The worst chain segments are about 235 um
+routed, some 100 um of it on M2, where the plan assumed M6 or M4. s10 releases the chain nets at global routing.
+Design repair then inserted 1,127 buffers on them, and no pin was over its limit after post-route repair. However,
+flat timing failed one slice input on its budget:
+
+.. code-block:: text
+
+   u_slice3/xbar_in_data[8]       input  max share 627.1 limit 600.0 over by 27.1
+   FLAT FAIL func slow: 1 pins over their budget
+
+s10 was withdrawn. The chains need a spacing for the layers that the router really gives them, not a later repair.
+
+Figures
+~~~~~~~
+
+====================================  ========  ========  ========  ========  ========  ========
+Figure                                s1        s2        s3        s5        s8        s9
+====================================  ========  ========  ========  ========  ========  ========
+Setup repair                          3,627     2,694     3,020     3,332     3,319     3,020
+Slew, load and length repair          1,144     1,496     812       794       793       785
+Hold repair                           715       1,133     624       512       1,123     349
+Repair against logic                  36.3%     35.1%     29.5%     30.7%     34.7%     27.5%
+Repair and repeaters against logic    56.5%     55.2%     49.7%     50.9%     54.8%     47.7%
+Placed cells without fill and taps    26,211    26,029    25,156    25,335    25,924    24,845
+Lag at global routing, FF, ps         -5.7      -6.0      -6.6      -1.7      -13.4     +4.2
+Lag at global routing, SS, ps         -4.1      +6.6      +20.3     +32.5     +13.7     +21.6
+Global routing WNS, ps                -4.8      +5.9      +14.6     +11.1     +7.8      +27.1
+Global routing hold, ps               +6.5      +3.3      +1.1      +5.8      -5.1      +6.8
+Final stage WNS, ps                   +14.4                         +1.8      +22.5     +24.1
+Final stage hold, ps                  +6.4                          -4.6      +7.9      +6.2
+Extracted lag, FF, ps                                               +16.9     +4.6      -0.8
+Extracted lag, SS, ps                                               +51.0     +32.7     +15.9
+Flat func setup at SS, ps                                                     +18.1     +18.0
+Flat func hold at FF, ps                                                      +7.8      +5.4
+Port budgets                                                                  PASS      PASS
+====================================  ========  ========  ========  ========  ========  ========
+
+Release 1.0 (r30) had 10,563 repair cells (71.7%), 27,988 placed cells, +24.3 ps and +6.0 ps at the final stage,
+flat timing at +22.1 ps and +6.0 ps. s4 ended global routing at +0.4 ps and -10.0 ps with 38.7% (58.8%), and s10
+at the final stage at +23.5 ps and +6.2 ps with 36.1% (56.2%).
+
+s9 is the best configuration, with repair at 27.5% of the logic (47.7% with the repeaters), both below half. It
+misses two of the release's margins in flat timing. The credit inputs of slices 0 and 4 read +18.0 ps against
++22.1 ps. Flat timing counts these ports from the mean over both levels' registers, and the same path read +18.1 ps
+on s8 with a lag 17 ps larger at SS, so it turns on where slices 0 and 4 sit among all the registers, not on the
+balance target. Flat hold at FF is +5.4 ps against +6.0 ps, on a scan input of the ring station
+(``u_ring_node.reg_wdata[15]``), which post-route repair leaves at its 6 ps margin by its own reading.
+
 Not checked
 -----------
 
-The layer of each run was left to the router. The project's own commands give no per-net layer range, so the plan
-holds for M4 and M6 alike. Flat timing, the port budgets, sign-off's timing and the other sign-off checks were not
-run on s1, so its figures are the stage logs' only. The clock balance's target was not changed for the credit
-inputs. A run that releases the chain nets to repair at global routing, with the routed layers known, was not
-made. The
-hold-time effect of the faster repeaters at FF was read only from the stage's own report. The run names s1 and
-on repeat those of the early slice placement runs in ``runs/README.rst`` and need other names before this record
-lands.
+Sign-off's timing was not run on any round 2 layout, since none keeps every margin of the release. Sign-off's
+electrical check was not run either, and s9 would fail it on the 684 repeater inputs over the slew limit, as s1
+would on its 705. Flat timing, the clock report, the floorplan checks and the cell count were run on s8, s9 and s10, and
+the clock report and the floorplan checks passed on all three. Each change was judged on one
+placement seed. The extraction rules at global routing were compared with extraction only through the clock
+balance and the stage's slack. The spine repeaters' spacing was not derived again for M2, which takes about 40% of
+the worst chain segments. The run names s1 and on repeat those of the early slice placement runs in
+``runs/README.rst`` and need other names before this record lands.
