@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 
 # the free site nearest a wanted place, searched row by row outward from the wanted one
 proc take_place {x y} {
-  global rows taken width
+  global rows taken width dbu
   set search [lsort -real -index 0 [lmap row $rows {
     list [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $y)}] $row
   }]]
