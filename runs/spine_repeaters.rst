@@ -298,6 +298,15 @@ flat timing failed one slice input on its budget:
 
 s10 was withdrawn. The chains need a spacing for the layers that the router really gives them, not a later repair.
 
+Denser repeater chains (s11, failed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the worst routed segment (235 um for 200 um planned, 103 um of it on M2, 77 um on M4 and 22 um on M6) the
+slew formula above reaches 256 ps at about 160 um routed, or 135 um planned, close to the M4 optimum of 133 um. s11
+set ``spine_repeater_distance`` to 135 um. The repeater stage stopped before global placement, because the spine had
+no free site within its search window for one of the about 4,400 repeaters. The error message itself then failed on a
+missing variable, which is mended. The spacing stays at 200 um.
+
 Figures
 ~~~~~~~
 
@@ -338,10 +347,10 @@ Not checked
 -----------
 
 Sign-off's timing was not run on any round 2 layout, since none keeps every margin of the release. Sign-off's
-electrical check was not run either, and s9 would fail it on the 684 repeater inputs over the slew limit, as s1
-would on its 705. Flat timing, the clock report, the floorplan checks and the cell count were run on s8, s9 and s10, and
-the clock report and the floorplan checks passed on all three. Each change was judged on one
-placement seed. The extraction rules at global routing were compared with extraction only through the clock
-balance and the stage's slack. The spine repeaters' spacing was not derived again for M2, which takes about 40% of
-the worst chain segments. The run names s1 and on repeat those of the early slice placement runs in
+electrical check was not run either, and s9 would fail it on the 684 pins over the slew limit (540 of them repeater
+inputs), as s1 would on its 705. Flat timing, the clock report, the floorplan checks and the cell count were run on
+s8, s9 and s10, and the clock report and the floorplan checks passed on all three. Each change was judged on one
+placement seed. The extraction rules at global routing were compared with extraction only through the clock balance
+and the stage's slack. The spacing that M2 asks for did not fit the spine (s11), and a wider search for free sites or
+chains kept off M2 was not tried. The run names s1 and on repeat those of the early slice placement runs in
 ``runs/README.rst`` and need other names before this record lands.
