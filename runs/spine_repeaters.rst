@@ -307,6 +307,14 @@ set ``spine_repeater_distance`` to 135 um. The repeater stage stopped before glo
 no free site within its search window for one of the about 4,400 repeaters. The error message itself then failed on a
 missing variable, which is mended. The spacing stays at 200 um.
 
+Post-route hold margin (s12, withdrawn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+s12 raised the hold margin of post-route repair from 6 to 7 ps, to lift s9's flat hold of +5.4 ps. The stage then
+read +7.1 ps with 3 more hold cells, but flat timing still read +5.37 ps on the same path, which starts at the die
+port ``scan_in[75]`` and ends on ``u_ring_node.reg_wdata[15]``. Flat timing counts that port from the mean over both
+levels' registers, and the stage from the top's own, so a margin in the stage does not reach it. s12 was withdrawn.
+
 Figures
 ~~~~~~~
 
@@ -340,8 +348,8 @@ s9 is the best configuration, with repair at 27.5% of the logic (47.7% with the 
 misses two of the release's margins in flat timing. The credit inputs of slices 0 and 4 read +18.0 ps against
 +22.1 ps. Flat timing counts these ports from the mean over both levels' registers, and the same path read +18.1 ps
 on s8 with a lag 17 ps larger at SS, so it turns on where slices 0 and 4 sit among all the registers, not on the
-balance target. Flat hold at FF is +5.4 ps against +6.0 ps, on a scan input of the ring station
-(``u_ring_node.reg_wdata[15]``), which post-route repair leaves at its 6 ps margin by its own reading.
+balance target. Flat hold at FF is +5.4 ps against +6.0 ps, from the die port ``scan_in[75]`` to a scan input of the ring station
+(``u_ring_node.reg_wdata[15]``), which flat timing counts from another reference than the stage does (s12).
 
 Not checked
 -----------
