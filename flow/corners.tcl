@@ -77,3 +77,33 @@ proc guard_input_hold {} {
     puts "input hold guard: [llength $clock_pins] registers behind $ports at $uncertainty ps of hold uncertainty"
   }
 }
+
+# the planned spine repeaters and the nets that they drive or that reach them
+proc spine_chain_objects {} {
+  set objects {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spine_repeater_* [$inst getName]]} continue
+    lappend objects $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend objects $net
+      }
+    }
+  }
+  return [lsort -unique $objects]
+}
+
+# Design repair may size the spine repeaters and buffer their nets, because the router can take part of a chain's
+# segment down to M2, where 200 um is over the slew limit (s9: 684 pins up to 580 ps). Timing repair keeps off them.
+proc repair_spine_slew {args} {
+  set objects [spine_chain_objects]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  repair_design {*}$args
+  foreach object [spine_chain_objects] {
+    $object setDoNotTouch 1
+  }
+  puts "spine chains: [llength $objects] repeaters and nets open to design repair"
+}

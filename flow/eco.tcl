@@ -104,7 +104,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set round_pins [net_pins]
 
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
+  repair_spine_slew -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 

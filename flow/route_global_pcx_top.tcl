@@ -27,6 +27,14 @@ foreach name [concat {*}$slice_rows] {
 # global route
 # Without -allow_congestion the route stops on any overflow that it can't remove.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The spine repeaters stand 200 um apart, which M2 can't carry within the slew limit, and the router had put 17% of
+# their chains' wire on M2 there (i8), so M2 keeps little of its room in the spine.
+set south_top [expr {[[[$block findInst [lindex $slice_rows 1 0]] getBBox] yMax] / double($dbu)}]
+set north_bottom [expr {[[[$block findInst [lindex $slice_rows 0 0]] getBBox] yMin] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set_global_routing_region_adjustment [list 0 $south_top $die_width $north_bottom] -layer M2 \
+  -adjustment $spine_m2_adjustment
 global_route -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -161,7 +169,7 @@ report_balance
 # Timing repair then keeps the tree, which the constraints hold at 0.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+repair_spine_slew -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set kept_nets [scan_enable_nets]
 hold_nets $kept_nets

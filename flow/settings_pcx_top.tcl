@@ -68,6 +68,7 @@ set spine_repeater_master BUFx12f_ASAP7_75t_L
 set spine_repeater_distance 200.0
 set spine_repeater_min_length 120.0
 set spine_lane 8.0
+set spine_m2_adjustment 0.8
 
 # power grid
 set supply_pin_layer M9
