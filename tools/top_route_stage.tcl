@@ -9,7 +9,7 @@
 set ::design_settings {set_signoff_parts -noise_cures 0}
 
 # Global routing balances the clock trees by their estimated arrivals. On the layer values alone the spine's tree read
-# 56 ps later at FF than extraction then gave, and the slices' clk pins 38 ps later (s5), so that stage estimates from
+# 56 ps later at FF than extraction then gave, and the slices' clk pins 38 ps later (w5), so that stage estimates from
 # the kit's extraction rules.
 set ::route_estimates "set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
 check_run -allow {STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3793 RSZ-9702 CTS-9354} $::env(STAGE_CHECKS)
