@@ -95,7 +95,7 @@ proc spine_chain_objects {} {
 }
 
 # Design repair may size the spine repeaters and buffer their nets, because the router can take part of a chain's
-# segment down to M2, where 200 um is over the slew limit (s9: 684 pins up to 580 ps). Timing repair keeps off them.
+# segment down to M2, where 200 um is over the slew limit (w9: 684 pins up to 580 ps). Timing repair keeps off them.
 proc repair_spine_slew {args} {
   set objects [spine_chain_objects]
   foreach object $objects {

@@ -49,7 +49,7 @@ set clock_trunk_delay_stages 1
 # extraction rules. The engine inputs' hold at FF wants the slices early, and the engine outputs' hold and the credit
 # inputs' setup at SS want them late. Release 1.0 (r30) balanced to -5 ps on plain layer values and came out of
 # extraction at +4.8 ps at FF and +29.4 ps at SS. With the spine repeaters the plain values read the spine's tree
-# 56 ps later than extraction and the slices' clk pins 38 ps later (s5). On the rules, s9 read +4.2 ps and extraction
+# 56 ps later than extraction and the slices' clk pins 38 ps later (w5). On the rules, w9 read +4.2 ps and extraction
 # gave -0.8 ps. The root's trim masters are the trunk master and weaker ones no wider than it.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
 set slice_clock_lag 6.0
@@ -76,7 +76,7 @@ set strap_pitch 5.4
 set upper_strap_pitch 25.0
 
 # placement
-# Placement prices signal wires as M4 in place of the platform's mean (32.3 ohm/um, 0.173 fF/um). On s1, the long top
+# Placement prices signal wires as M4 in place of the platform's mean (32.3 ohm/um, 0.173 fF/um). On w1, the long top
 # wires that repair had cut came out of extraction at 18.9 to 20.1 ohm/um and 0.158 to 0.173 fF/um of their
 # placement length, against M4's 20.3 ohm/um and 0.189 fF/um.
 set place_density 0.60

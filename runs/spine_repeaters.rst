@@ -76,7 +76,7 @@ BUFx12f_ASAP7_75t_R   521       2.18     32.3      1,057
 
 A segment of length l driven by a repeater into the next one takes
 t = t0 + (Rd + Rv)(cl + Cin) + 0.38 rcl² + 0.69 rlCin + Rv Cin, with Rv the via stack. The optimum distance is
-sqrt((t0 + (Rd + 2Rv) Cin) / 0.38rc). The slew at the far end, s0 + Sslope (cl + Cin) + 0.9 rcl² + 2.2 rlCin,
+sqrt((t0 + (Rd + 2Rv) Cin) / 0.38rc). The slew at the far end, w0 + Sslope (cl + Cin) + 0.9 rcl² + 2.2 rlCin,
 must stay below 256 ps, the 320 ps limit less the 20% that the repair at global routing keeps in hand.
 
 =====  ====================  ============  =========  ==================
@@ -139,7 +139,7 @@ repair.
 Runs
 ----
 
-Run s1 (plan as above, nets held through global routing)
+Run w1 (plan as above, nets held through global routing)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage placed 3,038 repeaters on 1,842 wires. Placement repair then found 1,110 long wires and 389 slew misses,
@@ -157,7 +157,7 @@ against 2,937 and 745 in r30, and inserted 1,495 buffers against 3,633.
 At global routing, against r30 at the same stage:
 
 =====================================  ==========  ==========
-Figure                                 r30         s1
+Figure                                 r30         w1
 =====================================  ==========  ==========
 Setup repair                           7,511       3,627
 Slew, load and length repair           2,259       1,144
@@ -185,7 +185,7 @@ stage of its own and ended with the slices lagging the spine by -5.7 ps at FF an
 Repair without the repeaters is 36.3% of the logic, below the target of half. Counted as repair, the repeaters
 bring it to 56.5%, which is above half.
 
-Global routing had no overflow and setup missed only on the credit inputs, by 4.8 ps, so s1 went on to the final
+Global routing had no overflow and setup missed only on the credit inputs, by 4.8 ps, so w1 went on to the final
 stage. Detailed routing ended with no violation and no antenna fault, the repair after it added no cell, and the
 credit inputs met once the routed wires were extracted.
 
@@ -197,7 +197,7 @@ credit inputs met once the routed wires were extracted.
    worst slack min 6.37
 
 ==========================  ==========  ==========
-Final stage log             r30         s1
+Final stage log             r30         w1
 ==========================  ==========  ==========
 WNS at SS, ps               +24.3       +14.4
 TNS at SS, ps               0           0
@@ -216,15 +216,15 @@ Each change set below was judged at global routing on top of the one before it, 
 withdrawn. The repair counts are those of ``scripts/cell_kinds.py`` on the DEF of global routing. Percentages are of
 the 14,728 cells of logic from synthesis, without and with the 3,038 planned repeaters.
 
-Wire estimate during placement (s2)
+Wire estimate during placement (w2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both placement steps and the clock tree stage's repair priced signal wires at the platform's mean of 32.3 ohm/um and
-0.173 fF/um. Placement-time parasitics of s1 were compared with its global-route estimate and its extraction, per
+0.173 fF/um. Placement-time parasitics of w1 were compared with its global-route estimate and its extraction, per
 um of each net's placement length:
 
 =================================  ==========  ==========  ==========
-Nets of 100 um or more on s1       Placement   Global      Extracted
+Nets of 100 um or more on w1       Placement   Global      Extracted
                                                route
 =================================  ==========  ==========  ==========
 Repeater chains (2,105), ohm/um    32.8        31.7        25.3
@@ -239,18 +239,18 @@ placement stages and its clock tree stage now price signal wires as M4 (``signal
 slice). The repeater chains are not priced this way, being held, and read more capacitance when routed because the
 spine is crowded.
 
-Length limit (s3)
+Length limit (w3)
 ~~~~~~~~~~~~~~~~~
 
 Placement repair cut wires at 100 um, well under the length below which the router itself warns that cuts add
 delay (213 um on the M4 estimate). The limit is now 230 um, the longest M4 wire that a
 ``BUFx12f_ASAP7_75t_L`` drives within 256 ps of slew. Placement repair then found 63 long wires instead of 1,259.
 
-Clock balance (s5 to s9)
+Clock balance (w5 to w9)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-s3 met setup at global routing but left the slices' ``tess_data`` outputs 1.1 ps of hold at FF, with the slices
-lagging the spine by -6.6 ps. Moving the target to -2 ps (s5) cleared that at global routing, but the routed layout
+w3 met setup at global routing but left the slices' ``tess_data`` outputs 1.1 ps of hold at FF, with the slices
+lagging the spine by -6.6 ps. Moving the target to -2 ps (w5) cleared that at global routing, but the routed layout
 missed hold on the hull inputs of slice 2 by 4.6 ps:
 
 .. code-block:: text
@@ -260,34 +260,34 @@ missed hold on the hull inputs of slice 2 by 4.6 ps:
 
 Read from the extracted layout, the slices lagged by +16.9 ps at FF and +51 ps at SS. The plain layer values of
 global routing put the spine's tree 56 ps later at FF than extraction did and the slices' clk pins 38 ps later, so
-the lag shifted by 19 ps between the two, against 10 ps in r30. s6 gave the clock tree stage the platform's mean
+the lag shifted by 19 ps between the two, against 10 ps in r30. w6 gave the clock tree stage the platform's mean
 again, to see whether the M4 estimate had shaped the tree. The tree kept its size (145 buffers against 144), the shift
-stayed at 20 ps, and that stage's repair added 1,013 buffers instead of 239, so s6 was withdrawn. s8 kept the plain
+stayed at 20 ps, and that stage's repair added 1,013 buffers instead of 239, so w6 was withdrawn. w8 kept the plain
 values and aimed 19 ps early (-14.5 ps), which worked but bought 1,123 hold cells at global routing on paths that
 extraction then found safe.
 
-s9 has global routing estimate from the kit's extraction rules, which the stage hook in ``tools/`` sets, and aims at
+w9 has global routing estimate from the kit's extraction rules, which the stage hook in ``tools/`` sets, and aims at
 +6 ps at FF, near r30's extracted lag of +4.8 ps. The balance took one trunk stage
 and read +4.2 ps at FF, and extraction gave -0.8 ps, a shift of 5 ps. The slack right after routing moved from
 -72.9 to +6.8 ps (setup) and from -25.7 to +2.1 ps (hold), so that repair at global routing added 45 buffers and 135
-hold cells in place of several hundred. An earlier attempt (s7) set the rules ahead of the flow's own
+hold cells in place of several hundred. An earlier attempt (w7) set the rules ahead of the flow's own
 ``set_wire_rc -clock`` line, which ends them. Its estimates stayed as before, three trunk stages went in, and the
 routed layout missed setup by 19.8 ps and hold by 21.7 ps.
 
-Placement repair kept (s4, withdrawn)
+Placement repair kept (w4, withdrawn)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timing-driven global placement inserts about 2,800 of the cells counted as setup repair (713 of them on ring wires,
-in chains of up to three ``BUFx2`` and ``BUFx3`` cells). s4 had the placer keep none of its repairs. Placement repair
+in chains of up to three ``BUFx2`` and ``BUFx3`` cells). w4 had the placer keep none of its repairs. Placement repair
 and global routing then did the work on worse placements, with 5,857 repair cells and hold at -10.0 ps, so the
 placer keeps its repairs.
 
-Repeater chains released at global routing (s10)
+Repeater chains released at global routing (w10)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Post-route repair on s9 left 684 pins over the 320 ps slew limit at SS, 540 of them repeater inputs, up to
-580 ps (s1 had 705 and r30 none). The chains are held from every repair. The worst chain segments are about 235 um
-routed, some 100 um of it on M2, where the plan assumed M6 or M4. s10 releases the chain nets at global routing.
+Post-route repair on w9 left 684 pins over the 320 ps slew limit at SS, 540 of them repeater inputs, up to
+580 ps (w1 had 705 and r30 none). The chains are held from every repair. The worst chain segments are about 235 um
+routed, some 100 um of it on M2, where the plan assumed M6 or M4. w10 releases the chain nets at global routing.
 Design repair then inserted 1,127 buffers on them, and no pin was over its limit after post-route repair. However,
 flat timing failed one slice input on its budget:
 
@@ -296,30 +296,30 @@ flat timing failed one slice input on its budget:
    u_slice3/xbar_in_data[8]       input  max share 627.1 limit 600.0 over by 27.1
    FLAT FAIL func slow: 1 pins over their budget
 
-s10 was withdrawn. The chains need a spacing for the layers that the router really gives them, not a later repair.
+w10 was withdrawn. The chains need a spacing for the layers that the router really gives them, not a later repair.
 
-Denser repeater chains (s11, failed)
+Denser repeater chains (w11, failed)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the worst routed segment (235 um for 200 um planned, 103 um of it on M2, 77 um on M4 and 22 um on M6) the
-slew formula above reaches 256 ps at about 160 um routed, or 135 um planned, close to the M4 optimum of 133 um. s11
+slew formula above reaches 256 ps at about 160 um routed, or 135 um planned, close to the M4 optimum of 133 um. w11
 set ``spine_repeater_distance`` to 135 um. The repeater stage stopped before global placement, because the spine had
 no free site within its search window for one of the about 4,400 repeaters. The error message itself then failed on a
 missing variable, which is mended. The spacing stays at 200 um.
 
-Post-route hold margin (s12, withdrawn)
+Post-route hold margin (w12, withdrawn)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-s12 raised the hold margin of post-route repair from 6 to 7 ps, to lift s9's flat hold of +5.4 ps. The stage then
+w12 raised the hold margin of post-route repair from 6 to 7 ps, to lift w9's flat hold of +5.4 ps. The stage then
 read +7.1 ps with 3 more hold cells, but flat timing still read +5.37 ps on the same path, which starts at the die
 port ``scan_in[75]`` and ends on ``u_ring_node.reg_wdata[15]``. Flat timing counts that port from the mean over both
-levels' registers, and the stage from the top's own, so a margin in the stage does not reach it. s12 was withdrawn.
+levels' registers, and the stage from the top's own, so a margin in the stage does not reach it. w12 was withdrawn.
 
 Figures
 ~~~~~~~
 
 ====================================  ========  ========  ========  ========  ========  ========
-Figure                                s1        s2        s3        s5        s8        s9
+Figure                                w1        w2        w3        w5        w8        w9
 ====================================  ========  ========  ========  ========  ========  ========
 Setup repair                          3,627     2,694     3,020     3,332     3,319     3,020
 Slew, load and length repair          1,144     1,496     812       794       793       785
@@ -341,24 +341,24 @@ Port budgets                                                                  PA
 ====================================  ========  ========  ========  ========  ========  ========
 
 Release 1.0 (r30) had 10,563 repair cells (71.7%), 27,988 placed cells, +24.3 ps and +6.0 ps at the final stage,
-flat timing at +22.1 ps and +6.0 ps. s4 ended global routing at +0.4 ps and -10.0 ps with 38.7% (58.8%), and s10
+flat timing at +22.1 ps and +6.0 ps. w4 ended global routing at +0.4 ps and -10.0 ps with 38.7% (58.8%), and w10
 at the final stage at +23.5 ps and +6.2 ps with 36.1% (56.2%).
 
-s9 is the best configuration, with repair at 27.5% of the logic (47.7% with the repeaters), both below half. It
+w9 is the best configuration, with repair at 27.5% of the logic (47.7% with the repeaters), both below half. It
 misses two of the release's margins in flat timing. The credit inputs of slices 0 and 4 read +18.0 ps against
 +22.1 ps. Flat timing counts these ports from the mean over both levels' registers, and the same path read +18.1 ps
-on s8 with a lag 17 ps larger at SS, so it turns on where slices 0 and 4 sit among all the registers, not on the
+on w8 with a lag 17 ps larger at SS, so it turns on where slices 0 and 4 sit among all the registers, not on the
 balance target. Flat hold at FF is +5.4 ps against +6.0 ps, from the die port ``scan_in[75]`` to a scan input of the ring station
-(``u_ring_node.reg_wdata[15]``), which flat timing counts from another reference than the stage does (s12).
+(``u_ring_node.reg_wdata[15]``), which flat timing counts from another reference than the stage does (w12).
 
 Not checked
 -----------
 
 Sign-off's timing was not run on any round 2 layout, since none keeps every margin of the release. Sign-off's
-electrical check was not run either, and s9 would fail it on the 684 pins over the slew limit (540 of them repeater
-inputs), as s1 would on its 705. Flat timing, the clock report, the floorplan checks and the cell count were run on
-s8, s9 and s10, and the clock report and the floorplan checks passed on all three. Each change was judged on one
+electrical check was not run either, and w9 would fail it on the 684 pins over the slew limit (540 of them repeater
+inputs), as w1 would on its 705. Flat timing, the clock report, the floorplan checks and the cell count were run on
+w8, w9 and w10, and the clock report and the floorplan checks passed on all three. Each change was judged on one
 placement seed. The extraction rules at global routing were compared with extraction only through the clock balance
-and the stage's slack. The spacing that M2 asks for did not fit the spine (s11), and a wider search for free sites or
-chains kept off M2 was not tried. The run names s1 and on repeat those of the early slice placement runs in
+and the stage's slack. The spacing that M2 asks for did not fit the spine (w11), and a wider search for free sites or
+chains kept off M2 was not tried. The run names w1 and on repeat those of the early slice placement runs in
 ``runs/README.rst`` and need other names before this record lands.
