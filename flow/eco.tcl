@@ -104,7 +104,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set round_pins [net_pins]
 
   global_route -start_incremental
+  # Nets held constant by the mode's case analysis have no slew for the timer, though sign-off limits it: a test_mode
+  # net at the top reached 330 ps against 320 (n9), so design repair sees them free.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_spine_slew -slew_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 

@@ -162,15 +162,15 @@ estimate_parasitics -global_routing
 report_balance
 
 # repair on routed wires
-# Design repair runs with the scan enable tree free and out of case analysis, since the tree that placement built can
-# exceed the slew limit on routed wires (r27: a BUFx2 driving 14 SE pins over 108 um reached 384 ps at SS against
-# 320), and a net held constant has no slew to repair. It keeps 20% of the slew limit in hand, because the routed tree
-# is repaired no more: sign-off read a 255 um net of the tree 15% over the limit after a repair here with 10% (e22).
-# Timing repair then keeps the tree, which the constraints hold at 0.
+# Design repair runs with the scan enable and test mode nets free and out of case analysis, since the tree that
+# placement built can exceed the slew limit on routed wires (r27: a BUFx2 driving 14 SE pins over 108 um reached
+# 384 ps at SS against 320), and a net held constant has no slew to repair. It keeps 20% of the slew limit in hand,
+# because the routed tree is repaired no more: sign-off read a 255 um net of the tree 15% over the limit after a
+# repair here with 10% (e22). Timing repair then keeps the tree, which the constraints hold at 0.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_spine_slew -slew_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set kept_nets [scan_enable_nets]
 hold_nets $kept_nets
 repair_timing -setup -setup_margin 5
