@@ -3,7 +3,7 @@ Slice repair cells
 
 The released slice b28 places 23,751 cells, of which 18,179 come from synthesis (registers, clock gates, logic and
 ties). Repair adds 4,162: 1,793 counted as setup repair, 4 for slew and 2,365 hold cells, which is 22.9% of the cells
-from synthesis (``scripts/cell_kinds.py``). Runs h1 to h8 look for the causes and take the repair below 15% while
+from synthesis (``scripts/cell_kinds.py``). Runs h1 to h10 look for the causes and take the repair below 15% while
 sign-off keeps the margins of b28, setup +6.95 ps and hold +7.03 ps.
 
 Hold cells in b28
@@ -118,6 +118,22 @@ h8
   since sign-off read the SRAM data inputs of h6 4.3 ps below the flow. The long nets from the placement's buffers
   into the east SRAMs gave the difference, for example ``rebuffer808`` to ``u_east1`` ``wd_in[109]``, 29.6 ps in the
   flow against 26.7 ps in sign-off, with 19.4 fF on the net.
+h9
+  As h8, and the clock tree stage hangs the leaf buffer of each SRAM clock pin higher on its own branch, on the net
+  nearest to 50 ps before the mean register arrival at SS (``sram_clock_lead``), and removes the buffers that this
+  leaves without loads. The SRAM clocks came 26 to 41 ps earlier at SS, hold cells fell to 662 and hold at the SRAM
+  data inputs rose from 12.9 ps to 22.4 ps at least. Setup fell to +2.76 ps on ``xbar_out_dest[0]``: the leaf buffer
+  of ``u_east1`` now hung on ``clknet_leaf_19_clk``, which also feeds the clock gate of the output ports' reference
+  registers, whose clock came about 3 ps later. Hold at the output then took an ``HB1xp67`` (41 ps at SS) where
+  none had been needed.
+h10
+  As h9, and a move that shifts any register clock by more than 1 ps at SS (``sram_clock_disturbance``) is taken
+  back and the next net up the branch is tried. Three SRAMs moved 17 to 18 ps earlier at SS, with no register
+  moving more than 0.4 ps. ``u_west1`` stays where the tree put it, since every net above its leaf buffer shifted
+  other registers by 8 ps or more. Hold cells fell to 592 and the share to 12.9%. Of the hold cells, 34 now lead
+  into an SRAM pin, against 259 in h8, and the SRAM inputs keep at least 199 ps of setup at SS (``addr_in`` of
+  ``u_east1``). The flow's worst hold is ``rst_n`` to ``core_rst_n`` at +3.37 ps, with +16.6 ps of setup on the
+  same end, where the setup margin of the repair stops it as in h3 to h8.
 
 =====  ======  =====  ======  =====  ======  ==========  ===========  ===========
 Run    Setup   Slew   Hold    Port   Clock   Repair      Setup, SS    Hold, FF
@@ -132,6 +148,8 @@ h5     78      747    798     307    541     8.9%        -15.95       +7.07
 h6     1,799   4      762     349    1,061   14.1%       +12.59       +5.70
 h7     1,799   4      1,101   349    1,061   16.0%       +12.58       +5.70
 h8     1,799   4      869     349    1,061   14.7%       +12.59       +5.70
+h9     1,773   3      662     349    1,056   13.4%       +2.76        +4.57
+h10    1,755   4      592     349    1,059   12.9%       +12.50       +3.37
 =====  ======  =====  ======  =====  ======  ==========  ===========  ===========
 
 h1 was read from the stage logs only (hold cells inserted), and its cells by kind were not counted. TNS is 0 in
@@ -171,25 +189,44 @@ h3     +11.0        +5.67        SRAM data inputs from ``u_ingress``
 h6     +10.9        +5.61        SRAM data inputs from ``u_ingress``
 h7     +10.4        +8.19        ``rst_n`` to ``core_rst_n``
 h8     +11.0        +8.07        scan hop ``g_entry[89].entry[1]`` to ``g_entry[81].entry[1]``
+h10    +12.4        +5.6         ``rst_n`` to ``core_rst_n`` at FF
 =====  ===========  ===========  ============================================================
 
 Worst setup is ``rst_n`` to ``core_rst_n`` at SS in every run. h8, commit 91cc577, keeps both margins of b28 with
 2,672 repair cells, 14.7% of the cells from synthesis, against 4,162 and 22.9%.
+
+On h10 parasitics, electrical, slack and corners passed. Its hold of +5.6 ps on ``core_rst_n`` is below the +7.03
+ps of b28, so h10 keeps 2,410 repair cells (12.9%) but is not a release candidate until that end is mended. h8
+remains the layout that keeps both margins.
 
 Open points
 -----------
 
 The reset input ``rst_n`` has 162 ps in the slice at SS and needs about 33 ps of delay at FF. Whether its window
 holds both margins depends on where placement puts ``core_rst_n`` and on its clock leaf: 18 ps in b28 and h3, 12 ps
-in h4. A fix needs the register near the pin and on a leaf near the mean arrival, which h5 did not get.
+in h4, 20 ps in h10. A fix needs the register near the pin and on a leaf near the mean arrival, which h5 did not get.
+On h10 the window is lost mostly to the hold cell. Without it the end would have about 54 ps of setup and hold
+together, but ``hold2511`` (``HB2xp67``) takes 59.3 ps at SS for 24.8 ps at FF. The register's leaf
+``clknet_leaf_25_clk`` is 30 ps ahead of the reference register at SS (early derate) and 23 ps behind it at FF (late
+derate), since the reference passes a clock gate. Choosing another ungated leaf within 40 um, by the sum of setup
+and hold at the register's input, was tried at the tree stage: before hold repair the leaves differ by 2 ps at most
+in that sum, and the far ones shift the registers of their leaf by 2 to 9 ps with the added wire. It was not kept.
 
 Placement without its own buffering (h4) saved 440 repair cells but moved delay from placement buffers to hold cells
-on the SRAM inputs. An SRAM clock about 15 ps earlier at FF would remove most of both, and also the 4 ps of extra
-hold uncertainty that h8 gives the SRAM clock pins after routing. The SRAM read paths would
-gain that time, the write paths would lose it, and neither was measured.
+on the SRAM inputs. With the SRAM clocks of h10 earlier, that setting can be tried again, and ``u_west1`` still
+needs a branch of its own that does not load the registers' nets. The 4 ps of extra hold uncertainty that the SRAM
+clock pins take after routing was kept.
 
-Scan hops across leaves could be ordered from later to earlier leaves, which would remove most of the 320 hop
-cells, at some cost in hop length. This was not tried.
+Scan hops across leaves could be ordered from later to earlier leaves. On the tree stage of h9 the arrivals at SS
+of the two ends of a hop across leaves differ by -15 to +10 ps only, and hold under 9 ps occurs at every lag, since
+the path below the common branch takes the derates. A reorder that steps only to leaves no later than the present
+one took the hops across leaves with hold under 9 ps at that stage from 257 to 172, for 25% more hop length. A
+stricter rule (4 ps earlier) left 257, because more hops fell back to any leaf. Neither was built.
 
-Not checked: the whole sign-off, the scan shift and reset simulations, equivalence, the floorplan check, the
-slice's views and the top with the new slice, and placement seeds other than the default.
+Checks on h10: the slice's GDS and views were built, the scan shift passed on all 9 chains and the reset simulation
+passed, and the floorplan check passed on ``pins.def`` (pins stage), ``place_detail.def`` and ``final.def`` (routed
+stage). SLVT is 0.0% of 21,940 cells. ``make equiv-slice`` proves the placed netlist ``place_detail.v``, which the
+tree stage follows, so the routed ``final.v`` was also proven equal to the RTL with the same job (scan enable held
+at 0, clock and reset glitches not looked for).
+
+Not checked: the whole sign-off, the top with the new slice, and placement seeds other than the default.
