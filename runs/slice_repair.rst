@@ -150,6 +150,7 @@ h7     1,799   4      1,101   349    1,061   16.0%       +12.58       +5.70
 h8     1,799   4      869     349    1,061   14.7%       +12.59       +5.70
 h9     1,773   3      662     349    1,056   13.4%       +2.76        +4.57
 h10    1,755   4      592     349    1,059   12.9%       +12.50       +3.37
+h11    1,802   4      488     350    1,059   12.6%       +17.39       -6.29
 =====  ======  =====  ======  =====  ======  ==========  ===========  ===========
 
 h1 was read from the stage logs only (hold cells inserted), and its cells by kind were not counted. TNS is 0 in
@@ -190,6 +191,7 @@ h6     +10.9        +5.61        SRAM data inputs from ``u_ingress``
 h7     +10.4        +8.19        ``rst_n`` to ``core_rst_n``
 h8     +11.0        +8.07        scan hop ``g_entry[89].entry[1]`` to ``g_entry[81].entry[1]``
 h10    +12.4        +5.6         ``rst_n`` to ``core_rst_n`` at FF
+h11    n/a          -3.3         ``rst_n`` to ``core_rst_n`` at FF (slack failed)
 =====  ===========  ===========  ============================================================
 
 Worst setup is ``rst_n`` to ``core_rst_n`` at SS in every run. h8, commit 91cc577, keeps both margins of b28 with
@@ -198,6 +200,58 @@ Worst setup is ``rst_n`` to ``core_rst_n`` at SS in every run. h8, commit 91cc57
 On h10 parasitics, electrical, slack and corners passed. Its hold of +5.6 ps on ``core_rst_n`` is below the +7.03
 ps of b28, so h10 keeps 2,410 repair cells (12.9%) but is not a release candidate until that end is mended. h8
 remains the layout that keeps both margins.
+
+Reset input window (h11)
+------------------------
+
+On h10 sign-off takes the reference register of the ``rst_n`` input delay per corner: ``u_send.following[1][60]``
+at SS (226.0 ps, late derate, behind the clock gate ``u_send.u_hold_gate``) and ``u_queue.g_entry[38].entry[27]``
+at FF (113.6 ps, early derate, behind ``g_entry[38].u_gate``). The register ``core_rst_n`` is clocked at 190.9 ps at
+SS (early) and 134.2 ps at FF (late) through ``clkbuf_leaf_5_clk``, a buffer whose delay is mostly wire (43.5 ps at
+SS, 37.2 ps at FF). The clocks take 35.1 ps of setup at SS and 20.6 ps of hold at FF. Sign-off reads the end as
+follows:
+
+=====================  ==========  ==========
+h10 path               SS, setup   FF, hold
+=====================  ==========  ==========
+port buffer and wire   40.4 ps     16.2 ps
+``hold2511`` HB2xp67   58.8 ps     24.6 ps
+slack                  +12.4 ps    +5.6 ps
+=====================  ==========  ==========
+
+Every cell on the path is about 2.4 times slower at SS than at FF, so 1 ps of hold costs about 2.6 ps of setup, and
+the two slacks together stay near 18 ps whichever repair cell is used. Cells were swapped on the h10 layout in a
+timing session per corner with sign-off's libraries, parasitics and constraints (it reproduced +12.37 and +5.63 ps).
+Of 256 pairs of port cell and delay cell, four give at least 8 ps on both sides:
+
+=========================  =========================  ==========  ==========
+Port cell                  Cell at the register       SS, setup   FF, hold
+=========================  =========================  ==========  ==========
+``HB2xp67_ASAP7_75t_L``    ``BUFx2_ASAP7_75t_L``      +10.8 ps    +9.0 ps
+``HB2xp67_ASAP7_75t_L``    ``BUFx3_ASAP7_75t_L``      +11.7 ps    +8.7 ps
+``BUFx2_ASAP7_75t_R``      ``HB3xp67_ASAP7_75t_L``    +8.7 ps     +9.4 ps
+``BUFx4_ASAP7_75t_L``      ``HB3xp67_ASAP7_75t_L``    +15.0 ps    +8.5 ps
+=========================  =========================  ==========  ==========
+
+One cell alone misses (``HB4xp67_ASAP7_75t_L`` at the port: +6.1 and +10.8 ps). The first pair gains only from the
+slow delay cell driving the 25 um wire from the pin at (94.0, 0.5) to the register at (102.9, 17.3).
+
+h11 built the first pair: the port cell as a kept port delay cell, as for ``tess_credit``, and the buffer put in
+before the register after the tree, with the three nets kept from repair. It failed in two ways.
+
+- The placement put both cells together at (96.7, 7.3) and (96.9, 9.7), so the wire moved behind the buffer, and
+  the register came out as ``SDFHx3_ASAP7_75t_L``. Sign-off's FF reference moved to ``u_queue.record[267]``, and hold
+  read -3.3 ps (``hold/func/FF``, also ring and shift).
+- The flow takes one reference register for both corners and read the end at -6.29 ps of hold. Since repair
+  could no longer touch it, the routed repair undid both rounds ("Round 1 undone ... hold slack -6.301"), and
+  145 other ends were left without their hold cells (488 hold cells, 12.6%).
+
+The flow change was taken back and build/ rebuilt as h10. A deliberate fix needs the placement of both cells held
+(the port cell at the pin and the buffer at the register), the register's cell fixed, and the flow's hold margin
+check on this end set to what sign-off reads, or the post-route repair stops short again. The window of about 18 ps
+is narrow against the few ps that the reference register and the register's size move between builds, so a clock
+leaf for ``core_rst_n`` whose latency grows from FF to SS as the gated branches do remains the larger gain: at the
+mean arrival on both corners the derates alone would cost about 33 ps instead of 56 ps.
 
 Open points
 -----------
