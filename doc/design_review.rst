@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 that the review showed, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or
 flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 come from the same kind of
 review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S8 from
-changes that the protocol models, the placement and the testbench called for. Every testbench run named
+changes that the protocol models, the placement and the testbench called for. Rows S9 to S11 come from the changes of
+release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, each read
+once for its failing case before it was built. Every testbench run named
 here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
 ``runs/``). A check marked planned does not exist yet.
 
@@ -162,3 +164,32 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        each engine port in rows of its 5 um margins, with slower buffers at the east slices' inputs.
      - ``make flat-timing`` on top run r26 (run f14, passes with every slice port inside its budget). Slice
        sign-off with these budgets (run b12, pass) and the top's (run r26).
+   * - S9
+     - medium
+     - The spine's wires are left to repair, which prices them at the platform's mean 32.3 ohm/um and cuts them every
+       100 um during placement. r30 put 5,809 repair cells on 2,392 spine bits, up to 4.8 a bit on the end slices'
+       crossbar outputs, and repair reached 71.7% of the top's logic.
+     - A planned ``BUFx12f_ASAP7_75t_L`` every 200 um from each spine pin more than 120 um from the die centre,
+       placed before global placement and held from timing repair. Design repair may size and buffer the chains for
+       slew, and M2 keeps a fifth of its room in the spine, because 200 um of M2 is over the slew limit.
+     - Runs w1 to w12 (``runs/spine_repeaters.rst``) and n7 to n9 (``runs/repair_recovery.rst``): 39% repair with no
+       pin over the slew limit. Sign-off's ``electrical`` and flat timing on the release (``runs/release_1_1.rst``).
+   * - S10
+     - high
+     - The slice's hold repair keeps to the ends that miss its own margin. The top times the hull inputs against the
+       slice's view and keeps their nets from its own repair, and it had relied on the excess hold that the slice's
+       earlier repair left there: the hull inputs missed hold at the top by 4.6 ps at FF (n1).
+     - The first registers of the hull inputs take 20 ps of hold uncertainty in the slice's repair, in place of 8.
+       The final stage and the views use the constraints as written.
+     - Run n2 and on (``runs/repair_recovery.rst``): the top's hull inputs keep 14 ps of hold at FF in sign-off.
+       Sign-off of both levels and flat timing on the release.
+   * - S11
+     - medium
+     - The clock balance at global route estimated the trees on plain layer values, which read the spine's tree 56 ps
+       late once the spine repeaters stood there (w5), so a balance to -5 ps at FF came out of extraction with the
+       top's engine inputs short of hold.
+     - Global routing estimates the trees from the kit's extraction rules, and the slices lag the spine's registers
+       by +6 ps at FF on that estimate.
+     - Runs w9 and n9 (``runs/spine_repeaters.rst``, ``runs/repair_recovery.rst``), ``make clock-report`` and flat
+       timing on the release. The credit inputs' window of setup at SS and hold at FF narrowed from 44.7 to 26.8 ps,
+       which the README lists as open.

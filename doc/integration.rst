@@ -8,8 +8,8 @@ edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports 
 interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
 slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
 
-Figures name the run that made them (``runs/README.rst``). The layouts of release 1.0 are slice run b28 and top run r30,
-which run c4 rebuilt from a clean checkout with the same SHA-256 and sign-off passed at both levels (runs g1 and g2).
+Figures name the run that made them (``runs/README.rst``). The layouts of release 1.1 are slice run b29 and top run
+r31, whose whole sign-off passed at both levels. Release 1.0's were b28 and r30.
 
 Clocks
 ------
@@ -49,40 +49,41 @@ belong to the present core clock tree and change with it.
      - FF
      - Run
    * - ``clk`` port to the mean of every register, the reference of the die-port delays
-     - 550.4
-     - 323.7
-     - r30, b28
+     - 539.1
+     - 321.9
+     - r31, b29
    * - ``clk`` port to the mean of one slice, lowest and highest of the eight
-     - 549.2 to 553.3
-     - 322.6 to 325.4
-     - r30, b28
+     - 536.5 to 541.7
+     - 320.1 to 323.8
+     - r31, b29
    * - ``clk`` port to the mean of the spine's registers, the reference in the top's own timing
-     - 534.7
-     - 324.3
-     - r30, b28
+     - 537.6
+     - 321.9
+     - r31, b29
    * - ``clk`` port to the earliest and the latest register
-     - 519.7 to 568.0
-     - 310.4 to 336.0
-     - r30, b28
-   * - ``clk`` port to the mean of every register, early
+     - 520.9 to 557.3
+     - 309.9 to 336.6
+     - r31, b29
+   * - ``clk`` port to the mean of every register, early, release 1.0
      - 475.0
      - 280.6
      - f19
-   * - ``ring_clk`` port to the mean of every core register, ``ring`` mode
+   * - ``ring_clk`` port to the mean of every core register, ``ring`` mode, release 1.0
      - 595.6
      - 380.1
      - k1
 
-The ``clk`` rows come from ``make clock-report`` on r30 and b28 (``scripts/clock_report.tcl``, flat, ``func``). The
-``ring`` row is the sum of two measurements of run k1 on the same layouts: the ``ring_clk`` port to the clock mux
+The first four ``clk`` rows come from ``make clock-report`` on r31 and b29 (``scripts/clock_report.tcl``, flat,
+``func``). The early row and the ``ring`` row were measured on release 1.0's layouts and not again. The
+``ring`` row is the sum of two measurements of run k1 on those layouts: the ``ring_clk`` port to the clock mux
 output (222.7 ps at SS, 145.2 ps at FF, with ``ring_clk`` propagated through the mux) and the mux output to the mean
 register (372.9 ps and 234.9 ps, the clock report with the ``ring`` constraints). The ``ring`` constraints generate the
 core clock at the mux output without the latency ahead of it, so the timer's own ``ring`` figures count from the mux
 output.
 
 An engine clocked away from the reference arrival takes the difference out of the die-port slack. A later engine
-costs the hull and credit inputs setup (``tess_credit`` has +37.9 ps at SS in the release's sign-off, g2), and an
-earlier one costs the tessellator outputs setup (``tess_data`` has +75.9 ps). Typical-corner arrivals were not
+costs the hull and credit inputs setup (``tess_credit`` has +22.4 ps at SS in release 1.1's sign-off, r31), and an
+earlier one costs the tessellator outputs setup (``tess_data`` has +102.0 ps). Typical-corner arrivals were not
 measured.
 
 Clock mux and ``ring_access``
@@ -116,8 +117,9 @@ needs both. Either reset may be applied alone, and the order of release is free.
 (Resets) gives what each reset clears.
 
 The top testbench holds its mid-run resets for 40 ns and makes its first ring access after them at edge 8 (sign-off
-``bench``, runs g1 and g2). The gate-level reset check of the routed release top passed with a reset of 8 ring cycles
-(run c4). On the earlier layout of run c2 the same check failed with 5 (``runs/gate_checks.rst``).
+``bench``, runs b29 and r31). The gate-level reset check of the routed top of release 1.1 passed with a reset of 8
+ring cycles (``make reset-top`` on r31). On the earlier layout of run c2 the same check failed with 5
+(``runs/gate_checks.rst``).
 
 Static inputs
 -------------
@@ -170,7 +172,7 @@ Scan
 ----
 
 Shift runs at 100 MHz (10 ns on both clocks) with ``test_mode`` and ``scan_en`` at 1 and ``ring_access`` at 0. No
-chain mixes clocks. The lengths and edges are those of the release's layouts (runs b28 and r30).
+chain mixes clocks. The lengths and edges are those of both releases' layouts (runs b28 and r30, b29 and r31).
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +234,9 @@ file for each level (``pcx_slice_scan.txt`` and ``pcx_top_scan.txt``), traced in
 stages from ``scan_in`` to ``scan_out`` (every flop's ``QN`` output included), and its flops in shift order. At the
 top a slice's chain appears as one part, which the slice's file lists. ``make handoff`` checks the table above against
 the top's file (``scripts/check_scan_table.py``). Between a die port and its slice pin a scan path holds buffers and
-an even number of inverters (up to 10, on 38 of the 72 slice scan paths in r30), so the polarity at the slice is
+an even number of inverters (up to 6, on 33 of the 72 slice scan paths in r31), so the polarity at the slice is
 kept. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
-on the release in run c4 (``runs/release_1_0.rst``).
+on release 1.1's top (``make scan-shift-top`` on r31).
 
 Power
 -----
@@ -254,14 +256,14 @@ not been analysed.
 =====  ========  ====================  =====================================================  ======
 Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
 =====  ========  ====================  =====================================================  ======
-Slice  1%        0.31%, 0.33%          24.9 mW, each SRAM 3.2 mW from its view and 2 mW more  b28
-Top    2%        0.89%, 1.26%          208.5 mW with the eight slices                         r30
-Sum    3%        1.20%, 1.59%
+Slice  1%        0.31%, 0.28%          24.7 mW, each SRAM 3.2 mW from its view and 2 mW more  b29
+Top    2%        0.89%, 1.25%          207.9 mW with the eight slices                         r31
+Sum    3%        1.20%, 1.53%
 =====  ========  ====================  =====================================================  ======
 
 The drops rest on the SRAM's assumed 2 mW and are estimates. Sign-off's power counts each SRAM at the power of its
 typical-only view (3.165 mW under the ``workload`` activity) and adds the assumed 2 mW, so the SRAMs take 20.7 mW of the
-slice's 24.9 mW (``runs/power_groups.rst``).
+slice's 24.7 mW (``runs/power_groups.rst``).
 
 Port drivers and loads
 ----------------------
@@ -334,7 +336,7 @@ four ports have no budget. The figures outside the slice follow from the require
   outside, the die ports' 4 ns and 2 ns for the scan wires from the end zones, and the slice keeps
   10,000 - 27 - 6,000 = 3,973 ps.
 
-Beside each budget stands the least margin of flat timing run f19 (top r30 with slice b28 in all eight places, in ps)
+Beside each budget stands the least margin of flat timing run f20 (top r31 with slice b29 in all eight places, in ps)
 over the eight instances and every pin of the group. Flat timing judges an input by the time outside, from the
 instance's mean register arrival to the slice pin, and an output by the time in the slice, from that mean to the pin.
 ``make flat-timing`` writes the figures to ``build/pcx_top/flat/port_budgets.rpt`` (``scripts/port_budgets.py``).
@@ -342,88 +344,88 @@ instance's mean register arrival to the slice pin, and an output by the time in 
 ``func``, period 889 ps on both ``clk`` and the engines:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f19 setup            f19 hold
+Group             Setup             Hold              f20 setup            f20 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           402     460       13      -5        +11.9     +35.6     +32.6    +19.7
-hull out          402     460       28      -20       +236.3    +332.8    +105.5   +30.1
-tessellator out   224     638       28      -20       +77.0     +155.3    +61.4    +15.2
-tessellator in    224     638       13      -5        +24.5     +41.5     +26.7    +17.4
-spine head        150     712       8       0         +25.8     +93.2     +54.6    +24.2
-spine pop         262     600       8       0         +180.7    +375.6    +100.1   +51.7
-crossbar out      150     712       8       0         +24.1     +93.4     +46.6    +19.5
-crossbar in       262     600       8       0         +100.2    +333.0    +67.6    +43.4
-egress            150     712       8       0         +36.1     +99.5     +55.0    +24.8
-ring in           1973    3000      8       0         +2475.8   +2741.8   +105.1   +53.4
-ring out          1973    3000      8       0         +1808.3   +1904.7   +78.1    +35.1
-scan core in      262     600       8       0         +96.2     +277.7    +67.9    +34.7
-scan core out     150     712       8       0         +21.5     +91.4     +63.6    +31.0
-scan ring in      1973    3000      8       0         +2491.6   +2693.2   +82.1    +42.2
-scan ring out     1973    3000      8       0         +1784.1   +1895.0   +114.9   +49.5
-core reset        162     700       8       0         +279.5    +443.3    +125.6   +75.7
-ring reset        1973    3000      8       0         +1826.5   +2419.4   +172.6   +79.4
+hull in           402     460       13      -5        +12.1     +35.4     +33.1    +19.1
+hull out          402     460       28      -20       +243.5    +335.8    +100.9   +27.9
+tessellator out   224     638       28      -20       +94.4     +160.8    +47.6    +11.0
+tessellator in    224     638       13      -5        +24.7     +41.3     +28.5    +17.7
+spine head        150     712       8       0         +44.8     +100.4    +52.6    +22.4
+spine pop         262     600       8       0         +110.0    +293.1    +123.6   +61.8
+crossbar out      150     712       8       0         +23.6     +93.3     +45.5    +17.7
+crossbar in       262     600       8       0         +67.7     +314.4    +94.5    +48.3
+egress            150     712       8       0         +36.3     +97.0     +58.3    +28.3
+ring in           1973    3000      8       0         +2477.3   +2749.2   +101.6   +51.6
+ring out          1973    3000      8       0         +1810.6   +1905.7   +76.7    +34.7
+scan core in      262     600       8       0         +147.8    +312.4    +78.8    +39.5
+scan core out     150     712       8       0         +32.8     +96.0     +68.2    +29.8
+scan ring in      1973    3000      8       0         +2511.1   +2686.9   +72.0    +36.3
+scan ring out     1973    3000      8       0         +1812.8   +1902.0   +114.1   +49.2
+core reset        162     700       8       0         +232.1    +442.8    +228.9   +114.5
+ring reset        1973    3000      8       0         +1989.6   +2488.2   +174.6   +84.3
 slice_id          762     100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``ring``, core network and engines on the 5 ns ring clock, every delay kept in ps:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f19 setup            f19 hold
+Group             Setup             Hold              f20 setup            f20 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           4513    460       13      -5        +12.8     +35.8     +33.5    +20.0
-hull out          4513    460       28      -20       +4347.3   +4443.8   +105.5   +30.1
-tessellator out   4335    638       28      -20       +4188.0   +4266.3   +61.4    +15.2
-tessellator in    4335    638       13      -5        +25.4     +41.8     +27.5    +17.7
-spine head        4261    712       8       0         +4136.8   +4204.2   +54.6    +24.2
-spine pop         4373    600       8       0         +180.6    +375.6    +100.1   +51.7
-crossbar out      4261    712       8       0         +4135.1   +4204.4   +46.6    +19.5
-crossbar in       4373    600       8       0         +100.1    +333.0    +67.6    +43.4
-egress            4261    712       8       0         +4147.1   +4210.5   +55.0    +24.8
-ring in           1973    3000      8       0         +2475.8   +2741.8   +105.1   +53.4
-ring out          1973    3000      8       0         +1808.3   +1904.7   +78.1    +35.1
-scan core in      4373    600       8       0         +97.1     +278.0    +68.8    +35.0
-scan core out     4261    712       8       0         +4132.5   +4202.4   +63.6    +31.0
-scan ring in      1973    3000      8       0         +2491.6   +2693.2   +82.1    +42.2
-scan ring out     1973    3000      8       0         +1784.1   +1895.0   +114.9   +49.5
-core reset        4273    700       8       0         +279.5    +443.2    +125.7   +75.7
-ring reset        1973    3000      8       0         +1826.5   +2419.4   +172.6   +79.4
+hull in           4513    460       13      -5        +10.9     +35.3     +31.9    +19.1
+hull out          4513    460       28      -20       +4354.5   +4446.8   +100.9   +27.9
+tessellator out   4335    638       28      -20       +4205.4   +4271.8   +47.6    +11.0
+tessellator in    4335    638       13      -5        +23.6     +41.3     +27.4    +17.6
+spine head        4261    712       8       0         +4155.8   +4211.4   +52.6    +22.4
+spine pop         4373    600       8       0         +110.0    +293.1    +123.6   +61.8
+crossbar out      4261    712       8       0         +4134.6   +4204.3   +45.5    +17.7
+crossbar in       4373    600       8       0         +67.6     +314.4    +94.5    +48.3
+egress            4261    712       8       0         +4147.3   +4208.0   +58.3    +28.3
+ring in           1973    3000      8       0         +2477.3   +2749.2   +101.6   +51.6
+ring out          1973    3000      8       0         +1810.6   +1905.7   +76.7    +34.7
+scan core in      4373    600       8       0         +146.6    +312.3    +77.6    +39.4
+scan core out     4261    712       8       0         +4143.8   +4207.0   +68.2    +29.8
+scan ring in      1973    3000      8       0         +2511.1   +2686.9   +72.0    +36.3
+scan ring out     1973    3000      8       0         +1812.8   +1902.0   +114.1   +49.2
+core reset        4273    700       8       0         +232.0    +442.8    +228.9   +114.5
+ring reset        1973    3000      8       0         +1989.6   +2488.2   +174.6   +84.3
 slice_id          4873    100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``shift``, every clock 10 ns:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f19 setup            f19 hold
+Group             Setup             Hold              f20 setup            f20 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           3973    6000      13      -5        +1951.9   +1975.6   +32.6    +19.7
-hull out          3973    6000      28      -20       +3807.3   +3903.8   +105.5   +30.1
-tessellator out   3973    6000      28      -20       +3826.0   +3904.3   +61.4    +15.2
-tessellator in    3973    6000      13      -5        +1964.5   +1981.5   +26.7    +17.4
-spine head        3973    6000      8       0         +3848.8   +3916.2   +54.6    +24.2
-spine pop         3973    6000      8       0         +5580.7   +5775.6   +100.1   +51.7
-crossbar out      3973    6000      8       0         +3847.1   +3916.4   +46.6    +19.5
-crossbar in       3973    6000      8       0         +5500.2   +5733.0   +67.6    +43.4
-egress            3973    6000      8       0         +3859.1   +3922.5   +55.0    +24.8
-ring in           3973    6000      8       0         +5475.8   +5741.8   +105.1   +53.4
-ring out          3973    6000      8       0         +3808.3   +3904.7   +78.1    +35.1
-scan core in      3973    6000      8       0         +1596.2   +1777.7   +67.9    +34.7
-scan core out     3973    6000      8       0         +3844.5   +3914.4   +63.6    +31.0
-scan ring in      3973    6000      8       0         +1591.6   +1793.2   +82.1    +42.2
-scan ring out     3973    6000      8       0         +3784.1   +3895.0   +114.9   +49.5
-core reset        3973    6000      8       0         +5579.5   +5743.3   +125.6   +75.7
-ring reset        3973    6000      8       0         +4826.5   +5419.4   +172.6   +79.4
+hull in           3973    6000      13      -5        +1952.1   +1975.4   +33.1    +19.1
+hull out          3973    6000      28      -20       +3814.5   +3906.8   +100.9   +27.9
+tessellator out   3973    6000      28      -20       +3843.4   +3909.8   +47.6    +11.0
+tessellator in    3973    6000      13      -5        +1964.7   +1981.3   +28.5    +17.7
+spine head        3973    6000      8       0         +3867.8   +3923.4   +52.6    +22.4
+spine pop         3973    6000      8       0         +5510.0   +5693.1   +123.6   +61.8
+crossbar out      3973    6000      8       0         +3846.6   +3916.3   +45.5    +17.7
+crossbar in       3973    6000      8       0         +5467.7   +5714.4   +94.5    +48.3
+egress            3973    6000      8       0         +3859.3   +3920.0   +58.3    +28.3
+ring in           3973    6000      8       0         +5477.3   +5749.2   +101.6   +51.6
+ring out          3973    6000      8       0         +3810.6   +3905.7   +76.7    +34.7
+scan core in      3973    6000      8       0         +1647.8   +1812.4   +78.8    +39.5
+scan core out     3973    6000      8       0         +3855.8   +3919.0   +68.2    +29.8
+scan ring in      3973    6000      8       0         +1611.1   +1786.9   +72.0    +36.3
+scan ring out     3973    6000      8       0         +3812.8   +3902.0   +114.1   +49.2
+core reset        3973    6000      8       0         +5532.1   +5742.8   +228.9   +114.5
+ring reset        3973    6000      8       0         +4989.6   +5488.2   +174.6   +84.3
 slice_id          3973    6000      8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 Every group meets its budget in every mode at both corners, so no group is a miss. The thinnest margins are the
-``func`` setup at SS of ``hull_data[127]`` of ``u_slice4`` (11.9 ps), ``scan_out[4]`` of ``u_slice0`` (21.5 ps)
-and ``xbar_out_data[103]`` of ``u_slice1`` (24.1 ps), and the FF hold of ``tess_data[54]`` of ``u_slice3``
-(15.2 ps). ``slice_id`` is
+``func`` setup at SS of ``hull_data[127]`` of ``u_slice4`` (12.1 ps), ``xbar_out_data[46]`` of ``u_slice2``
+(23.6 ps) and ``tess_credit`` of ``u_slice0`` (24.7 ps), and the FF hold of ``tess_data[28]`` of ``u_slice0``
+(11.0 ps). ``slice_id`` is
 tied by cells of the top, so no path reaches its pins in flat timing and its budget is checked only in the slice's own
 sign-off.
 
@@ -469,9 +471,10 @@ typical-only fakeram7_64x256 models, so any figure that rests on them is an esti
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
 They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
-constraints as they are. Against the release's sign-off the views are slightly optimistic at the engine ports: the
-fast view's hold constraints at the hull and credit inputs are 4.7 to 4.8 ps smaller, and the setup constraints and
-clock-to-output delays lie within 1.3 and 4.7 ps (run v5, ``runs/handoff.rst``). A parent that times the block from the
+constraints as they are. Against release 1.0's sign-off its views were slightly optimistic at the engine ports: the
+fast view's hold constraints at the hull and credit inputs were 4.7 to 4.8 ps smaller, and the setup constraints and
+clock-to-output delays lay within 1.3 and 4.7 ps (run v5, ``runs/handoff.rst``). Release 1.1's views were not
+compared again. A parent that times the block from the
 fast view should therefore keep 5 ps more hold margin at those inputs.
 
 Not checked

@@ -493,7 +493,7 @@ east SRAM column, and its wires cross the east strip to the ring pins. Pins sit 
 
 Every bus is listed from bit 0, and the ports run west to east on the north and south edges and south to north on the
 east edge. The scan pairs sit among the crossbar pins, which the spacing rule then moves apart where they meet. In
-the release slice (run b28) the first pins of the groups stand at 37.449 (``hull_valid``), 90.261 (``tess_valid``), 37.449
+the release slices (runs b28 and b29) the first pins of the groups stand at 37.449 (``hull_valid``), 90.261 (``tess_valid``), 37.449
 (``xbar_out_valid``), 82.665 (``head_valid``) and 97.785 (``xbar_in_valid``), and ``ring_in[0]`` at 1.116.
 
 The slice routes on M1 to M6.
@@ -684,8 +684,8 @@ An engine port takes the place of the slice pin that it feeds or is fed from. Bi
 W bits wide in the slice is bit W x e + b of the die port, and a one-bit slice pin (``hull_valid``) gives bit e. The
 slice pin's x follows from the slice's place in the rules above and the pin's centre in the slice abstract. The slice
 pins lie on the die's M3 tracks, so the track rule puts every engine port exactly one track (0.036 um) east of its
-slice pin, as all 2,208 of them stand in the release top, run r30 (``hull_valid[0]`` at 91.485 over the slice pin at
-91.449).
+slice pin, as all 2,208 of them stand in the release tops, runs r30 and r31 (``hull_valid[0]`` at 91.485 over the
+slice pin at 91.449).
 
 Each of the top's own chains enters and leaves by one edge, and joins the spine group of that edge:
 
@@ -729,12 +729,14 @@ slices' mean register arrival (their clk pins plus the slice's own mean, written
 the spine registers' mean at FF, and adds ``BUFx16f_ASAP7_75t_L`` stages ahead of the trunk's root or of the spine
 tree's root until the slices' lag is within 6 ps of its target, +6 ps at FF, since the engine ports' die delays count
 from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for this from the
-kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction. The rest is trimmed by the root buffer's drive (one of
-``BUFx16f``, ``BUFx12f``, ``BUFx10`` and ``BUFx8``, whichever leaves the lag nearest the target). The target lies
-between the engine inputs' hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit
-inputs' setup at SS, which want them late (``runs/top_clock_trunk.rst``, ``runs/spine_repeaters.rst``). The tree builder's own latency for the spine moved by 28 ps between
-builds, so the balance is measured, not set. The ring tree is the tree builder's, from the ``ring_clk`` port on the east edge to the top
-station, each slice's ``ring_clk`` pin and the ring input of the mux.
+kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction once the
+spine repeaters stood there. The rest is trimmed by the root buffer's drive (one of ``BUFx16f``, ``BUFx12f``,
+``BUFx10`` and ``BUFx8``, whichever leaves the lag nearest the target). The target lies between the engine inputs'
+hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit inputs' setup at SS,
+which want them late (``runs/top_clock_trunk.rst``, ``runs/spine_repeaters.rst``). The tree builder's own latency
+for the spine moved by 28 ps between builds, so the balance is measured, not set. The ring tree is the tree
+builder's, from the ``ring_clk`` port on the east edge to the top station, each slice's ``ring_clk`` pin and the
+ring input of the mux.
 
 The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
 and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain
@@ -745,7 +747,7 @@ slice 7, which such a chain clocks first, eight hops of about 190 um ahead of th
 estimate; not built or measured), and with a minimum output delay of 0 it would miss hold at the die port by about
 that much. A retiming register at the top station's clock would
 need an RTL change, and the RTL is frozen. The balanced tree keeps every ring hop's hold with the skew of the eight
-``ring_clk`` pins, which ``make clock-report`` prints (20.4 ps at SS and 14.1 ps at FF on run r30), and flat timing
+``ring_clk`` pins, which ``make clock-report`` prints (8.4 ps at SS and 5.5 ps at FF on run r31), and flat timing
 checks every hop in each mode.
 
 A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
@@ -753,9 +755,9 @@ A slice reached later than the others shifts all its ports against their budgets
 20 ps at SS or 10 ps at FF. The limits were set from flat timing f15 of the earlier top r26, and are kept as set
 then: the FF figure is about the hold margin that the thinnest engine input group kept there (``hull_valid`` +17.7 ps
 at FF, less the 8 ps hold uncertainty), and the SS figure the setup margin of the crossbar inputs and hull inputs
-(8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In the release the spread is 3.7 ps at SS and 2.7 ps at
-FF (r30), and flat timing f19 leaves the hull inputs +19.7 ps of hold at FF, and the crossbar and hull inputs +100.2
-and +11.9 ps of setup at SS.
+(8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In release 1.1 the spread is 4.9 ps at SS and 3.6 ps
+at FF (r31), and flat timing f20 leaves the hull inputs +19.1 ps of hold at FF, and the crossbar and hull inputs
++67.7 and +12.1 ps of setup at SS.
 
 The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
 the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
@@ -764,27 +766,31 @@ from the block's ``clk`` port. The figure is taken from the clock tree run and g
 Placed cells
 ------------
 
-Placed cells of each level by kind, from ``make cell-kinds`` on the final DEFs of the release (runs b28 and r30, the
-same layouts as c4). Fill, taps and the slices and SRAMs are not counted.
+Placed cells of each level by kind, from ``make cell-kinds`` on the final DEFs of release 1.1 (runs b29 and r31), with
+release 1.0's (b28 and r30) beside them. Fill, taps and the slices and SRAMs are not counted.
 
-==========================================  =======  =======
-Kind                                        Slice    Top
-==========================================  =======  =======
-registers (scan flip-flops)                 8,813    2,892
-clock gates                                 151      8
-other logic from synthesis                  9,204    11,799
-tie cells                                   11       29
-clock trunk and tree buffers                1,061    243
-port buffers (die ports and slice pins)     349      2,454
-setup repair                                1,793    7,511
-slew, load and length repair                4        2,259
-hold repair                                 2,365    793
-placed in all                               23,751   27,988
-==========================================  =======  =======
+==========================================  ==========  ==========  ==========  ==========
+Kind                                        Slice, 1.1  Top, 1.1    Slice, 1.0  Top, 1.0
+==========================================  ==========  ==========  ==========  ==========
+registers (scan flip-flops)                 8,813       2,892       8,813       2,892
+clock gates                                 151         8           151         8
+other logic from synthesis                  9,204       11,965      9,204       11,799
+tie cells                                   11          29          11          29
+clock trunk and tree buffers                1,061       172         1,061       243
+port buffers (die ports and slice pins)     349         2,437       349         2,454
+planned spine repeaters                     0           3,038       0           0
+setup repair                                1,799       3,103       1,793       7,511
+slew, load and length repair                4           1,875       4           2,259
+hold repair                                 895         693         2,365       793
+placed in all                               22,287      26,212      23,751      27,988
+==========================================  ==========  ==========  ==========  ==========
 
-With the eight slices the design places 8 x 23,751 + 27,988 = 217,996 cells. Repair is 22.9% of the slice's logic,
-mostly hold buffers at its inputs, and 71.7% of the top's, mostly repeaters on the spine-to-slice wires of up to
-380 um (``runs/top_clock_trunk.rst``).
+With the eight slices release 1.1 places 8 x 22,287 + 26,212 = 204,508 cells, against 217,996 in release 1.0. Repair
+is 14.8% of the slice's logic from synthesis (22.9% in 1.0) and 38.1% of the top's (71.7%), or 58.5% with the planned
+spine repeaters counted as repair. The slice's hold repair uses the kit's delay cells and treats only the ends that
+miss, and the hull inputs' first registers are repaired with 20 ps of hold uncertainty, because the top times those
+inputs against the slice's view and does not repair them itself (``runs/slice_repair.rst``,
+``runs/repair_recovery.rst``).
 
 Budgets
 -------
@@ -865,6 +871,17 @@ because the source buses' repeaters could only stand in the channels between the
 moved to the spine centre. The 375 um is the distance from the crossbar pins of an end slice to the centre. The
 470 um is the Manhattan distance of about 405 um from the crossbar pins of an end slice to the spine centre plus an
 allowance for detours.
+
+The spine wires carry planned repeaters, placed by ``flow/spine_repeaters_pcx_top.tcl`` before global placement. Every
+crossbar, head, pop and egress pin of a slice that lies more than 120 um from the die centre gets a
+``BUFx12f_ASAP7_75t_L`` at the pin and then every 200 um along the wire's way into the spine and to its centre, 3,038
+in all. The distance comes from the kit's figures: with that buffer (422 Ohm, 2.26 fF, 24.6 ps at SS) the optimum
+spacing is 181 um on M6 and 133 um on M4, and the longest run within a slew of 256 ps (the 320 ps limit less 20%) is
+310 um on M6 and 231 um on M4, so 200 um holds on either layer. M2 can't carry it, so global routing keeps M2 in the
+spine to a fifth of its room. The chains are held from timing repair, which would otherwise price them at the
+platform's mean wire values and cut them every 100 um, and design repair may size and buffer them for slew. The
+derivation and the runs are in ``runs/spine_repeaters.rst``. Placement prices the top's other signal wires as M4
+(20.3 Ohm/um, 0.189 fF/um) and lets repair cut them at 230 um.
 
 The ring links run from one station's ``ring_out`` register to the next station's ``ring_in`` register in one 5 ns
 cycle. With 1,973 ps for each slice, a link between two slices leaves 5,000 - 27 - 2 x 1,973 = 1,027 ps for the top's

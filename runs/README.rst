@@ -68,6 +68,19 @@ h5   slice  221196f  final          -16.0  n/a      +7.1   0         n/a      n/
 h6   slice  221196f  sign-off part  +10.9  0        +5.6   0         0        56%    ``slice_repair.rst``
 h7   slice  221196f  sign-off part  +10.4  0        +8.2   0         0        56%    ``slice_repair.rst``
 h8   slice  91cc577  sign-off part  +11.0  0        +8.1   0         0        56%    ``slice_repair.rst``
+h9   slice  8e93477  final          +2.8   0        +4.6   0         n/a      56%    ``slice_repair.rst``
+h10  slice  8e93477  sign-off part  +12.4  0        +5.6   0         0        56%    ``slice_repair.rst``
+h11  slice  n/a      sign-off part  n/a    n/a      -3.3   0         n/a      56%    ``slice_repair.rst``
+w1   top    d247819  final          +14.4  0        +6.4   0         0        65%    ``spine_repeaters.rst``
+w9   top    b8f30ea  final          +24.1  0        +6.2   0         0        65%    ``spine_repeaters.rst``
+g1c  top    97ad859  sign-off part  +8.5   0        -4.1   n/a       n/a      65%    ``clock_gating.rst``
+n1   top    4fd44e9  final          +28.3  0        -4.6   0         0        65%    ``repair_recovery.rst``
+n7   top    7676ffe  final          +37.9  0        +7.1   0         0        65%    ``repair_recovery.rst``
+n9   slice  6337718  sign-off part  +13.0  0        +6.4   0         0        56%    ``repair_recovery.rst``
+n9   top    6337718  sign-off part  +22.1  0        +3.6   0         0        65%    ``repair_recovery.rst``
+n12  top    d22f76c  final          +37.2  0        n/a    0         0        65%    ``repair_recovery.rst``
+b29  slice  d22f76c  sign-off       +13.0  0        +6.4   0         0 (0)    56%    ``release_1_1.rst``
+r31  top    d22f76c  sign-off       +22.4  0        +3.8   0         0 (0)    65%    ``release_1_1.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -118,3 +131,11 @@ it.
 Release 1.0.1 is commit 141391e: run c5 rebuilt both levels in a fresh clone of it with the final DEF and GDS of c4,
 and v4 is ``make handoff RUN=v4`` in the same tree (``release_1_0_1.rst``). Run v5 compares the top's Liberty with the
 routed top and with the release's sign-off timing at the engine ports (``handoff.rst``).
+
+Runs h1 to h11 take the slice's hold repair to its causes (``slice_repair.rst``), k2 to k4 make the closing repair a
+stage of its own (``eco_stage.rst``), w1 to w12 plan the top's spine repeaters (``spine_repeaters.rst``; their
+commit messages call them s1 to s12) and g1c gates the sequencer's work queues at synthesis, which was not kept
+(``clock_gating.rst``). h9 and h10 ran on an SRAM clock move and h11 on a reset input fix, neither of which was kept,
+and g1c on commits that stay off the main line. Runs n1 to n12 build these together (``repair_recovery.rst``; their
+commit messages call them i1 to i9), and b29 and r31 are the whole sign-off of the last of them with ``--record``,
+which wrote ``signoff.csv``.

@@ -23,8 +23,11 @@ slice  0 ps       2 ps      0%          3
 top    30 ps      6 ps      15%         3
 =====  =========  ========  ==========  ======
 
-The top's setup aim of 30 ps is often out of reach. A round that finds setup met and only short of that aim ends
-the stage, because a later round can lose what the first gained and no round is taken back. The stage writes
+The top's setup aim of 30 ps is often out of reach. In runs k2 to k4 a round that found setup met and only short of
+that aim ended the stage, because a later round can lose what the first gained and no round is taken back. Since
+run k4 no round is run for that aim alone, and the slice's margins are those of run h8 (hold 9 ps with 9 ps of
+setup kept, the kit's delay cells free for hold, and 4 ps more hold uncertainty at the SRAM clock pins), as
+``repair_recovery.rst`` records. The stage writes
 ``eco_changes.rpt`` from the routed DEF and its own, with the cells added by kind and by master, the resized,
 removed and moved cells, and the rerouted nets, which ``eco_rerouted_nets.txt`` lists.
 

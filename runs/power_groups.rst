@@ -155,6 +155,37 @@ Sign-off counts each SRAM at its Liberty power (3.165 mW) plus the assumed 2 mW,
 takes each SRAM as 2 mW for IR drop. If that figure is meant to stand for the SRAM's whole power, the sign-off
 total counts 101.3 mW twice on the die.
 
+Release 1.1
+-----------
+
+``make power-groups`` on release 1.1's layouts (slice b29, top r31, with the activity of their sign-off runs), against
+release 1.0's, in mW at SS:
+
+==================================  ===========  ===========  ===========  ===========  ==================
+Group                               Slice, 1.0   Slice, 1.1   Top own,     Top own,     Die, 1.0 / 1.1
+                                    (b28)        (b29)        1.0 (r30)    1.1 (r31)
+==================================  ===========  ===========  ===========  ===========  ==================
+clock tree buffers and inverters    1.213        1.211        1.592        1.535        11.297 / 11.223
+clock gates                         0.087        0.087        0.017        0.011        0.712 / 0.707
+register clock pins                 1.422        1.379        2.421        2.382        13.797 / 13.411
+registers, less clock pins          0.521        0.514        0.388        0.386        4.556 / 4.498
+logic from synthesis                0.480        0.490        0.796        0.707        4.632 / 4.629
+planned spine repeaters             0            0            0            3.456        0 / 3.456
+setup repair                        0.272        0.274        2.714        0.474        4.890 / 2.662
+slew, load and length repair        0.001        0.001        0.913        0.936        0.921 / 0.944
+hold repair                         0.194        0.045        0.036        0.030        1.590 / 0.388
+port buffers                        0.102        0.087        0.585        0.547        1.398 / 1.244
+SRAMs, Liberty and assumed          20.660       20.661       0            0            165.282 / 165.285
+total                               24.952       24.748       9.460        10.463       209.075 / 208.446
+sign-off                            24.905       24.702                                 208.521 / 207.890
+==================================  ===========  ===========  ===========  ===========  ==================
+
+The slice saves 0.20 mW, most of it in the hold cells (0.15 mW) and the register clock pins that the shorter hold
+chains no longer load. The top's own cells take 1.0 mW more: the 3,038 planned repeaters (``BUFx12f``, 3.46 mW)
+replace 4,792 repair cells that took 2.24 mW. The die saves 0.63 mW in sign-off's figure (208.52 to 207.89 mW), from
+the eight slices. The clock gating of ``runs/clock_gating.rst`` would have saved 1.25 mW more at the top, but it was
+not kept.
+
 Failing inputs
 --------------
 

@@ -15,23 +15,23 @@ delay that a chain needs is that of the chain less the path's slack, and a chain
 needed to keep 7 ps of hold. Two chains in series on one path each count the other's delay, so these figures are
 estimates. Lag is the capture register's clock arrival at FF less the mean of the slice's registers (122.4 ps).
 
-=================================  =====  ======  ========  =========  ========  =======
-Start and kind of path             Cells  Chains  Not       Chain      Needed    Lag
-                                                  needed    delay (ps) (ps)      (ps)
-=================================  =====  ======  ========  =========  ========  =======
-register into SRAM                 765    467     273       37.1       -6.0      +6.5
-scan hop, register to register     694    646     351       17.2       -6.8      +11.8
-hull in to first register          387    145     1         36.6       +19.6     +4.5
-crossbar in to first register      305    127     0         36.3       +12.4     +7.8
-register to output port            129    129     60        17.0       -4.2      n/a
-register to register, data         35     35      35        12.2       -12.8     +10.6
-scan core in to first register     23     8       0         41.6       +19.4     +9.5
-spine pop to first register        15     5       0         42.4       +18.1     +10.2
-slice_id to first register         9      3       0         38.7       +17.2     +12.0
-core reset                         2      1       0         23.3       +14.9     +9.7
-scan ring in                       1      1       0         16.8       +9.6      +4.7
+=================================  =====  ======  ========  ==========  ========  =======
+Start and kind of path             Cells  Chains  Not       Chain       Needed    Lag
+                                                  needed    delay (ps)  (ps)      (ps)
+=================================  =====  ======  ========  ==========  ========  =======
+register into SRAM                 765    467     273       37.1        -6.0      +6.5
+scan hop, register to register     694    646     351       17.2        -6.8      +11.8
+hull in to first register          387    145     1         36.6        +19.6     +4.5
+crossbar in to first register      305    127     0         36.3        +12.4     +7.8
+register to output port            129    129     60        17.0        -4.2      n/a
+register to register, data         35     35      35        12.2        -12.8     +10.6
+scan core in to first register     23     8       0         41.6        +19.4     +9.5
+spine pop to first register        15     5       0         42.4        +18.1     +10.2
+slice_id to first register         9      3       0         38.7        +17.2     +12.0
+core reset                         2      1       0         23.3        +14.9     +9.7
+scan ring in                       1      1       0         16.8        +9.6      +4.7
 total                              2,365  1,567   720
-=================================  =====  ======  ========  =========  ========  =======
+=================================  =====  ======  ========  ==========  ========  =======
 
 At SS every group has more hold slack, so FF binds throughout.
 
@@ -68,15 +68,15 @@ Setup repair in b28
 Of the 1,793 setup repair cells, 1,650 were put in by timing-driven global placement, on a rough placement with ideal
 clocks, and 130 by the rebuilt logic at detailed placement. By what they drive, the placement's cells are:
 
-========================================  =====
-Cells put in by global placement          Count
-========================================  =====
-fanout trees of nets with 8 loads or more 604
-one SRAM pin of a fanout-two data net     525
-scan enable tree                          382
-splits of nets with fewer loads           126
-reset distribution                        13
-========================================  =====
+===========================================  =====
+Cells put in by global placement             Count
+===========================================  =====
+fanout trees of nets with 8 loads or more    604
+one SRAM pin of a fanout-two data net        525
+scan enable tree                             382
+splits of nets with fewer loads              126
+reset distribution                           13
+===========================================  =====
 
 The placed design met setup by 54 ps at SS, and these are in the main load trees and SRAM data splits rather than
 setup repair. The scan enable tree is needed, since the port reaches every register.
@@ -246,7 +246,8 @@ before the register after the tree, with the three nets kept from repair. It fai
   could no longer touch it, the routed repair undid both rounds ("Round 1 undone ... hold slack -6.301"), and
   145 other ends were left without their hold cells (488 hold cells, 12.6%).
 
-The flow change was taken back and build/ rebuilt as h10. A deliberate fix needs the placement of both cells held
+The flow change was taken back and build/ rebuilt as h10. The SRAM clock move of h9 and h10 is not in release 1.1
+either, because h10 left ``core_rst_n`` below the release's hold margin, and its commit stays off the main line. A deliberate fix needs the placement of both cells held
 (the port cell at the pin and the buffer at the register), the register's cell fixed, and the flow's hold margin
 check on this end set to what sign-off reads, or the post-route repair stops short again. The window of about 18 ps
 is narrow against the few ps that the reference register and the register's size move between builds, so a clock
