@@ -139,3 +139,8 @@ commit messages call them s1 to s12) and g1c gates the sequencer's work queues a
 and g1c on commits that stay off the main line. Runs n1 to n12 build these together (``repair_recovery.rst``; their
 commit messages call them i1 to i9), and b29 and r31 are the whole sign-off of the last of them with ``--record``,
 which wrote ``signoff.csv``.
+
+Release 1.1 is commit e79a606: run c6 is ``make signoff`` in a fresh clone of it, g3 and g4 are ``signoff run
+--release`` of the slice and the top in the same tree, v6 is ``make handoff RUN=rel11`` and m2 ``make model``
+(``release_1_1.rst``). c6 rebuilt the layouts of b29 and r31 with the same SHA-256, so the rows of b29 and r31 hold for
+it.
