@@ -107,3 +107,23 @@ proc repair_spine_slew {args} {
   }
   puts "spine chains: [llength $objects] repeaters and nets open to design repair"
 }
+
+set ::corners_dir [file dirname [file normalize [info script]]]
+
+# Parasitics as sign-off extracts them: the layout is written to DEF and extracted by flow/extract.tcl in OpenROAD,
+# whose extractor sign-off runs with the same rules and via values (runs/extraction.rst). The constraints are read again
+# after the parasitics, since their port delays count from the registers' mean clock arrival, which is taken when they
+# are read.
+proc read_signoff_parasitics {def spef} {
+  global block_lefs
+  set ::env(DEF) $def
+  set ::env(SPEF) $spef
+  set log [file rootname $spef].extract.log
+  set lefs [concat $::env(LEF_FILES) $block_lefs]
+  if {[catch {exec env LEF_FILES=$lefs openroad -no_splash -threads $::env(NUM_CORES) -exit \
+                [file join $::corners_dir extract.tcl] > $log 2>@1} message]} {
+    error "extraction failed ($message), see $log"
+  }
+  read_spef $spef
+  read_sdc $::env(SDC_FILE)
+}

@@ -14,7 +14,7 @@ guard_input_hold
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
-set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_files [file rootname $::env(STAGE_OUTPUT)]
 
 proc cell_places {} {
   set places {}
@@ -64,7 +64,7 @@ set fill_cells [lsort -unique [lmap inst [$block getInsts] {
   [$inst getMaster] getName
 }]]
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_signoff_parasitics [file rootname $::env(STAGE_INPUT)].def ${eco_files}_start.spef
 report_corner_slack routed
 report_slack
 
@@ -180,7 +180,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -verbose 1
 
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  write_def ${eco_files}_round.def
+  read_signoff_parasitics ${eco_files}_round.def ${eco_files}_round.spef
   report_corner_slack "round $round"
 }
 

@@ -7,7 +7,7 @@ $(fast_macro_lib): $(SRAM_LIB)
 	@mkdir -p $(@D)
 	sed 's/^library *( *$(SRAM) *)/library ($(SRAM)_fast)/' $< > $@
 
-$(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl $(fast_macro_lib)))
+$(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice) flow/corners.tcl flow/extract.tcl $(fast_macro_lib)))
 $(foreach stage,$(backend_stages),$(eval $(SLICE)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
 pcx_slice_cts_INPUTS += flow/scan_reorder.tcl
 pcx_slice_eco_INPUTS += scripts/eco_changes.py scripts/cell_kinds.py
@@ -67,3 +67,26 @@ scan-shift-slice: $(SLICE)/final.odb
 	  --work $(SLICE)/scan_shift
 reset-slice: $(SLICE)/final.odb
 	SIMULATE="$(GATE_SIM)" python3 scripts/reset_check.py --netlist $(SLICE)/final.v --work $(SLICE)/reset
+
+# worst setup and hold of each level in every mode at SS and FF, a session each, for comparison with sign-off's
+# figures (scripts/timing_agreement.py)
+FINAL_TIMING_MODES := func ring shift
+corner_role_SS = slow
+corner_role_FF = fast
+final_timing_env_pcx_slice = LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" BLOCK_LEFS= BLOCK_LIBS=
+final_timing_env_pcx_top = LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" BLOCK_LEFS=$(SLICE)/pcx_slice.lef \
+  BLOCK_LIBS=$(SLICE)/pcx_slice_$(corner_role_$(3)).lib
+final_timing_run = mkdir -p build/$(1)/final_timing && DESIGN_NAME=$(1) STAGE_INPUT=build/$(1)/final.odb \
+  $(call final_timing_env_$(1),$(1),$(2),$(3)) LIB_FILES="$(corner_libs_$(corner_role_$(3))) $(SRAM_LIB)" \
+  SPEF_FILE=build/$(1)/final.spef SDC_FILE=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) NUM_CORES=2 \
+  OUT=build/$(1)/final_timing/$(2)_$(3).tsv $(PNR) -exit flow/final_timing.tcl > build/$(1)/final_timing/$(2)_$(3).log 2>&1
+
+build/%/final_timing.tsv: build/%/final.odb flow/final_timing.tcl
+	@rm -f build/$*/final_timing/*.tsv
+	@pids=""; $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,SS FF,{ $(call final_timing_run,$*,$(mode),$(corner)); } & pids="$$pids $$!";)) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for part in $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,SS FF,$(mode)_$(corner))); do \
+	  test -s build/$*/final_timing/$$part.tsv || { echo "final timing $$part: no result"; tail -n 20 build/$*/final_timing/$$part.log; failed=1; }; \
+	done; test $$failed -eq 0
+	cat $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,SS FF,build/$*/final_timing/$(mode)_$(corner).tsv)) > $@
+$(TOP)/final_timing.tsv: $(SLICE)/pcx_slice_slow.lib $(SLICE)/pcx_slice_fast.lib

@@ -71,12 +71,13 @@ set scan_enable_fanout 48
 set scan_reorder_after_tree 1
 
 # closing repair on extracted wires
-# Repair aims at 9 ps of hold with 9 ps of setup kept. Sign-off read the SRAM data inputs 4.3 ps below the router (h6),
-# on long nets into the pins, so their clock pins take 4 ps more hold uncertainty in this stage.
+# Repair aims at 9 ps of hold with 9 ps of setup kept. The stage reads parasitics extracted as sign-off extracts them,
+# so no pin takes more hold uncertainty for a difference of extraction (the SRAM clock pins took 12 ps in place of 8 up
+# to release 1.1, when the router's extraction read the SRAM data inputs 4.3 ps above sign-off, h6).
 set eco_setup_margin 9
 set eco_hold_margin 9
 set eco_hold_setup_margin 9
-set eco_pin_hold_uncertainty {*u_ram/clk 12}
+set eco_pin_hold_uncertainty {}
 set eco_slew_margin 0
 set eco_keep_scan_enable 0
 set eco_rounds 3

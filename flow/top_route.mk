@@ -5,7 +5,7 @@ pcx_top_route_global_SCRIPT = flow/route_global_pcx_top.tcl
 
 # each stage loads both corners, the slice's timing view at each
 # The settings are private, so that a placement stage run on the way to one of these keeps its own hook.
-top_stage_inputs = $(call layout_settings,pcx_top) flow/corners.tcl flow/top_nets.tcl $(fast_macro_lib) $(SLICE)/pcx_slice_fast.lib \
+top_stage_inputs = $(call layout_settings,pcx_top) flow/corners.tcl flow/extract.tcl flow/top_nets.tcl $(fast_macro_lib) $(SLICE)/pcx_slice_fast.lib \
   tools/top_route_stage.tcl
 $(foreach stage,$(top_backend_stages),$(eval pcx_top_$(stage)_INPUTS = $(top_stage_inputs)))
 $(foreach stage,$(top_backend_stages),$(eval $(TOP)/$(stage).odb: private export FAST_MACRO_LIB_FILES = $(fast_macro_lib)))
