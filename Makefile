@@ -74,9 +74,10 @@ $(SLICE)/synth.v: export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC_DIR)
 $(SLICE)/synth.v: $(SLICE)/synth.sha
 	$(call synth_run,$(SLICE))
 
-# the top sees the slice as a black box, timed by its views once the slice is laid out
-SLICE_VIEW_LIB := $(wildcard $(SLICE)/pcx_slice_slow.lib)
-SLICE_VIEW_LEF := $(wildcard $(SLICE)/pcx_slice.lef)
+# The top sees the slice as a black box, timed by its views, so its synthesis depends on the slice's layout by
+# these rules, whichever files a checkout already holds.
+SLICE_VIEW_LIB := $(SLICE)/pcx_slice_slow.lib
+SLICE_VIEW_LEF := $(SLICE)/pcx_slice.lef
 
 $(TOP)/synth.sha: STAMP_WORDS = $(VT) $(DONT_USE_CELLS)
 $(TOP)/synth.sha: $(TOP_RTL) tools/synth.tcl constraints/pcx_top_func.sdc $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) FORCE
@@ -163,8 +164,8 @@ early-slice: $(SLICE_PLACED)
 early-top: $(TOP)/synth.v
 	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
 
-# Full sign-off, level by level: the slice from RTL to GDS and its views, then the top, which reads those views, so
-# each level runs in a make of its own.
+# Full sign-off, level by level: the slice from RTL to GDS, its views and its checks, then the top's. The top's
+# synthesis depends on the slice's views by rule, so either level also builds in one make call from an empty build/.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	$(MAKE) signoff-slice
