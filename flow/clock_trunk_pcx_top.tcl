@@ -140,22 +140,6 @@ puts [format "core clock trunk: root %.1f, halves %.1f %.1f, columns %s, spine m
   [expr {$root_x / $dbu}] {*}[lmap x $half_x { expr {$x / $dbu} }] \
   [join [lmap x $column_x { format %.1f [expr {$x / $dbu}] }]] [expr {$spine_y / $dbu}]]
 
-# clock port buffer
-# The clk pin lies on the north edge, about 118 um from the clock mux. Driven from the pin, that wire made the
-# constraints' driving cell see a resistive load in sign-off, and a parent that times the top by its view sees the
-# view's lumped pin capacitance instead: the views read the clock about 2 ps late (run j1, runs/views.rst). A buffer
-# under the pin drives the wire from inside the level, so the view's arcs hold it.
-set clk_net [[$block findBTerm clk] getNet]
-set clk_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set clk_loads [lmap iterm [$clk_net getITerms] { set iterm }]
-set port_net [trunk_buffer clock_port_buffer $clock_port_master \
-  [expr {([$clk_pin_box xMin] + [$clk_pin_box xMax]) / 2}] [expr {([$clk_pin_box yMin] + [$clk_pin_box yMax]) / 2}] \
-  $clk_net]
-move_sinks $clk_loads $port_net
-# The pin's own net is kept, as the trunk's are, or the tree builder puts its root buffers on it down the channel.
-$clk_net setDoNotTouch 1
-puts "clock port buffer: [llength $clk_loads] loads of clk moved behind it"
-
 # The trunk asks for double spacing at the layers' own width, since at single spacing the east half net took 17% more
 # capacitance from its neighbours than the west one (26.0 against 22.2 fF) and the east slices' clk pins came 5.2 ps
 # later at FF. Double width is not in the kit's width tables, and the router drops a rule that asks for it.
@@ -163,7 +147,6 @@ create_ndr -name clock_trunk -width *1 -spacing *2
 foreach inst $trunk_cells {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
 }
-assign_ndr -ndr clock_trunk -net [$clk_net getName]
 
 # the trunk is kept from repair and from the tree builder
 foreach inst $trunk_cells {

@@ -87,117 +87,30 @@ puts "eco: [llength $kept_nets] nets kept from repair"
 # repair rounds
 # Each round repairs on extracted wires, places the new and resized cells with every other cell locked, routes again
 # the nets whose pins changed, and extracts again.
-# At the top, the first round also trims the clock trunk against the slices' lag at both corners (below).
-set trim_pending [expr {[info exists clock_balance_targets] && [llength $clock_balance_targets] > 0}]
-if {$trim_pending} {
-  source [file join [file dirname [info script]] top_nets.tcl]
-  source $slice_clock_file
-  report_balance
-}
-
-# The trunk's trim cells take each combination of masters in turn, each at most as wide as the cell in place, and
-# keep the one whose engine inputs come nearest their targets of setup at SS and hold at SS and FF on these
-# parasitics: the combination with the least worst shortfall, each shortfall weighted. A trunk cell's delay grows from FF to SS by 70% to
-# 120% of itself depending on its threshold voltage and drive, so the cells set the slices' lag at the two corners
-# apart, where a buffer stage at global routing moves both together.
-proc engine_input_slacks {} {
-  set ports [get_ports {tess_credit[*] hull_valid[*] hull_data[*] hull_tag[*]}]
-  set slacks {}
-  foreach {key side corner} {setup_slow max slow hold_slow min slow hold_fast min fast} {
-    set path [lindex [find_timing_paths -from $ports -path_delay $side -corner $corner -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "no $side path from the engine inputs at $corner"
-    }
-    dict set slacks $key [get_property $path slack]
-  }
-  return $slacks
-}
-
-proc trim_trunk {} {
-  global clock_balance_targets clock_eco_trim_masters clock_eco_trim_cells
-  set block [ord::get_db_block]
-  set choices [list {}]
-  set names {}
-  foreach pattern $clock_eco_trim_cells {
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        lappend names [$inst getName]
-      }
-    }
-  }
-  if {[llength $names] == 0} {
-    error "no trunk cell matches $clock_eco_trim_cells"
-  }
-  foreach name $names {
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set masters [lmap master $clock_eco_trim_masters {
-      if {[[[ord::get_db] findMaster $master] getWidth] > $width} continue
-      set master
-    }]
-    set choices [concat {*}[lmap choice $choices { lmap master $masters { concat $choice [list $master] } }]]
-    $inst setDoNotTouch 0
-  }
-  set best ""
-  foreach choice $choices {
-    foreach name $names master $choice {
-      replace_cell $name $master
-    }
-    set slacks [engine_input_slacks]
-    set shortfall [tcl::mathfunc::max {*}[dict values [dict map {key aim} $clock_balance_targets {
-      lassign $aim target weight
-      expr {$weight * ($target - [dict get $slacks $key])}
-    }]]]
-    if {$best eq "" || $shortfall < [lindex $best 0]} {
-      set best [list $shortfall $choice $slacks]
-    }
-  }
-  lassign $best shortfall choice slacks
-  foreach name $names master $choice {
-    replace_cell $name $master
-    [$block findInst $name] setDoNotTouch 1
-  }
-  puts [format "clock trim: %s; engine inputs: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF (of %d choices)" \
-    [join [lmap name $names master $choice { string cat $name " " $master }] ", "] [dict get $slacks setup_slow] \
-    [dict get $slacks hold_slow] [dict get $slacks hold_fast] [llength $choices]]
-  report_balance
-}
-
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [eco_misses]
   puts "eco round $round: misses [expr {[llength $misses] ? $misses : {none}}]"
-  if {[llength $misses] == 0 && !$trim_pending} break
+  if {[llength $misses] == 0} break
 
   # A setup slack between 0 and its aim gets no round of its own. No round is taken back, and on r30's routed top
   # such a round raised the router's setup and cost 6.1 ps of sign-off's (k4).
-  set repair 1
-  if {($misses eq "setup" && [worst_slack -max] >= 0) || [llength $misses] == 0} {
-    if {!$trim_pending} {
-      puts "eco round $round: setup misses only its aim"
-      break
-    }
-    puts "eco round $round: the trunk's trim alone"
-    set repair 0
+  if {$misses eq "setup" && [worst_slack -max] >= 0} {
+    puts "eco round $round: setup misses only its aim"
+    break
   }
 
   remove_fillers
   set round_cells [cell_places]
   set round_pins [net_pins]
-  if {$trim_pending} {
-    trim_trunk
-    set trim_pending 0
-  }
 
   global_route -start_incremental
   # Nets held constant by the mode's case analysis have no slew for the timer, though sign-off limits it: a test_mode
   # net at the top reached 330 ps against 320 (n9), so design repair sees them free.
-  if {$repair} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_spine_slew -slew_margin $eco_slew_margin
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
-  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_spine_slew -slew_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
   # legalize the changed cells alone
   set locked {}

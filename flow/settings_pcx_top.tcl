@@ -42,12 +42,8 @@ set engine_hold_slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_
 set engine_hold_buffers {hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_L}
 
 # clock trunk
-# The trunk's cells are RVT, whose delay grows from FF to SS by about 90 to 100% where the LVT buffers of the spine's
-# tree grow by about 80%, so the slices' lag over the spine's comes out larger at SS than at FF; that is the credit
-# inputs' window of SS setup and FF hold (runs/credit_window.rst). The clk pin has a buffer of its own under it.
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
-set clock_port_master BUFx12f_ASAP7_75t_L
 set clock_trunk_delay_stages 1
 # The slices' registers should lag the spine's by +6 ps at FF, as global routing estimates the trees from the kit's
 # extraction rules. The engine inputs' hold at FF wants the slices early, and the engine outputs' hold and the credit
@@ -55,23 +51,11 @@ set clock_trunk_delay_stages 1
 # extraction at +4.8 ps at FF and +29.4 ps at SS. With the spine repeaters the plain values read the spine's tree
 # 56 ps later than extraction and the slices' clk pins 38 ps later (w5). On the rules, w9 read +4.2 ps and extraction
 # gave -0.8 ps. The root's trim masters are the trunk master and weaker ones no wider than it.
-# With the RVT trunk the estimates read the lag 4.6 to 7.3 ps below extraction at FF (j3, j4), so global routing aims
-# at +1.5 ps, and the eco stage trims the rest on extracted wires.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
 set slice_clock_lag 6.0
 set clock_balance_tolerance 3.0
 set clock_balance_stages 3
 set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-
-# The eco stage trims the trunk's root and delay stage on parasitics as sign-off extracts them, toward targets for the
-# engine inputs, whose window is narrowest at the credit inputs: setup at SS (the target 37.9 ps, with 1 ps for the
-# repair that follows) and hold at SS and FF (3.8 ps, with 1.2 ps), each as {target weight}. A ps of hold counts four
-# times a ps of setup, so that the trim gives setup only what the hold margin leaves (j7 balanced all three and left
-# hold at 0.4 ps).
-set clock_balance_targets {setup_slow {38.9 1} hold_slow {5.0 4} hold_fast {5.0 4}}
-set clock_eco_trim_cells {clock_trunk_root clock_trunk_delay0*}
-set clock_eco_trim_masters {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
-  BUFx10_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L}
 
 # slice outputs with a 150 ps share inside the slice, and the share above which the top buffers them at the pin
 set slice_output_budget_pins {/(xbar_out_|head_|egress_)}
