@@ -53,6 +53,45 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout capacitance slew}
 report_checks -path_delay min -fields {fanout capacitance slew}
 
+# the register that the port delays count from, and its clock arrival midway between early and late
+proc report_references {} {
+  foreach clock {clk ring_clk} {
+    set options [at_mean_arrival $clock]
+    set pin [lindex $options [expr {[lsearch -exact $options -reference_pin] + 1}]]
+    with_output_to_variable text [list report_arrival $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> reference_early reference_late]} {
+      error "no rising $clock arrival at $pin: $text"
+    }
+    puts [format "REFERENCE %s %s %.2f" $clock [get_full_name [get_pins $pin]] \
+      [expr {($reference_early + $reference_late) / 2}]]
+  }
+}
+report_references
+
+# worst setup and hold at each group of die ports, for comparison with the top's sign-off
+# (scripts/flat_vs_signoff.py)
+proc report_port_groups {} {
+  foreach {group direction} {hull_valid in hull_data in hull_tag in tess_credit in rst_n in ring_in in ring_rst_n in
+                             scan_in in scan_en in test_mode in ring_access in hull_ready out tess_valid out tess_data out
+                             ring_out out scan_out out} {
+    set ports [get_ports -quiet [list $group $group\[*\]]]
+    if {[llength $ports] == 0} {
+      error "no die port of group $group"
+    }
+    set values {}
+    foreach side {max min} {
+      if {$direction eq "in"} {
+        set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 1]
+      }
+      lappend values [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts "PORT GROUP $group setup [lindex $values 0] hold [lindex $values 1]"
+  }
+}
+report_port_groups
+
 # slice port budgets
 # The slice's constraints of this mode are run in an interpreter of their own, which keeps the periods, the
 # uncertainty and each port's delays. A command that is neither recorded nor known to leave budgets alone stops the
