@@ -471,11 +471,16 @@ typical-only fakeram7_64x256 models, so any figure that rests on them is an esti
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
 They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
-constraints as they are. Against release 1.0's sign-off its views were slightly optimistic at the engine ports: the
-fast view's hold constraints at the hull and credit inputs were 4.7 to 4.8 ps smaller, and the setup constraints and
-clock-to-output delays lay within 1.3 and 4.7 ps (run v5, ``runs/handoff.rst``). Release 1.1's views were not
-compared again. A parent that times the block from the
-fast view should therefore keep 5 ps more hold margin at those inputs.
+constraints as they are. From release 1.2 the views are written from the parasitics that sign-off extracts, and ``make
+handoff`` checks them against sign-off at every engine port (``make view-check``, ``runs/views.rst``): a parent netlist
+that holds the top as its view is timed with each port where sign-off put it. On the release's views the parent's
+clock at the ``clk`` pin comes about 2 ps later than sign-off's, because the view reduces the 118 um wire from the pin
+to the first clock buffer to a pin capacitance: the engine inputs' setup and the engine outputs' hold read up to 2.4
+ps optimistic, their other sides pessimistic by a similar amount. A parent that times the block from its views should
+keep 3 ps more margin at the engine inputs' setup and the engine outputs' hold. The hold margin asked for up to
+release 1.1 (5 ps at the hull and credit inputs, from the 4.7 to 4.8 ps that release 1.0's fast view read optimistic,
+run v5) is no longer needed: on release 1.1's views the same check read those inputs' hold 10.6 to 13.6 ps
+optimistic, on the router's own extraction, and on release 1.2's 1.3 to 1.8 ps pessimistic.
 
 Not checked
 -----------

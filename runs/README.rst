@@ -81,6 +81,21 @@ n9   top    6337718  sign-off part  +22.1  0        +3.6   0         0        65
 n12  top    d22f76c  final          +37.2  0        n/a    0         0        65%    ``repair_recovery.rst``
 b29  slice  d22f76c  sign-off       +13.0  0        +6.4   0         0 (0)    56%    ``release_1_1.rst``
 r31  top    d22f76c  sign-off       +22.4  0        +3.8   0         0 (0)    65%    ``release_1_1.rst``
+j1   slice  6d9f3ae  sign-off part  +13.3  0        +6.5   0         0        56%    ``extraction.rst``
+j1   top    6d9f3ae  sign-off part  +25.8  0        +4.3   0         0        65%    ``extraction.rst``
+j2   top    n/a      final          +26.5  0        +6.4   0         0        65%    ``credit_window.rst``
+j3   top    n/a      final          +9.6   0        -1.7   0         0        65%    ``credit_window.rst``
+j4   top    n/a      final          -3.7   n/a      -1.6   0         0        65%    ``credit_window.rst``
+j5   top    n/a      final          +15.2  0        +2.9   0         0        65%    ``credit_window.rst``
+j6   top    n/a      final          +5.3   0        -0.1   0         0        65%    ``credit_window.rst``
+j7   top    n/a      final          +9.1   0        +0.8   0         0        65%    ``credit_window.rst``
+j8   top    n/a      final          +12.4  0        +3.3   0         0        65%    ``credit_window.rst``
+j9   top    n/a      eco            +22.8  0        +3.1   0         0        65%    ``credit_window.rst``
+j10  top    n/a      stopped        n/a    n/a      n/a    n/a       n/a      n/a    ``credit_window.rst``
+j11  top    n/a      final          +6.1   0        +5.0   0         0        65%    ``credit_window.rst``
+j12  top    a8cefb6  final          +27.3  0        +1.5   0         0        65%    ``credit_window.rst``
+b30  slice  3b0b0a0  sign-off       +13.3  0        +6.5   0         0 (0)    56%    ``release_1_2.rst``
+r32  top    3b0b0a0  sign-off       +25.8  0        +4.3   0         0 (0)    65%    ``release_1_2.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -144,3 +159,13 @@ Release 1.1 is commit e79a606: run c6 is ``make signoff`` in a fresh clone of it
 --release`` of the slice and the top in the same tree, v6 is ``make handoff RUN=rel11`` and m2 ``make model``
 (``release_1_1.rst``). c6 rebuilt the layouts of b29 and r31 with the same SHA-256, so the rows of b29 and r31 hold for
 it.
+
+Run a1 compares the router's extraction of b29 and r31 with sign-off's net by net, and j1 rebuilt both levels with
+the eco and final stages on sign-off's extraction (``extraction.rst``); its "sign-off part" is sign-off's timing
+group alone, into a folder of its own. Runs j2 to j12 try the top's clock trunk for the credit inputs' window in
+scratch copies of the tree, on j1's slice (``credit_window.rst``); their figures are the final stage's, whose worst
+SS setup from j3 on is an engine output that the router reads about 50 ps below sign-off, and j9's the eco stage's.
+Runs a2 and a3 are ``make view-check`` on release 1.1's views and on j1's (``views.rst``). Runs b30 and r32 are the
+whole sign-off, with ``--record``, of the layouts that release 1.2 rebuilds; they wrote ``signoff.csv``. Run f21 is
+``make flat-timing`` on them, and f22 the same script on release 1.1's layouts with g3's and g4's parasitics
+(``flat_timing.rst``). Runs c7 to c10, g5, g6, v7 and m3 are in ``release_1_2.rst``.

@@ -9,6 +9,50 @@ session (min RC) read the same SPEF files. Each session then holds every slice p
 constraints of that mode write for it, counted from the mean clock arrival at that instance's own registers, and
 ends with ``FLAT PASS`` or ``FLAT FAIL``.
 
+Runs f21 and f22, on sign-off's parasitics
+------------------------------------------
+
+From release 1.2 both levels' ``final.spef`` are extracted as sign-off extracts them (``runs/extraction.rst``), and
+each session reads the parasitics before the constraints. Each report also names the reference register that the
+port delays count from and the worst slack of every group of die ports. Run f21 is ``make flat-timing`` on b30 and
+r32 (the layouts of release 1.2); run f22 ran the same script, func mode alone, on release 1.1's layouts (b29, r31)
+with the parasitics of its sign-off runs g3 and g4, to have release 1.1's flat figures on the same footing.
+
+==========  ======  =====================  ====================
+Run         Mode    SS: setup / hold, ps   FF: setup / hold, ps
+==========  ======  =====================  ====================
+f21         func    +15.1 / +29.1          +145.1 / +6.9
+f21         ring    +1673.2 / +29.1        +2062.2 / +8.9
+f21         shift   +5173.2 / +29.1        +5562.2 / +6.9
+f22 (1.1)   func    +16.1 / +25.3          +145.1 / +7.5
+==========  ======  =====================  ====================
+
+f21 passed in every mode at both corners, and every slice port met its budget in all eight places (``PORT BUDGETS
+PASS: 18 groups in 3 modes at 2 corners``). Release 1.1 read +20.8 and +8.2 ps (f20) on the router's extraction; on
+sign-off's it reads +16.1 and +7.5 (f22), and release 1.2 is 1.0 and 0.6 ps below that. The worst setup and FF hold
+are the credit inputs into ``u_slice0`` and ``u_slice2``.
+
+Against the top's sign-off (r32), at the die ports (``scripts/flat_vs_signoff.py``), every group differs by more than
+1 ps. The causes:
+
+* The reference register. The top's port delays count from the register nearest the mean clock arrival; flat timing
+  takes that mean over the registers of both levels, the top's sign-off over the top's own. In func at SS flat timing
+  chose ``u_slice7/u_ingress.ids[3]`` at 536.7 ps and sign-off ``u_sequencer.fifo_entry[4][52]`` at 527.3 ps (midway
+  between early and late), 9.5 ps later; at FF 1.8 ps later; for ``ring_clk`` 10.6 and 9.3 ps. That moves every input
+  group's setup down and hold up by the same amount: at SS the engine inputs read 10.6 to 10.7 ps less setup and 11.2
+  to 11.3 ps more hold flat, ``ring_in`` 10.3 and 10.8, ``rst_n`` and ``ring_rst_n`` 9.6 to 9.7.
+* What is left of the engine inputs after that shift is 1.1 to 1.2 ps of setup and 1.7 to 1.8 ps of hold at SS, 0.7
+  ps each at FF. The shift is taken midway between early and late, while setup counts from the late arrival and hold
+  from the early one (5% derates each way on about 530 ps at SS); the rest is the slice's view, which the top's
+  sign-off reads at the slice pins, against the slice's netlist and parasitics, which flat timing reads. The two parts
+  were not separated.
+* ``scan_in`` hold reads 19.0 ps (SS) and 15.2 ps (FF) more flat, 9.5 and 13.4 ps beyond the shift: flat timing reaches
+  the slices' own first scan flops, whose hold the slice's views count against the slice's clock pin with the slice's
+  repair margin in them. Not split further.
+* Outputs read 20 to 60 ps less flat. The router's timer reads an output delay against the reference register with
+  the other arrival than sign-off's and with reconvergence credit (``runs/handoff.rst``, release 1.0), on top of the
+  reference shift. Flat timing here runs in the router; its outputs were not timed in sign-off's timer.
+
 Runs f16 to f19, on top runs r27 to r30
 ---------------------------------------
 
