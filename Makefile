@@ -161,7 +161,7 @@ equiv-slice: $(SLICE_PLACED)
 .PHONY: early-slice early-top
 early-slice: $(SLICE_PLACED)
 	signoff run signoff/pcx_slice.toml --early $(SLICE_PLACED:.odb=.def)
-early-top: $(TOP)/synth.v
+early-top: $(TOP)/synth.v pcx_slice-views
 	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
 
 # Full sign-off, level by level: the slice from RTL to GDS, its views and its checks, then the top's. The top's
