@@ -8,8 +8,11 @@ edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports 
 interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
 slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
 
-Figures name the run that made them (``runs/README.rst``). The layouts of release 1.1 are slice run b29 and top run
-r31, whose whole sign-off passed at both levels. Release 1.0's were b28 and r30.
+Figures name the run that made them (``runs/README.rst``). The layouts of release 1.2 are slice run b30 and top run
+r32, whose whole sign-off passed at both levels; release 1.1's were b29 and r31, and release 1.0's b28 and r30. Release
+1.2 changed no function, floorplan, pin or clock structure, and the tables of clock arrivals, scan chains and budget
+margins below still name release 1.1's runs: they were not measured again on release 1.2's layouts, whose flat timing
+(f21) and clock report read sign-off's parasitics where release 1.1's read the router's (``runs/flat_timing.rst``).
 
 Clocks
 ------
@@ -256,8 +259,8 @@ not been analysed.
 =====  ========  ====================  =====================================================  ======
 Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
 =====  ========  ====================  =====================================================  ======
-Slice  1%        0.31%, 0.28%          24.7 mW, each SRAM 3.2 mW from its view and 2 mW more  b29
-Top    2%        0.89%, 1.25%          207.9 mW with the eight slices                         r31
+Slice  1%        0.31%, 0.28%          24.7 mW, each SRAM 3.2 mW from its view and 2 mW more  b30
+Top    2%        0.89%, 1.25%          208.0 mW with the eight slices                         r32
 Sum    3%        1.20%, 1.53%
 =====  ========  ====================  =====================================================  ======
 
