@@ -74,9 +74,10 @@ What each showed:
   corners, since global routing then took the weakest root.
 * j9 to j12 went back to LVT trunk cells. Global routing's trim had left the root at BUFx8 (j9), so the eco trim
   could only choose the threshold voltage and found no more than 2.3 ps of FF hold; keeping the root at BUFx16f (j10)
-  made global routing's balance put a spine stage ahead of its own balance stage and stop (RSZ-3017). With the pin's
-  net kept from the tree builder (j11, j12), the spine's tree came out shallower and slower to grow from FF to SS: the
-  lag at SS fell to +5.1 ps and setup to 6.1 ps without the trim, and with it (j12) the FF hold fell to 1.5 ps.
+  made global routing's balance put a spine stage ahead of its own balance stage, which is kept from changes, and
+  stop. With the pin's net kept from the tree builder (j11, j12), the spine's tree came out shallower and slower to
+  grow from FF to SS: the lag at SS fell to +5.1 ps and setup to 6.1 ps without the trim, and with it (j12) the FF
+  hold fell to 1.5 ps.
 
 None reached the target of +37.9 ps setup with at least +3.8 ps hold. The release keeps j1's trunk, release 1.1's
 on sign-off's extraction: r32, its whole sign-off, reads +25.8 ps setup and +4.3 ps hold at the top, against
