@@ -44,7 +44,7 @@ g6 (``runs/views.rst``, where a3 gave the same figures on the same layout). ``ma
 ``make ci`` on a clean clone of 5f5b286 with an empty home folder (run ci10) passed 7 steps and failed ``early-top``:
 sign-off's early run of the top now found the slice's slow view, which the top's synthesis builds, and missed the
 typical one. Commit 1b7e658 has ``early-top`` build all of the slice's views; it changes no layout. The record
-commit's ``make ci`` is run ci11.
+commit's ``make ci``, on a clean clone of 1f66c53 with an empty home folder (run ci11), passed: 8 passed, 0 failed.
 
 Verdicts
 --------
