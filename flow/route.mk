@@ -56,7 +56,7 @@ pcx_slice-route_picture: $(SLICE)/final.odb
 	magick $(SLICE)/final_wires.png \( $(SLICE)/final_grid.png -transparent black \) -compose over -composite \
 	  $(SLICE)/final.png
 
-# the README's picture, reduced
+# the specification's picture, reduced
 pcx_slice-doc_picture: pcx_slice-route_picture
 	magick $(SLICE)/final.png -resize 1200x -colors 256 PNG8:doc/images/pcx_slice.png
 

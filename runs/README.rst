@@ -6,7 +6,8 @@ in ps, with 27 ps and 8 ps of uncertainty, 5% derates, scan flops and clock gate
 and no hold figure. Routed figures are sign-off's on the extracted layout where a sign-off run exists, else the stage
 log's. Overflow is the global route's after its last pass. DRC counts the routing rule violations that sign-off's
 routing check found, or the detailed router's own count where no sign-off ran, with the DRC deck's markers in
-parentheses. Each record gives the cause and fix.
+parentheses. Each record gives the cause and fix. The releases, with their commits, runs and figures side by side,
+are given in ``release_history.rst``.
 
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 Run  Level  Commit   Stage          WNS    TNS      Hold   Overflow  DRC      Area   Record
