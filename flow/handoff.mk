@@ -30,38 +30,53 @@ view-compare: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_slow.lib $(SL
 
 # The top's timing views against sign-off at the engine ports, a corner each: the routed top on its final parasitics
 # gives each port's external delay, a parent netlist that holds the view is timed with every port where sign-off put
-# it, and each port's slack is set beside sign-off's. VIEW_CHECK_TOP, VIEW_CHECK_SLICE and VIEW_CHECK_SIGNOFF name
-# other builds and sign-off runs to check.
+# it, and each port's slack is set beside sign-off's. The parent is also timed with clk driven by each cell of
+# VIEW_CHECK_CLK_DRIVERS against the routed top with the same driver. VIEW_CHECK_TOP, VIEW_CHECK_SLICE and
+# VIEW_CHECK_SIGNOFF name other builds and sign-off runs to check, and VIEW_CHECK the folder of the results.
 VIEW_CHECK_TOP ?= $(TOP)
 VIEW_CHECK_SLICE ?= $(SLICE)
 VIEW_CHECK_SIGNOFF ?= build/signoff/pcx_top
-VIEW_CHECK := $(TOP)/view_check
+VIEW_CHECK ?= $(TOP)/view_check
+VIEW_CHECK_CLK_DRIVERS ?= BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R
+VIEW_CHECK_CORNERS ?= slow typical fast
 corner_tag_slow = SS
+corner_tag_typical = TT
 corner_tag_fast = FF
 view_check_table = $(VIEW_CHECK_SIGNOFF)/timing/func/$(corner_tag_$(1))/sta.tsv
-view_check_run = DESIGN_NAME=pcx_top STAGE_INPUT=$(VIEW_CHECK_TOP)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \
-  BLOCK_LEFS=$(VIEW_CHECK_SLICE)/pcx_slice.lef BLOCK_LIBS=$(VIEW_CHECK_SLICE)/pcx_slice_$(1).lib \
-  LIB_FILES="$(corner_libs_$(1)) $(SRAM_LIB)" SDC_FILE=constraints/pcx_top_func.sdc \
-  SPEF_FILE=$(VIEW_CHECK_TOP)/final.spef \
-  REFERENCE="$$(awk -F'\t' '$$1 == "reference" && $$2 == "clk" {print $$3}' $(call view_check_table,$(1)))" \
-  ROLE=routed OUT=$(VIEW_CHECK)/routed_$(1).tsv $(PNR) -exit scripts/view_check.tcl > $(VIEW_CHECK)/routed_$(1).log 2>&1 \
-  || $(call log_tail,$(VIEW_CHECK)/routed_$(1).log); \
-  python3 scripts/view_check.py parent --routed $(VIEW_CHECK)/routed_$(1).tsv --sdc constraints/pcx_top_func.sdc \
-  --netlist $(VIEW_CHECK_TOP)/final.v --out-netlist $(VIEW_CHECK)/parent.v --out-sdc $(VIEW_CHECK)/parent_$(1).sdc; \
-  DESIGN_NAME=pcx_top LIB_FILES="$(corner_libs_$(1))" VIEW_LIB=$(VIEW_CHECK_TOP)/pcx_top_$(1).lib \
-  PARENT_NETLIST=$(VIEW_CHECK)/parent.v PARENT_SDC=$(VIEW_CHECK)/parent_$(1).sdc ROLE=parent \
-  OUT=$(VIEW_CHECK)/parent_$(1).tsv $(PNR) -exit scripts/view_check.tcl > $(VIEW_CHECK)/parent_$(1).log 2>&1 \
-  || $(call log_tail,$(VIEW_CHECK)/parent_$(1).log); \
-  python3 scripts/view_check.py compare --routed $(VIEW_CHECK)/routed_$(1).tsv --parent $(VIEW_CHECK)/parent_$(1).tsv \
-  --signoff $(call view_check_table,$(1)) --corner $(corner_tag_$(1)) | tee $(VIEW_CHECK)/check_$(1).txt
 
+# files of one kind ($(1)), corner ($(2)) and clk driver ($(3)), those of the constraints' driver without a suffix
+view_check_name = $(VIEW_CHECK)/$(1)_$(2)$(if $(filter constraints,$(3)),,_clk_$(3))
+
+view_check_routed = DESIGN_NAME=pcx_top STAGE_INPUT=$(VIEW_CHECK_TOP)/final.odb \
+  LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" BLOCK_LEFS=$(VIEW_CHECK_SLICE)/pcx_slice.lef \
+  BLOCK_LIBS=$(VIEW_CHECK_SLICE)/pcx_slice_$(1).lib LIB_FILES="$(corner_libs_$(1)) $(SRAM_LIB)" \
+  SDC_FILE=constraints/pcx_top_func.sdc SPEF_FILE=$(VIEW_CHECK_TOP)/final.spef CLK_DRIVER=$(2) \
+  REFERENCE="$$(awk -F'\t' '$$1 == "reference" && $$2 == "clk" {print $$3}' $(call view_check_table,$(1)))" \
+  ROLE=routed OUT=$(call view_check_name,routed,$(1),$(2)).tsv $(PNR) -exit scripts/view_check.tcl \
+  > $(call view_check_name,routed,$(1),$(2)).log 2>&1 || $(call log_tail,$(call view_check_name,routed,$(1),$(2)).log)
+
+view_check_parent = python3 scripts/view_check.py parent --routed $(call view_check_name,routed,$(1),$(2)).tsv \
+  --sdc constraints/pcx_top_func.sdc --netlist $(VIEW_CHECK_TOP)/final.v --out-netlist $(VIEW_CHECK)/parent.v \
+  --out-sdc $(call view_check_name,parent,$(1),$(2)).sdc && \
+  { DESIGN_NAME=pcx_top LIB_FILES="$(corner_libs_$(1))" VIEW_LIB=$(VIEW_CHECK_TOP)/pcx_top_$(1).lib \
+  PARENT_NETLIST=$(VIEW_CHECK)/parent.v PARENT_SDC=$(call view_check_name,parent,$(1),$(2)).sdc ROLE=parent \
+  OUT=$(call view_check_name,parent,$(1),$(2)).tsv $(PNR) -exit scripts/view_check.tcl \
+  > $(call view_check_name,parent,$(1),$(2)).log 2>&1 || $(call log_tail,$(call view_check_name,parent,$(1),$(2)).log); }
+
+view_check_compare = python3 scripts/view_check.py compare --routed $(call view_check_name,routed,$(1),$(2)).tsv \
+  --parent $(call view_check_name,parent,$(1),$(2)).tsv --corner $(corner_tag_$(1)) \
+  $(if $(filter constraints,$(2)),--signoff $(call view_check_table,$(1))) | tee $(call view_check_name,check,$(1),$(2)).txt
+
+view_check_run = { $(view_check_routed); } && $(view_check_parent) && $(view_check_compare)
+
+# every case runs, and any failed one fails the check
 .PHONY: view-check
-view-check: $(VIEW_CHECK_TOP)/final.odb $(VIEW_CHECK_TOP)/pcx_top_slow.lib $(VIEW_CHECK_TOP)/pcx_top_fast.lib \
+view-check: $(VIEW_CHECK_TOP)/final.odb $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_TOP)/pcx_top_$(corner).lib) \
   scripts/view_check.tcl scripts/view_check.py
 	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
 	@failed=0; \
-	{ $(call view_check_run,slow); } || failed=1; \
-	{ $(call view_check_run,fast); } || failed=1; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach driver,constraints $(VIEW_CHECK_CLK_DRIVERS),\
+	  { $(call view_check_run,$(corner),$(driver)); } || failed=1;)) \
 	test $$failed -eq 0
 
 # scan chains of each level, traced in its routed netlist, with the die edge of every scan port
@@ -110,7 +125,8 @@ handoff_level = python3 scripts/check_floorplan.py build/$(1)/pins.def --stage p
 HANDOFF_FILES = README.rst $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_level_files,$(level)))) \
   $(foreach mode,$(HANDOFF_MODES),budgets/pcx_slice_$(mode).sdc) \
   $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat/$(mode)_$(corner).rpt)) \
-  views/check_slow.txt views/check_fast.txt
+  $(foreach corner,$(VIEW_CHECK_CORNERS),views/check_$(corner).txt \
+    $(foreach driver,$(VIEW_CHECK_CLK_DRIVERS),views/check_$(corner)_clk_$(driver).txt))
 
 # Every timing view and timing report comes from a session that reads the SRAM's typical-only view at every corner,
 # so each is marked as an estimate.
@@ -128,7 +144,7 @@ handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views flat-
 	python3 scripts/check_scan_table.py doc/integration.rst $(HANDOFF)/pcx_top/pcx_top_scan.txt
 	@# The view check's verdict is the hand-off's: the package and its manifest are still written when it fails.
 	status=0; $(MAKE) --no-print-directory view-check || status=$$?; \
-	mkdir -p $(HANDOFF)/views && cp $(VIEW_CHECK)/check_slow.txt $(VIEW_CHECK)/check_fast.txt $(HANDOFF)/views/ && \
+	mkdir -p $(HANDOFF)/views && cp $(VIEW_CHECK)/check_*.txt $(HANDOFF)/views/ && \
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --run $(RUN) --commit $(handoff_commit) \
 	  $(foreach pattern,$(HANDOFF_ESTIMATES),--estimate '$(pattern)') $(HANDOFF_FILES) && \
 	{ test $$status -eq 0 || { echo "HANDOFF FAIL: the view check failed, see $(HANDOFF)/views/"; false; }; }

@@ -3,50 +3,74 @@
 
 parent: from the routed session of scripts/view_check.tcl, writes a parent netlist that holds the top as a cell and
   constraints that put every engine port where sign-off put it: the functional constraints' clocks, uncertainty,
-  drivers, loads and derates, and each port's external delay counted from the clk arrival at sign-off's reference
-  register (late for max, early for min) instead of the router's own reference.
-compare: sets the parent's worst slack of every engine port, read through the view, beside sign-off's (its timing
-  report of the functional mode at that corner), and fails where the view is more than the limit (1 ps) optimistic,
-  that is where the parent's slack exceeds sign-off's. Also prints how far the routed session's input slacks lie
-  from sign-off's, since the parent's input delays come from that session.
+  drivers, loads and derates, the session's clk driver, and the port delays that the session moved onto sign-off's
+  reference register.
+compare: sets the parent's worst slack of every engine port, read through the view, beside a reference and fails where
+  the view is more than the limit (1 ps) optimistic, that is where the parent's slack exceeds the reference's. With
+  the constraints' clk driver the reference is sign-off (its timing table of the functional mode at that corner), and
+  the routed session under the parent's delays is set beside sign-off too. With another clk driver the reference is
+  that routed session. Each port group's worst optimism and worst pessimism are printed with their ports.
 Every engine port must have a figure in each file; a missing one or an unparsed line fails.
 """
 import argparse
+import math
 import re
 import sys
 
 GROUPS = ('hull_valid', 'hull_data', 'hull_tag', 'tess_credit', 'hull_ready', 'tess_valid', 'tess_data')
 INPUT_GROUPS = GROUPS[:4]
+CHECKS = ('setup', 'hold')
 
 
 def group_of(port):
     return port.split('[')[0]
 
 
+def finite(text):
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(text)
+    return value
+
+
 def read_routed(path):
-    references = {}
-    inputs = {}
-    outputs = {}
-    slacks = {}
-    with open(path) as routed:
-        for number, line in enumerate(routed, 1):
+    routed = {'driver': None, 'references': {}, 'inputs': {}, 'outputs': {}, 'slack': {}, 'moved': {}, 'sdc': []}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
             fields = line.rstrip('\n').split('\t')
-            if fields[0] == 'reference' and len(fields) == 5:
-                references[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
-            elif fields[0] == 'input' and len(fields) == 6:
-                inputs[fields[1]] = [float(value) for value in fields[2:]]
-            elif fields[0] == 'output' and len(fields) == 4:
-                outputs[fields[1]] = [float(value) for value in fields[2:]]
-            elif fields[0] == 'slack' and len(fields) == 4:
-                slacks[(fields[1], fields[2])] = float(fields[3])
-            else:
+            try:
+                if fields[0] == 'driver' and len(fields) == 3 and fields[1] == 'clk' and fields[2]:
+                    routed['driver'] = fields[2]
+                elif fields[0] == 'reference' and len(fields) == 5:
+                    routed['references'][fields[1]] = (fields[2], finite(fields[3]), finite(fields[4]))
+                elif fields[0] == 'input' and len(fields) == 6:
+                    routed['inputs'][fields[1]] = [finite(value) for value in fields[2:]]
+                elif fields[0] == 'output' and len(fields) == 4:
+                    routed['outputs'][fields[1]] = [finite(value) for value in fields[2:]]
+                elif fields[0] in ('slack', 'moved') and len(fields) == 4 and fields[2] in CHECKS:
+                    routed[fields[0]][(fields[1], fields[2])] = finite(fields[3])
+                elif fields[0] == 'sdc' and len(fields) == 2 and re.match(r'set_(input|output)_delay\s', fields[1]):
+                    routed['sdc'].append(fields[1])
+                else:
+                    raise ValueError
+            except ValueError:
                 sys.exit(f'{path}:{number}: unparsed line: {line.strip()}')
+    if routed['driver'] is None:
+        sys.exit(f'{path}: no clk driver')
     for role in ('own', 'signoff'):
-        if role not in references:
+        if role not in routed['references']:
             sys.exit(f'{path}: no {role} reference')
-    if not inputs or not outputs:
+    if not routed['inputs'] or not routed['outputs']:
         sys.exit(f'{path}: no engine ports')
-    return references, inputs, outputs, slacks
+    ports = set(routed['inputs']) | set(routed['outputs'])
+    expected = {(port, check) for port in ports for check in CHECKS}
+    for record in ('slack', 'moved'):
+        if set(routed[record]) != expected:
+            sys.exit(f'{path}: the {record} lines do not cover exactly the engine ports, each for setup and hold')
+    # four input delays and two output delays a port
+    if len(routed['sdc']) != 4 * len(routed['inputs']) + 2 * len(routed['outputs']):
+        sys.exit(f'{path}: {len(routed["sdc"])} port delay lines for {len(ports)} engine ports')
+    return routed
 
 
 def sdc_lines(path):
@@ -66,9 +90,7 @@ def sdc_lines(path):
 
 
 def write_parent(args):
-    references, inputs, outputs, _ = read_routed(args.routed)
-    _, own_early, own_late = references['own']
-    _, so_early, so_late = references['signoff']
+    routed = read_routed(args.routed)
     lines = sdc_lines(args.sdc)
 
     # netlist: the top's ports, each tied to the same pin of one instance of its view
@@ -92,17 +114,11 @@ def write_parent(args):
         out.write('# generated by scripts/view_check.py from the functional constraints and the routed session\n')
         for line in lines:
             out.write(line + '\n')
+        if routed['driver'] != 'constraints':
+            out.write(f'set_driving_cell -lib_cell {routed["driver"]} -pin Y [get_ports clk]\n')
         out.write('set_propagated_clock [all_clocks]\n')
-        for port, (max_rise, max_fall, min_rise, min_fall) in sorted(inputs.items()):
-            values = {'-max -rise': max_rise - own_late + so_late, '-max -fall': max_fall - own_late + so_late,
-                      '-min -rise': min_rise - own_early + so_early, '-min -fall': min_fall - own_early + so_early}
-            for option, value in values.items():
-                out.write(f'set_input_delay -clock clk {option} -add_delay {value:.4f} [get_ports {{{port}}}]\n')
-        for port, (max_delay, min_delay) in sorted(outputs.items()):
-            # Sign-off requires an output by the late clk arrival at its reference register less the delay for setup,
-            # and after the early arrival less the minimum delay for hold, without reconvergence credit.
-            out.write(f'set_output_delay -clock clk -max {max_delay - so_late:.4f} [get_ports {{{port}}}]\n')
-            out.write(f'set_output_delay -clock clk -min {min_delay - so_early:.4f} [get_ports {{{port}}}]\n')
+        for line in routed['sdc']:
+            out.write(line + '\n')
 
 
 def read_signoff(path):
@@ -116,7 +132,7 @@ def read_signoff(path):
             if len(fields) != 7:
                 sys.exit(f'{path}: unparsed slack line: {line.strip()}')
             _, _, check, _, value, end, start = fields
-            if check in ('setup', 'hold') and group_of(start) in INPUT_GROUPS:
+            if check in CHECKS and group_of(start) in INPUT_GROUPS:
                 port = start
             elif check in ('output setup', 'output hold') and group_of(end) in GROUPS[4:]:
                 port = end
@@ -129,45 +145,68 @@ def read_signoff(path):
 
 
 def compare(args):
-    _, _, _, routed = read_routed(args.routed)
+    routed = read_routed(args.routed)
     parent = {}
     with open(args.parent) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip('\n').split('\t')
-            if fields[0] != 'slack' or len(fields) != 4:
+            try:
+                if fields[0] != 'slack' or len(fields) != 4 or fields[2] not in CHECKS:
+                    raise ValueError
+                parent[(fields[1], fields[2])] = finite(fields[3])
+            except ValueError:
                 sys.exit(f'{args.parent}:{number}: unparsed line: {line.strip()}')
-            parent[(fields[1], fields[2])] = float(fields[3])
-    signoff = read_signoff(args.signoff)
-    if set(parent) != set(routed):
-        sys.exit('the parent and the routed session time different ports')
-    missing = sorted(set(parent) - set(signoff))
-    if missing:
-        sys.exit(f'{args.signoff}: no sign-off slack for {len(missing)} engine port checks, first {missing[0]}')
+    if set(parent) != set(routed['slack']):
+        sys.exit(f'{args.parent}: the parent and the routed session time different engine port checks')
+
+    # Sign-off only ever times the constraints' clk driver.
+    driver = routed['driver']
+    if driver == 'constraints' and not args.signoff:
+        sys.exit(f'{args.routed}: the constraints\' clk driver is checked against sign-off, which needs --signoff')
+    if driver != 'constraints' and args.signoff:
+        sys.exit(f'{args.routed}: sign-off never timed clk driven by {driver}, so it is checked without --signoff')
+    if args.signoff:
+        reference = read_signoff(args.signoff)
+        missing = sorted(set(parent) - set(reference))
+        if missing:
+            sys.exit(f'{args.signoff}: no sign-off slack for {len(missing)} engine port checks, first {missing[0]}')
+        name = 'sign-off'
+        title = f'{args.corner}, clk driven as the constraints drive it: view less sign-off'
+    else:
+        reference = routed['moved']
+        name = 'routed'
+        title = f'{args.corner}, clk driven by {driver}: view less the routed top with the same driver'
 
     failed = []
-    print(f'{args.corner}: view less sign-off (optimism where positive) and routed session less sign-off, ps')
-    print('Group        Check  Ports  View: worst optimism (port)          least   Routed: largest |difference|')
+    print(f'{title}, ps (positive is optimistic, negative pessimistic)')
+    heading = 'Group        Check  Ports  Most optimistic (port)              Most pessimistic (port)'
+    if args.signoff:
+        heading += '          Routed: largest |difference|'
+    print(heading)
     for group in GROUPS:
-        for check in ('setup', 'hold'):
-            keys = [key for key in parent if group_of(key[0]) == group and key[1] == check]
+        for check in CHECKS:
+            keys = sorted(key for key in parent if group_of(key[0]) == group and key[1] == check)
             if not keys:
                 sys.exit(f'no {group} {check} figure')
-            view = {key: parent[key] - signoff[key] for key in keys}
-            worst = max(keys, key=lambda key: view[key])
-            least = min(view.values())
-            # The router's timer reads an output delay against its reference register with the other arrival and
-            # with reconvergence credit, so its output slacks are not set beside sign-off's.
-            routed_gap = (f'{max(abs(routed[key] - signoff[key]) for key in keys):7.2f}' if group in INPUT_GROUPS
-                          else '    n/a')
-            mark = '  over' if view[worst] > args.limit else ''
-            if mark:
-                failed.append(f'{group} {check} ({worst[0]} {view[worst]:+.2f} ps)')
-            print(f'{group:12s} {check:5s} {len(keys):6d}  {view[worst]:+7.2f} ({worst[0]:24s})  {least:+7.2f}  '
-                  f'{routed_gap}{mark}')
+            view = {key: parent[key] - reference[key] for key in keys}
+            high = max(keys, key=lambda key: view[key])
+            low = min(keys, key=lambda key: view[key])
+            row = (f'{group:12s} {check:5s} {len(keys):6d}  {view[high]:+7.2f} ({high[0]:24s})  '
+                   f'{view[low]:+7.2f} ({low[0]:24s})')
+            if args.signoff:
+                gap = max(abs(routed['moved'][key] - reference[key]) for key in keys)
+                row += f'  {gap:7.2f}'
+            if view[high] > args.limit:
+                failed.append(f'{group} {check} ({high[0]} {view[high]:+.2f} ps)')
+                row += '  over'
+            print(row)
+
+    label = args.corner if driver == 'constraints' else f'{args.corner} clk {driver}'
     if failed:
-        print(f'VIEW CHECK FAIL {args.corner}: more than {args.limit:g} ps optimistic at {"; ".join(failed)}')
+        print(f'VIEW CHECK FAIL {label}: more than {args.limit:g} ps optimistic against {name} at '
+              f'{"; ".join(failed)}')
         sys.exit(1)
-    print(f'VIEW CHECK PASS {args.corner}: no engine port more than {args.limit:g} ps optimistic')
+    print(f'VIEW CHECK PASS {label}: no engine port more than {args.limit:g} ps optimistic against {name}')
 
 
 def main():
@@ -182,7 +221,8 @@ def main():
     check = commands.add_parser('compare')
     check.add_argument('--routed', required=True)
     check.add_argument('--parent', required=True)
-    check.add_argument('--signoff', required=True, help="sign-off's timing table of the functional mode (sta.tsv)")
+    check.add_argument('--signoff', help="sign-off's timing table of the functional mode (sta.tsv), the reference for "
+                       "the constraints' clk driver")
     check.add_argument('--corner', required=True)
     check.add_argument('--limit', type=float, default=1.0)
     args = parser.parse_args()
