@@ -6,8 +6,8 @@ that the review showed, its severity, the fix now in the specification, and the 
 flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 come from the same kind of
 review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S8 from
 changes that the protocol models, the placement and the testbench called for. Rows S9 to S11 come from the changes of
-release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, each read
-once for its failing case before it was built. Every testbench run named
+release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, and row S12
+from release 1.3's clock entry cells and trunk trim, each read once for its failing case before it was built. Every testbench run named
 here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
 ``runs/``). A check marked planned does not exist yet.
 
@@ -193,3 +193,18 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - Runs w9 and n9 (``runs/spine_repeaters.rst``, ``runs/repair_recovery.rst``), ``make clock-report`` and flat
        timing on the release. The credit inputs' window of setup at SS and hold at FF narrowed from 44.7 to 26.8 ps,
        which the README lists as open.
+   * - S12
+     - medium
+     - A parent times the top by its views. The ``clk`` pin stands in the channel between slices 1 and 2, and its net
+       runs about 120 um down the channel to the first clock buffer on the spine. The view reduces that wire to a pin
+       capacitance, so the parent's clock at the view's pin came about 2 ps later than sign-off's at every engine
+       port: the inputs' setup and the outputs' hold read up to 2.38 ps optimistic (a3, v7), with any driver on
+       ``clk``. Once a buffer stands at the pin, the trunk's delay and its growth from FF to SS change, and a trim
+       that aims at FF alone left the slices 44.8 ps late at SS with 0.9 ps of credit hold (q1).
+     - Each clock port of the top drives one entry cell (``BUFx16f_ASAP7_75t_L``) within 20 um of its pin. The
+       ``clk`` entry stands in a patch of 13 rows at the channel's north end, in the die margin, and the ring
+       clock's entry in the east end zone's rows. The trunk's root and delay stage are trimmed together toward a lag
+       window at FF and at SS, and the trunk's nets take four times the spacing.
+     - The floorplan check's clock entry rule and its cases (``make floorplan-check-cases``), ``make view-check``
+       at SS, TT and FF with three ``clk`` drivers, the clock report's slice pin spread and flat timing on the
+       release (``runs/clock_entry.rst``).

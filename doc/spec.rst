@@ -553,7 +553,13 @@ Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west en
 of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the ring ports, ``ring_clk``,
 ``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
 e's engine pins, 5 um away across the die margin, four engines on each long edge in engine order. ``clk`` and
-``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre. The top's own
+``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre. Each clock port
+drives one buffer that stands at its pin, so that the top's timing views see a gate's input at the pin and the wire
+behind it lies inside their arcs. A view that reduces a long pin wire to a capacitance times the clock by the
+driver's delay into that capacitance, which a parent's real driver and wire do not repeat: with the ``clk`` pin's
+120 um wire to the spine the views read the engine ports' clock about 2 ps late (``runs/views.rst``). The ``clk``
+entry stands in 13 short rows at the channel's north end, in the die margin, and the ``ring_clk`` entry in the east
+end zone's rows. The top's own
 core chains 0 and 1 (bits 72 and 73) enter and leave on the west edge, and its core chains 2 and 3 and its ring chain
 (bits 74 to 76) on the east edge. The core registers are shared between the two edges so that each chain takes
 those nearer its own edge and the four core chains have equal lengths.
@@ -587,13 +593,18 @@ The top routes signals up to M7 and uses M8 and M9 for power.
      - Rows 0 to 436 and 621 to 1056 run in the end zones only, from x 0 to 48.978 and from 809.136 to 857.952.
        Rows 437 to 620 (y 118.26 to 167.94) cross the spine from x 0 to 857.952. The margin rows are rows 0 to 12
        (south) and 1044 to 1056 (north) over each slice column, from x 54.0 to 234.036, 243.972 to 423.954,
-       434.052 to 614.034 and 624.132 to 804.114. No other row.
+       434.052 to 614.034 and 624.132 to 804.114. Rows 1044 to 1056 also run from x 424.008 to 433.998 at the north
+       end of the channel between slices 1 and 2, for the ``clk`` entry cell (the clock entry rows). No other row.
    * - Slices
      - ``pcx_slice``, fixed. ``u_slice0`` to ``u_slice3`` at x 54.0, 243.936, 434.016 and 624.096, y 172.992, R0.
        ``u_slice4`` to ``u_slice7`` at the same x, y 5.016, MX. No other block.
    * - Clock root
      - ``u_clock_mux.u_mux`` fixed at (428.976, 142.83), R0, on the site nearest the die centre in the row at the
        middle of the spine.
+   * - Clock entry
+     - Each of ``clk`` and ``ring_clk`` drives one ``BUFx16f_ASAP7_75t_L``, fixed with its input within 20 um of the
+       pin, and nothing else. From routing on, the pin's wire to that input is at most 20 um long as well. The
+       ``clk`` entry stands in the clock entry rows, the ``ring_clk`` entry in the east end zone's rows.
    * - Halos
      - 5.0 um east and west of each slice and on its spine side, 1.08 um on its engine side. From taps on no row
        reaches into a halo, and no cell ever stands in one.
@@ -728,24 +739,29 @@ the length of the die. Each SRAM is taken as 2 mW.
 Clock structure
 ---------------
 
-The core clock root and ``pcx_clock_mux`` sit at the spine centre, a short route from the ``clk`` port. The slices'
-``clk`` pins are reached through a trunk that is fixed before placement (``flow/clock_trunk_pcx_top.tcl``): a root
-buffer halfway between two half buffers, each half buffer halfway between its two columns, and a column buffer on the
-spine's middle line under each pair of facing slices. Every pin is reached through the same stages and wire length
-(190 um to each half, 95 um to each column, 30 um to each pin). The spine's registers and clock gates stay on the
-mux output, and the tree builder grows their tree from there. Once both are globally routed, the top measures the
-slices' mean register arrival (their clk pins plus the slice's own mean, written by the routed slice's build) against
-the spine registers' mean at FF, and adds ``BUFx16f_ASAP7_75t_L`` stages ahead of the trunk's root or of the spine
-tree's root until the slices' lag is within 6 ps of its target, +6 ps at FF, since the engine ports' die delays count
-from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for this from the
-kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction once the
-spine repeaters stood there. The rest is trimmed by the root buffer's drive (one of ``BUFx16f``, ``BUFx12f``,
-``BUFx10`` and ``BUFx8``, whichever leaves the lag nearest the target). The target lies between the engine inputs'
-hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit inputs' setup at SS,
-which want them late (``runs/top_clock_trunk.rst``, ``runs/spine_repeaters.rst``). The tree builder's own latency
-for the spine moved by 28 ps between builds, so the balance is measured, not set. The ring tree is the tree
-builder's, from the ``ring_clk`` port on the east edge to the top station, each slice's ``ring_clk`` pin and the
-ring input of the mux.
+The core clock root and ``pcx_clock_mux`` sit at the spine centre, under the ``clk`` port. The port drives only its
+entry cell, a ``BUFx16f_ASAP7_75t_L`` at the channel's north end, which drives the mux input through the channel
+(about 140 um on M7). The slices' ``clk`` pins are reached through a trunk that is fixed before placement
+(``flow/clock_trunk_pcx_top.tcl``): a root buffer halfway between two half buffers, each half buffer halfway between
+its two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is
+reached through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The
+trunk's nets take four times the spacing at their own width, because at double spacing the east half net took 16 fF
+more from spine wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The
+spine's registers and clock gates stay on the mux output, and the tree builder grows their tree from there. Once both
+are globally routed, the top measures the slices' mean register arrival (their clk pins plus the slice's own mean,
+written by the routed slice's build) against the spine registers' mean at FF and at SS, since the engine ports' die
+delays count from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for
+this from the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than
+extraction once the spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the
+spine tree's root, and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``,
+``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as deep as it can inside a window of +2 to +6 ps at FF and
++26 to +38 ps at SS. The window lies between the engine inputs' hold at FF, which wants the slices early, and the
+engine outputs' hold at FF and the credit inputs' setup at SS, which want them late (``runs/clock_entry.rst``,
+``runs/credit_window.rst``). The trunk grows less from FF to SS than the spine's tree, so a trim aimed at FF alone
+can leave the SS lag anywhere in a range of 20 ps. The tree builder's own latency for the spine moved by 28 ps between
+builds, so the balance is measured, not set. The ring clock port drives its own entry cell in the east end zone, and
+the ring tree is the tree builder's, from that cell to the top station, each slice's ``ring_clk`` pin and the ring
+input of the mux.
 
 The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
 and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain

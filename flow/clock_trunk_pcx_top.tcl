@@ -140,10 +140,12 @@ puts [format "core clock trunk: root %.1f, halves %.1f %.1f, columns %s, spine m
   [expr {$root_x / $dbu}] {*}[lmap x $half_x { expr {$x / $dbu} }] \
   [join [lmap x $column_x { format %.1f [expr {$x / $dbu}] }]] [expr {$spine_y / $dbu}]]
 
-# The trunk asks for double spacing at the layers' own width, since at single spacing the east half net took 17% more
+# The trunk asks for four times the spacing at the layers' own width. At single spacing the east half net took 17% more
 # capacitance from its neighbours than the west one (26.0 against 22.2 fF) and the east slices' clk pins came 5.2 ps
-# later at FF. Double width is not in the kit's width tables, and the router drops a rule that asks for it.
-create_ndr -name clock_trunk -width *1 -spacing *2
+# later at FF; at double spacing it still took 29.0 against 20.7 fF, 16 fF of it from spine wires beside it on M6, and
+# the clk pins spread over 14.0 ps at FF (q1). Double width is not in the kit's width tables, and the router drops a
+# rule that asks for it.
+create_ndr -name clock_trunk -width *1 -spacing *4
 foreach inst $trunk_cells {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
 }

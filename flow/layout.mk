@@ -6,7 +6,7 @@ pcx_slice_pins_SCRIPT = flow/pins_pcx_slice.tcl
 pcx_slice_pdn_SCRIPT = flow/pdn_pcx_slice.tcl
 $(foreach stage,$(pcx_slice_STAGES),$(eval pcx_slice_$(stage)_INPUTS = $(call layout_settings,pcx_slice)))
 
-pcx_top_STAGES = floorplan macros pins taps port_buffers clock_trunk scan_swap pdn spine_repeaters place_global scan_stitch \
+pcx_top_STAGES = floorplan macros pins taps clock_entry port_buffers clock_trunk scan_swap pdn spine_repeaters place_global scan_stitch \
   place_detail
 pcx_top_macros_SCRIPT = flow/macros_pcx_top.tcl
 pcx_top_pins_SCRIPT = flow/pins_pcx_top.tcl

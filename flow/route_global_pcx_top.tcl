@@ -92,43 +92,67 @@ proc balance_stage {side stage} {
   estimate_parasitics -global_routing
 }
 
-# The trunk's root takes each trim master in turn, from the strongest, and keeps the one that leaves the lag nearest
-# the target; the lag with each is returned.
-proc trim_root {} {
-  global root clock_trim_masters slice_clock_lag
-  set lags {}
+# The trunk's root and its delay stage take each pair of trim masters, and keep the pair that leaves the lags deepest
+# inside their windows at FF and at SS. The root drives the trunk's longest wire and moves the lag by up to about
+# 10 ps at FF, the delay stage a short one and moves it by a few ps, so together they trim in finer steps. The lags
+# at FF and at SS of every pair and the kept pair's depth inside the windows are returned.
+proc trim_trunk {} {
+  global block clock_trim_masters slice_clock_lag_windows
+  set delay [lindex [lmap inst [$block getInsts] {
+    if {![string match clock_trunk_delay* [$inst getName]]} continue
+    set inst
+  }] 0]
+  $delay setDoNotTouch 0
+  set lags {fast {} slow {}}
   set best ""
-  foreach master $clock_trim_masters {
-    replace_cell clock_trunk_root $master
-    set lag [slice_lag fast]
-    lappend lags $lag
-    puts [format "clock balance: root %s, the slices lag by %+.1f ps at FF" $master $lag]
-    if {$best eq "" || abs($lag - $slice_clock_lag) < abs([lindex $best 1] - $slice_clock_lag)} {
-      set best [list $master $lag]
+  foreach root_master $clock_trim_masters {
+    replace_cell clock_trunk_root $root_master
+    foreach delay_master $clock_trim_masters {
+      replace_cell [$delay getName] $delay_master
+      set depth 1e9
+      set text {}
+      foreach corner {fast slow} name {FF SS} {
+        lassign [dict get $slice_clock_lag_windows $corner] low high
+        set lag [slice_lag $corner]
+        set depth [expr {min($depth, $lag - $low, $high - $lag)}]
+        lappend text [format "%+.1f ps at %s" $lag $name]
+        dict lappend lags $corner $lag
+      }
+      puts "clock balance: root $root_master, delay stage $delay_master, the slices lag by [join $text { and }]"
+      if {$best eq "" || $depth > [lindex $best 2]} {
+        set best [list $root_master $delay_master $depth]
+      }
     }
   }
   replace_cell clock_trunk_root [lindex $best 0]
-  return $lags
+  replace_cell [$delay getName] [lindex $best 1]
+  $delay setDoNotTouch 1
+  return [list $lags [lindex $best 2]]
 }
 
-# A stage moves the lag by 11 to 14 ps at FF, and the root's drive by up to about 10 ps, always making the slices
-# later. So the spine takes stages while the slices lag by more than the target with the strongest root, then the
-# root is trimmed, and the trunk takes a stage while even the weakest root leaves the slices short of the target
-# by more than the tolerance.
+# A stage moves the lag by 11 to 14 ps at FF, and the trim by up to about 15 ps, always making the slices later. So
+# the spine takes stages while the slices lag by more than the FF window with the strongest trim, then the trunk is
+# trimmed, and the trunk takes a stage while even the weakest trim leaves the slices short of a window.
 report_balance
 global_route -start_incremental
 $root setDoNotTouch 0
 for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   replace_cell clock_trunk_root [lindex $clock_trim_masters 0]
-  if {[slice_lag fast] > $slice_clock_lag + $clock_balance_tolerance} {
+  if {[slice_lag fast] > [lindex [dict get $slice_clock_lag_windows fast] 1]} {
     $root setDoNotTouch 1
     balance_stage spine $stage
     $root setDoNotTouch 0
     continue
   }
-  set lags [trim_root]
-  set reached [tcl::mathfunc::min {*}[lmap lag $lags { expr {abs($lag - $slice_clock_lag)} }]]
-  if {$reached <= $clock_balance_tolerance || [lindex $lags end] >= $slice_clock_lag} break
+  lassign [trim_trunk] lags depth
+  if {$depth >= 0} break
+  set short 0
+  foreach corner {fast slow} {
+    if {[tcl::mathfunc::max {*}[dict get $lags $corner]] < [lindex [dict get $slice_clock_lag_windows $corner] 0]} {
+      set short 1
+    }
+  }
+  if {!$short} break
   $root setDoNotTouch 1
   balance_stage trunk $stage
   $root setDoNotTouch 0

@@ -35,6 +35,14 @@ set clock_ports {clk rst_n}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# clock entry
+# The clk pin stands in the channel between slices 1 and 2, so its entry cell takes a patch of rows at the channel's
+# north end, in the die margin. The ring clock's pin is reached by the east end zone's own rows.
+set clock_entry_ports {clk ring_clk}
+set clock_entry_master BUFx16f_ASAP7_75t_L
+set clock_entry_reach 20.0
+set clock_entry_rows {clk {423.972 282.15 434.016 285.66}}
+
 # engine port buffers, in rows of the margins between the engine edges and the slices
 set margin_row_gap 1.08
 set engine_buffer_master BUFx4_ASAP7_75t_L
@@ -45,15 +53,20 @@ set engine_hold_buffers {hull_valid* BUFx4_ASAP7_75t_R hull_* HB2xp67_ASAP7_75t_
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_column_master BUFx8_ASAP7_75t_L
 set clock_trunk_delay_stages 1
-# The slices' registers should lag the spine's by +6 ps at FF, as global routing estimates the trees from the kit's
-# extraction rules. The engine inputs' hold at FF wants the slices early, and the engine outputs' hold and the credit
-# inputs' setup at SS want them late. Release 1.0 (r30) balanced to -5 ps on plain layer values and came out of
-# extraction at +4.8 ps at FF and +29.4 ps at SS. With the spine repeaters the plain values read the spine's tree
-# 56 ps later than extraction and the slices' clk pins 38 ps later (w5). On the rules, w9 read +4.2 ps and extraction
-# gave -0.8 ps. The root's trim masters are the trunk master and weaker ones no wider than it.
+# The slices' registers should lag the spine's by a few ps at FF and by about 30 ps at SS, as global routing estimates
+# the trees from the kit's extraction rules. The engine inputs' hold at FF wants the slices early, and the engine
+# outputs' hold and the credit inputs' setup at SS want them late. Release 1.0 (r30) balanced to -5 ps on plain layer
+# values and came out of extraction at +4.8 ps at FF and +29.4 ps at SS. With the spine repeaters the plain values
+# read the spine's tree 56 ps later than extraction and the slices' clk pins 38 ps later (w5). On the rules, w9 read
+# +4.2 ps and extraction gave -0.8 ps.
+# The trim aims at both corners, since a root picked for FF alone left the slices +44.8 ps late at SS once the clk pin
+# had its entry cell (q1). The windows keep the credit inputs' setup at SS above +25.8 ps and their hold at SS and FF,
+# and the engine outputs' hold at FF, above +4.3 ps, with about a ps to spare. On q2 the credit inputs read SS setup =
+# SS lag + 1.8 ps and FF hold = 11.2 ps - FF lag, and the outputs FF hold = FF lag + 5.1 ps (q1: FF lag + 1.7 ps); on
+# r32 the credit inputs read SS hold = 41.9 ps - SS lag. The trim masters are the trunk master and weaker ones no
+# wider than it.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag 6.0
-set clock_balance_tolerance 3.0
+set slice_clock_lag_windows {fast {2.0 6.0} slow {26.0 38.0}}
 set clock_balance_stages 3
 set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 

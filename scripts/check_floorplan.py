@@ -69,6 +69,8 @@ SLICE = {
     },
     "halos": {"u_queue.*": (SLICE_HALO_X, SLICE_HALO_Y, SLICE_HALO_X, SLICE_HALO_Y)},
     "placement_blockages": [((0.0, 0.0, 37.25, 13.44), "hard"), ((142.786, 0.0, 180.036, 13.44), "hard")],
+    # the slice's clock pins feed the tree's root buffers directly, and their wires are reported only
+    "clock_entry": {"ports": ("clk", "ring_clk"), "master": None, "reach": None},
     "routing_blockages": None,
     # the credit input's register and gate, in a 3 um square under the tess_credit pin, clipped at the core's top
     "regions": {"pins": {}, "placed": {"pinned_tess_credit": ((89.157, 104.73, 92.157, 107.73), None)}},
@@ -115,7 +117,8 @@ TOP = {
         "pins": [(0, 1056, 0.0, 857.952)],
         "placed": [(0, 436, 0.0, 48.978), (621, 1056, 0.0, 48.978), (437, 620, 0.0, 857.952),
                    (0, 436, 809.136, 857.952), (621, 1056, 809.136, 857.952)]
-                  + [(first, last, *column) for column in TOP_COLUMNS for first, last in ((0, 12), (1044, 1056))],
+                  + [(first, last, *column) for column in TOP_COLUMNS for first, last in ((0, 12), (1044, 1056))]
+                  + [(1044, 1056, 424.008, 433.998)],
     },
     "macros": {
         "u_slice0": ("pcx_slice", 54.0, 172.992, "R0"),
@@ -130,6 +133,7 @@ TOP = {
     },
     "halos": {"u_slice[0-3]": (TOP_HALO, TOP_HALO, TOP_HALO, TOP_MARGIN_ROW_GAP),
               "u_slice[4-7]": (TOP_HALO, TOP_MARGIN_ROW_GAP, TOP_HALO, TOP_HALO)},
+    "clock_entry": {"ports": ("clk", "ring_clk"), "master": "BUFx16f_ASAP7_75t_L", "reach": 20.0},
     "channels": [9.9, 10.044, 10.044],
     "channel_limit": 12.0,
     "margins": {"north": 5.008, "south": 5.016},
@@ -392,12 +396,14 @@ def read_def(path):
     for statement in def_statements(text, "SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", statement))
     design["nets"] = {}
+    design["net_statements"] = {}
     design["wire_layers"] = set()
     for statement in def_statements(text, "NETS"):
         name = unescape(statement.split()[1])
         head = statement.split("+")[0]
         terminals = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         design["nets"][name] = terminals
+        design["net_statements"][name] = statement
         design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", statement))
     return design
 
@@ -834,6 +840,54 @@ def check_utilization(design, settings, macros, checker):
     checker.record(f"utilization {utilization:.1f}%", problems)
 
 
+def routed_length(statement):
+    """Length of a net's routed wire in DEF units, the sum of its segments' legs."""
+    length = 0
+    for segment in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+        points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", segment.split("+")[0])
+        previous = None
+        for x, y in points:
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            if previous:
+                length += abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y)
+    return length
+
+
+def check_clock_entry(design, rules, macros, stage, checker):
+    """Each clock port drives one entry cell, whose input stands within reach of the pin."""
+    dbu = design["dbu"]
+    entry = rules["clock_entry"]
+    problems = []
+    for port in entry["ports"]:
+        pin = design["pins"].get(port)
+        if pin is None or pin["box"] is None:
+            problems.append(f"{port} has no placed pin")
+            continue
+        net = next((name for name, terminals in design["nets"].items() if ("PIN", port) in terminals), None)
+        loads = [(inst, name) for inst, name in design["nets"].get(net, []) if inst != "PIN"]
+        if len(loads) != 1:
+            problems.append(f"{port} drives {len(loads)} pins, the rule one entry cell")
+            continue
+        inst, name = loads[0]
+        component = design["components"][inst]
+        x, y = pin_centre(component, name, macros, dbu)
+        box = pin["box"]
+        reach = (abs(x - (box[0] + box[2]) / 2) + abs(y - (box[1] + box[3]) / 2)) / dbu
+        text = f"{port} to {inst}/{name} ({component['master']}): {reach:.1f} um apart"
+        if stage == "routed":
+            wire = routed_length(design["net_statements"][net]) / dbu
+            text += f", {wire:.1f} um of wire"
+            reach = max(reach, wire)
+        print(f"     {text}")
+        if entry["master"] and component["master"] != entry["master"]:
+            problems.append(f"{port} drives {inst} ({component['master']}), the rule {entry['master']}")
+        if entry["reach"] is not None and reach > entry["reach"]:
+            problems.append(f"{text}, the rule at most {entry['reach']:g}")
+    checker.record("clock entry", problems)
+
+
 def check_routing_layers(design, settings, limits, checker):
     problems = []
     low, high = (layer_number(layer) for layer in settings["signal_layers"])
@@ -1054,6 +1108,8 @@ def main():
         check_channels(design, rules, macros, stage, checker)
         check_margins(design, rules, macros, stage, checker)
     check_regions(design, rules, stage, checker)
+    if stage != "pins":
+        check_clock_entry(design, rules, macros, stage, checker)
     check_pins(design, rules, macros, checker)
     check_routing_layers(design, settings, limits, checker)
     if stage == "placed":
