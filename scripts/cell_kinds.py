@@ -25,8 +25,8 @@ KINDS = [
 # instance names that the layout steps give, before any rule on the cell
 NAMED = [
     (r"FILLER_", "fill"),
-    (r"(TAP_|PHY_EDGE_|MARGIN_TAP_)", "tap"),
-    (r"(clkbuf_|clkload|clock_trunk_|clock_spine_|clock_tap_)", "clock"),
+    (r"(TAP_|PHY_EDGE_|MARGIN_TAP_|ENTRY_TAP_)", "tap"),
+    (r"(clkbuf_|clkload|clock_entry_|clock_trunk_|clock_spine_|clock_tap_)", "clock"),
     (r"(port_buffer_|engine_buffer_|slice_output_buffer_)", "port"),
     (r"spine_repeater_", "repeater"),
     (r"(rebuffer|remap|split|wire|gate_clone|clone)\d", "setup"),
