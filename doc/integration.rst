@@ -8,11 +8,12 @@ edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports 
 interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
 slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
 
-Figures name the run that made them (``runs/README.rst``). The layouts of release 1.2 are slice run b30 and top run
-r32, whose whole sign-off passed at both levels; release 1.1's were b29 and r31, and release 1.0's b28 and r30. Release
-1.2 changed no function, floorplan, pin or clock structure, and the tables of clock arrivals, scan chains and budget
-margins below still name release 1.1's runs: they were not measured again on release 1.2's layouts, whose flat timing
-(f21) and clock report read sign-off's parasitics where release 1.1's read the router's (``runs/flat_timing.rst``).
+Figures name the run that made them (``runs/README.rst``). The layouts of release 1.3 are slice run b30, which it
+keeps from release 1.2, and top run r33, whose whole sign-off passed; release 1.2's were b30 and r32, release 1.1's
+b29 and r31, and release 1.0's b28 and r30. Release 1.3 changed no function or pin. It added a clock entry cell at
+each of the top's clock pins and trimmed the core clock trunk again, so the clock arrivals below are measured on its
+layouts (``make clock-report``, on sign-off's parasitics). The tables of scan chains and budget margins still name
+release 1.1's runs: they were not measured again.
 
 Clocks
 ------
@@ -52,21 +53,21 @@ belong to the present core clock tree and change with it.
      - FF
      - Run
    * - ``clk`` port to the mean of every register, the reference of the die-port delays
-     - 539.1
-     - 321.9
-     - r31, b29
+     - 550.0
+     - 335.3
+     - r33, b30
    * - ``clk`` port to the mean of one slice, lowest and highest of the eight
-     - 536.5 to 541.7
-     - 320.1 to 323.8
-     - r31, b29
+     - 545.6 to 554.5
+     - 331.6 to 338.3
+     - r33, b30
    * - ``clk`` port to the mean of the spine's registers, the reference in the top's own timing
-     - 537.6
-     - 321.9
-     - r31, b29
+     - 540.1
+     - 339.1
+     - r33, b30
    * - ``clk`` port to the earliest and the latest register
-     - 520.9 to 557.3
-     - 309.9 to 336.6
-     - r31, b29
+     - 524.2 to 569.5
+     - 321.1 to 351.7
+     - r33, b30
    * - ``clk`` port to the mean of every register, early, release 1.0
      - 475.0
      - 280.6
@@ -76,8 +77,9 @@ belong to the present core clock tree and change with it.
      - 380.1
      - k1
 
-The first four ``clk`` rows come from ``make clock-report`` on r31 and b29 (``scripts/clock_report.tcl``, flat,
-``func``). The early row and the ``ring`` row were measured on release 1.0's layouts and not again. The
+The first four ``clk`` rows come from ``make clock-report`` on r33 and b30 (``scripts/clock_report.tcl``, flat,
+``func``). Release 1.1's were 539.1 ps and 321.9 ps to the mean of every register; the ``clk`` entry cell and its
+140 um wire to the clock mux, and the trunk's new trim, moved them. The early row and the ``ring`` row were measured on release 1.0's layouts and not again. The
 ``ring`` row is the sum of two measurements of run k1 on those layouts: the ``ring_clk`` port to the clock mux
 output (222.7 ps at SS, 145.2 ps at FF, with ``ring_clk`` propagated through the mux) and the mux output to the mean
 register (372.9 ps and 234.9 ps, the clock report with the ``ring`` constraints). The ``ring`` constraints generate the
@@ -85,8 +87,8 @@ core clock at the mux output without the latency ahead of it, so the timer's own
 output.
 
 An engine clocked away from the reference arrival takes the difference out of the die-port slack. A later engine
-costs the hull and credit inputs setup (``tess_credit`` has +22.4 ps at SS in release 1.1's sign-off, r31), and an
-earlier one costs the tessellator outputs setup (``tess_data`` has +102.0 ps). Typical-corner arrivals were not
+costs the hull and credit inputs setup (``tess_credit`` has +27.1 ps at SS in release 1.3's sign-off, r33), and an
+earlier one costs the tessellator outputs setup (``tess_data`` has +91.8 ps). Typical-corner arrivals were not
 measured.
 
 Clock mux and ``ring_access``
@@ -474,21 +476,83 @@ typical-only fakeram7_64x256 models, so any figure that rests on them is an esti
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
 They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
-constraints as they are. From release 1.2 the views are written from the parasitics that sign-off extracts, and ``make
-handoff`` checks them against sign-off at every engine port (``make view-check``, ``runs/views.rst``): a parent netlist
-that holds the top as its view is timed with each port where sign-off put it. On the release's views the parent's
-clock at the ``clk`` pin comes about 2 ps later than sign-off's, because the view reduces the 118 um wire from the pin
-to the first clock buffer to a pin capacitance: the engine inputs' setup and the engine outputs' hold read up to 2.4
-ps optimistic, their other sides pessimistic by a similar amount. A parent that times the block from its views should
-keep 3 ps more margin at the engine inputs' setup and the engine outputs' hold. The hold margin asked for up to
-release 1.1 (5 ps at the hull and credit inputs, from the 4.7 to 4.8 ps that release 1.0's fast view read optimistic,
-run v5) is no longer needed: on release 1.1's views the same check read those inputs' hold 10.6 to 13.6 ps
-optimistic, on the router's own extraction, and on release 1.2's 1.3 to 1.8 ps pessimistic.
+constraints as they are. The views are written from the parasitics that sign-off extracts, and ``make handoff`` checks them against sign-off
+at every engine port (``make view-check``, ``runs/views.rst``): a parent netlist that holds the top as its view is
+timed with each port where sign-off put it, at SS, TT and FF, and again with ``clk`` driven one size weaker and one
+size stronger than the constraints' cell. Each clock port drives a buffer at its pin, so the view's ``clk`` pin is a
+gate's input and the wire to the clock mux lies inside the view's arcs. The measured error of each port group, the
+view's slack less sign-off's for the constraints' driver on release 1.3's layout (run a4), is given below in ps; a
+positive figure is optimistic. The views need no extra margin beyond these figures. With ``BUFx3_ASAP7_75t_R`` or
+``BUFx5_ASAP7_75t_R`` on ``clk`` the views lie within +0.13 and -0.99 ps of the routed top timed with the same
+driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``hull_valid``, ``hull_data``, ``hull_tag``
+     - setup
+     - +0.84 to +0.94
+     - +0.47 to +0.58
+     - +0.25 to +0.31
+   * - ``hull_valid``, ``hull_data``, ``hull_tag``
+     - hold
+     - +0.62 to +0.70
+     - +0.44 to +0.50
+     - +0.20 to +0.25
+   * - ``tess_credit``
+     - setup
+     - +0.87 to +0.94
+     - +0.48 to +0.57
+     - +0.26 to +0.30
+   * - ``tess_credit``
+     - hold
+     - +0.62 to +0.68
+     - +0.44 to +0.49
+     - +0.20 to +0.24
+   * - ``hull_ready``
+     - setup
+     - -0.74 to -0.31
+     - -0.16 to -0.12
+     - -0.27 to -0.13
+   * - ``hull_ready``
+     - hold
+     - -0.21 to -0.18
+     - -0.03 to +0.03
+     - -0.48 to -0.22
+   * - ``tess_valid``
+     - setup
+     - -1.09 to -0.77
+     - -0.67 to -0.65
+     - -0.51 to -0.21
+   * - ``tess_valid``
+     - hold
+     - -0.56 to -0.04
+     - -0.30 to -0.20
+     - -0.40 to -0.33
+   * - ``tess_data``
+     - setup
+     - -1.02 to -0.26
+     - -0.64 to -0.13
+     - -0.52 to -0.13
+   * - ``tess_data``
+     - hold
+     - -0.61 to -0.06
+     - -0.37 to +0.11
+     - -0.45 to -0.11
+
+Release 1.2 asked a parent for 3 ps more margin at the engine inputs' setup and the engine outputs' hold, because its
+views reduced the 120 um wire from the ``clk`` pin to the first clock buffer to a pin capacitance and read up to 2.4
+ps optimistic there. Release 1.3 withdraws that request.
 
 Not checked
 -----------
 
-* Nothing was timed at the typical corner, and the timing views hold ``func`` mode alone.
+* The clock arrivals were not measured at the typical corner, and the timing views hold ``func`` mode alone.
 * A change of ``ring_access`` was not simulated, and the reset length was checked at gate level in ``func`` mode only.
 * The IR drop was analysed with each level fed along the whole of its supply pins, not from a bump array, and current
   density was not judged.

@@ -97,6 +97,13 @@ j11  top    n/a      final          +6.1   0        +5.0   0         0        65
 j12  top    a8cefb6  final          +27.3  0        +1.5   0         0        65%    ``credit_window.rst``
 b30  slice  3b0b0a0  sign-off       +13.3  0        +6.5   0         0 (0)    56%    ``release_1_2.rst``
 r32  top    3b0b0a0  sign-off       +25.8  0        +4.3   0         0 (0)    65%    ``release_1_2.rst``
+q0   slice  n/a      final          +14.6  0        +3.0   0         0        56%    ``clock_entry.rst``
+q1   top    n/a      final          +5.9   0        +0.8   0         0        65%    ``clock_entry.rst``
+q2   top    n/a      final          +20.9  0        +4.8   0         0        65%    ``clock_entry.rst``
+q3   top    n/a      final          +26.5  0        +5.5   0         0        65%    ``clock_entry.rst``
+q4   top    6731ad7  sign-off part  +27.1  0        +6.4   0         0        65%    ``clock_entry.rst``
+q5   top    n/a      sign-off part  +38.7  0        +4.1   0         0        65%    ``clock_entry.rst``
+r33  top    383180d  sign-off       +27.1  0        +6.4   0         0 (0)    65%    ``release_1_3.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -170,3 +177,11 @@ Runs a2 and a3 are ``make view-check`` on release 1.1's views and on j1's (``vie
 whole sign-off, with ``--record``, of the layouts that release 1.2 rebuilds; they wrote ``signoff.csv``. Run f21 is
 ``make flat-timing`` on them, and f22 the same script on release 1.1's layouts with g3's and g4's parasitics
 (``flat_timing.rst``). Runs c7 to c10, g5, g6, v7 and m3 are in ``release_1_2.rst``.
+
+Runs q0 to q5 put a clock entry cell at the clock pins and trim the trunk toward a lag window at FF and SS
+(``clock_entry.rst``): q0 gave the slice entry cells and was not kept, q1 to q5 built the top on b30's slice, q5 in a
+scratch worktree. Their figures are the final stage's, whose worst SS setup on q1 to q3 is an engine output that the
+router reads about 60 ps below sign-off, except where the stage reads "sign-off part", sign-off's timing group alone
+into a folder of its own. Runs a4 and a5 are ``make view-check`` on q4's and q5's views (``views.rst``). Run r33 is
+the whole sign-off, with ``--record``, of q4's layout, which release 1.3 rebuilds; it wrote the top's rows of
+``signoff.csv``, and the slice keeps b30's.

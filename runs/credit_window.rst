@@ -84,6 +84,31 @@ on sign-off's extraction: r32, its whole sign-off, reads +25.8 ps setup and +4.3
 release 1.1's +22.4 and +3.8. The trials' code is commit a8cefb6, taken back by 3b0b0a0. No change of the clock
 structure was kept, so ``doc/design_review.rst`` has no new row.
 
+With the clock entry cell
+-------------------------
+
+Release 1.3 drives the ``clk`` pin's net from an entry cell at the pin and trims the trunk's root and delay stage
+toward a window at both corners (``clock_entry.rst``). The window is reported again with the same relations, from the
+final stage's worst credit input on each run and the lag that the final parasitics give:
+
+====  ===============  ====================  ===================  ===================  ===================
+Run   Lag (FF, SS)     SS setup              SS hold              FF hold              Sign-off: SS setup,
+                                                                                       FF hold
+====  ===============  ====================  ===================  ===================  ===================
+j1    +7.4, +24.2      SS lag + 2.9          41.9 - SS lag        11.9 - FF lag        +25.8, +4.3 (r32)
+q4    +1.0, +22.4      SS lag + 5.5          54.2 - SS lag        13.4 - FF lag        +27.1, +12.1
+q5    +8.1, +36.5      SS lag + 3.0          51.3 - SS lag        12.4 - FF lag        +38.7, +4.06
+====  ===============  ====================  ===================  ===================  ===================
+
+The window at SS (setup plus hold) widened from 44.8 ps on j1 to 59.7 ps on q4 and 54.3 ps on q5, so the SS hold no
+longer binds. What binds is the FF hold against the SS setup, which the lag's growth from FF to SS sets: +37.9 ps of
+setup and +4.3 ps of hold need an SS lag of 33 to 35 ps or more and an FF lag of 8 ps or less, a growth of at least
+25 ps, and the growth comes in steps of the trim (21.4 ps on q4, 28.4 ps on q5). q5 had the growth but its FF lag
+stood 0.3 ps too high, and the east slices' clk pins came 8.5 ps after the west ones at FF, which took the credit
+inputs' hold at slice 6 and their setup at slice 0. Release 1.3 keeps q4: +27.1 ps of setup with +6.4 ps of hold at
+the top (the hold of ``ring_in[11]`` into the top station), against release 1.2's +25.8 and +4.3. Release 1.0's
++37.9 ps stays open.
+
 Not checked
 -----------
 

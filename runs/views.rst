@@ -36,6 +36,11 @@ a2   release 1.1 (r31's views, g4's sign-off), the views   SS: inputs' hold +12.
 a3   j1's views, written on sign-off's extraction with     SS: inputs' setup +2.36 to +2.38, outputs' hold
      the parasitics read before the constraints            +1.78 to +1.93; FF: inputs' setup +2.03, outputs'
                                                            hold +1.44 to +1.65. Fails.
+a4   q4's views (release 1.3's layout), with entry cells   SS +0.94, TT +0.58, FF +0.31 (inputs' setup);
+     at the clock pins, against q4's sign-off timing       other drivers at most +0.13. Passes.
+     group
+a5   q5's views and sign-off timing group                  SS +0.92, TT +0.57, FF +0.32; other drivers at
+                                                           most +0.13. Passes.
 ===  ====================================================  ===================================================
 
 The check was seen to fail on release 1.1's views (v7a). Reading the parasitics as sign-off extracts them took the
@@ -65,8 +70,51 @@ Until the pin's wire is driven from inside the level, a parent that times the to
 margin at the engine inputs' setup and the engine outputs' hold; the hold side of the inputs and the setup side of
 the outputs read pessimistic.
 
+Clock entry cells
+-----------------
+
+Release 1.3 drives every clock pin's net of the top from an entry cell at the pin (``clock_entry.rst``): the ``clk``
+pin's wire to its first gate fell from 120.4 um to 1.0 um. The view's ``clk`` pin now sees the cell's input (2.3 fF),
+and the 140 um wire behind it lies inside the view's arcs. The check covers the typical view against sign-off's TT
+timing as well, and times the parent with ``clk`` driven one size weaker (``BUFx3_ASAP7_75t_R``) and one stronger
+(``BUFx5_ASAP7_75t_R``) than the constraints' cell. Sign-off times the constraints' driver only, so those two cases
+are set against the routed top timed with the same driver under exactly the parent's port delays. Each table gives
+every port group's most optimistic and most pessimistic port, since pessimism costs the parent margin too.
+
+On a4 every engine port lies within 1 ps of sign-off at SS, TT and FF. The largest optimism is +0.94 ps at SS, on the
+engine inputs' setup, and the largest pessimism -1.09 ps at SS, on ``tess_valid`` setup. The routed top, timed by the
+router's timer under the same port delays, lies 0.80 to 0.85 ps from sign-off on those inputs at SS, so most of what
+remains is the difference between the two timers, not the view: against the routed top the views with the other two
+drivers read at most +0.13 ps optimistic and -0.99 ps pessimistic. The driver no longer moves the error (BUFx3
+against BUFx5 on a4: within 0.05 ps on every input group). On release 1.2's views the same cases read 1.64 to 2.21 ps
+optimistic (``make view-check`` with the release 1.2 build named, in a scratch folder).
+
+a4 (release 1.3), ps, view less sign-off for the constraints' driver:
+
+===========  =====  ===============  ===============  ===============
+Port group   Check  SS               TT               FF
+===========  =====  ===============  ===============  ===============
+hull_valid   setup  +0.84 to +0.92   +0.47 to +0.56   +0.25 to +0.30
+hull_valid   hold   +0.63 to +0.69   +0.44 to +0.50   +0.20 to +0.25
+hull_data    setup  +0.84 to +0.94   +0.47 to +0.58   +0.25 to +0.31
+hull_data    hold   +0.62 to +0.70   +0.44 to +0.50   +0.20 to +0.25
+hull_tag     setup  +0.85 to +0.93   +0.47 to +0.57   +0.26 to +0.30
+hull_tag     hold   +0.63 to +0.68   +0.44 to +0.50   +0.20 to +0.25
+tess_credit  setup  +0.87 to +0.94   +0.48 to +0.57   +0.26 to +0.30
+tess_credit  hold   +0.62 to +0.68   +0.44 to +0.49   +0.20 to +0.24
+hull_ready   setup  -0.74 to -0.31   -0.16 to -0.12   -0.27 to -0.13
+hull_ready   hold   -0.21 to -0.18   -0.03 to +0.03   -0.48 to -0.22
+tess_valid   setup  -1.09 to -0.77   -0.67 to -0.65   -0.51 to -0.21
+tess_valid   hold   -0.56 to -0.04   -0.30 to -0.20   -0.40 to -0.33
+tess_data    setup  -1.02 to -0.26   -0.64 to -0.13   -0.52 to -0.13
+tess_data    hold   -0.61 to -0.06   -0.37 to +0.11   -0.45 to -0.11
+===========  =====  ===============  ===============  ===============
+
+The hand-off's ``views/`` folder holds the tables of the release's own views, which ``make handoff`` writes again.
+
 Not checked
 -----------
 
-* The typical view was not checked.
-* A parent that drives ``clk`` with a cell other than the constraints' was not timed.
+* Before release 1.3 the typical view was not checked, and no parent drove ``clk`` with a cell other than the
+  constraints'.
+* Sign-off never times the other two drivers, so their reference is the router's timer.
