@@ -69,7 +69,7 @@ SLICE = {
     },
     "halos": {"u_queue.*": (SLICE_HALO_X, SLICE_HALO_Y, SLICE_HALO_X, SLICE_HALO_Y)},
     "placement_blockages": [((0.0, 0.0, 37.25, 13.44), "hard"), ((142.786, 0.0, 180.036, 13.44), "hard")],
-    # the slice's clock pins feed the tree's root buffers directly, and their wires are reported only
+    # the slice's clock pins feed the tree's root buffers directly, and their routed wires are reported only
     "clock_entry": {"ports": ("clk", "ring_clk"), "master": None, "reach": None},
     "routing_blockages": None,
     # the credit input's register and gate, in a 3 um square under the tess_credit pin, clipped at the core's top
@@ -859,6 +859,8 @@ def check_clock_entry(design, rules, macros, stage, checker):
     """Each clock port drives one entry cell, whose input stands within reach of the pin."""
     dbu = design["dbu"]
     entry = rules["clock_entry"]
+    if entry["master"] is None and stage != "routed":
+        return
     problems = []
     for port in entry["ports"]:
         pin = design["pins"].get(port)
