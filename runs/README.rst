@@ -184,4 +184,5 @@ scratch worktree. Their figures are the final stage's, whose worst SS setup on q
 router reads about 60 ps below sign-off, except where the stage reads "sign-off part", sign-off's timing group alone
 into a folder of its own. Runs a4 and a5 are ``make view-check`` on q4's and q5's views (``views.rst``). Run r33 is
 the whole sign-off, with ``--record``, of q4's layout, which release 1.3 rebuilds; it wrote the top's rows of
-``signoff.csv``, and the slice keeps b30's.
+``signoff.csv``, and the slice keeps b30's. Run f23 is ``make flat-timing`` on q4's layouts, which c12 rebuilt.
+Runs c11 to c13, g7, g8, v8 and m4 are in ``release_1_3.rst``.

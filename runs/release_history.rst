@@ -1,8 +1,24 @@
 Release history
 ===============
 
-Jorhat-PCX has had four releases: 1.0, 1.0.1, 1.1 and 1.2. Their commits, runs and figures are given below, newest
-first, and the record of each run is listed in ``runs/README.rst``.
+Jorhat-PCX has had five releases: 1.0, 1.0.1, 1.1, 1.2 and 1.3. Their commits, runs and figures are given below,
+newest first, and the record of each run is listed in ``runs/README.rst``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d47ea24, and it is signed off. From a clean clone of that commit, with the locked limits and
+testbench present, one ``make signoff`` rebuilt slice b30 and top r33 with SIGNOFF PASS at both levels and the
+project's checks (run c12). ``signoff run ... --release`` gave SIGNOFF PASS at both levels (g7, g8), ``make handoff
+RUN=rel13`` wrote the hand-off with its view check passing (v8), and ``make model`` passed (m4)
+(``runs/release_1_3.rst``).
+
+Release 1.3 changes no function and no pin. Each of the top's clock ports drives an entry cell at its pin, the
+``clk`` one on 13 short rows at the north end of the channel between slices 1 and 2, so that the top's timing views
+see a gate at the pin: the views now come within 1 ps of sign-off at every engine port at SS, TT and FF and with a
+weaker or stronger ``clk`` driver (``runs/views.rst``). The trunk's nets take four times the spacing, and its root
+and delay stage are trimmed together toward a lag window at FF and at SS (``runs/clock_entry.rst``). The slice keeps
+release 1.2's layout. The top reads +27.1 ps of setup and +6.4 ps of hold (release 1.2: +25.8 and +4.3).
 
 Release 1.2
 -----------
@@ -74,51 +90,51 @@ Targets and results
 -------------------
 
 Release 1.0's figures are those of runs b28 and r30, which c4 rebuilt from a clean clone with the same layouts,
-release 1.1's those of runs b29 and r31, and release 1.2's those of runs b30 and r32, which c7 rebuilt. Releases 1.0
-and 1.1 read flat timing, clock insertion and clk pin spread on the router's own extraction, release 1.2 on
-sign-off's. Figures come from ``signoff`` unless the row names a project script. Slack is
+release 1.1's those of runs b29 and r31, release 1.2's those of runs b30 and r32, which c7 rebuilt, and release 1.3's
+those of runs b30 and r33, which c12 rebuilt. Releases 1.0 and 1.1 read flat timing, clock insertion and clk pin
+spread on the router's own extraction, releases 1.2 and 1.3 on sign-off's. Figures come from ``signoff`` unless the row names a project script. Slack is
 in ps, setup at SS and hold at FF, with 27 ps and 8 ps of uncertainty and 5% derates. Figures of paths through the
 SRAMs, and the power and IR drop, rest on the SRAM's typical-only timing view and its assumed 2 mW, so they are
 estimates.
 
-==========================================  ==================  ===================================  ===================================  ===================================
-Target                                      Limit               Release 1.0                          Release 1.1                          Release 1.2
-==========================================  ==================  ===================================  ===================================  ===================================
-placed, setup at SS, ideal clocks           within -45 ps       slice +50.5, top +18.0 (s3, p1)      slice +48.7, top +76.7 (stage logs)  slice +48.7, top +69.0 (stage logs)
-core clock, ``func``, setup at SS           889 ps, slack >= 0  slice +7.0, top +37.9                slice +13.0, top +22.4               slice +13.3, top +25.8
-``ring`` mode, setup at SS                  5 ns                slice +1,446, top +1,576             slice +1,446, top +1,506             slice +1,446, top +1,684
-``shift`` mode, setup at SS                 10 ns               slice +3,446, top +5,076             slice +3,446, top +5,006             slice +3,446, top +5,184
-hold at FF, every mode                      >= 0                slice +7.0, top +4.7                 slice +6.4, top +3.8                 slice +6.5, top +4.3
-flat timing, both levels, every mode        >= 0, budgets met   passes, setup +22.1, hold +6.0       passes, setup +20.8, hold +8.2       passes, setup +15.1, hold +6.9
-                                                                (f19)                                (f20)                                (f21; on sign-off's parasitics, where
+==========================================  ==================  ===================================  ===================================  =====================================  ====================================
+Target                                      Limit               Release 1.0                          Release 1.1                          Release 1.2                            Release 1.3
+==========================================  ==================  ===================================  ===================================  =====================================  ====================================
+placed, setup at SS, ideal clocks           within -45 ps       slice +50.5, top +18.0 (s3, p1)      slice +48.7, top +76.7 (stage logs)  slice +48.7, top +69.0 (stage logs)    slice +48.7, top +50.0 (stage logs)
+core clock, ``func``, setup at SS           889 ps, slack >= 0  slice +7.0, top +37.9                slice +13.0, top +22.4               slice +13.3, top +25.8                 slice +13.3, top +27.1
+``ring`` mode, setup at SS                  5 ns                slice +1,446, top +1,576             slice +1,446, top +1,506             slice +1,446, top +1,684               slice +1,446, top +1,644
+``shift`` mode, setup at SS                 10 ns               slice +3,446, top +5,076             slice +3,446, top +5,006             slice +3,446, top +5,184               slice +3,446, top +5,144
+hold at FF, every mode                      >= 0                slice +7.0, top +4.7                 slice +6.4, top +3.8                 slice +6.5, top +4.3                   slice +6.5, top +6.4
+flat timing, both levels, every mode        >= 0, budgets met   passes, setup +22.1, hold +6.0       passes, setup +20.8, hold +8.2       passes, setup +15.1, hold +6.9         passes, setup +15.9, hold +8.1
+                                                                (f19)                                (f20)                                (f21; on sign-off's parasitics, where  (f23, on sign-off's parasitics)
                                                                                                                                           1.1 reads +16.1 and +7.5, f22)
-die ports into the block, hull and credit   462 and 284 ps      +37.9 or more (``tess_credit``)      +22.4 or more (``tess_credit``)      +25.8 or more (``tess_credit``)
-die ports out of the block                  462 and 284 ps      +75.9 or more (``tess_data``)        +102.0 or more (``tess_data``)       +89.7 or more (``tess_data``)
-grant to first beat, no contention          at most 9 cycles    7 (bench ``latency``)                7                                    7
-throughput, one patch per cycle             at least 0.995      0.9998 (bench ``workload``)          0.9998                               0.9998
-SLVT share of cells                         at most 28%         0% at both levels                    0% at both levels                    0% at both levels
-slice outline                               19,700 um2          180.036 x 108.0 um, 19,443.9 um2     the same                             the same
-top outline                                 248,000 um2         858.0 x 286.0 um, 245,388 um2        the same                             the same
-slice shape and utilization                 5:3, 54%, M1 to M6  54.7% placed, M6 top                 55% placed, M6 top                   the same
-top layers                                  M7, M9 power        signals to M7, M9 pins               the same                             the same
-plain channels between slices               at most 12 um       9.9 to 10.04 um (t6)                 the same                             the same
-static IR drop, slice                       1% of 3%            VDD 0.31%, VSS 0.33%                 VDD 0.31%, VSS 0.28%                 VDD 0.31%, VSS 0.28%
-static IR drop, top                         2% of 3%            VDD 0.89%, VSS 1.26%                 VDD 0.89%, VSS 1.25%                 VDD 0.89%, VSS 1.25%
-cells, slice (estimate 22,000)              44,000 planned      18,306 synthesized, 23,751 placed    18,306 synthesized, 22,287 placed    18,306 synthesized, 22,311 placed
-cells, top (estimate 16,000)                32,000 planned      15,215 synthesized, 27,988 placed    15,026 synthesized, 26,212 placed    15,057 synthesized, 26,469 placed
-cells as placed, eight slices and the top   about 190,000       217,996                              204,508                              204,957
-repair against logic from synthesis         slice 15%, top 50%  slice 22.9%, top 71.7%               slice 14.8%, top 38.1% (58.5% with   slice 15.0%, top 39.9% (60.4% with
-                                                                                                     the planned repeaters)               the planned repeaters)
-clock insertion, ``clk`` at SS, mean                            slice 226.0, spine 534.7, flat       slice 226.9, spine 537.6, flat       slice 224.8, spine 564.9, flat
-                                                                550.4 ps (``make clock-report``)     539.1 ps                             576.6 ps (on sign-off's parasitics)
-slice clk pins, spread                      10 ps at FF         2.7 ps at FF (3.7 at SS)             3.6 ps at FF (4.9 at SS)             8.2 ps at FF (10.1 at SS), on
-                                                                                                                                          sign-off's parasitics
-coverage, lines and branches                at least 90%        slice 100%, 100%; top 99.4%, 99.1%   slice 100%, 100%; top 99.4%, 99.1%   slice 100%, 100%; top 99.4%, 99.1%
-mutants caught, all and control             85%, 70%            slice 93.3%, 95%; top 96.7%, 85%     slice 93.3%, 95%; top 96.7%, 85%     slice 93.3%, 95%; top 96.7%, 85%
-power, ``workload`` at SS                   below release 1.0   slice 24.9 mW; top 208.5 mW          slice 24.70 mW; top 207.9 mW         slice 24.70 mW; top 208.0 mW
-sign-off verdict                            SIGNOFF PASS        PASS at both levels, and with        PASS at both levels, and with        PASS at both levels (b30, r32, c7),
-                                                                --release (c4, g1, g2)               --release (c6, g3, g4)               --release (g5, g6)
-==========================================  ==================  ===================================  ===================================  ===================================
+die ports into the block, hull and credit   462 and 284 ps      +37.9 or more (``tess_credit``)      +22.4 or more (``tess_credit``)      +25.8 or more (``tess_credit``)        +27.1 or more (``tess_credit``)
+die ports out of the block                  462 and 284 ps      +75.9 or more (``tess_data``)        +102.0 or more (``tess_data``)       +89.7 or more (``tess_data``)          +91.8 or more (``tess_data``)
+grant to first beat, no contention          at most 9 cycles    7 (bench ``latency``)                7                                    7                                      7
+throughput, one patch per cycle             at least 0.995      0.9998 (bench ``workload``)          0.9998                               0.9998                                 0.9998
+SLVT share of cells                         at most 28%         0% at both levels                    0% at both levels                    0% at both levels                      0% at both levels
+slice outline                               19,700 um2          180.036 x 108.0 um, 19,443.9 um2     the same                             the same                               the same
+top outline                                 248,000 um2         858.0 x 286.0 um, 245,388 um2        the same                             the same                               the same
+slice shape and utilization                 5:3, 54%, M1 to M6  54.7% placed, M6 top                 55% placed, M6 top                   the same                               the same
+top layers                                  M7, M9 power        signals to M7, M9 pins               the same                             the same                               the same
+plain channels between slices               at most 12 um       9.9 to 10.04 um (t6)                 the same                             the same                               the same
+static IR drop, slice                       1% of 3%            VDD 0.31%, VSS 0.33%                 VDD 0.31%, VSS 0.28%                 VDD 0.31%, VSS 0.28%                   VDD 0.31%, VSS 0.28%
+static IR drop, top                         2% of 3%            VDD 0.89%, VSS 1.26%                 VDD 0.89%, VSS 1.25%                 VDD 0.89%, VSS 1.25%                   VDD 0.89%, VSS 1.25%
+cells, slice (estimate 22,000)              44,000 planned      18,306 synthesized, 23,751 placed    18,306 synthesized, 22,287 placed    18,306 synthesized, 22,311 placed      18,306 synthesized, 22,311 placed
+cells, top (estimate 16,000)                32,000 planned      15,215 synthesized, 27,988 placed    15,026 synthesized, 26,212 placed    15,057 synthesized, 26,469 placed      15,057 synthesized, 26,138 placed
+cells as placed, eight slices and the top   about 190,000       217,996                              204,508                              204,957                                204,626
+repair against logic from synthesis         slice 15%, top 50%  slice 22.9%, top 71.7%               slice 14.8%, top 38.1% (58.5% with   slice 15.0%, top 39.9% (60.4% with     slice 15.0%, top 37.4% (57.7% with
+                                                                                                     the planned repeaters)               the planned repeaters)                 the planned repeaters)
+clock insertion, ``clk`` at SS, mean                            slice 226.0, spine 534.7, flat       slice 226.9, spine 537.6, flat       slice 224.8, spine 564.9, flat         slice 224.8, spine 540.1, flat
+                                                                550.4 ps (``make clock-report``)     539.1 ps                             576.6 ps (on sign-off's parasitics)    550.0 ps (on sign-off's parasitics)
+slice clk pins, spread                      10 ps at FF         2.7 ps at FF (3.7 at SS)             3.6 ps at FF (4.9 at SS)             8.2 ps at FF (10.1 at SS), on          6.6 ps at FF (8.7 at SS), on
+                                                                                                                                          sign-off's parasitics                  sign-off's parasitics
+coverage, lines and branches                at least 90%        slice 100%, 100%; top 99.4%, 99.1%   slice 100%, 100%; top 99.4%, 99.1%   slice 100%, 100%; top 99.4%, 99.1%     slice 100%, 100%; top 99.4%, 99.1%
+mutants caught, all and control             85%, 70%            slice 93.3%, 95%; top 96.7%, 85%     slice 93.3%, 95%; top 96.7%, 85%     slice 93.3%, 95%; top 96.7%, 85%       slice 93.3%, 95%; top 96.7%, 85%
+power, ``workload`` at SS                   below release 1.0   slice 24.9 mW; top 208.5 mW          slice 24.70 mW; top 207.9 mW         slice 24.70 mW; top 208.0 mW           slice 24.70 mW; top 207.96 mW
+sign-off verdict                            SIGNOFF PASS        PASS at both levels, and with        PASS at both levels, and with        PASS at both levels (b30, r32, c7),    PASS at both levels (b30, r33, c12),
+                                                                --release (c4, g1, g2)               --release (c6, g3, g4)               --release (g5, g6)                     and with --release (g7, g8)
+==========================================  ==================  ===================================  ===================================  =====================================  ====================================
 
 The engine port budgets are the die's, from the port to the first register or from the last register to the port,
 and the top's sign-off times every die port against them with the slices timed by their views. Flat timing (``make
@@ -151,3 +167,22 @@ placed, without fill, taps and macros       22,287      26,212      23,751      
 The slice's hold cells fell from 2,365 to 895, because repair no longer pads ends that meet its margin and one delay
 cell stands where two or three buffers stood (``runs/slice_repair.rst``). The top's setup and slew repair fell from
 9,770 to 4,978 cells with 3,038 planned repeaters on the spine wires in their place (``runs/spine_repeaters.rst``).
+
+Open items carried
+------------------
+
+These open items of earlier releases stand in release 1.3 as they were:
+
+* The slice's hold +6.5 ps stays below release 1.0's +7.0 (``rst_n`` to ``core_rst_n``, whose setup and hold window of
+  about 18 ps the reset path's delay cell sets; h8, h11, n11).
+* Placed cells stay above 200,000 (release 1.1's open item): the slice's setup repair (1,799 cells) and the chains'
+  slew buffers are what is left to take.
+* Clock gating at synthesis of the sequencer's queues saved 1.25 mW at the top but cost the engine ports' hold, and
+  was not kept (``runs/clock_gating.rst``).
+* The ring clock tree is the tree builder's. A chain against the ring's order was read and not built, because
+  ``ring_out`` would then miss hold at the die port (``doc/spec.rst``, Clock structure).
+* Four mutants change nothing visible at the ports or registers (``runs/mutants.rst``).
+* SRAM timing, power and IR drop rest on the typical-only view of ``fakeram7_64x256`` and its assumed 2 mW, which
+  sign-off adds to the view's own power (``runs/power_groups.rst``).
+* The top's placement stages run scripts of their own (``flow/place_global_pcx_top.tcl``,
+  ``flow/place_detail_pcx_top.tcl``), which repeat part of the slice's.
