@@ -185,4 +185,4 @@ router reads about 60 ps below sign-off, except where the stage reads "sign-off 
 into a folder of its own. Runs a4 and a5 are ``make view-check`` on q4's and q5's views (``views.rst``). Run r33 is
 the whole sign-off, with ``--record``, of q4's layout, which release 1.3 rebuilds; it wrote the top's rows of
 ``signoff.csv``, and the slice keeps b30's. Run f23 is ``make flat-timing`` on q4's layouts, which c12 rebuilt.
-Runs c11 to c13, g7, g8, v8 and m4 are in ``release_1_3.rst``.
+Runs c11 to c13, g7, g8, v8, m4 and ci12 are in ``release_1_3.rst``.

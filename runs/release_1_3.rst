@@ -80,6 +80,9 @@ parasitics): passes in every mode at SS and FF with every slice port inside its 
 setup +15.9 ps at SS, hold +8.1 ps at FF (release 1.2, f21: +15.1 and +6.9). The core clock's arrivals at the eight
 slice ``clk`` pins spread over 6.6 ps at FF and 8.7 ps at SS (``make clock-report``; release 1.2: 8.2 and 10.1).
 
+``make ci`` on a clean clone of the record commit fdf8467 with an empty home folder (run ci12) passed: 8 passed, 0
+failed.
+
 What was not run
 ----------------
 
