@@ -7,3 +7,6 @@ layout_checks_final = placement routed antennas power_grid timed
 # clock tree and routing stages load both corners
 $(foreach stage,$(backend_stages),$(eval build/pcx_slice/$(stage).odb: private layout_hook = tools/route_stage.tcl))
 $(foreach stage,$(backend_stages),$(eval pcx_slice_$(stage)_INPUTS += tools/route_stage.tcl))
+
+# the change on the routed slice loads the slow corner alone, with the same messages allowed
+$(foreach target,rewired.odb routed_nets.def final.odb,$(eval $(ECO_SLICE)/$(target): private layout_hook = tools/route_stage.tcl))

@@ -15,6 +15,7 @@ synth_run = $(SYN) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth
 # A global placement is not legal yet, so the grid check fails on it.
 layout_checks_pdn = power_grid
 layout_checks_place_detail = placement power_grid timed
+layout_checks_spares = placement power_grid timed
 layout_hook = tools/layout_stage.tcl
 layout_run = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(layout_checks_$(3))" $(PNR) --no-guess --run-record $(2).run.json -exit $(layout_hook) > $(2).log 2>&1 || $(call log_tail,$(2).log)
 
