@@ -132,8 +132,8 @@ stage_chain = $(eval previous := $(2))$(foreach stage,$($(1)_STAGES),$(eval $(ca
 $(call stage_chain,pcx_slice,$(SLICE)/synth.v)
 $(call stage_chain,pcx_top,$(TOP)/synth.v)
 
-# the slice stage that CI runs to: placed, with scan chains stitched
-SLICE_PLACED := $(SLICE)/place_detail.odb
+# the slice stage that CI runs to: placed, with scan chains stitched and spare cells in
+SLICE_PLACED := $(SLICE)/spares.odb
 
 # The slice's timing views are written from its constraints without input drivers, since the timing model would
 # count a clock port's driver into every arc.
@@ -176,7 +176,7 @@ signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds p
 	$(MAKE) scan-shift-slice reset-slice
 	python3 scripts/vt_share.py $(SLICE)/final.v
 	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(SLICE)/place_detail.def
+	python3 scripts/check_floorplan.py $(SLICE)/spares.def
 	python3 scripts/check_floorplan.py $(SLICE)/final.def --stage routed
 
 signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
@@ -188,17 +188,38 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	$(MAKE) scan-table
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
+	python3 scripts/check_floorplan.py $(TOP)/spares.def
 	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
+
+# Release 1.4's layouts as recorded, then the change of release 1.4.1 on them: the changed slice and the top with it
+# in its eight places, each signed off with its own configuration, and the project's checks on the pair.
+RELEASE_BASE_HASHES ?= runs/release_1_4.sha256
+
+.PHONY: release-base signoff-eco
+release-base: $(SLICE)/final.gds $(TOP)/final.gds
+	sha256sum -c $(RELEASE_BASE_HASHES)
+
+signoff-eco:
+	$(MAKE) release-base
+	$(MAKE) eco-source
+	$(MAKE) build/eco/pcx_slice/synth.v eco-slice eco-slice-views build/eco/pcx_slice/paths.tsv
+	signoff run signoff/pcx_slice_eco.toml
+	cat build/eco/pcx_slice/masks.rpt build/eco/pcx_slice/spares_used.rpt build/eco/pcx_slice/paths.tsv
+	$(MAKE) eco-top
+	signoff run signoff/pcx_top_eco.toml
+	$(MAKE) flat-timing FLAT_SLICE=build/eco/pcx_slice FLAT=build/eco/flat
+	$(MAKE) scan-shift-top GATE_SLICE=build/eco/pcx_slice GATE_WORK=build/eco/scan_shift
+	$(MAKE) view-check VIEW_CHECK_TOP=build/eco/pcx_top VIEW_CHECK_SLICE=build/eco/pcx_slice \
+	  VIEW_CHECK_SIGNOFF=build/signoff/pcx_top_eco VIEW_CHECK=build/eco/view_check
 
 # floorplan rules on the DEFs that a build left, and bad floorplans made from them, each of which must fail
 .PHONY: floorplan-check floorplan-check-cases
 floorplan-check:
 	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(SLICE)/place_detail.def
+	python3 scripts/check_floorplan.py $(SLICE)/spares.def
 	python3 scripts/check_floorplan.py $(SLICE)/final.def --stage routed
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(TOP)/place_detail.def
+	python3 scripts/check_floorplan.py $(TOP)/spares.def
 	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
 
 floorplan-check-cases:

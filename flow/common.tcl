@@ -159,3 +159,123 @@ proc check_macro_placement {placed} {
     }
   }
 }
+
+proc signal_inputs {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# names the port or cell output that a register's clock comes from, through buffers and clock gates
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set inputs [signal_inputs $cell]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return "[$cell getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  error "[$flop getName] has no clock"
+}
+
+# Spare flops sit out of the tree builder, since their data inputs are tied and they need no balance. As its sinks
+# they made the slice's tree 10 ps longer at SS (run u1). Each hangs on the nearest ungated leaf net of its own clock
+# once the tree is built.
+proc detach_spare_flops {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_\d+_(ring_)?flop_\d+$} [$inst getName]]} continue
+    lappend detached [list $inst [clock_root $inst]]
+    [$inst findITerm CLK] disconnect
+  }
+  return $detached
+}
+
+proc ungated_leaf {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inputs [signal_inputs $driver]
+    if {[llength $inputs] != 1} {
+      return 1
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+proc attach_spare_flops {detached} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set leaves {}
+  foreach entry $detached {
+    lassign $entry flop root
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked [lsort -real -index 0 [lmap register $registers {
+      list [expr {hypot([lindex $register 1] - $x, [lindex $register 2] - $y)}] [lindex $register 0]
+    }]]
+    set net NULL
+    foreach candidate $ranked {
+      set register [lindex $candidate 1]
+      set leaf [[$register findITerm CLK] getNet]
+      if {[clock_root $register] eq $root && [ungated_leaf $leaf]} {
+        set net $leaf
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "no leaf of clock $root for [$flop getName]"
+    }
+    [$flop findITerm CLK] connect $net
+    dict incr leaves [$net getName]
+  }
+  puts "spare flops: [llength $detached] on [dict size $leaves] leaf nets"
+}

@@ -47,8 +47,10 @@ detailed_placement
 # clock pin at SS against 220, and the derates on that delay come off every port's setup and hold window.
 # The SRAM clock pins stay on the net, so the tree builder takes them as leaves of the register tree.
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
+set spare_flops [detach_spare_flops]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
+attach_spare_flops $spare_flops
 
 # scan chains by clock leaf
 source $flow_dir/scan_reorder.tcl

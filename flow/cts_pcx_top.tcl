@@ -39,8 +39,10 @@ detailed_placement
 # of the spine's registers and clock gates from the mux output, balanced against the trunk and the slices' own
 # insertion delay. The ring tree grows from the ring_clk port on the east edge.
 set clock_buffers [lmap size {4f 6f 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
+set spare_flops [detach_spare_flops]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 20 -max_slew 55
 report_cts -out_file [file rootname $::env(STAGE_OUTPUT)].cts.rpt
+attach_spare_flops $spare_flops
 
 # The tree builder aims the spine's registers at the slices' latest registers, and lands them 10 to 12 ps behind the
 # mean of the slices' own registers (run e8), where every port budget counts from. Stages added ahead of the trunk's

@@ -49,6 +49,120 @@ proc eco_misses {} {
   return $misses
 }
 
+# Hold buffers on a path short of its setup aim take other masters where every path through them keeps the hold
+# margin. The repair's delay steps are coarse: on the slice's rst_n input an HB2 and a BUFx3 left 14.1 ps of hold at
+# FF and 5.1 ps of setup at SS, where a BUFx3 and an HB2 of the low threshold give 9.6 and 21.9 ps. The masters of up
+# to three buffers on a path are tried together, since one at a time no change kept the margin.
+proc master_choices {count} {
+  global eco_hold_trim_masters
+  if {$count == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [master_choices [expr {$count - 1}]] {
+    foreach master $eco_hold_trim_masters {
+      lappend choices [concat [list $master] $rest]
+    }
+  }
+  return $choices
+}
+
+proc trim_hold_buffers {} {
+  global eco_setup_margin eco_hold_margin hold_delay_cells
+  set delay_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $delay_cells
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    set buffers {}
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $inst]]} {
+        lappend buffers $inst
+        lappend outputs $pin
+      }
+    }
+    if {[llength $buffers] == 0 || [llength $buffers] > 3} continue
+    set originals [lmap inst $buffers { get_property [get_lib_cells -of_objects $inst] name }]
+    set best [list [get_property $endpoint slack_max] $originals]
+    foreach choice [master_choices [llength $buffers]] {
+      foreach inst $buffers master $choice {
+        replace_cell $inst $master
+      }
+      set hold [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_min }]]
+      set setup [get_property $endpoint slack_max]
+      if {$hold >= $eco_hold_margin && $setup > [lindex $best 0]} {
+        set best [list $setup $choice]
+      }
+    }
+    foreach inst $buffers master [lindex $best 1] {
+      replace_cell $inst $master
+    }
+    if {[lindex $best 1] ne $originals} {
+      puts [format "eco hold trim: %s from %s to %s, setup at %s %.2f" [join [lmap inst $buffers { get_full_name $inst }]] \
+        [join $originals] [join [lindex $best 1]] [get_full_name $endpoint] [lindex $best 0]]
+      incr trimmed
+    }
+  }
+  set_dont_use $delay_cells
+  return $trimmed
+}
+
+# Ends that repair leaves short of the hold margin (RSZ-0064) may take a delay cell ahead of their pin: of the trim
+# masters, the one that meets both margins with the most setup left, or else the one that leaves hold and setup
+# furthest above their margins at the worse of the two, where that beats the end as it stands. On the slice's rst_n
+# input repair left 0.5 ps of hold at FF with 16.7 ps of setup at SS, and no cell gives that path both margins.
+proc mend_hold_misses {round} {
+  global eco_hold_margin eco_hold_setup_margin eco_hold_trim_masters hold_delay_cells
+  set block [ord::get_db_block]
+  set delay_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $delay_cells
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    set pin [get_property $path endpoint]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[$inst isDoNotTouch]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[string match hold_mend* [get_full_name $driver]]} continue
+    set start [expr {min([get_property $pin slack_min] - $eco_hold_margin, [get_property $pin slack_max] - $eco_hold_setup_margin)}]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set name hold_mend${round}_$mended
+    set buffer [insert_buffer -buffer_cell [lindex $eco_hold_trim_masters 0] -load_pins $pin -buffer_name $name \
+      -net_name ${name}_net]
+    set best {}
+    foreach master $eco_hold_trim_masters {
+      replace_cell $buffer $master
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      set met [expr {$hold >= $eco_hold_margin && $setup >= $eco_hold_setup_margin}]
+      set score [expr {$met ? 1e6 + $setup : min($hold - $eco_hold_margin, $setup - $eco_hold_setup_margin)}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $master $hold $setup]
+      }
+    }
+    if {[lindex $best 0] <= $start} {
+      # the end is better without a cell: take it out again
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      set buffer_net [[$buffer_inst findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $buffer_net
+      continue
+    }
+    replace_cell $buffer [lindex $best 1]
+    puts [format "eco hold mend: %s %s ahead of %s, hold %.2f, setup %.2f" $name [lindex $best 1] [get_full_name $pin] \
+      [lindex $best 2] [lindex $best 3]]
+    incr mended
+  }
+  set_dont_use $delay_cells
+  return $mended
+}
+
 proc report_corner_slack {label} {
   foreach corner {slow fast} {
     puts [format "eco %s %s: setup %.2f hold %.2f" $label $corner [worst_slack -max -corner $corner] \
@@ -92,9 +206,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: misses [expr {[llength $misses] ? $misses : {none}}]"
   if {[llength $misses] == 0} break
 
-  # A setup slack between 0 and its aim gets no round of its own. No round is taken back, and on r30's routed top
-  # such a round raised the router's setup and cost 6.1 ps of sign-off's (k4).
-  if {$misses eq "setup" && [worst_slack -max] >= 0} {
+  # A setup slack between 0 and its aim gets no repair round of its own, only the trim of its hold buffers where the
+  # level allows it. No round is taken back, and on r30's routed top such a round raised the router's setup and cost
+  # 6.1 ps of sign-off's (k4).
+  set aim_only [expr {$misses eq "setup" && [worst_slack -max] >= 0}]
+  if {$aim_only && !$eco_hold_trim} {
     puts "eco round $round: setup misses only its aim"
     break
   }
@@ -104,13 +220,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set round_pins [net_pins]
 
   global_route -start_incremental
-  # Nets held constant by the mode's case analysis have no slew for the timer, though sign-off limits it: a test_mode
-  # net at the top reached 330 ps against 320 (n9), so design repair sees them free.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_spine_slew -slew_margin $eco_slew_margin
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+  if {$eco_hold_trim} {
+    puts "eco round $round: [trim_hold_buffers] hold buffers trimmed"
+  }
+  if {!$aim_only} {
+    # Nets held constant by the mode's case analysis have no slew for the timer, though sign-off limits it: a test_mode
+    # net at the top reached 330 ps against 320 (n9), so design repair sees them free.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_spine_slew -slew_margin $eco_slew_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+    if {$eco_hold_trim} {
+      puts "eco round $round: [mend_hold_misses $round] hold ends mended"
+    }
+  }
 
   # legalize the changed cells alone
   set locked {}

@@ -61,24 +61,29 @@ proc balance_stage {side stage} {
   if {$side eq "trunk"} {
     set name clock_trunk_balance$stage
     set loads [get_pins clock_trunk_root/A]
-    set kept [$block findInst clock_trunk_root]
   } else {
     set name clock_spine_balance$stage
     set loads [lmap iterm [$core_net getITerms] {
       if {[$iterm isOutputSignal] || [string match clock_trunk* [[$iterm getInst] getName]]} continue
       get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]
-    set kept ""
+  }
+
+  # the trunk's root and an earlier stage are kept cells, freed while a stage goes in ahead of them
+  set kept {}
+  foreach pin $loads {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
   }
   set load_net [[$block findITerm [get_full_name [lindex $loads 0]]] getNet]
   set net_kept [$load_net isDoNotTouch]
   $load_net setDoNotTouch 0
-  if {$kept ne ""} {
-    $kept setDoNotTouch 0
-  }
   set buffer [insert_buffer -buffer_cell $clock_trunk_master -load_pins $loads -buffer_name $name -net_name ${name}_net]
-  if {$kept ne ""} {
-    $kept setDoNotTouch 1
+  foreach inst $kept {
+    $inst setDoNotTouch 1
   }
   $load_net setDoNotTouch $net_kept
   set inst [$block findInst [get_full_name $buffer]]
@@ -156,6 +161,11 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
   $root setDoNotTouch 1
   balance_stage trunk $stage
   $root setDoNotTouch 0
+}
+
+# a stage added last is trimmed too
+if {$stage == $clock_balance_stages} {
+  trim_trunk
 }
 $root setDoNotTouch 1
 global_route -end_incremental

@@ -4,54 +4,6 @@ load_stage
 
 set block [ord::get_db_block]
 
-proc signal_inputs {inst} {
-  set iterms {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
-}
-
-proc signal_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# names the port or cell output that a register's clock comes from, through buffers and clock gates
-proc clock_root {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    set inputs [signal_inputs $cell]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
-      return "[$cell getName]/[[$driver getMTerm] getName]"
-    }
-  }
-  error "[$flop getName] has no clock"
-}
-
 # the second stage of a synchronizer, behind at most four buffers or inverters
 proc sync_partner {flop} {
   set net [[$flop findITerm QN] getNet]

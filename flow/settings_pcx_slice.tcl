@@ -81,3 +81,31 @@ set eco_pin_hold_uncertainty {}
 set eco_slew_margin 0
 set eco_keep_scan_enable 0
 set eco_rounds 3
+# hold buffers on paths short of the setup aim may take any of these masters
+set eco_hold_trim 1
+set eco_hold_trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+
+# spare cells
+# Clusters stand on a 28 um lattice over the rows and are built with every register within 16.5 um of a spare flop
+# of its clock. Placement after the stage moved registers up to 3.0 um further from their nearest spare flop, so the
+# build reach leaves 3.5 um of the specified 20 um.
+set spare_pitch 28.0
+set spare_build_reach 16.5
+set spare_clearance 1.0
+set spare_keepouts {}
+set spare_clocks [list $scan_core_clock $scan_ring_clock]
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_gates {
+  inv INVx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  hold HB1xp67_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop_count 2

@@ -65,10 +65,17 @@ set clock_trunk_delay_stages 1
 # SS lag + 1.8 ps and FF hold = 11.2 ps - FF lag, and the outputs FF hold = FF lag + 5.1 ps (q1: FF lag + 1.7 ps); on
 # r32 the credit inputs read SS hold = 41.9 ps - SS lag. The trim masters are the trunk master and weaker ones no
 # wider than it.
+# Release 1.4's slice came with engine outputs 7 ps slower, and its top read the engine outputs' SS setup as 35.1 ps -
+# SS lag, the credit inputs' SS setup as SS lag - 2.5 ps and their FF hold as 9.9 ps - FF lag, with extraction 3.7 ps
+# above global routing at FF and 4.6 ps at SS (u6, u8). No lag then gives the 1.3 figures, and the windows aim at the
+# middle: about 15 ps at SS and 4.5 ps at FF after extraction.
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag_windows {fast {2.0 6.0} slow {26.0 38.0}}
+set slice_clock_lag_windows {fast {-1.0 2.5} slow {6.0 15.0}}
 set clock_balance_stages 3
-set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The RVT ones add more delay at SS for their delay at FF, which widens the lags' reach between the corners: with
+# the spare cells in, the spine's tree grew 5 to 10 ps less from FF to SS than release 1.3's (runs u5 to u7).
+set clock_trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 
 # slice outputs with a 150 ps share inside the slice, and the share above which the top buffers them at the pin
 set slice_output_budget_pins {/(xbar_out_|head_|egress_)}
@@ -127,3 +134,25 @@ set eco_pin_hold_uncertainty {}
 set eco_slew_margin 15
 set eco_keep_scan_enable 1
 set eco_rounds 3
+set eco_hold_trim 0
+
+# spare cells
+# As in the slice, with the west end zone kept clear: it holds only the ports and their buffers.
+set spare_pitch 28.0
+set spare_build_reach 16.5
+set spare_clearance 1.0
+set spare_keepouts {{0.0 0.0 53.928 286.0}}
+set spare_clocks [list $scan_core_clock $scan_ring_clock]
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_gates {
+  inv INVx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  hold HB1xp67_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop_count 2

@@ -38,12 +38,14 @@ pcx_top-doc_picture: pcx_top-route_picture
 FLAT_MODES ?= func ring shift
 FLAT_CORNERS ?= slow fast
 FLAT_BUDGET_SDC ?= constraints/pcx_slice_MODE.sdc
-FLAT := $(TOP)/flat
+# FLAT_SLICE names another slice build to time in the eight places, and FLAT the folder of the results.
+FLAT_SLICE ?= $(SLICE)
+FLAT ?= $(TOP)/flat
 flat_env = TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" MACRO_LIB_FILES=$(SRAM_LIB) \
-  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
+  SLICE_NETLIST=$(FLAT_SLICE)/final.v SLICE_SPEF=$(FLAT_SLICE)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
 
 .PHONY: flat-timing
-flat-timing: $(TOP)/final.odb $(SLICE)/final.odb scripts/flat_timing.tcl
+flat-timing: $(TOP)/final.odb $(FLAT_SLICE)/final.odb scripts/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -65,13 +67,15 @@ port-budgets:
 	  --out $(FLAT)/port_budgets.rpt
 
 # gate-level checks of the routed top, with the routed slice behind every slice instance: every scan chain shifted,
-# control outputs known after reset
-TOP_GATE_NETLISTS = --netlist $(TOP)/final.v --netlist $(SLICE)/final.v
+# control outputs known after reset. GATE_SLICE names another slice build, and GATE_WORK the folder of the scan shift.
+GATE_SLICE ?= $(SLICE)
+GATE_WORK ?= $(TOP)/scan_shift
+TOP_GATE_NETLISTS = --netlist $(TOP)/final.v --netlist $(GATE_SLICE)/final.v
 
 .PHONY: scan-shift-top reset-top
-scan-shift-top: $(TOP)/final.odb $(SLICE)/final.odb
+scan-shift-top: $(TOP)/final.odb $(GATE_SLICE)/final.odb
 	SIMULATE="$(GATE_SIM)" python3 scripts/scan_shift.py --top pcx_top $(TOP_GATE_NETLISTS) --chains $(TOP)/scan_chains.txt \
-	  --slice-chains $(SLICE)/scan_chains.txt --work $(TOP)/scan_shift
+	  --slice-chains $(GATE_SLICE)/scan_chains.txt --work $(GATE_WORK)
 reset-top: $(TOP)/final.odb $(SLICE)/final.odb
 	SIMULATE="$(GATE_SIM)" python3 scripts/reset_check.py --top pcx_top $(TOP_GATE_NETLISTS) --work $(TOP)/reset
 

@@ -14,6 +14,7 @@ KINDS = [
     ("gate", "clock gates"),
     ("logic", "other logic from synthesis"),
     ("tie", "tie cells"),
+    ("spare", "spare cells (gates, flops, ties)"),
     ("clock", "clock trunk and tree buffers"),
     ("port", "port buffers (die ports and slice pins)"),
     ("repeater", "planned spine repeaters"),
@@ -24,6 +25,7 @@ KINDS = [
 
 # instance names that the layout steps give, before any rule on the cell
 NAMED = [
+    (r"spare_\d+_", "spare"),
     (r"FILLER_", "fill"),
     (r"(TAP_|PHY_EDGE_|MARGIN_TAP_|ENTRY_TAP_)", "tap"),
     (r"(clkbuf_|clkload|clock_entry_|clock_trunk_|clock_spine_|clock_tap_)", "clock"),

@@ -20,6 +20,11 @@ PIN_TRACKS = {"M3": (0.036, 0.009), "M4": (0.048, 0.012)}
 PIN_LEAD = 0.009
 PIN_SPACING = 2
 
+# spare cells, between cell centres
+SPARE_REACH = 20.0
+SPARE_CLUSTER_RADIUS = 10.0
+SPARE_NAME = re.compile(r"spare_(\d\d)_(?:(tie)|([a-z0-9_]+?)_(\d+))")
+
 # edge by which each of the top's own chains enters and leaves, scan_in and scan_out alike
 TOP_SCAN_EDGES = {72: "west", 73: "west", 74: "east", 75: "east", 76: "east"}
 
@@ -198,22 +203,40 @@ def layer_number(name):
 
 
 def read_settings(path):
-    settings = {}
+    statements = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
+            if statements and statements[-1][2] > 0:
+                statements[-1][1] += " " + line
+                statements[-1][2] += line.count("{") - line.count("}")
+                continue
             if not line or line.startswith("#"):
                 continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|\S+)", line)
-            if not match:
-                raise ValueError(f"{path}:{number}: cannot read '{line}'")
-            value = match.group(2)
-            if value.startswith("{{"):
-                settings[match.group(1)] = re.findall(r"\{([^{}]*)\}", value[1:-1])
-            elif value.startswith("{"):
-                settings[match.group(1)] = value[1:-1].split()
-            else:
-                settings[match.group(1)] = value
+            statements.append([number, line, line.count("{") - line.count("}")])
+    if statements and statements[-1][2]:
+        raise ValueError(f"{path}:{statements[-1][0]}: unclosed brace")
+    settings = {}
+    for number, line, _ in statements:
+        listed = re.fullmatch(r"set\s+(\w+)\s+\[list((?:\s+[^\s\[\]{}]+)*)\]", line)
+        if listed:
+            values = []
+            for word in listed.group(2).split():
+                if word.startswith("$") and not isinstance(settings.get(word[1:]), str):
+                    raise ValueError(f"{path}:{number}: {word} is not a single value set above")
+                values.append(settings[word[1:]] if word.startswith("$") else word)
+            settings[listed.group(1)] = values
+            continue
+        match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|[^\s$\[]+)", line)
+        if not match:
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        value = match.group(2)
+        if value.startswith("{{"):
+            settings[match.group(1)] = re.findall(r"\{([^{}]*)\}", value[1:-1])
+        elif value.startswith("{"):
+            settings[match.group(1)] = value[1:-1].split()
+        else:
+            settings[match.group(1)] = value
     return settings
 
 
@@ -301,6 +324,9 @@ def read_def(path):
             inside = words[0]
         elif words[0] not in known:
             raise ValueError(f"{path}:{number}: unknown statement {words[0]}")
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if not re.search(rf"^{section} \d+ ;", text, re.M):
+            raise ValueError(f"{path}: no {section} section")
     design = {"name": re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)}
     design["dbu"] = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -1068,14 +1094,165 @@ def check_scan(design, settings, netlist, checker):
     checker.record(f"scan enable tree ({len(enable_nets)} nets)", problems)
 
 
+def cell_centre(component, macros, dbu):
+    box = component_box(component, macros, dbu)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(design, settings, macros, netlist, checker):
+    dbu = design["dbu"]
+    gates = {kind: (master, int(count)) for kind, master, count in zip(*[iter(settings["spare_gates"])] * 3)}
+    clocks = settings["spare_clocks"]
+    flop_kinds = dict(zip(("flop", "ring_flop"), clocks))
+    flop_count = int(settings["spare_flop_count"])
+    keepouts = [tuple(um(float(value), dbu) for value in box.split()) for box in settings["spare_keepouts"]]
+
+    # spare cells by cluster
+    problems = []
+    if float(settings["spare_build_reach"]) > SPARE_REACH:
+        problems.append(f"spare_build_reach is {settings['spare_build_reach']}, more than the rule {SPARE_REACH:g}")
+    clusters, flops, centres, resized = {}, {}, {}, []
+    for name, component in sorted(design["components"].items()):
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        kind = match and ("tie" if match.group(2) else match.group(3))
+        if not match or kind not in gates and kind not in flop_kinds and kind != "tie":
+            problems.append(f"{name} ({component['master']}) is no spare cell kind")
+            continue
+        # Repair can resize a spare flop like any register, so only its scan flop family is held. Gates and tie cells
+        # are dont_touch and keep their masters.
+        wanted = gates[kind][0] if kind in gates else settings["spare_tie"] if kind == "tie" else "SDFH*"
+        if not fnmatch.fnmatchcase(component["master"], wanted):
+            problems.append(f"{name} is a {component['master']}, the rule {wanted}")
+            continue
+        if kind in flop_kinds and component["master"] != settings["spare_flop"]:
+            resized.append(f"{name} ({component['master']})")
+        if component["location"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        clusters.setdefault(match.group(1), {}).setdefault(kind, []).append(name)
+        centres[name] = cell_centre(component, macros, dbu)
+        if kind in flop_kinds:
+            root = netlist.clock_root(name)
+            if root != flop_kinds[kind]:
+                problems.append(f"{name} is clocked from {root}, the rule {flop_kinds[kind]}")
+            flops[name] = root
+    if not clusters:
+        problems.append("no spare cells")
+    numbers = {int(number) for number in clusters}
+    problems += [f"no cluster {number:02d}" for number in range(max(numbers, default=-1) + 1) if number not in numbers]
+
+    widest = None
+    for number, kinds in sorted(clusters.items()):
+        prefix = f"spare_{number}"
+        wanted = {kind: count for kind, (_, count) in gates.items()}
+        wanted["tie"] = 1
+        wanted.update({kind: flop_count for kind in flop_kinds if kind in kinds})
+        if not any(kind in kinds for kind in flop_kinds):
+            problems.append(f"{prefix} has no spare flops")
+        for kind, count in wanted.items():
+            if len(kinds.get(kind, [])) != count:
+                problems.append(f"{prefix} has {len(kinds.get(kind, []))} {kind}, the rule {count}")
+
+        # gate inputs and flop data on the cluster's own tie cell
+        ties = kinds.get("tie", [])
+        tie_net = None
+        if len(ties) == 1:
+            tie_pins = [pin for pin, info in macros[settings["spare_tie"]]["pins"].items()
+                        if info["direction"] == "OUTPUT"]
+            tie_net = netlist.net_of.get((ties[0], tie_pins[0]))
+            if tie_net is None:
+                problems.append(f"{ties[0]} drives no net")
+        for kind, names in sorted(kinds.items()):
+            if kind == "tie":
+                continue
+            for name in names:
+                pins = ["D"] if kind in flop_kinds else [
+                    pin for pin, info in macros[gates[kind][0]]["pins"].items()
+                    if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+                for pin in pins:
+                    net = netlist.net_of.get((name, pin))
+                    if tie_net is not None and net != tie_net:
+                        problems.append(f"{name}/{pin} is on {net or 'no net'}, not on {tie_net} of {prefix}_tie")
+
+        # cells round the cluster's centre
+        names = [name for group in kinds.values() for name in group]
+        middle = (sum(centres[name][0] for name in names) / len(names),
+                  sum(centres[name][1] for name in names) / len(names))
+        for name in names:
+            gap = math.dist(centres[name], middle) / dbu
+            if widest is None or gap > widest[0]:
+                widest = (gap, name)
+            if gap > SPARE_CLUSTER_RADIUS:
+                problems.append(f"{name} is {gap:.1f} um from the centre of {prefix}, "
+                                f"the rule at most {SPARE_CLUSTER_RADIUS:g}")
+    if resized:
+        print(f"     {len(resized)} spare flop(s) sized from {settings['spare_flop']}: {', '.join(resized)}")
+    if widest:
+        print(f"     {len(clusters)} clusters of {len(centres)} cells, the farthest {widest[1]} at {widest[0]:.1f} um "
+              f"from its cluster's centre")
+    checker.record(f"spare clusters ({len(clusters)})", problems)
+
+    problems = [f"{name} lies in the keep-out {show(keepout, dbu)}" for name in centres for keepout in keepouts
+                if overlaps(component_box(design["components"][name], macros, dbu), keepout)]
+    checker.record(f"spare keep-outs ({len(keepouts)})", problems)
+
+    # registers by clock, each within reach of a spare flop of its own clock
+    registers = {clock: [] for clock in clocks}
+    problems = []
+    for name, component in sorted(design["components"].items()):
+        if not component["master"].startswith("SDFH") or name.startswith("spare_"):
+            continue
+        root = netlist.clock_root(name)
+        if root not in registers:
+            problems.append(f"{name} is clocked from {root}, not from a clock with spare flops ({', '.join(clocks)})")
+        elif component["location"] is None:
+            problems.append(f"{name} is not placed")
+        else:
+            registers[root].append(name)
+    checker.record("register clocks", problems)
+
+    reach = um(SPARE_REACH, dbu)
+    for clock in clocks:
+        spares = [name for name, root in flops.items() if root == clock]
+        grid = {}
+        for name in spares:
+            grid.setdefault((int(centres[name][0] // reach), int(centres[name][1] // reach)), []).append(name)
+        worst = None
+        problems = []
+        for name in registers[clock] if spares else []:
+            centre = cell_centre(design["components"][name], macros, dbu)
+            column, row = int(centre[0] // reach), int(centre[1] // reach)
+            near = [spare for i in (-1, 0, 1) for j in (-1, 0, 1) for spare in grid.get((column + i, row + j), [])]
+            gap, spare = min(((math.dist(centre, centres[spare]), spare) for spare in near), default=(math.inf, None))
+            if gap > reach:
+                gap, spare = min((math.dist(centre, centres[spare]), spare) for spare in spares)
+                problems.append(f"{name} at {show(centre, dbu)} is {gap / dbu:.1f} um from {spare}, "
+                                f"the rule at most {SPARE_REACH:g}")
+            if worst is None or gap > worst[0]:
+                worst = (gap, name, spare)
+        served = {SPARE_NAME.fullmatch(name).group(1) for name in spares}
+        text = f"{clock}: {len(served)} clusters, {len(spares)} spare flops, {len(registers[clock])} registers"
+        if worst:
+            text += f", worst {worst[0] / dbu:.1f} um from {worst[1]} to {worst[2]}"
+        print(f"     {text}")
+        if not registers[clock]:
+            problems.append(f"no registers on {clock}")
+        elif not spares:
+            problems.append(f"no spare flops for the {len(registers[clock])} registers of {clock}")
+        checker.record(f"spare reach {clock}", problems)
+
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a level's DEF to its floorplan and pin rules, and a placed "
-                                                 "level to its utilization and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a level's DEF to its floorplan and pin rules, a placed or "
+                                                 "routed level to its spare cell rule, and a placed level to its "
+                                                 "utilization and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=("pins", "placed", "routed"), default="placed",
                         help="pins: the floorplan with pins, before taps; placed (default): from placement on, with "
-                             "utilization and scan; routed: from global routing on, with the routing blockages")
+                             "spare cells, utilization and scan; routed: from global routing on, with spare cells and "
+                             "the routing blockages")
     parser.add_argument("--settings", help="default: flow/settings_DESIGN.tcl")
     parser.add_argument("--limits", help="default: signoff/DESIGN.limits.toml")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a block, in place of the settings' own")
@@ -1114,12 +1291,15 @@ def main():
         check_clock_entry(design, rules, macros, stage, checker)
     check_pins(design, rules, macros, checker)
     check_routing_layers(design, settings, limits, checker)
+    if stage != "pins":
+        netlist = Netlist(design, macros)
+        check_spares(design, settings, macros, netlist, checker)
     if stage == "placed":
         check_utilization(design, settings, macros, checker)
-        check_scan(design, settings, Netlist(design, macros), checker)
+        check_scan(design, settings, netlist, checker)
 
-    checks = "floorplan and scan" if stage == "placed" else "floorplan"
-    print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} {checks} ({stage}): "
+    checks = {"pins": "floorplan", "placed": "floorplan, spare cells and scan", "routed": "floorplan and spare cells"}
+    print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} {checks[stage]} ({stage}): "
           f"{checker.failures} check(s) failed")
     return 1 if checker.failures else 0
 

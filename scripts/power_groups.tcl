@@ -146,10 +146,10 @@ if {[llength $kinds] != [llength $instances]} {
 # power of each cell
 # A hardened block has no power model in its view, so each instance takes its own level's groups. An SRAM gets its
 # Liberty power and, as in sign-off, the assumed figure added on top for each instance.
-set group_of {clock tree gate gate register register logic logic tie tie repeater repeater setup setup slew slew hold hold
-  port port macro macro fill fill tap fill}
+set group_of {clock tree gate gate register register logic logic tie tie spare spare repeater repeater setup setup
+  slew slew hold hold port port macro macro fill fill tap fill}
 set macro_mw $::env(MACRO_MW)
-foreach group {tree gate clockpin register logic tie repeater setup slew hold port macro fill} {
+foreach group {tree gate clockpin register logic tie spare repeater setup slew hold port macro fill} {
   set own($group) {0.0 0.0 0.0}
 }
 set assumed 0.0
@@ -269,6 +269,7 @@ set labels {
   register "registers, less clock pins"
   logic    "logic from synthesis"
   tie      "tie cells"
+  spare    "spare cells"
   repeater "planned spine repeaters"
   setup    "setup repair"
   slew     "slew, load and length repair"
@@ -380,7 +381,7 @@ proc trace_clock {pin} {
 
 set sinks [dict values $clock_pins]
 foreach instance $instances kind $kinds {
-  if {$kind eq "gate"} {
+  if {$kind eq "gate" || $kind eq "spare" && [cell_pin $instance CLK] ne ""} {
     lappend sinks [cell_pin $instance CLK]
   } elseif {$kind eq "macro"} {
     foreach clock $clock_names {
