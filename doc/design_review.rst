@@ -6,8 +6,9 @@ that the review showed, its severity, the fix now in the specification, and the 
 flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows S1 to S4 come from the same kind of
 review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S8 from
 changes that the protocol models, the placement and the testbench called for. Rows S9 to S11 come from the changes of
-release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, and row S12
-from release 1.3's clock entry cells and trunk trim, each read once for its failing case before it was built. Every testbench run named
+release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, row S12
+from release 1.3's clock entry cells and trunk trim, and rows S13 and S14 from release 1.4's spare cells and release
+1.4.1's change made from them, each read once for its failing case before it was built. Every testbench run named
 here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
 ``runs/``). A check marked planned does not exist yet.
 
@@ -208,3 +209,25 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - The floorplan check's clock entry rule and its cases (``make floorplan-check-cases``), ``make view-check``
        at SS, TT and FF with three ``clk`` drivers, the clock report's slice pin spread and flat timing on the
        release (``runs/clock_entry.rst``).
+   * - S13
+     - medium
+     - Spare clusters were to be built with every register within 18 um of a spare flop, for a reach rule of 20 um.
+       Between the spares stage and the routed slice 35 registers moved more than 2 um further from their nearest
+       spare flop (up to 2.97 um, ``u_ingress.skid_read`` by 6.97 um), so a register built at 17.5 um would end
+       beyond the rule, which no metal-only change can mend. Repair also resized a spare flop (``spare_00_flop_0`` to
+       SDFHx2), and the top's keep-out ended at x 48.928, 5 um short of the west end zone.
+     - Clusters are built with every register within 16.5 um. A cluster is complete by kind and count, with spare
+       flops of any drive, and the top's keep-out ends at the slices' west edge (53.928). The spares are added after
+       detailed placement with every other cell held, and a cell placed in a region joins its group.
+     - The floorplan check's spare rules and their cases (``make floorplan-check-cases``), on the placed and routed
+       layouts of both levels in ``make signoff`` (``runs/spare_cells.rst``).
+   * - S14
+     - high
+     - Release 1.4.1's bench was the released one: ``+test=factor`` sends 1,431 patches with domain 3 and then reads
+       ERRORS of every slice as 0, so the change fails its own bench. A spare whose output or tie net runs on M4 or
+       higher would lose those wires when the change routes its cut nets on M2 and M3 (13 of the slice's 46 core
+       spare flops), which changes a held mask.
+     - The change is a patch of the RTL, the bench and the interface rules together, with new cases for bit 3. A
+       spare is taken only while none of its nets runs above M3.
+     - The changed copy's bench, coverage and mutants (``make ci``), sign-off of both change configurations and the
+       mask comparison of the changed slice (``runs/release_1_4_1.rst``).

@@ -549,6 +549,35 @@ Release 1.2 asked a parent for 3 ps more margin at the engine inputs' setup and 
 views reduced the 120 um wire from the ``clk`` pin to the first clock buffer to a pin capacitance and read up to 2.4
 ps optimistic there. Release 1.3 withdraws that request.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels hold clusters of spare cells (specification, Floorplan, Spare cells): in the slice 23 clusters with 46
+spare flops on ``clk`` and 4 on ``ring_clk``, at the top 31 clusters with 62 and 4. Every register lies within 20 um
+of a spare flop on its own clock. Gate inputs and flop data inputs are tied low, and spare flops are already on their
+clock's tree and scan chains, so a fix that they can build needs no new cell, placement or clock tree.
+
+A later fix is made as release 1.4.1's was: the changed RTL, bench and model go into a patch in ``eco/`` that make
+applies to a copy; the copy's synthesis is the equivalence reference; a stage finds the nets to tap in the routed
+netlist and rewires the nearest free spares (``flow/spare_change.tcl``); the changed nets are routed with every other
+wire held and spliced into the layout (``flow/spare_route.tcl``, ``scripts/def_splice.py``). A spare is free while
+its inputs sit on its tie net, its output drives nothing but its scan chain, and none of its nets runs above M3. The
+fix must pass, in one make call from a clean clone:
+
+* ``make release-base``: the rebuilt base layouts equal the recorded SHA-256;
+* sign-off of its own configuration at the slice, with a frozen table that keeps ports, pins, pin order, outline,
+  clock tree and base layers against the base slice and holds the unchanged masks, equivalence with the copy's
+  synthesis, the RTL check with the copy's RTL and the copy's bench on the changed netlist;
+* sign-off of the top's configuration with the changed slice's netlist, GDS, LEF and views in all eight places, the
+  top's own layout frozen;
+* flat timing in every mode at SS and FF with every slice port in its budget, scan shift of all 77 chains, and the
+  view check.
+
+Release 1.4.1 used 11 spare cells of the slice, all but one in clusters 03 and 04 beside the register bank (its
+``spares_used.rpt`` gives the list). Left free in the slice are 40 inverters, 39 NAND2, 40 NOR2, 20 each of AOI21,
+OAI21 and AO22, 21 buffers, 21 hold buffers, 28 spare flops on ``clk`` and 3 on ``ring_clk``; the others are taken
+or have a net above M3. The top's spares are all free.
+
 Not checked
 -----------
 

@@ -644,6 +644,11 @@ Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 
      - A beat on ``xbar_in`` while the egress buffer is full (the beat is dropped)
    * - 2
      - A ``tess_credit`` pulse while the beat credit count is 8 (the credit is dropped)
+   * - 3
+     - A patch of domain 3 accepted (release 1.4.1, reads as 0 in release 1.4)
+
+Bit 3 is set in the cycle in which PATCHES_IN counts the patch. The patch is otherwise handled as in release 1.4:
+it is culled, PATCHES_CULLED counts it, and its sequence number retires.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -911,6 +916,21 @@ write.
    * - A ring write of 1 to a slice ERRORS bit in the cycle in which the bit is set
      - The bit stays set. A set in an earlier cycle is cleared, and one in a later cycle sets the bit again.
      - ``ring``, ``check_error_clear_meeting``: slice 4's bit 2 set by a ``tess_credit`` pulse
+   * - A ring write of 1 to slice ERRORS bit 3 in the cycle in which a domain-3 patch is accepted
+     - The bit stays set, as for the other bits.
+     - ``ring``, ``check_domain_error_meeting``: slice 4, whose ERRORS and PATCHES_IN reads step at the same patch
+   * - A domain-3 patch accepted in the first cycles after a core reset ends
+     - The reset clears bit 3, and the patch sets it. No patch is accepted while the reset is in effect, because
+       ``hull_ready`` is 0, so the first patch after the release is the earliest. The first permitted ring access
+       reads the bit as 1.
+     - ``reset_core``, ``check_domain_error_reset``: beat 0 taken at the first edge with ``hull_ready`` = 1
+   * - A ring reset alone with ERRORS bit 3 set, or a domain-3 patch accepted while the ring reset is in effect
+     - The bit keeps its value, and the patch sets it.
+     - ``reset_ring``, ``check_domain_error_ring_reset``
+   * - A domain-3 patch with a zero or NaN in F0 to F3
+     - The patch is culled once and counted once in PATCHES_CULLED, its sequence number retires, and bit 3 is set.
+       Domain 3 has no outer factors, so those values take no part in the cull.
+     - ``factor``, ``check_reserved_cull``
    * - A ring write of 1 to the top's ERRORS bit 0 in the cycle of a crossbar collision
      - The bit stays set. This cannot arise at the ports.
      - none

@@ -724,6 +724,61 @@ from it. A chain on the east edge follows ``ring_rst_n`` in the east spine group
 74 to 76 on the east edge (``scan_east_bits`` in ``flow/settings_pcx_top.tcl``), so it changes together with the
 table.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a logic fix found after the base masks are made can be a metal-only change.
+The spares stand in clusters. Every gate input and every flop's D input of a cluster is tied low through the
+cluster's tie cell, and gate outputs are left open. Gates and tie cells are kept from repair (dont_touch). Spare flops
+are not, because the tree builder refuses such a sink, so repair may size them.
+
+=============  =====  ====================  ===================================================
+Cell           Count  Master                Use
+=============  =====  ====================  ===================================================
+Inverter       2      INVx1_ASAP7_75t_R     polarity
+NAND2          2      NAND2x1_ASAP7_75t_R   AND and OR terms
+NOR2           2      NOR2x1_ASAP7_75t_R    AND and OR terms
+AOI21          1      AOI21x1_ASAP7_75t_R   hold and clear terms of a register's next state
+OAI21          1      OAI21x1_ASAP7_75t_R   set and reset terms
+AO22           1      AO22x1_ASAP7_75t_R    a two-way select, or an OR into a read path
+Buffer         1      BUFx2_ASAP7_75t_R     a long tap
+Hold buffer    1      HB1xp67_ASAP7_75t_R   hold on a new path
+Flip-flop      2      SDFHx1_ASAP7_75t_R    new register bits, on each clock that the cluster serves
+Tie cell       1      TIELOx1_ASAP7_75t_R   ties the cluster's inputs
+=============  =====  ====================  ===================================================
+
+The clusters stand on a hexagonal lattice of 28 um pitch, centred on the core, with its rows 24.25 um apart and
+every other row shifted by half a pitch. No point is then more than 16.2 um from a lattice point, where a square
+lattice of the same pitch leaves 19.8 um. A point that falls on a macro with its halo, a hard blockage, an exclusive
+region or a keep-out moves to the nearest free row place within a quarter pitch, or is dropped. A point is kept where
+it is the nearest point of some register within 16.5 um, and its flops take the clock of most of those registers.
+Any register left with no spare flop of its own clock within 16.5 um gives its nearest cluster in reach two flops on
+that clock, or a cluster of its own. The 3.5 um between the 16.5 um and the reach rule below allow for the
+legalization of the spares. The top's west end zone (x below 53.928) holds only ports and their buffers and is a
+keep-out, so the top's clusters stand along the spine, by the sequencer and the crossbar stations, and by the ring
+station at the east end. A cell placed in a region joins its group.
+
+The spares are added after detailed placement and go into the free sites with every other cell held, so the logic
+keeps the places it has without them. Each spare flop joins a scan chain of its clock behind the nearest register of
+that clock that is not a synchronizer's first stage, so a flop that a later change uses is already scanned. Spare
+flops stay out of the tree builder, since their data inputs are tied and they need no balance, and once the tree is
+built each joins the nearest ungated leaf net of its clock. The levels' figures are:
+
+=================================  =========  ========
+Figure                             Slice      Top
+=================================  =========  ========
+clusters                           23         31
+spare flops on the core clock      46         62
+spare flops on the ring clock      4          4
+spare cells                        326        438
+=================================  =========  ========
+
+The slice's 326 cells are 1.5% of its placed cells and the top's 438 are 1.7%.
+
+Reach rule: every register of a release layout lies within 20 um of a spare flop on its own clock, centre to centre,
+on the placed and on the routed level. A cluster is complete by kind and count. After a change the rule is not
+applied again, and the spares left are reported instead.
+
 Power grid
 ----------
 
@@ -1020,3 +1075,44 @@ and the stub, or the first spine repeater and its wire.
 The scan wires run from the end zones to the slices' crossbar edges. The chains of the slices farthest from their
 ports need up to about 1.5 ns of repeated wire, so the top's share in ``shift`` mode is 2,000 ps beside the die ports'
 4 ns. With 5,000 ps the first routed top overran it by up to 603 ps on the ring chain inputs.
+
+Release 1.4.1 change
+--------------------
+
+Release 1.4.1 adds bit 3 of each slice's ERRORS register, set when a patch whose ID0 domain (bits 1:0) is 3 is
+accepted. The patch is still culled as before and counted in PATCHES_CULLED, and its sequence number retires. The
+bit is sticky and RW1C like bits 0 to 2, is set when its event meets a clearing write in one cycle, and is cleared by
+a core reset. The interface specification gives its rules. Release 1.4 reads the bit as 0.
+
+In the RTL the ingress raises ``patch_reserved`` in the cycle that ``patch_accepted`` rises (the fourth beat taken),
+when beat 0's domain is 3. The register bank sets ``errors[3]`` from it as it sets the other flags. The change is a
+patch in ``eco/``, which make applies to a copy of the sources. The copy's synthesis is the reference for equivalence.
+
+The routed slice of release 1.4 is changed by rewiring spare cells alone (``flow/spare_change.tcl``). No cell is
+added, moved or removed, and the clock tree and the scan chains stay as they are. The changed nets are routed in a
+session of their own with every other wire held (``flow/spare_route.tcl``), on M2 and M3, and their wiring is spliced
+into the layout. Two tapped nets already run on M4 and are routed again whole, so the change may touch M1 to M4 and
+V1 to V3, and the masks from V4 up are those of release 1.4. The nets that the change taps are found in the routed netlist: register outputs by
+the registers' names, and the ERRORS address decode by simulating the nets in the fan-in of the read data and error
+flags against their function. The gates are:
+
+========================  ========  ==========================================================================
+Net                       Cell      Function
+========================  ========  ==========================================================================
+(spare flop QN)           flop      ERRORS bit 3, inverted
+eco_reserved_domain       NOR2      beat 0 domain bits 1 and 0 both set, from the two registers' QN
+eco_reserved_patch_n      NAND2     not (domain 3 and ``last_taken``)
+eco_errors_request_n      NAND2     not (address is ERRORS and ``reg_req``)
+eco_write_data3_n         NAND2     not (``reg_write`` and write data bit 3)
+eco_error3_clear          NOR2      the clearing write: request, address ERRORS, write, data bit 3
+eco_error3_hold_n         AO22      clear or bit 3 cleared (QN), with both inputs of each pair joined
+eco_core_reset_active     INV       core reset asserted, from the positive ``core_rst_n``
+eco_error3_next           AOI21     not (hold_n and reserved_patch_n, or reset): the flop's D
+eco_read_capture3_n       INV       the read data register bit 3's former next state, inverted
+eco_read_capture3         OAI21     former next state, or request to ERRORS with bit 3 set: the register's D
+========================  ========  ==========================================================================
+
+The read path is changed at the D input of ``u_ring_node.core_rdata[3]``, which loads the register bank's read data
+while ``reg_req`` is high, since the net of the read multiplexer itself runs on M4. A spare is taken only while its
+inputs sit on its tie net, its output is free and none of its nets runs above M3. The stage records the spares that
+it used and those left of each kind (``spares_used.rpt``).
