@@ -177,7 +177,8 @@ Scan
 ----
 
 Shift runs at 100 MHz (10 ns on both clocks) with ``test_mode`` and ``scan_en`` at 1 and ``ring_access`` at 0. No
-chain mixes clocks. The lengths and edges are those of both releases' layouts (runs b28 and r30, b29 and r31).
+chain mixes clocks. The lengths and edges are those of release 1.4's layouts (runs u7 and u10), whose spare flops
+joined the chains beside their nearest registers, so a slice's core chains differ by up to 8 flops.
 
 .. list-table::
    :header-rows: 1
@@ -187,50 +188,120 @@ chain mixes clocks. The lengths and edges are those of both releases' layouts (r
      - Clock
      - Flops
      - Ports
-   * - 9e + c, e = 0, 1, 4, 5, c = 0 to 7
-     - Core chain c of slice e
+   * - 9e + 0, e = 0, 1, 4, 5
+     - Core chain 0 of slice e
      - ``clk``
-     - 1,085
+     - 1,095
      - West edge
-   * - 9e + c, e = 2, 3, 6, 7, c = 0 to 7
-     - Core chain c of slice e
+   * - 9e + 1, e = 0, 1, 4, 5
+     - Core chain 1 of slice e
      - ``clk``
-     - 1,085
+     - 1,091
+     - West edge
+   * - 9e + 2, e = 0, 1, 4, 5
+     - Core chain 2 of slice e
+     - ``clk``
+     - 1,089
+     - West edge
+   * - 9e + 3, e = 0, 1, 4, 5
+     - Core chain 3 of slice e
+     - ``clk``
+     - 1,089
+     - West edge
+   * - 9e + 4, e = 0, 1, 4, 5
+     - Core chain 4 of slice e
+     - ``clk``
+     - 1,087
+     - West edge
+   * - 9e + 5, e = 0, 1, 4, 5
+     - Core chain 5 of slice e
+     - ``clk``
+     - 1,089
+     - West edge
+   * - 9e + 6, e = 0, 1, 4, 5
+     - Core chain 6 of slice e
+     - ``clk``
+     - 1,091
+     - West edge
+   * - 9e + 7, e = 0, 1, 4, 5
+     - Core chain 7 of slice e
+     - ``clk``
+     - 1,095
+     - West edge
+   * - 9e + 0, e = 2, 3, 6, 7
+     - Core chain 0 of slice e
+     - ``clk``
+     - 1,095
+     - East edge
+   * - 9e + 1, e = 2, 3, 6, 7
+     - Core chain 1 of slice e
+     - ``clk``
+     - 1,091
+     - East edge
+   * - 9e + 2, e = 2, 3, 6, 7
+     - Core chain 2 of slice e
+     - ``clk``
+     - 1,089
+     - East edge
+   * - 9e + 3, e = 2, 3, 6, 7
+     - Core chain 3 of slice e
+     - ``clk``
+     - 1,089
+     - East edge
+   * - 9e + 4, e = 2, 3, 6, 7
+     - Core chain 4 of slice e
+     - ``clk``
+     - 1,087
+     - East edge
+   * - 9e + 5, e = 2, 3, 6, 7
+     - Core chain 5 of slice e
+     - ``clk``
+     - 1,089
+     - East edge
+   * - 9e + 6, e = 2, 3, 6, 7
+     - Core chain 6 of slice e
+     - ``clk``
+     - 1,091
+     - East edge
+   * - 9e + 7, e = 2, 3, 6, 7
+     - Core chain 7 of slice e
+     - ``clk``
+     - 1,095
      - East edge
    * - 9e + 8, e = 0, 1, 4, 5
      - Ring chain of slice e
      - ``ring_clk``
-     - 133
+     - 137
      - West edge
    * - 9e + 8, e = 2, 3, 6, 7
      - Ring chain of slice e
      - ``ring_clk``
-     - 133
+     - 137
      - East edge
    * - 72
      - Top core chain 0
      - ``clk``
-     - 690
+     - 703
      - West edge
    * - 73
      - Top core chain 1
      - ``clk``
-     - 689
+     - 698
      - West edge
    * - 74
      - Top core chain 2
      - ``clk``
-     - 690
+     - 713
      - East edge
    * - 75
      - Top core chain 3
      - ``clk``
-     - 689
+     - 704
      - East edge
    * - 76
      - Top ring chain
      - ``ring_clk``
-     - 134
+     - 140
      - East edge
 
 That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The hand-off holds a chain

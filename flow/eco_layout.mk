@@ -50,9 +50,10 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb flow/gds_merge.py
 
 eco_view_env = DESIGN_NAME=pcx_slice STAGE_INPUT=$(ECO_SLICE)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)"
 
-$(ECO_SLICE)/pcx_slice.lef: $(ECO_SLICE)/final.odb flow/abstract.tcl
+$(ECO_SLICE)/pcx_slice.lef: $(ECO_SLICE)/final.odb flow/abstract.tcl scripts/abstract_pins.py
 	$(eco_view_env) LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" VIEW=$@ \
 	  $(PNR) -exit flow/abstract.tcl > $(ECO_SLICE)/abstract.log 2>&1 || $(call log_tail,$(ECO_SLICE)/abstract.log)
+	python3 scripts/abstract_pins.py $@ >> $(ECO_SLICE)/abstract.log
 
 $(ECO_SLICE)/pcx_slice_%.lib: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(SLICE)/views.sdc flow/timing_view.tcl
 	$(eco_view_env) LIB_FILES="$(corner_libs_$*) $(SRAM_LIB)" SDC_FILE=$(SLICE)/views.sdc SPEF_FILE=$(ECO_SLICE)/final.spef \

@@ -6,9 +6,10 @@ $(TOP)/views.sdc: constraints/pcx_top_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP)/pcx_top.lef: $(TOP)/final.odb flow/abstract.tcl
+$(TOP)/pcx_top.lef: $(TOP)/final.odb flow/abstract.tcl scripts/abstract_pins.py
 	$(top_view_env) BLOCK_LIBS=$(SLICE)/pcx_slice_slow.lib LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" VIEW=$@ \
 	  $(PNR) -exit flow/abstract.tcl > $(TOP)/abstract.log 2>&1 || $(call log_tail,$(TOP)/abstract.log)
+	python3 scripts/abstract_pins.py $@ >> $(TOP)/abstract.log
 
 $(TOP)/pcx_top_%.lib: $(TOP)/final.odb $(TOP)/views.sdc $(SLICE)/pcx_slice_%.lib flow/timing_view.tcl
 	$(top_view_env) BLOCK_LIBS=$(SLICE)/pcx_slice_$*.lib LIB_FILES="$(corner_libs_$*) $(SRAM_LIB)" \

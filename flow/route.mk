@@ -24,9 +24,10 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/gds_merge.py
 # views for the top: abstract, and one timing view for each corner, each from a session with that corner alone
 view_env = DESIGN_NAME=pcx_slice STAGE_INPUT=$(SLICE)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)"
 
-$(SLICE)/pcx_slice.lef: $(SLICE)/final.odb flow/abstract.tcl
+$(SLICE)/pcx_slice.lef: $(SLICE)/final.odb flow/abstract.tcl scripts/abstract_pins.py
 	$(view_env) LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB)" VIEW=$@ \
 	  $(PNR) -exit flow/abstract.tcl > $(SLICE)/abstract.log 2>&1 || $(call log_tail,$(SLICE)/abstract.log)
+	python3 scripts/abstract_pins.py $@ >> $(SLICE)/abstract.log
 
 corner_libs_slow = $(SLOW_LIB_FILES)
 corner_libs_typical = $(TYPICAL_LIB_FILES)

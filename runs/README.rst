@@ -104,6 +104,19 @@ q3   top    n/a      final          +26.5  0        +5.5   0         0        65
 q4   top    6731ad7  sign-off part  +27.1  0        +6.4   0         0        65%    ``clock_entry.rst``
 q5   top    n/a      sign-off part  +38.7  0        +4.1   0         0        65%    ``clock_entry.rst``
 r33  top    383180d  sign-off       +27.1  0        +6.4   0         0 (0)    65%    ``release_1_3.rst``
+u1   slice  n/a      final          +22.0  0        +9.1   0         0        55%    ``spare_cells.rst``
+u1   top    n/a      final          +25.5  0        +3.9   0         0        65%    ``spare_cells.rst``
+u2   slice  n/a      final          +17.8  0        -2.5   0         0        55%    ``spare_cells.rst``
+u2   top    n/a      final          +7.3   0        +6.0   0         0        65%    ``spare_cells.rst``
+u3   top    n/a      global route   n/a    n/a      n/a    0         n/a      65%    ``spare_cells.rst``
+y1   slice  n/a      sign-off part  +12.1  0        +9.0   0         n/a      55%    ``spare_cells.rst``
+u5   slice  n/a      final          +16.7  0        +0.5   0         0        55%    ``spare_cells.rst``
+y3   slice  n/a      sign-off part  +20.6  0        +0.9   0         n/a      55%    ``spare_cells.rst``
+u6   top    n/a      final          +13.7  0        +5.7   0         0        65%    ``spare_cells.rst``
+u7   slice  ca6869a  final          +9.1   0        +9.1   0         0        55%    ``spare_cells.rst``
+u8   top    n/a      final          +5.4   0        -0.4   0         0        65%    ``spare_cells.rst``
+u9   top    ca6869a  final          +16.2  0        +5.5   0         0        65%    ``spare_cells.rst``
+y4   slice  ca6869a  sign-off       +7.7   0        +9.0   0         0 (0)    55%    ``release_1_4.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -186,3 +199,10 @@ into a folder of its own. Runs a4 and a5 are ``make view-check`` on q4's and q5'
 the whole sign-off, with ``--record``, of q4's layout, which release 1.3 rebuilds; it wrote the top's rows of
 ``signoff.csv``, and the slice keeps b30's. Run f23 is ``make flat-timing`` on q4's layouts, which c12 rebuilt.
 Runs c11 to c13, g7, g8, v8, m4 and ci12 are in ``release_1_3.rst``.
+
+Runs u1 to u9 place spare cells and build both levels with them (``spare_cells.rst``); their figures are the final
+stage's, and u4 (a slice on which the chains took a spare by a buffer that also fed logic) was not kept. Runs y1 and
+y3 are sign-off's timing group alone on u3's and u5's slices. Run u7's slice and u9's top are the layouts of release
+1.4. Runs y4 and y5 are their whole sign-off with ``--record``, which wrote ``signoff.csv``, and f24 is ``make
+flat-timing`` on them. Runs o1 to o3 are the change of release 1.4.1 on u7's slice: o1 sign-off's structure,
+equivalence and frozen groups, o2 flat timing and o3 the scan shift of the top with it (``release_1_4_1.rst``).

@@ -34,6 +34,7 @@ NAMED = [
     (r"(rebuffer|remap|split|wire|gate_clone|clone)\d", "setup"),
     (r"(load_slew|max_length)\d", "slew"),
     (r"hold\d", "hold"),
+    (r"hold_mend\d", "hold"),
 ]
 
 # names that synthesis gives: numbered cells, registers named after the rtl, and cells within its hierarchy;
