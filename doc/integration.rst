@@ -644,10 +644,10 @@ fix must pass, in one make call from a clean clone:
 * flat timing in every mode at SS and FF with every slice port in its budget, scan shift of all 77 chains, and the
   view check.
 
-Release 1.4.1 used 11 spare cells of the slice, all but one in clusters 03 and 04 beside the register bank (its
-``spares_used.rpt`` gives the list). Left free in the slice are 40 inverters, 39 NAND2, 40 NOR2, 20 each of AOI21,
-OAI21 and AO22, 21 buffers, 21 hold buffers, 28 spare flops on ``clk`` and 3 on ``ring_clk``; the others are taken
-or have a net above M3. The top's spares are all free.
+Release 1.4.1 used 12 spare cells of the slice: 10 in clusters 03 and 04 beside the register bank, and a NOR2 and a
+buffer of cluster 14 beside the beat registers (its ``spares_used.rpt`` gives the list). Left free in the slice are
+40 inverters, 39 NAND2, 40 NOR2, 20 each of AOI21, OAI21 and AO22, 20 buffers, 21 hold buffers, 28 spare flops on
+``clk`` and 3 on ``ring_clk``; the others are taken or have a net above M3. The top's spares are all free.
 
 Not checked
 -----------

@@ -1101,6 +1101,7 @@ Net                       Cell      Function
 ========================  ========  ==========================================================================
 (spare flop QN)           flop      ERRORS bit 3, inverted
 eco_reserved_domain       NOR2      beat 0 domain bits 1 and 0 both set, from the two registers' QN
+eco_reserved_domain_far   buffer    the same, driving the 100 um to the register bank
 eco_reserved_patch_n      NAND2     not (domain 3 and ``last_taken``)
 eco_errors_request_n      NAND2     not (address is ERRORS and ``reg_req``)
 eco_write_data3_n         NAND2     not (``reg_write`` and write data bit 3)

@@ -202,7 +202,13 @@ set event_n [new_net eco_reserved_patch_n]
 set domain_gate [take_spare nor2 [mean_place [list [centre $event_gate] {*}[net_places $domain_bit0_n] {*}[net_places $domain_bit1_n]]]]
 set domain [new_net eco_reserved_domain]
 connect $domain_gate [list A $domain_bit0_n B $domain_bit1_n Y $domain]
-connect $event_gate [list A $domain B $last_taken Y $event_n]
+
+# The beat registers stand about 100 um from the register bank, and the NOR2 alone drove that wire at 379 ps of slew
+# at SS against 320 (run y6), so the cluster's buffer drives it.
+set domain_buffer [take_spare buf [centre $domain_gate]]
+set domain_far [new_net eco_reserved_domain_far]
+connect $domain_buffer [list A $domain Y $domain_far]
+connect $event_gate [list A $domain_far B $last_taken Y $event_n]
 connect $next_gate [list A1 $hold_n A2 $event_n B $reset_active Y $next]
 
 # read data bit 3: the captured read data, or the bit while a request addresses ERRORS
@@ -222,7 +228,8 @@ $capture_load connect $read
 set report [open $::env(RESULTS_DIR)/spares_used.rpt w]
 puts $report "role instance master x y"
 foreach {role inst} [list flop $flop next $next_gate reset $reset_gate select $select_gate write $write_gate clear $clear_gate \
-  hold $hold_gate event $event_gate domain $domain_gate capture_inverse $capture_n_gate read $read_gate] {
+  hold $hold_gate event $event_gate domain $domain_gate domain_buffer $domain_buffer capture_inverse $capture_n_gate \
+  read $read_gate] {
   lassign [centre $inst] x y
   puts $report [format "%s %s %s %.3f %.3f" $role [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}]]
