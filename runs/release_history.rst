@@ -1,8 +1,25 @@
 Release history
 ===============
 
-Jorhat-PCX has had five releases: 1.0, 1.0.1, 1.1, 1.2 and 1.3. Their commits, runs and figures are given below,
+Jorhat-PCX has had seven releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4 and 1.4.1. Their commits, runs and figures are given below,
 newest first, and the record of each run is listed in ``runs/README.rst``.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit a6153bb. Bit 3 of each slice's ERRORS register flags an accepted patch of domain 3. The
+change is an ECO on release 1.4's routed slice that rewires 12 spare cells and changes the masks M1 to M4 and V1 to
+V3 alone, with its RTL, bench and model change as patches in ``eco/`` applied to a copy. Sign-off of its own
+configurations: @E_VERDICT@ (``runs/release_1_4_1.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit d00f503. It adds spare cells at both levels (326 in the slice, 438 at the top), placed after
+detailed placement with the logic held and on their clocks' trees and chains (``runs/spare_cells.rst``). A fresh
+clone rebuilt its layouts to the recorded SHA-256 (z1). Sign-off: slice PASS (y4), top PASS (y5b). The slice
+reads +7.7 ps of setup and +9.0 ps of hold, the top +23.0 and +6.8; both miss release 1.3's setup, which the
+README lists as open (``runs/release_1_4.rst``).
 
 Release 1.3
 -----------
