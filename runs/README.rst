@@ -117,6 +117,12 @@ u7   slice  ca6869a  final          +9.1   0        +9.1   0         0        55
 u8   top    n/a      final          +5.4   0        -0.4   0         0        65%    ``spare_cells.rst``
 u9   top    ca6869a  final          +16.2  0        +5.5   0         0        65%    ``spare_cells.rst``
 y4   slice  ca6869a  sign-off       +7.7   0        +9.0   0         0 (0)    55%    ``release_1_4.rst``
+y5   top    ca6869a  sign-off       +16.1  0        +5.5   0         16       65%    ``release_1_4.rst``
+u10  top    d00f503  final          +18.8  0        +6.6   0         0        65%    ``release_1_4.rst``
+y5b  top    d00f503  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4.rst``
+y6   slice  8f0c90d  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
+y6b  slice  a6153bb  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
+y7   top    a6153bb  sign-off       @Y7S@  0        @Y7H@  0         0 (0)    65%    ``release_1_4_1.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -203,6 +209,8 @@ Runs c11 to c13, g7, g8, v8, m4 and ci12 are in ``release_1_3.rst``.
 Runs u1 to u9 place spare cells and build both levels with them (``spare_cells.rst``); their figures are the final
 stage's, and u4 (a slice on which the chains took a spare by a buffer that also fed logic) was not kept. Runs y1 and
 y3 are sign-off's timing group alone on u3's and u5's slices. Run u7's slice and u9's top are the layouts of release
-1.4. Runs y4 and y5 are their whole sign-off with ``--record``, which wrote ``signoff.csv``, and f24 is ``make
-flat-timing`` on them. Runs o1 to o3 are the change of release 1.4.1 on u7's slice: o1 sign-off's structure,
-equivalence and frozen groups, o2 flat timing and o3 the scan shift of the top with it (``release_1_4_1.rst``).
+1.4 but for the abstract, which changed after y5's routing check failed on u9 (``release_1_4.rst``); u10 is the
+top built again with it, and the release's top. Runs y4 and y5b are the release's whole sign-off with ``--record``,
+which wrote ``signoff.csv``, and w1 to w3 the project's checks on them. Runs y6, y6b and y7 are release 1.4.1's
+configurations, o1 to o5 its partial sign-off, flat timing, scan shift, own paths and view check, z1 and z2 the fresh
+clone, m5 ``make model``, ci13 ``.ci/run`` in a fresh clone and v9 ``make handoff`` (``release_1_4_1.rst``).

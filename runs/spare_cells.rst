@@ -26,7 +26,20 @@ u3   as u2, the top's spare flops as sinks, and   the lag started at +18.0 ps at
      spare cells in a region joining its group    the balance ended at +19.2 and +33.4 ps; stopped after
                                                   global route
 u5   after detailed placement, with every other   the logic keeps the places it has without spares, spare
-     cell held, spare flops hung after the tree   flops join the scan chains beside their nearest register
+     cell held, spare flops hung after the tree   flops join the scan chains beside their nearest register;
+                                                  slice setup +20.6 ps and hold +0.9 ps in sign-off (y3), on
+                                                  ``rst_n`` into ``core_rst_n``
+u6   as u5 at the top                             the lag started at +12.8 ps at FF and +22.2 ps at SS, ended
+                                                  at +6.8 and +20.5 ps after extraction; top setup +13.7 ps
+                                                  (engine outputs), hold +5.7 ps at the router
+u7   as u5, the eco stage mending the slice's     slice setup +9.1 ps and hold +9.1 ps at the router, +7.7
+     reset input                                  and +9.0 ps in sign-off (y4)
+u8   as u6, with RVT trim masters                 lag +10.3 ps at FF and +29.7 ps at SS; top setup +5.4 ps
+                                                  and hold -0.4 ps at the router
+u9   as u8, lag windows at the middle of the      lag +4.4 and +10.4 ps; top setup +16.2 ps and hold +5.5 ps
+     measured relations                           at the router; sign-off's routing check failed (y5)
+u10  as u9, with the abstract's pin pieces        lag +3.1 and +17.8 ps; top setup +23.0 ps and hold +6.8 ps
+     joined to the pins                           in sign-off (y5b)
 ===  ===========================================  ==========================================================
 
 In u1 to u3 the spare cells stood among the logic before detailed placement, which moved 2,900 registers by up to
@@ -47,3 +60,15 @@ The plan was read once before the release build (row S13). The review found that
 35 registers more than 2 um further from their nearest spare flop (up to 2.97 um), so the build reach went from 18 to
 16.5 um, that repair may resize spare flops, so a cluster is complete by kind and count and not by master, and that
 the top's keep-out stopped 5 um short of the west end zone, so it now ends at the slices' west edge (x 53.928).
+
+Timing with the spares
+----------------------
+
+Every build with spare cells timed differently, since the trees and the repair followed the placement, and two
+windows bound the result. In the slice the ``rst_n`` input is timed against the latest register at SS and the
+earliest at FF, and the leaf that ``core_rst_n`` took left 22.5 ps for SS setup and FF hold together, where release
+1.3's left about 28. The eco stage therefore trims the hold buffers on a path short of its setup aim and mends ends
+that repair leaves short of hold (``flow/eco.tcl``), which gave +7.7 and +9.0 ps. At the top the spine's tree grew 5
+to 10 ps less from FF to SS than release 1.3's, so no trim of the trunk met the credit inputs' setup at SS, their hold
+at FF and the engine outputs' setup at SS together; the trim masters gained RVT buffers and the lag windows moved to
+the middle of the relations that u6 and u8 measured (``flow/settings_pcx_top.tcl``). The README lists both misses.

@@ -3,7 +3,7 @@ design = "build/eco/pcx_top.json"
 
 [files]
 synth = "build/pcx_top/synth.v"
-def = "build/pcx_top/final.def"
+def = "build/eco/pcx_top/final.def"
 gds = "build/eco/pcx_top/final.gds"
 
 [[macro]]
