@@ -70,7 +70,6 @@ to = ["u_ring_node.response_rdata", "u_ring_node.response_error"]
 reason = "read data and status stay still in the core domain until the ring side has seen the synchronized acknowledge toggle"
 
 [frozen]
-start = "build/pcx_top/final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4.1 changes the slice alone, and the top's layout is release 1.4's"
+start = "build/pcx_top/final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "release 1.4.1 changes the slice alone, and the top's netlist is release 1.4's; sign-off refuses a start equal to the final layout, and make release-base holds the top's DEF and GDS to release 1.4's SHA-256"
