@@ -640,7 +640,7 @@ fix must pass, in one make call from a clean clone:
   clock tree and base layers against the base slice and holds the unchanged masks, equivalence with the copy's
   synthesis, the RTL check with the copy's RTL and the copy's bench on the changed netlist;
 * sign-off of the top's configuration with the changed slice's netlist, GDS, LEF and views in all eight places, the
-  top's own layout frozen;
+  top's netlist frozen and its DEF and GDS held to the base's SHA-256;
 * flat timing in every mode at SS and FF with every slice port in its budget, scan shift of all 77 chains, and the
   view check.
 

@@ -62,7 +62,18 @@ z1     fresh clone of d00f503: ``make release-base            both levels rebuil
 z2     the same clone at a6153bb, the same command            release-base OK again; the changed slice's DEF and GDS
                                                               and the top's GDS equal the working tree's
 m5     ``make model``                                         all models as expected
+ci13   ``.ci/run`` in a fresh clone of a6153bb, empty home    10 passed, 0 failed, 21.0 min
+v9     ``make handoff RUN=rel141``                            @V9@
+g9     ``signoff run signoff/pcx_slice_eco.toml --release``   @G9@
+g10    ``signoff run signoff/pcx_top_eco.toml --release``     @G10@
+g11    ``signoff run signoff/pcx_slice.toml --release``       @G11@
+g12    ``signoff run signoff/pcx_top.toml --release``         @G12@
 =====  =====================================================  =========================================================
+
+The top's configuration reads a copy of release 1.4's top DEF with the changed slice's GDS, LEF and views in all
+eight places. Its frozen table keeps the top's ports, netlist, logic and clock tree against release 1.4's netlist:
+with the released DEF as its start, sign-off stopped because the start was the final layout itself (y7's first two
+attempts), and ``make release-base`` holds the top's DEF and GDS to release 1.4's SHA-256 instead.
 
 The bench of the change (``eco/domain_error_bench.patch``) adds phases to existing runs, so the bench keeps 12 runs:
 domain 3 on each engine in each partitioning mode, 320 patches of the other domains that never set the bit, RW1C

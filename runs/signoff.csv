@@ -25,7 +25,7 @@ pcx_slice_eco,hold_slack_ns,0.00898
 pcx_slice_eco,max_delays_ns,15.889
 pcx_slice_eco,period_ns,0.889
 pcx_slice_eco,power_mw,24.6928
-pcx_slice_eco,setup_slack_ns,0.009052
+pcx_slice_eco,setup_slack_ns,0.008555
 pcx_slice_eco,synth_cells,18257
 pcx_slice_eco,timed_endpoints,57702
 pcx_slice_eco,wire_length_um,271876
@@ -44,3 +44,18 @@ pcx_top,setup_slack_ns,0.022984
 pcx_top,synth_cells,15013
 pcx_top,timed_endpoints,29205
 pcx_top,wire_length_um,952919
+pcx_top_eco,bench_grant_to_beat_cycles,7
+pcx_top_eco,bench_patches_per_cycle,0.9998
+pcx_top_eco,cell_area_um2,3925.39
+pcx_top_eco,core_area_um2,244851
+pcx_top_eco,die_area_um2,245388
+pcx_top_eco,excepted_endpoints,384
+pcx_top_eco,exceptions,37
+pcx_top_eco,hold_slack_ns,0.00681
+pcx_top_eco,max_delays_ns,15.889
+pcx_top_eco,period_ns,0.889
+pcx_top_eco,power_mw,207.439
+pcx_top_eco,setup_slack_ns,0.022985
+pcx_top_eco,synth_cells,15013
+pcx_top_eco,timed_endpoints,29205
+pcx_top_eco,wire_length_um,952919
