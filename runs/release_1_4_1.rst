@@ -1,11 +1,13 @@
 Release 1.4.1
 =============
 
-Release 1.4.1 is commit a6153bb. It sets bit 3 of each slice's ERRORS register when a patch of domain 3 is accepted
+Release 1.4.1 is commit d2c94be. It sets bit 3 of each slice's ERRORS register when a patch of domain 3 is accepted
 (specification, Release 1.4.1 change; interface specification, ERRORS), made as an ECO on release 1.4's routed
 slice. Release 1.4's RTL, bench, model and scripts stay as they are. The change of the RTL, the bench and the model is
 the three patches in ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/source``; the copy's
-synthesis is the equivalence reference (``build/eco/pcx_slice/synth.v``). The top's database does not change.
+synthesis is the equivalence reference (``build/eco/pcx_slice/synth.v``). The top's database does not change. The
+change's scripts stand as of commit a6153bb; the commits after it up to d2c94be change the top's configuration and
+documents alone.
 
 The change
 ----------
@@ -50,20 +52,20 @@ o1     ``signoff run signoff/pcx_slice_eco.toml --only        structure, equival
        equiv,frozen,structure``                               frozen (16 items) passed, on the change before the buffer
 y6     ``signoff run signoff/pcx_slice_eco.toml --record``    failed electrical (slew, above); every other check passed
 y6b    the same, after the buffer                             SIGNOFF PASS: no cell added, removed, resized or moved, 24 nets routed again, equivalence with the copy's synthesis, RTL check with the copy's RTL and the copy's bench on the changed netlist
-y7     ``signoff run signoff/pcx_top_eco.toml --record``      @Y7@
+y7     ``signoff run signoff/pcx_top_eco.toml --record``      SIGNOFF PASS, the changed slice in all eight places and its level run (y6b) found
 o2     ``make flat-timing FLAT_SLICE=build/eco/pcx_slice``    every mode at SS and FF passes, every port group within
                                                               its budget
 o3     ``make scan-shift-top GATE_SLICE=build/eco/pcx_slice``  SCAN SHIFT PASS: 77 chains
 o4     ``make eco-paths``                                     the change's nets: setup +223 ps or more, hold +45 ps or
                                                               more, in every mode at SS and FF (below)
-o5     ``make view-check`` with the changed slice's views     @O5@
+o5     ``make view-check`` with the changed slice's views     in v9: VIEW CHECK FAIL at SS (+1.06 ps), PASS at TT and FF and with the other ``clk`` drivers
 z1     fresh clone of d00f503: ``make release-base            both levels rebuilt, all four layout hashes OK, the
        eco-source eco-slice eco-slice-views eco-top``         change applied (11.8 min)
 z2     the same clone at a6153bb, the same command            release-base OK again; the changed slice's DEF and GDS
                                                               and the top's GDS equal the working tree's
 m5     ``make model``                                         all models as expected
 ci13   ``.ci/run`` in a fresh clone of a6153bb, empty home    10 passed, 0 failed, 21.0 min
-v9     ``make handoff RUN=rel141``                            @V9@
+v9     ``make handoff RUN=rel141``                            MANIFEST PASS, 45 files; the view check failed at SS, so make handoff failed
 g9     ``signoff run signoff/pcx_slice_eco.toml --release``   @G9@
 g10    ``signoff run signoff/pcx_top_eco.toml --release``     @G10@
 g11    ``signoff run signoff/pcx_slice.toml --release``       @G11@
@@ -104,13 +106,13 @@ free): 40 of 46 inverters, 39 of 46 NAND2, 40 of 46 NOR2, 20 of 23 each of AOI21
 Figure                                 Release 1.4.1            Release 1.4              Runs
 =====================================  =======================  =======================  ======================
 slice setup at SS, hold at FF          +8.6, +9.0 ps            +7.7, +9.0 ps            y6b, y4
-top setup at SS, hold at FF            @Y7S@, @Y7H@ ps           +23.0, +6.8 ps           y7, y5b
+top setup at SS, hold at FF            +23.0, +6.8 ps           +23.0, +6.8 ps           y7, y5b
 flat, func setup at SS, hold at FF     +20.6, +6.0 ps           +20.6, +5.9 ps           o2, w1
 slice cells added, removed, resized,   0, 0, 0, 0; 24 nets      n/a                      y6b
 moved; nets routed again
 placed cells, slice                    22,329, of them 12       22,329                   y6b, y4
                                        spares in use
-power at SS, slice and top             24.69 and @Y7P@ mW       24.80 and 208.78 mW      y6b, y7, y4, y5b
+power at SS, slice and top             24.69 and 207.44 mW       24.80 and 208.78 mW      y6b, y7, y4, y5b
 =====================================  =======================  =======================  ======================
 
 The changed slice's power reads 0.11 mW below release 1.4's in its ``workload`` run; the cause was not looked
