@@ -219,8 +219,8 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - Clusters are built with every register within 16.5 um. A cluster is complete by kind and count, with spare
        flops of any drive, and the top's keep-out ends at the slices' west edge (53.928). The spares are added after
        detailed placement with every other cell held, and a cell placed in a region joins its group.
-     - The floorplan check's spare rules and their cases (``make floorplan-check-cases``), on the placed and routed
-       layouts of both levels in ``make signoff`` (``runs/spare_cells.rst``).
+     - The floorplan check's spare rules and their cases (``make floorplan-check-cases``, 34 of 34 bad inputs fail),
+       on the placed and routed layouts of both levels (w1, ``runs/spare_cells.rst``).
    * - S14
      - high
      - Release 1.4.1's bench was the released one: ``+test=factor`` sends 1,431 patches with domain 3 and then reads
@@ -229,5 +229,5 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        spare flops), which changes a held mask.
      - The change is a patch of the RTL, the bench and the interface rules together, with new cases for bit 3. A
        spare is taken only while none of its nets runs above M3.
-     - The changed copy's bench, coverage and mutants (``make ci``), sign-off of both change configurations and the
-       mask comparison of the changed slice (``runs/release_1_4_1.rst``).
+     - The changed copy's bench, coverage and mutants and the 11 mutants of the change (``make ci``, ci13), sign-off
+       of both change configurations (y6b, y7) and the mask comparison of the changed slice (``runs/release_1_4_1.rst``).
