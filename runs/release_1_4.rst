@@ -30,6 +30,8 @@ w3     ``make view-check`` on y5b                          VIEW CHECK FAIL at SS
 z1     ``make release-base eco-source eco-slice            both levels rebuilt from the RTL in 11.8 min; ``sha256sum -c``: all four OK; the change applied
        eco-slice-views eco-top`` on a fresh clone of
        d00f503
+z3     release 1.3 (d47ea24), fresh clone, one ``make      final DEF and GDS of both levels equal release 1.3's
+       build/pcx_top/final.gds`` from an empty ``build/``  (6fbc9488, afe25817, 36cf9c6b, cbacbe0e), 10.1 min
 =====  ==================================================  ==========================================================
 
 The routing failure of y5 came from the slice's abstract. Within a micron of its edge the abstract keeps the slice's
