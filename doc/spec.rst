@@ -502,7 +502,7 @@ The slice routes on M1 to M6.
    :width: 600
    :alt: routed pcx_slice, four SRAMs in two columns at the short edges, pins and straps shown
 
-The routed slice (``make pcx_slice-doc_picture``, run b30, reduced): the SRAM columns stand at the short edges, flush
+The routed slice of release 1.4 (``make pcx_slice-doc_picture``, run u7, reduced): the SRAM columns stand at the short edges, flush
 with the engine edge at the top of the picture, and the crossbar edge is at the bottom. The engine and crossbar pins
 line the long edges and the ring pins the east edge below the SRAMs. Signal wires are drawn on M3 and M4 only, where
 they gather at the SRAMs' pin edges facing the centre, and the M5 and M6 straps are laid over them.
