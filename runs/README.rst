@@ -122,7 +122,7 @@ u10  top    d00f503  final          +18.8  0        +6.6   0         0        65
 y5b  top    d00f503  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4.rst``
 y6   slice  8f0c90d  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
 y6b  slice  a6153bb  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
-y7   top    a6153bb  sign-off       +23.0  0        +6.8  0         0 (0)    65%    ``release_1_4_1.rst``
+y7   top    d2c94be  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_1.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar

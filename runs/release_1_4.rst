@@ -12,27 +12,37 @@ Runs
 The layouts are u7's slice and u10's top, built with four layout threads (the Makefile's default) in the working
 tree at the commits named.
 
-=====  ==================================================  ==========================================================
-Run    Command                                             Result
-=====  ==================================================  ==========================================================
-y4     ``signoff run signoff/pcx_slice.toml --record``     SIGNOFF PASS, on u7's slice (commit ca6869a's flow)
-y5     ``signoff run signoff/pcx_top.toml --record``       SIGNOFF FAIL on u9's top: routing, 16 end-of-line markers
-                                                           on M4 where the top's wires end on each slice's
-                                                           ``ring_in[42]`` pin; fixed in d00f503 (below)
-y5b    ``signoff run signoff/pcx_top.toml --record``       SIGNOFF PASS on u10's top (d00f503) on u10's top (d00f503)
-w1     scan shift and reset of both levels, flat timing,   every check passed but the cell kinds (a mended hold cell
-       clock report, cell kinds, scan table, SLVT share,   had no kind) and the scan table (the chains grew), both
-       floorplan checks, on u7 and u10                      fixed in d00f503 and passed again
-w2     ``make power-groups`` on y4 and y5b                 POWER GROUPS PASS at both levels, within 0.00% of
-                                                           sign-off
-w3     ``make view-check`` on y5b                          VIEW CHECK FAIL at SS (+1.06 ps), PASS at TT and FF and
-                                                           with the other ``clk`` drivers
-z1     ``make release-base eco-source eco-slice            both levels rebuilt from the RTL in 11.8 min; ``sha256sum -c``: all four OK; the change applied
-       eco-slice-views eco-top`` on a fresh clone of
-       d00f503
-z3     release 1.3 (d47ea24), fresh clone, one ``make      final DEF and GDS of both levels equal release 1.3's
-       build/pcx_top/final.gds`` from an empty ``build/``  (6fbc9488, afe25817, 36cf9c6b, cbacbe0e), 10.1 min
-=====  ==================================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Command
+     - Result
+   * - y4
+     - ``signoff run signoff/pcx_slice.toml --record``
+     - SIGNOFF PASS, on u7's slice (commit ca6869a's flow)
+   * - y5
+     - ``signoff run signoff/pcx_top.toml --record``
+     - SIGNOFF FAIL on u9's top: routing, 16 end-of-line markers on M4 where the top's wires end on each slice's ``ring_in[42]`` pin; fixed in d00f503 (below)
+   * - y5b
+     - ``signoff run signoff/pcx_top.toml --record``
+     - SIGNOFF PASS on u10's top (d00f503)
+   * - w1
+     - scan shift and reset of both levels, flat timing, clock report, cell kinds, scan table, SLVT share, floorplan checks, on u7 and u10
+     - every check passed but the cell kinds (a mended hold cell had no kind) and the scan table (the chains grew), both fixed in d00f503 and passed again
+   * - w2
+     - ``make power-groups`` on y4 and y5b
+     - POWER GROUPS PASS at both levels, within 0.00% of sign-off
+   * - w3
+     - ``make view-check`` on y5b
+     - VIEW CHECK FAIL at SS (+1.06 ps), PASS at TT and FF and with the other ``clk`` drivers
+   * - z1
+     - ``make release-base eco-source eco-slice eco-slice-views eco-top`` on a fresh clone of d00f503
+     - both levels rebuilt from the RTL in 11.8 min; ``sha256sum -c``: all four OK; the change applied
+   * - z3
+     - release 1.3 (d47ea24), fresh clone, one ``make build/pcx_top/final.gds`` from an empty ``build/``
+     - final DEF and GDS of both levels equal release 1.3's (6fbc9488, afe25817, 36cf9c6b, cbacbe0e), 10.1 min
 
 The routing failure of y5 came from the slice's abstract. Within a micron of its edge the abstract keeps the slice's
 wires as drawn, and on the slice of release 1.4 the wire from ``ring_in[42]`` left the pin as a 95 nm piece of M4,

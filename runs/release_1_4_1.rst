@@ -45,32 +45,64 @@ routed again whole. Every layer from V4 up is held by the frozen table's ``layer
 Runs
 ----
 
-=====  =====================================================  =========================================================
-Run    Command                                                Result
-=====  =====================================================  =========================================================
-o1     ``signoff run signoff/pcx_slice_eco.toml --only        structure, equivalence with the copy's synthesis and
-       equiv,frozen,structure``                               frozen (16 items) passed, on the change before the buffer
-y6     ``signoff run signoff/pcx_slice_eco.toml --record``    failed electrical (slew, above); every other check passed
-y6b    the same, after the buffer                             SIGNOFF PASS: no cell added, removed, resized or moved, 24 nets routed again, equivalence with the copy's synthesis, RTL check with the copy's RTL and the copy's bench on the changed netlist
-y7     ``signoff run signoff/pcx_top_eco.toml --record``      SIGNOFF PASS, the changed slice in all eight places and its level run (y6b) found
-o2     ``make flat-timing FLAT_SLICE=build/eco/pcx_slice``    every mode at SS and FF passes, every port group within
-                                                              its budget
-o3     ``make scan-shift-top GATE_SLICE=build/eco/pcx_slice``  SCAN SHIFT PASS: 77 chains
-o4     ``make eco-paths``                                     the change's nets: setup +223 ps or more, hold +45 ps or
-                                                              more, in every mode at SS and FF (below)
-o5     ``make view-check`` with the changed slice's views     in v9: VIEW CHECK FAIL at SS (+1.06 ps), PASS at TT and FF and with the other ``clk`` drivers
-z1     fresh clone of d00f503: ``make release-base            both levels rebuilt, all four layout hashes OK, the
-       eco-source eco-slice eco-slice-views eco-top``         change applied (11.8 min)
-z2     the same clone at a6153bb, the same command            release-base OK again; the changed slice's DEF and GDS
-                                                              and the top's GDS equal the working tree's
-m5     ``make model``                                         all models as expected
-ci13   ``.ci/run`` in a fresh clone of a6153bb, empty home    10 passed, 0 failed, 21.0 min
-v9     ``make handoff RUN=rel141``                            MANIFEST PASS, 45 files; the view check failed at SS, so make handoff failed
-g9     ``signoff run signoff/pcx_slice_eco.toml --release``   @G9@
-g10    ``signoff run signoff/pcx_top_eco.toml --release``     @G10@
-g11    ``signoff run signoff/pcx_slice.toml --release``       @G11@
-g12    ``signoff run signoff/pcx_top.toml --release``         @G12@
-=====  =====================================================  =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Command
+     - Result
+   * - o1
+     - ``signoff run signoff/pcx_slice_eco.toml --only equiv,frozen,structure``
+     - structure, equivalence with the copy's synthesis and frozen (16 items) passed, on the change before the buffer
+   * - y6
+     - ``signoff run signoff/pcx_slice_eco.toml --record``
+     - failed electrical (slew, above); every other check passed
+   * - y6b
+     - the same, after the buffer
+     - SIGNOFF PASS: no cell added, removed, resized or moved, 24 nets routed again, equivalence with the copy's synthesis, RTL check with the copy's RTL and the copy's bench on the changed netlist
+   * - y7
+     - ``signoff run signoff/pcx_top_eco.toml --record``
+     - SIGNOFF PASS, the changed slice in all eight places and its level run (y6b) found
+   * - o2
+     - ``make flat-timing FLAT_SLICE=build/eco/pcx_slice``
+     - every mode at SS and FF passes, every port group within its budget
+   * - o3
+     - ``make scan-shift-top GATE_SLICE=build/eco/pcx_slice``
+     - SCAN SHIFT PASS: 77 chains
+   * - o4
+     - ``make eco-paths``
+     - the change's nets: setup +223 ps or more, hold +45 ps or more, in every mode at SS and FF (below)
+   * - o5
+     - ``make view-check`` with the changed slice's views
+     - in v9: VIEW CHECK FAIL at SS (+1.06 ps), PASS at TT and FF and with the other ``clk`` drivers
+   * - z1
+     - fresh clone of d00f503: ``make release-base eco-source eco-slice eco-slice-views eco-top``
+     - both levels rebuilt, all four layout hashes OK, the change applied (11.8 min)
+   * - z2
+     - the same clone at a6153bb, the same command
+     - release-base OK again; the changed slice's DEF and GDS and the top's GDS equal the working tree's
+   * - m5
+     - ``make model``
+     - all models as expected
+   * - ci13
+     - ``.ci/run`` in a fresh clone of a6153bb, empty home
+     - 10 passed, 0 failed, 21.0 min
+   * - v9
+     - ``make handoff RUN=rel141``
+     - MANIFEST PASS, 45 files; the view check failed at SS, so make handoff failed
+   * - g9
+     - ``signoff run signoff/pcx_slice_eco.toml --release``
+     - SIGNOFF PASS pcx_slice_eco: 30 passed, record included
+   * - g10
+     - ``signoff run signoff/pcx_top_eco.toml --release``
+     - @G10@
+   * - g11
+     - ``signoff run signoff/pcx_slice.toml --release``
+     - @G11@
+   * - g12
+     - ``signoff run signoff/pcx_top.toml --release``
+     - @G12@
 
 The top's configuration reads a copy of release 1.4's top DEF with the changed slice's GDS, LEF and views in all
 eight places. Its frozen table keeps the top's ports, netlist, logic and clock tree against release 1.4's netlist:
