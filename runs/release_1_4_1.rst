@@ -88,6 +88,9 @@ Runs
    * - ci13
      - ``.ci/run`` in a fresh clone of a6153bb, empty home
      - 10 passed, 0 failed, 21.0 min
+   * - ci14
+     - ``.ci/run`` in a fresh clone of 8ec8e53, empty home
+     - 10 passed, 0 failed, 24.2 min beside two sign-off runs
    * - v9
      - ``make handoff RUN=rel141``
      - MANIFEST PASS, 45 files; the view check failed at SS, so make handoff failed
