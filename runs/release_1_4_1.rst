@@ -99,7 +99,7 @@ Runs
      - SIGNOFF PASS pcx_slice_eco: 30 passed, record included
    * - g10
      - ``signoff run signoff/pcx_top_eco.toml --release``
-     - @G10@
+     - SIGNOFF PASS pcx_top_eco: 31 passed, levels and record included
    * - g11
      - ``signoff run signoff/pcx_slice.toml --release``
      - @G11@

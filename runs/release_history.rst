@@ -10,7 +10,7 @@ Release 1.4.1
 Release 1.4.1 is commit d2c94be. Bit 3 of each slice's ERRORS register flags an accepted patch of domain 3. The
 change is an ECO on release 1.4's routed slice that rewires 12 spare cells and changes the masks M1 to M4 and V1 to
 V3 alone, with its RTL, bench and model change as patches in ``eco/`` applied to a copy. Sign-off of its own
-configurations: slice PASS (y6b), top PASS (y7) (``runs/release_1_4_1.rst``).
+configurations: slice PASS (y6b), top PASS (y7), and with ``--release`` (g9, g10) (``runs/release_1_4_1.rst``).
 
 Release 1.4
 -----------
