@@ -44,6 +44,9 @@ tree at the commits named.
      - release 1.3 (d47ea24), fresh clone, one ``make build/pcx_top/final.gds`` from an empty ``build/``
      - final DEF and GDS of both levels equal release 1.3's (6fbc9488, afe25817, 36cf9c6b, cbacbe0e), 10.1 min
 
+Release 1.4's configurations also passed with ``--release`` on the same layouts: the slice in run g11 and the top in
+run g12 (``release_1_4_1.rst``, where the four release runs are listed).
+
 The routing failure of y5 came from the slice's abstract. Within a micron of its edge the abstract keeps the slice's
 wires as drawn, and on the slice of release 1.4 the wire from ``ring_in[42]`` left the pin as a 95 nm piece of M4,
 which the abstract wrote as an obstruction with no net. The top's wire that ends on that pin then met the piece's end

@@ -102,7 +102,7 @@ Runs
      - SIGNOFF PASS pcx_top_eco: 31 passed, levels and record included
    * - g11
      - ``signoff run signoff/pcx_slice.toml --release``
-     - @G11@
+     - SIGNOFF PASS pcx_slice: 30 passed, record included
    * - g12
      - ``signoff run signoff/pcx_top.toml --release``
      - @G12@
