@@ -105,7 +105,7 @@ Runs
      - SIGNOFF PASS pcx_slice: 30 passed, record included
    * - g12
      - ``signoff run signoff/pcx_top.toml --release``
-     - @G12@
+     - SIGNOFF PASS pcx_top: 31 passed, record included
 
 The top's configuration reads a copy of release 1.4's top DEF with the changed slice's GDS, LEF and views in all
 eight places. Its frozen table keeps the top's ports, netlist, logic and clock tree against release 1.4's netlist:
