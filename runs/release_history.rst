@@ -17,9 +17,9 @@ Release 1.4
 
 Release 1.4 is commit d00f503. It adds spare cells at both levels (326 in the slice, 438 at the top), placed after
 detailed placement with the logic held and on their clocks' trees and chains (``runs/spare_cells.rst``). A fresh
-clone rebuilt its layouts to the recorded SHA-256 (z1). Sign-off: slice PASS (y4), top PASS (y5b), and with ``--release`` (g11, g12). The slice
-reads +7.7 ps of setup and +9.0 ps of hold, the top +23.0 and +6.8; both miss release 1.3's setup, which the
-README lists as open (``runs/release_1_4.rst``).
+clone rebuilt its layouts to the recorded SHA-256 (z1). Sign-off: slice PASS (y4), top PASS (y5b), and with
+``--release`` (g11, g12). The slice reads +7.7 ps of setup and +9.0 ps of hold, the top +23.0 and +6.8; both miss
+release 1.3's setup, which the README lists as open (``runs/release_1_4.rst``).
 
 Release 1.3
 -----------
