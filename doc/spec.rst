@@ -1117,3 +1117,24 @@ The read path is changed at the D input of ``u_ring_node.core_rdata[3]``, which 
 while ``reg_req`` is high, since the net of the read multiplexer itself runs on M4. A spare is taken only while its
 inputs sit on its tie net, its output is free and none of its nets runs above M3. The stage records the spares that
 it used and those left of each kind (``spares_used.rpt``).
+
+Release 1.4.2 change
+--------------------
+
+In releases 1.4 and 1.4.1 a beat credit that ``pcx_egress`` drops, because its count is already 8, sets ERRORS bit 2
+but still advances the count of returned credits (``returned_beat``). Four such credits raise an ``egress_taken`` pulse
+for a record that the tessellator has not taken. At the sequencer that pulse pops the destination's work FIFO and
+subtracts the head's work from W[d]; the genuine pulse of the last record then finds the FIFO empty, its count wraps
+and W[d] underflows, so one tessellator that breaks the credit protocol leaves its destination mis-ranked until a
+core reset.
+
+Release 1.4.2 counts only accepted credits: ``returned_beat`` and ``egress_taken`` take ``credit_accepted`` (the
+returned credit while the count is below 8) in place of ``credit_returned``. A dropped credit then sets ERRORS bit 2
+and changes nothing else. The interface specification gives the outcome of each meeting for both behaviours. The
+change closes dropped credits only: a credit returned while the count is below 8 for a beat that was never taken
+still counts (interface specification, Open behaviour), and a guard at the sequencer belongs to the next base
+release.
+
+The change is a patch set of its own in ``eco/dropped_credit/``, applied to a copy of release 1.4.1's patched sources.
+That copy's synthesis is the reference for equivalence. Release 1.4.1's patches, bench, model, scripts and
+configurations stay as at its release, so make still rebuilds it.
