@@ -7,8 +7,9 @@ flow check that covers it. Rows R1 to R12 come from the review of the plan. Rows
 review of later changes to the clocking, the budgets, the egress depth and the ring reset, and rows S5 to S8 from
 changes that the protocol models, the placement and the testbench called for. Rows S9 to S11 come from the changes of
 release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, row S12
-from release 1.3's clock entry cells and trunk trim, and rows S13 and S14 from release 1.4's spare cells and release
-1.4.1's change made from them, each read once for its failing case before it was built. Every testbench run named
+from release 1.3's clock entry cells and trunk trim, rows S13 and S14 from release 1.4's spare cells and release
+1.4.1's change made from them, and row S15 from release 1.4.2's change, each read once for its failing case before it
+was built. Every testbench run named
 here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
 ``runs/``). A check marked planned does not exist yet.
 
@@ -231,3 +232,18 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        spare is taken only while none of its nets runs above M3.
      - The changed copy's bench, coverage and mutants and the 11 mutants of the change (``make ci``, ci13), sign-off
        of both change configurations (y6b, y7) and the mask comparison of the changed slice (``runs/release_1_4_1.rst``).
+   * - S15
+     - high
+     - A tessellator sends four ``tess_credit`` pulses while slice d's beat credit count is 8. Each is dropped and sets
+       ERRORS bit 2, but each also advances ``returned_beat``, so the slice raises ``egress_taken`` for a record that
+       the tessellator has not taken. The sequencer pops d's work FIFO early and subtracts the head's work from W[d];
+       the last record's own pulse then finds the FIFO empty, its count wraps and W[d] underflows, and d stays
+       mis-ranked until a core reset. Releases 1.4 and 1.4.1 have the fault; their bench sends at most one extra
+       credit per slice, which moves the pulses without changing their number.
+     - ``returned_beat`` and ``egress_taken`` take ``credit_accepted`` in place of ``credit_returned``, as a metal-only
+       change of release 1.4.1's slice: the four pins that read the returned credit in those registers' own gates
+       move to the accepted credit or to its inverse from a spare inverter, and the moved pins' old stubs are cut.
+       An extra credit while the count is below 8 stays undetected (interface specification, Open behaviour).
+     - The 1.4.2 copy's bench (``+test=credit_drop``: four and five dropped credits on every slice in mid-traffic,
+       and each meeting of the interface table), its mutants, the case's failure on release 1.4.1's copy, and
+       sign-off of both 1.4.2 configurations with the mask report of the changed slice (``runs/release_1_4_2.rst``).

@@ -114,5 +114,5 @@ reason = "slice_id is tied to the slice's number at the top and never changes"
 [frozen]
 start = "build/eco/pcx_slice/final.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4.2 rewires release 1.4.1's changed slice: two load pins move to new nets, their old stubs are cut, and the new wires run on M1 to M3; every cell, the clock tree and the masks from V3 up stay as in release 1.4.1"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4.2 rewires release 1.4.1's changed slice: four load pins and a spare inverter move to other nets, and the new wires run on M1 to M3; the moved pins' old stubs are cut where they ran, which reaches M4 and M5 on net1746 and _18843_; every cell, the clock tree and the masks from V5 up stay as in release 1.4.1"
