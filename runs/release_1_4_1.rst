@@ -150,5 +150,69 @@ placed cells, slice                    22,329, of them 12       22,329          
 power at SS, slice and top             24.69 and 207.44 mW       24.80 and 208.78 mW      y6b, y7, y4, y5b
 =====================================  =======================  =======================  ======================
 
-The changed slice's power reads 0.11 mW below release 1.4's in its ``workload`` run; the cause was not looked
-into.
+The changed slice's power reads 0.11 mW below release 1.4's in its ``workload`` run, for the reason given in the next
+section.
+
+Power against release 1.4
+-------------------------
+
+Sign-off's power figure is the mean power of the final netlist over the whole ``workload`` test of the configuration's
+own testbench (seed 1, with the rates of ``u_slice7`` for the slice), so the length of that run is its divisor.
+Release 1.4.1's configurations run the copy's testbench, whose ``workload`` test differs from release 1.4's in one
+place. After the drain, ``check_counters()`` now reads ERRORS of each slice once more, for bit 3. The new phases of
+the change's bench belong to other tests. The eight reads add 640 ns (128 ring cycles, 720 core cycles), and
+sign-off's ``workload_ns`` is 8,253.8 against 7,613.8.
+
+The traffic itself is unchanged. Of the 78,455 slice pins that toggle, 73,294 toggle exactly as often in y6b as in y4.
+The others are the clock pins that run free (1,288), the idle noise that the hull model drives on ``hull_data`` and
+``hull_tag`` while ``valid`` is low, with the input registers and logic behind it (2,946 pins, about 360 toggles more
+each), and 927 pins of the ring, the register reads and the change's own gates. The same switching is thus spread over
+a run 8.4% longer, while the SRAM clock pins, the ungated tree and the register clock pins keep their rate. The
+slice's energy for the run rises from 188.80 to 203.81 nJ (``workload_energy_nj``), so the added 640 ns draw 23.4 mW,
+which is below the mean of 24.8 mW and lowers it. The lower figure is therefore no saving, and release 1.4.1 spends
+more energy on the same workload. The top's DEF and SPEF are the same in y5b and y7, and each slice is counted at its
+own run's figure, so the top falls by eight times the slice's drop and by the same dilution of its own cells.
+
+The causes were separated in the router, which computed the power again from each run's DEF, SS parasitics, port loads
+and activity file, with the activity exchanged between the layouts (o6 for the slice, o7 for the top). A third
+activity keeps release 1.4's toggle count on every pin over release 1.4.1's length, with the free-running clock pins
+at their own rate. Every run's own pair gave sign-off's figure within 0.0004 mW, at the top for its own cells, since
+sign-off counts each slice at its own run's figure. The slice in o6, with the four SRAMs' assumed 2 mW each, in mW:
+
+=================  ====================================  ========  ==============
+Layout             Activity                              Power     Sign-off
+=================  ====================================  ========  ==============
+release 1.4        release 1.4                           24.7975   24.7976 (y4)
+release 1.4.1      release 1.4                           24.7980
+release 1.4        release 1.4.1                         24.6922
+release 1.4.1      release 1.4.1                         24.6927   24.6928 (y6b)
+release 1.4        1.4's counts over 1.4.1's length      24.6349
+=================  ====================================  ========  ==============
+
+The difference, release 1.4.1 less release 1.4, in mW:
+
+=======================================  ====================  =========================
+Cause                                    Slice (o6)            Top's own cells (o7)
+=======================================  ====================  =========================
+the same toggles over a longer run       -0.1626               -0.5156
+activity of the added 640 ns             +0.0574               +0.0175
+changed slice (layout, or its views)     +0.0005               0.0000
+total                                    -0.1048               -0.4981
+sign-off                                 -0.1048 (y4 to y6b)   -0.4981 (y5b to y7)
+=======================================  ====================  =========================
+
+With its eight slices at -0.1048 mW each (-0.8381 mW), the top falls by 1.3362 mW, as sign-off's 208.7752 and 207.4390
+mW in y5b and y7 give.
+
+In the slice the dilution falls on the registers (0.079 mW), the synthesis logic (0.036 mW), the setup buffers (0.021
+mW) and the tree below the clock gates (0.015 mW). The SRAMs, 20.66 mW of the figure, lose 0.003 mW, since their clock
+pins charge on every edge. The added 640 ns cost 0.057 mW, nearly all in the cells that the idle noise reaches: the
+port buffers, the ingress registers, which load ``hull_data`` on every cycle, and the logic behind them. The ring
+reads and the change's own gates cost less than 0.001 mW. At the top the spine repeaters (0.246 mW) and the slew and
+length repair buffers (0.067 mW) take most of the dilution. The ``--release`` runs g9 to g12 read the same activity
+files and give the same figures.
+
+The simulations were not run again. The eight reads as the cause of the longer run rest on the testbench patch and on
+the count of ring clock edges. The split between the first two causes depends on the third activity keeping release
+1.4.1's duties, but their sum does not. Sign-off was not run. Power figures of two releases compare only where their
+``workload`` tests are alike.
