@@ -532,7 +532,622 @@ M2 gives 25.9 horizontal tracks per um, M4 20.8 and M6 15.6, 62 in all. About ha
 the M6 straps and via blockage, so about 30 usable tracks per um need 1,350 / 30 = 45 um. The spine is 60 um, which
 leaves room for the crossbar stations, the sequencer and the top registers.
 
-==============.. list-table::
+==================================================  ==========================
+Item                                                Value
+==================================================  ==========================
+Row width, 4 x 180.036 + 3 x 10                      750.144 um
+Die height, 5 + 108.0 + 60 + 108.0 + 5               286.0 um
+Die width at 3:1                                     858.0 um
+End zones, (858.0 - 750.144) / 2                     53.928 um each
+==================================================  ==========================
+
+The slices stand on a grid that keeps their pins on the die's tracks, so the placed sizes differ slightly from these.
+Slice c of a row (c = 0 to 3, west to east) stands at x = 0.144 x round((53.928 + 190.036c) / 0.144), because a step
+of 0.144 um keeps its M3 and M5 pins on the die's tracks. The north row's y is rounded down to the 0.048 um M4 pitch,
+0.048 x floor(173.0 / 0.048) = 172.992. A mirrored slice's M4 pins land on the tracks only with its origin half a
+pitch off them, so the south row stands at 0.024 + 0.048 x round(4.976 / 0.048) = 5.016. That gives channels of 9.9,
+10.044 and 10.044 um, end zones of 54.0 um (west) and 53.868 um (east), margins of 5.008 um (north) and 5.016 um
+(south) and a spine of 59.976 um.
+
+Each micron of spine adds 3 um to the die width, 1.5 um at each end. The west end zone takes the scan and test ports
+of slices 0, 1, 4 and 5 and of the top's west half. The east end zone takes the ring ports, ``ring_clk``,
+``ring_rst_n``, the top ring station and the scan ports of slices 2, 3, 6 and 7. Engine e's die ports lie over slice
+e's engine pins, 5 um away across the die margin, four engines on each long edge in engine order. ``clk`` and
+``rst_n`` enter at the north edge in the channel between slices 1 and 2, which is at the die centre. Each clock port
+drives one buffer that stands at its pin, so that the top's timing views see a gate's input at the pin and the wire
+behind it lies inside their arcs. A view that reduces a long pin wire to a capacitance times the clock by the
+driver's delay into that capacitance, which a parent's real driver and wire do not repeat: with the ``clk`` pin's
+120 um wire to the spine the views read the engine ports' clock about 2 ps late (``runs/views.rst``). The ``clk``
+entry stands in 13 short rows at the channel's north end, in the die margin, and the ``ring_clk`` entry in the east
+end zone's rows. The top's own
+core chains 0 and 1 (bits 72 and 73) enter and leave on the west edge, and its core chains 2 and 3 and its ring chain
+(bits 74 to 76) on the east edge. The core registers are shared between the two edges so that each chain takes
+those nearer its own edge and the four core chains have equal lengths.
+
+Each margin holds rows over the width of its slice, from the die edge to 1.08 um short of the slice, with end caps and
+taps. They carry one buffer for every engine port (``BUFx4_ASAP7_75t_L`` unless noted below), fixed next to its port
+and inside a fence that keeps every other cell out. The engine port nets are kept from repair, which could place a
+cell on them only outside the margin. Every slice's hull data and tag inputs take ``HB2xp67_ASAP7_75t_L`` and its
+``hull_valid`` input ``BUFx4_ASAP7_75t_R``, which hold them longer at FF: the top's clock paths to the slices and to
+its own registers are long, and with the slices' registers level with the spine's the hull inputs kept only about
+2 ps of hold (run e16, ``runs/top_clock_trunk.rst``). The credit inputs keep ``BUFx4_ASAP7_75t_L``, since the slice
+has its own delay cell on that path. The top routes over the slices on M7 alone, and the layers below are blocked over each slice but for a 0.1 um
+band along its edges, which holds the slice pins.
+
+The top routes signals up to M7 and uses M8 and M9 for power.
+
+.. list-table:: Top floorplan rules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - Outline
+     - Die (0, 0) to (858.0, 286.0). The core spans the full width and stops 0.27 um short of the north and south
+       edges.
+   * - Rows
+     - Site ``asap7sc7p5t``. Row k = 0 to 1056 stands at y = 0.27 + 0.27k, R0 (N) for even k and MX (FS) for odd k.
+   * - Row extent, floorplan with pins
+     - Every row runs from x 0 to 857.952.
+   * - Row extent, from taps on
+     - Rows 0 to 436 and 621 to 1056 run in the end zones only, from x 0 to 48.978 and from 809.136 to 857.952.
+       Rows 437 to 620 (y 118.26 to 167.94) cross the spine from x 0 to 857.952. The margin rows are rows 0 to 12
+       (south) and 1044 to 1056 (north) over each slice column, from x 54.0 to 234.036, 243.972 to 423.954,
+       434.052 to 614.034 and 624.132 to 804.114. Rows 1044 to 1056 also run from x 424.008 to 433.998 at the north
+       end of the channel between slices 1 and 2, for the ``clk`` entry cell (the clock entry rows). No other row.
+   * - Slices
+     - ``pcx_slice``, fixed. ``u_slice0`` to ``u_slice3`` at x 54.0, 243.936, 434.016 and 624.096, y 172.992, R0.
+       ``u_slice4`` to ``u_slice7`` at the same x, y 5.016, MX. No other block.
+   * - Clock root
+     - ``u_clock_mux.u_mux`` fixed at (428.976, 142.83), R0, on the site nearest the die centre in the row at the
+       middle of the spine.
+   * - Clock entry
+     - Each of ``clk`` and ``ring_clk`` drives one ``BUFx16f_ASAP7_75t_L``, fixed with its input within 20 um of the
+       pin, and nothing else. From routing on, the pin's wire to that input is at most 20 um long as well. The
+       ``clk`` entry stands in the clock entry rows, the ``ring_clk`` entry in the east end zone's rows.
+   * - Halos
+     - 5.0 um east and west of each slice and on its spine side, 1.08 um on its engine side. From taps on no row
+       reaches into a halo, and no cell ever stands in one.
+   * - Channels
+     - 9.9, 10.044 and 10.044 um between neighbouring slices of a row, west to east, and never more than 12 um. A
+       hard placement blockage covers each channel over the slices' height. From taps on no row reaches into a
+       channel, and no cell ever stands in one.
+   * - Margins
+     - North 5.008 um and south 5.016 um between the slices and the die edge. A soft placement blockage covers each
+       margin over its slice's width. The only cells there are the taps and end caps ``MARGIN_TAP_*``
+       (``TAPCELL_ASAP7_75t_R``) and the engine port buffers ``engine_buffer_*`` (``BUFx4_ASAP7_75t_L``,
+       ``BUFx4_ASAP7_75t_R``, ``HB2xp67_ASAP7_75t_L``), and fillers and decaps once routed.
+   * - Placement blockages
+     - Exactly the eight soft margin blockages and the six hard channel blockages above.
+   * - Routing blockages
+     - None before global routing. From then on M2, M3, M4, M5 and M6 are blocked over each slice, inset 0.1 um from
+       its edges, except for supply nets, and nothing else.
+   * - Regions
+     - ``sequencer`` (238.964, 134.675) to (619.036, 151.333) and ``ring_station`` (809.072, 0) to (858.0, 286.0).
+       From the engine port buffers on, also one fence ``margin_u_slice<e>`` over the margin rows of each slice,
+       y 282.15 to 285.66 in the north and 0.27 to 3.78 in the south, over the x of its margin rows.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 16 40 8 7 19 10
+
+   * - Group
+     - Ports, in order
+     - Edge
+     - Layer
+     - Stretch
+     - Pitch
+   * - Engines 0 to 3
+     - Every ``hull_*`` and ``tess_*`` bit of engines 0 to 3 (1,104)
+     - North
+     - M3
+     - Each wanted at the x of its slice pin
+     - The slice's
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - North
+     - M3
+     - 427.994 to 429.994, round the channel between slices 1 and 2
+     - 1.0
+   * - Engines 4 to 7
+     - Every ``hull_*`` and ``tess_*`` bit of engines 4 to 7 (1,104)
+     - South
+     - M3
+     - Each wanted at the x of its slice pin
+     - The slice's
+   * - Scan of slices 0 and 1
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 17, north to south
+     - West
+     - M4
+     - 281.0 down to 172.992
+     - 3.0002
+   * - Top scan and test, west
+     - ``scan_en``, ``test_mode``, ``ring_access``, then ``scan_in[b]``, ``scan_out[b]`` of the top's own chains
+       on the west edge, south to north
+     - West
+     - M4
+     - 113.016 to 172.992, the spine
+     - 4.6135
+   * - Scan of slices 4 and 5
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 36 to 53, south to north
+     - West
+     - M4
+     - 5.0 to 113.016
+     - 3.0004
+   * - Ring in, top scan east
+     - ``ring_in[0:47]``, ``ring_clk``, ``ring_rst_n``, then ``scan_in[b]``, ``scan_out[b]`` of the top's own
+       chains on the east edge, south to north
+     - East
+     - M4
+     - 113.016 to 172.992, the spine
+     - 1.1995
+   * - Ring out
+     - ``ring_out[0:47]``, south to north
+     - East
+     - M4
+     - 99.66 to 105.42, the span of the centres of ``u_slice7``'s ``ring_out`` pins
+     - 0.12
+   * - Scan of slices 2 and 3
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 18 to 35, north to south
+     - East
+     - M4
+     - 281.0 down to 172.992
+     - 3.0002
+   * - Scan of slices 6 and 7
+     - ``scan_in[c]``, ``scan_out[c]`` for c = 54 to 71, south to north
+     - East
+     - M4
+     - 5.0 to 113.016
+     - 3.0004
+
+An engine port takes the place of the slice pin that it feeds or is fed from. Bit b of slice e's pin of a bus that is
+W bits wide in the slice is bit W x e + b of the die port, and a one-bit slice pin (``hull_valid``) gives bit e. The
+slice pin's x follows from the slice's place in the rules above and the pin's centre in the slice abstract. The slice
+pins lie on the die's M3 tracks, so the track rule puts every engine port exactly one track (0.036 um) east of its
+slice pin, as all 2,208 of them stand in the release tops, runs r30 and r31 (``hull_valid[0]`` at 91.485 over the
+slice pin at 91.449).
+
+Each of the top's own chains enters and leaves by one edge, and joins the spine group of that edge:
+
+======  ==========================  ======
+Bit     Chain                       Edge
+======  ==========================  ======
+72      Top core chain 0            West
+73      Top core chain 1            West
+74      Top core chain 2            East
+75      Top core chain 3            East
+76      Top ring chain              East
+======  ==========================  ======
+
+The assignment is one entry of the floorplan check's rule table (``TOP_SCAN_EDGES``), which builds both spine groups
+from it. A chain on the east edge follows ``ring_rst_n`` in the east spine group. The top's pin script places bits
+74 to 76 on the east edge (``scan_east_bits`` in ``flow/settings_pcx_top.tcl``), so it changes together with the
+table.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a logic fix found after the base masks are made can be a metal-only change.
+The spares stand in clusters. Every gate input and every flop's D input of a cluster is tied low through the
+cluster's tie cell, and gate outputs are left open. Gates and tie cells are kept from repair (dont_touch). Spare flops
+are not, because the tree builder refuses such a sink, so repair may size them.
+
+=============  =====  ====================  ===================================================
+Cell           Count  Master                Use
+=============  =====  ====================  ===================================================
+Inverter       2      INVx1_ASAP7_75t_R     polarity
+NAND2          2      NAND2x1_ASAP7_75t_R   AND and OR terms
+NOR2           2      NOR2x1_ASAP7_75t_R    AND and OR terms
+AOI21          1      AOI21x1_ASAP7_75t_R   hold and clear terms of a register's next state
+OAI21          1      OAI21x1_ASAP7_75t_R   set and reset terms
+AO22           1      AO22x1_ASAP7_75t_R    a two-way select, or an OR into a read path
+Buffer         1      BUFx2_ASAP7_75t_R     a long tap
+Hold buffer    1      HB1xp67_ASAP7_75t_R   hold on a new path
+Flip-flop      2      SDFHx1_ASAP7_75t_R    new register bits, on each clock that the cluster serves
+Tie cell       1      TIELOx1_ASAP7_75t_R   ties the cluster's inputs
+=============  =====  ====================  ===================================================
+
+The clusters stand on a hexagonal lattice of 28 um pitch, centred on the core, with its rows 24.25 um apart and
+every other row shifted by half a pitch. No point is then more than 16.2 um from a lattice point, where a square
+lattice of the same pitch leaves 19.8 um. A point that falls on a macro with its halo, a hard blockage, an exclusive
+region or a keep-out moves to the nearest free row place within a quarter pitch, or is dropped. A point is kept where
+it is the nearest point of some register within 16.5 um, and its flops take the clock of most of those registers.
+Any register left with no spare flop of its own clock within 16.5 um gives its nearest cluster in reach two flops on
+that clock, or a cluster of its own. The 3.5 um between the 16.5 um and the reach rule below allow for the
+legalization of the spares. The top's west end zone (x below 53.928) holds only ports and their buffers and is a
+keep-out, so the top's clusters stand along the spine, by the sequencer and the crossbar stations, and by the ring
+station at the east end. A cell placed in a region joins its group.
+
+The spares are added after detailed placement and go into the free sites with every other cell held, so the logic
+keeps the places it has without them. Each spare flop joins a scan chain of its clock behind the nearest register of
+that clock that is not a synchronizer's first stage, so a flop that a later change uses is already scanned. Spare
+flops stay out of the tree builder, since their data inputs are tied and they need no balance, and once the tree is
+built each joins the nearest ungated leaf net of its clock. The levels' figures are:
+
+=================================  =========  ========
+Figure                             Slice      Top
+=================================  =========  ========
+clusters                           23         31
+spare flops on the core clock      46         62
+spare flops on the ring clock      4          4
+spare cells                        326        438
+=================================  =========  ========
+
+The slice's 326 cells are 1.5% of its placed cells and the top's 438 are 1.7%.
+
+Reach rule: every register of a release layout lies within 20 um of a spare flop on its own clock, centre to centre,
+on the placed and on the routed level. A cluster is complete by kind and count. After a change the rule is not
+applied again, and the spares left are reported instead.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails, M5 vertical straps and M6 horizontal straps. The M6 straps are the slice's supply
+pins, and the M5 straps cross the SRAMs' M4 supply pins. The top adds M7 vertical straps over the whole die, which
+land on the slices' M6 straps, then M8 horizontal and M9 vertical straps, fed at points on M9 in a 50 um array per
+rail.
+
+The static IR-drop limit of 3% per rail is shared as 1% inside the slice and 2% at the top, because the drops of the
+two levels add at every cell. The top's share is larger because its straps carry the current of all eight slices over
+the length of the die. Each SRAM is taken as 2 mW.
+
+Clock structure
+---------------
+
+The core clock root and ``pcx_clock_mux`` sit at the spine centre, under the ``clk`` port. The port drives only its
+entry cell, a ``BUFx16f_ASAP7_75t_L`` at the channel's north end, which drives the mux input through the channel
+(about 140 um on M7). The slices' ``clk`` pins are reached through a trunk that is fixed before placement
+(``flow/clock_trunk_pcx_top.tcl``): a root buffer halfway between two half buffers, each half buffer halfway between
+its two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is
+reached through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The
+trunk's nets take four times the spacing at their own width, because at double spacing the east half net took 16 fF
+more from spine wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The
+spine's registers and clock gates stay on the mux output, and the tree builder grows their tree from there. Once both
+are globally routed, the top measures the slices' mean register arrival (their clk pins plus the slice's own mean,
+written by the routed slice's build) against the spine registers' mean at FF and at SS, since the engine ports' die
+delays count from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for
+this from the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than
+extraction once the spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the
+spine tree's root, and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``,
+``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as deep as it can inside a window of +2 to +6 ps at FF and
++26 to +38 ps at SS. The window lies between the engine inputs' hold at FF, which wants the slices early, and the
+engine outputs' hold at FF and the credit inputs' setup at SS, which want them late (``runs/clock_entry.rst``,
+``runs/credit_window.rst``). The trunk grows less from FF to SS than the spine's tree, so a trim aimed at FF alone
+can leave the SS lag anywhere in a range of 20 ps. The tree builder's own latency for the spine moved by 28 ps between
+builds, so the balance is measured, not set. The ring clock port drives its own entry cell in the east end zone, and
+the ring tree is the tree builder's, from that cell to the top station, each slice's ``ring_clk`` pin and the ring
+input of the mux.
+
+The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
+and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain
+run against that order, from the east edge past slices 7 to 4 and 0 to 3 to the top station, would make every hop
+safe for hold by construction and cost setup only the hop's skew, which 5 ns absorbs. It is not built, because the
+ring's die ports count from the mean arrival at the top's own ring registers (the top station): ``ring_out`` leaves
+slice 7, which such a chain clocks first, eight hops of about 190 um ahead of the top station (some 300 ps at SS by
+estimate; not built or measured), and with a minimum output delay of 0 it would miss hold at the die port by about
+that much. A retiming register at the top station's clock would
+need an RTL change, and the RTL is frozen. The balanced tree keeps every ring hop's hold with the skew of the eight
+``ring_clk`` pins, which ``make clock-report`` prints (8.4 ps at SS and 5.5 ps at FF on run r31), and flat timing
+checks every hop in each mode.
+
+A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
+``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than
+20 ps at SS or 10 ps at FF. The limits were set from flat timing f15 of the earlier top r26, and are kept as set
+then: the FF figure is about the hold margin that the thinnest engine input group kept there (``hull_valid`` +17.7 ps
+at FF, less the 8 ps hold uncertainty), and the SS figure the setup margin of the crossbar inputs and hull inputs
+(8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In release 1.1 the spread is 4.9 ps at SS and 3.6 ps
+at FF (r31), and flat timing f20 leaves the hull inputs +19.1 ps of hold at FF, and the crossbar and hull inputs
++67.7 and +12.1 ps of setup at SS.
+
+The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
+the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured
+from the block's ``clk`` port. The figure is taken from the clock tree run and given in the integration notes.
+
+Placed cells
+------------
+
+Placed cells of each level by kind, from ``make cell-kinds`` on the final DEFs of release 1.1 (runs b29 and r31), with
+release 1.0's (b28 and r30) beside them. Fill, taps and the slices and SRAMs are not counted.
+
+==========================================  ==========  ==========  ==========  ==========
+Kind                                        Slice, 1.1  Top, 1.1    Slice, 1.0  Top, 1.0
+==========================================  ==========  ==========  ==========  ==========
+registers (scan flip-flops)                 8,813       2,892       8,813       2,892
+clock gates                                 151         8           151         8
+other logic from synthesis                  9,204       11,965      9,204       11,799
+tie cells                                   11          29          11          29
+clock trunk and tree buffers                1,061       172         1,061       243
+port buffers (die ports and slice pins)     349         2,437       349         2,454
+planned spine repeaters                     0           3,038       0           0
+setup repair                                1,799       3,103       1,793       7,511
+slew, load and length repair                4           1,875       4           2,259
+hold repair                                 895         693         2,365       793
+placed in all                               22,287      26,212      23,751      27,988
+==========================================  ==========  ==========  ==========  ==========
+
+With the eight slices release 1.1 places 8 x 22,287 + 26,212 = 204,508 cells, against 217,996 in release 1.0. Repair
+is 14.8% of the slice's logic from synthesis (22.9% in 1.0) and 38.1% of the top's (71.7%), or 58.5% with the planned
+spine repeaters counted as repair. The slice's hold repair uses the kit's delay cells and treats only the ends that
+miss, and the hull inputs' first registers are repaired with 20 ps of hold uncertainty, because the top times those
+inputs against the slice's view and does not repair them itself (``runs/slice_repair.rst``,
+``runs/repair_recovery.rst``).
+
+Budgets
+-------
+
+Die ports
+~~~~~~~~~
+
+The die-port delays are fixed requirements. With 27 ps setup uncertainty the time inside the block follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Inside the block
+   * - Slice register to ``tess_*`` die port
+     - 889 - 578 - 27
+     - 284 ps
+   * - ``tess_credit`` die port to first register
+     - 889 - 578 - 27
+     - 284 ps
+   * - ``hull_*`` die port to first register
+     - 889 - 400 - 27
+     - 462 ps
+   * - Register to ``hull_ready`` die port
+     - 889 - 400 - 27
+     - 462 ps
+   * - ``ring_in`` die port to register, and register to ``ring_out`` die port
+     - 5,000 - 2,500 - 27
+     - 2,473 ps
+
+The top's scan ports have 4 ns outside in ``shift`` mode. In ``func`` and ``ring`` modes they are given 100 ps
+outside on ``clk``, because the scan data pins of the flops are timed in every mode. That leaves the top
+889 - 27 - 100 - 262 = 500 ps from a ``scan_in`` die port to a slice pin, and 889 - 27 - 100 - 150 = 612 ps from a
+slice pin to a ``scan_out`` die port.
+
+The 284 ps must hold in all eight placements. The engine die ports lie 5 um from the slice pins, with the port
+buffer between them, so the slice takes the engine budget less 60 ps for that buffer and for the difference in clock
+arrival between the levels (224 ps and 402 ps, see Slice port budgets).
+
+Spine paths
+~~~~~~~~~~~
+
+A slice output register drives its pin within 150 ps, and a slice input pin reaches its register within 262 ps. The
+top has the rest of the cycle for the spine wire and logic. The inputs get the larger share because the hold
+buffers that a minimum input delay of 0 ps needs at the fast corner cost about 90 ps at SS. In the first routed slice,
+inputs with a 150 ps share missed setup by up to 23 ps for that reason. Hand estimates at SS use repeated M4 wire at about
+0.5 ps/um (M4 has 20.3 Ohm/um and 0.189 fF/um). The station logic figure is from a synthesis of the crossbar alone
+at SS, from its input pins to the station register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Top share, estimate
+     - Top budget
+   * - ``xbar_out`` register of an end slice to the stations at the spine centre
+     - about 375 um
+     - wire 190, select and 8-way AND-OR 255, setup 20, total 465 ps
+     - 712 ps
+   * - ``head_*`` or ``egress_*`` to the sequencer register
+     - about 470 um
+     - wire 235, setup 20, total 255 ps
+     - 712 ps
+   * - Sequencer register to ``pop_*``
+     - about 470 um
+     - clock to output 60, wire 235, total 295 ps
+     - 600 ps
+   * - Station register to ``xbar_in_*`` of an end slice
+     - about 375 um
+     - clock to output 60, wire 190, total 250 ps
+     - 600 ps
+
+Stations beside their destination slices would have put up to 630 um (three slice pitches of 190.036 um and one
+crossing of the spine) between a source register and its farthest station. The placed top missed by 298 ps that way,
+because the source buses' repeaters could only stand in the channels between the station regions, so the stations were
+moved to the spine centre. The 375 um is the distance from the crossbar pins of an end slice to the centre. The
+470 um is the Manhattan distance of about 405 um from the crossbar pins of an end slice to the spine centre plus an
+allowance for detours.
+
+The spine wires carry planned repeaters, placed by ``flow/spine_repeaters_pcx_top.tcl`` before global placement. Every
+crossbar, head, pop and egress pin of a slice that lies more than 120 um from the die centre gets a
+``BUFx12f_ASAP7_75t_L`` at the pin and then every 200 um along the wire's way into the spine and to its centre, 3,038
+in all. The distance comes from the kit's figures: with that buffer (422 Ohm, 2.26 fF, 24.6 ps at SS) the optimum
+spacing is 181 um on M6 and 133 um on M4, and the longest run within a slew of 256 ps (the 320 ps limit less 20%) is
+310 um on M6 and 231 um on M4, so 200 um holds on either layer. M2 can't carry it, so global routing keeps M2 in the
+spine to a fifth of its room. The chains are held from timing repair, which would otherwise price them at the
+platform's mean wire values and cut them every 100 um, and design repair may size and buffer them for slew. The
+derivation and the runs are in ``runs/spine_repeaters.rst``. Placement prices the top's other signal wires as M4
+(20.3 Ohm/um, 0.189 fF/um) and lets repair cut them at 230 um.
+
+The ring links run from one station's ``ring_out`` register to the next station's ``ring_in`` register in one 5 ns
+cycle. With 1,973 ps for each slice, a link between two slices leaves 5,000 - 27 - 2 x 1,973 = 1,027 ps for the top's
+wire, against under 200 um between neighbouring stations.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. The
+integration notes (Partition port budgets) give the same budgets for every port group and mode, on the setup and on
+the hold side, with the least margin of each group in flat timing of the release (run f19); that table is the one to
+read, and this one gives the derivation. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps, except at the engine
+ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in ps.
+
+The engine ports leave the top 60 ps on the setup side. The top spends them on its port buffer, up to 38 ps at SS,
+and on the difference between the slice's own mean clock arrival and the top's, from which the die port delays count
+(up to 13 ps in flat timing). On the hold side the inputs leave the top 5 ps and the outputs 20 ps. The top's port
+buffer puts every engine input at least 4.9 ps after the mean at FF, and 20 ps of input hold margin had cost the credit
+input three hold buffers, 108 ps at SS. The outputs keep 20 ps, because the top clocks the slices ahead of its own
+registers and an output with 5 ps reached its die port 9.7 ps early at FF. The reset input gets 700 ps outside,
+since one pipeline at the spine centre resets all eight slices and its wire to a corner slice took up to 604 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Delay
+     - Slice share
+   * - ``hull_valid``, ``hull_data``, ``hull_tag``
+     - in
+     - ``clk``
+     - 460 ps, minimum -5 ps
+     - 402 ps
+   * - ``hull_ready``
+     - out
+     - ``clk``
+     - 460 ps, minimum -20 ps
+     - 402 ps
+   * - ``tess_valid``, ``tess_data``
+     - out
+     - ``clk``
+     - 638 ps, minimum -20 ps
+     - 224 ps
+   * - ``tess_credit``
+     - in
+     - ``clk``
+     - 638 ps, minimum -5 ps
+     - 224 ps
+   * - ``head_*``, ``xbar_out_*``, ``egress_free``, ``egress_taken``
+     - out
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``pop_*``, ``xbar_in_*``
+     - in
+     - ``clk``
+     - 600 ps
+     - 262 ps
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 700 ps
+     - 162 ps
+   * - ``ring_in``, ``ring_rst_n``
+     - in
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
+   * - ``slice_id``
+     - in
+     - ``clk``
+     - 100 ps
+     - 762 ps
+   * - ``scan_in[7:0]`` in ``func`` and ``ring`` modes
+     - in
+     - ``clk``
+     - 600 ps
+     - 262 ps
+   * - ``scan_out[7:0]`` in ``func`` and ``ring`` modes
+     - out
+     - ``clk``
+     - 712 ps
+     - 150 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func`` and ``ring`` modes
+     - in, out
+     - ``ring_clk``
+     - 3,000 ps
+     - 1,973 ps
+   * - Every port in ``shift`` mode (engine inputs with a minimum of -5 ps, engine outputs -20 ps)
+     - in, out
+     - every clock
+     - 6,000 ps
+     - 3,973 ps
+
+``test_mode`` and ``scan_en`` are static and set by case analysis in each mode. ``slice_id`` is a tie at the top
+and is timed on ``clk`` alone, because a second clock would place its path into the core registers under the bound
+of the clock crossing. It also reaches the ring station's register, and its delay of 100 ps keeps that path, counted
+from the mean clock arrival of about 210 ps, inside the crossing bound of 889 ps. The scan ports keep a budget in ``func`` and ``ring`` modes, since the scan data pins of the
+flops are timed there too. Every slice input is driven by
+BUFx4_ASAP7_75t_R, as the die ports are, and every slice output is loaded with 6 fF, which is the 5 fF die port load
+and the stub, or the first spine repeater and its wire.
+
+The scan wires run from the end zones to the slices' crossbar edges. The chains of the slices farthest from their
+ports need up to about 1.5 ns of repeated wire, so the top's share in ``shift`` mode is 2,000 ps beside the die ports'
+4 ns. With 5,000 ps the first routed top overran it by up to 603 ps on the ring chain inputs.
+
+Release 1.4.1 change
+--------------------
+
+Release 1.4.1 adds bit 3 of each slice's ERRORS register, set when a patch whose ID0 domain (bits 1:0) is 3 is
+accepted. The patch is still culled as before and counted in PATCHES_CULLED, and its sequence number retires. The
+bit is sticky and RW1C like bits 0 to 2, is set when its event meets a clearing write in one cycle, and is cleared by
+a core reset. The interface specification gives its rules. Release 1.4 reads the bit as 0.
+
+In the RTL the ingress raises ``patch_reserved`` in the cycle that ``patch_accepted`` rises (the fourth beat taken),
+when beat 0's domain is 3. The register bank sets ``errors[3]`` from it as it sets the other flags. The change is a
+patch in ``eco/``, which make applies to a copy of the sources. The copy's synthesis is the reference for equivalence.
+
+The routed slice of release 1.4 is changed by rewiring spare cells alone (``flow/spare_change.tcl``). No cell is
+added, moved or removed, and the clock tree and the scan chains stay as they are. The changed nets are routed in a
+session of their own with every other wire held (``flow/spare_route.tcl``), on M2 and M3, and their wiring is spliced
+into the layout. Two tapped nets already run on M4 and are routed again whole, so the change may touch M1 to M4 and
+V1 to V3, and the masks from V4 up are those of release 1.4. The nets that the change taps are found in the routed netlist: register outputs by
+the registers' names, and the ERRORS address decode by simulating the nets in the fan-in of the read data and error
+flags against their function. The gates are:
+
+========================  ========  ==========================================================================
+Net                       Cell      Function
+========================  ========  ==========================================================================
+(spare flop QN)           flop      ERRORS bit 3, inverted
+eco_reserved_domain       NOR2      beat 0 domain bits 1 and 0 both set, from the two registers' QN
+eco_reserved_domain_far   buffer    the same, driving the 100 um to the register bank
+eco_reserved_patch_n      NAND2     not (domain 3 and ``last_taken``)
+eco_errors_request_n      NAND2     not (address is ERRORS and ``reg_req``)
+eco_write_data3_n         NAND2     not (``reg_write`` and write data bit 3)
+eco_error3_clear          NOR2      the clearing write: request, address ERRORS, write, data bit 3
+eco_error3_hold_n         AO22      clear or bit 3 cleared (QN), with both inputs of each pair joined
+eco_core_reset_active     INV       core reset asserted, from the positive ``core_rst_n``
+eco_error3_next           AOI21     not (hold_n and reserved_patch_n, or reset): the flop's D
+eco_read_capture3_n       INV       the read data register bit 3's former next state, inverted
+eco_read_capture3         OAI21     former next state, or request to ERRORS with bit 3 set: the register's D
+========================  ========  ==========================================================================
+
+The read path is changed at the D input of ``u_ring_node.core_rdata[3]``, which loads the register bank's read data
+while ``reg_req`` is high, since the net of the read multiplexer itself runs on M4. A spare is taken only while its
+inputs sit on its tie net, its output is free and none of its nets runs above M3. The stage records the spares that
+it used and those left of each kind (``spares_used.rpt``).
+
+Release 1.4.2 change
+--------------------
+
+In releases 1.4 and 1.4.1 a beat credit that ``pcx_egress`` drops, because its count is already 8, sets ERRORS bit 2
+but still advances the count of returned credits (``returned_beat``). Four such credits raise an ``egress_taken`` pulse
+for a record that the tessellator has not taken. At the sequencer that pulse pops the destination's work FIFO and
+subtracts the head's work from W[d]; the genuine pulse of the last record then finds the FIFO empty, its count wraps
+and W[d] underflows, so one tessellator that breaks the credit protocol leaves its destination mis-ranked until a
+core reset.
+
+Release 1.4.2 counts only accepted credits: ``returned_beat`` and ``egress_taken`` take ``credit_accepted`` (the
+returned credit while the count is below 8) in place of ``credit_returned``. A dropped credit then sets ERRORS bit 2
+and changes nothing else. The interface specification gives the outcome of each meeting for both behaviours. The
+change closes dropped credits only: a credit returned while the count is below 8 for a beat that was never taken
+still counts (interface specification, Open behaviour), and a guard at the sequencer belongs to the next base
+release.
+
+The change is a patch set of its own in ``eco/dropped_credit/``, applied to a copy of release 1.4.1's patched sources.
+That copy's synthesis is the reference for equivalence. Release 1.4.1's patches, bench, model, scripts and
+configurations stay as at its release, so make still rebuilds it.
+
+The layout change starts from release 1.4.1's changed slice, rebuilt in the same make call and checked against its
+recorded SHA-256 (``runs/release_1_4_1.sha256``), and takes no cell, moves none and adds none. The registers are found
+by name in the routed netlist. The gates that only ``returned_beat`` and ``egress_taken`` use are found by tracing their
+fan-in, and each of their inputs that reads ``credit_returned``, in either polarity, moves (``scripts/credit_taps.py``).
+The accepted credit already exists as a net of the credit counter's logic, found by simulation. Its inverse comes from
+the nearest free spare inverter. The moves are simulated before they are written: each of the three next states must
+equal the old one with the accepted credit in place of the returned one.
+
+.. list-table::
    :header-rows: 1
 
    * - Pin
