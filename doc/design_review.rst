@@ -244,6 +244,7 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        change of release 1.4.1's slice: the four pins that read the returned credit in those registers' own gates
        move to the accepted credit or to its inverse from a spare inverter, and the moved pins' old stubs are cut.
        An extra credit while the count is below 8 stays undetected (interface specification, Open behaviour).
-     - The 1.4.2 copy's bench (``+test=credit_drop``: four and five dropped credits on every slice in mid-traffic,
-       and each meeting of the interface table), its mutants, the case's failure on release 1.4.1's copy, and
-       sign-off of both 1.4.2 configurations with the mask report of the changed slice (``runs/release_1_4_2.rst``).
+     - The 1.4.2 copy's bench (``+test=review``, ``check_dropped_credits``: four and five dropped credits on every
+       slice in mid-traffic; the other meetings in ``review``, ``ring``, ``reset_core`` and ``reset_ring``), its 13
+       mutants, the cases' failure on release 1.4.1's copy (``runs/dropped_credit_bench.rst``), and sign-off of both
+       1.4.2 configurations with the mask report of the changed slice (``runs/release_1_4_2.rst``).

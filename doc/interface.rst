@@ -985,28 +985,28 @@ write.
      - As in the row above, the credit is dropped, ERRORS bit 2 is set and the count falls to 7. In release 1.4.2 the
        count of returned credits and ``egress_taken`` are unchanged; in releases 1.4 and 1.4.1 the credit also counts
        towards ``egress_taken``.
-     - ``credit_drop``, ``check_drop_with_beat`` (release 1.4.2)
+     - ``review``, ``check_drop_with_beat`` (release 1.4.2)
    * - One, four or five dropped credits in a row in mid-traffic
      - Release 1.4.2: ERRORS bit 2 is set, and nothing else changes. Every record gives one ``egress_taken`` pulse
        when its four credits are back, W[d] reads 0 and CREDITS_d reads 3 once the block is idle, and records go on
        in order. Releases 1.4 and 1.4.1: one dropped credit moves every later ``egress_taken`` pulse of the slice one
        credit earlier; four give one pulse for no record, and five do both. After four or five, W[d] of that
        destination does not read 0 at idle.
-     - ``credit_drop``, ``check_dropped_credits`` (release 1.4.2; fails on release 1.4.1's copy)
+     - ``review``, ``check_dropped_credits`` (release 1.4.2; fails on release 1.4.1's copy)
    * - A dropped credit in the cycle of a ring write of 1 to ERRORS bit 2
      - The bit stays set, as in the row for every ERRORS bit above, and in release 1.4.2 nothing else changes.
-     - ``credit_drop``, ``check_drop_clear_meeting`` (release 1.4.2)
+     - ``ring``, ``check_drop_clear_meeting`` (release 1.4.2)
    * - A ``tess_credit`` pulse in the first cycles after a core reset ends
      - The count is 8 after the reset. A pulse while the reset is still in effect behind the ports (up to 5 cycles
        after the release, see Minimum length) is ignored: no count changes and no bit is set. The first pulse after
        that is dropped and sets ERRORS bit 2. In release 1.4.2 it changes nothing else; in releases 1.4 and 1.4.1 it
        also counts towards ``egress_taken``.
-     - ``credit_drop``, ``check_drop_after_reset`` (release 1.4.2)
+     - ``reset_core``, ``check_drop_after_reset`` (release 1.4.2)
    * - A ring reset alone while credits are dropped
      - The ring reset leaves core traffic and the core registers as they are (Effect of each reset). Each dropped
        credit sets ERRORS bit 2, which the first permitted read after the ring reset returns as 1; in release 1.4.2
        nothing else changes.
-     - ``credit_drop``, ``check_drop_ring_reset`` (release 1.4.2)
+     - ``reset_ring``, ``check_drop_ring_reset`` (release 1.4.2)
    * - A beat on ``xbar_in`` while the egress buffer is full, in a cycle in which a beat leaves it
      - The buffer is judged before the beat leaves, so the arriving beat is dropped and ERRORS bit 1 is set. This
        cannot arise at the ports, because the record credits keep at most three records in the buffer.
