@@ -236,7 +236,7 @@ signoff-eco2:
 	$(MAKE) flat-timing FLAT_SLICE=build/eco2/pcx_slice FLAT=build/eco2/flat
 	$(MAKE) scan-shift-top GATE_SLICE=build/eco2/pcx_slice GATE_WORK=build/eco2/scan_shift
 	$(MAKE) view-check VIEW_CHECK_TOP=build/eco2/pcx_top VIEW_CHECK_SLICE=build/eco2/pcx_slice \
-	  VIEW_CHECK_SIGNOFF=build/signoff/pcx_top_eco2 VIEW_CHECK=build/eco2/view_check
+	  VIEW_CHECK_SIGNOFF=build/signoff/pcx_top_eco2 VIEW_CHECK=build/eco2/view_check VIEW_CHECK_FLAT=build/eco2/flat
 
 # floorplan rules on the DEFs that a build left, and bad floorplans made from them, each of which must fail
 .PHONY: floorplan-check floorplan-check-cases
@@ -301,9 +301,14 @@ ci-floorplan-slice: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py $(SLICE)/pins.def --stage pins
 	python3 scripts/check_floorplan.py $(SLICE_PLACED:.odb=.def)
 ci-eco-bench: eco-bench
-ci-eco-mutants: eco-mutants
 ci-eco2-bench: eco2-bench
-ci-eco2-mutants: eco2-mutants
+
+# Each mutant is a simulation of its own, so the mutant steps take more threads than the layout steps.
+CI_MUTANT_THREADS ?= 8
+ci-eco-mutants:
+	$(MAKE) --no-print-directory eco-mutants NUM_CORES=$(CI_MUTANT_THREADS)
+ci-eco2-mutants:
+	$(MAKE) --no-print-directory eco2-mutants NUM_CORES=$(CI_MUTANT_THREADS)
 
 .PHONY: clean
 clean:

@@ -547,74 +547,107 @@ typical-only fakeram7_64x256 models, so any figure that rests on them is an esti
 timing view and timing report as one. The top's timing views are written from the slice's, one corner a session.
 They hold the functional mode only. Their setup and hold constraints include the 5% derates of the constraints, and
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
-constraints as they are. The views are written from the parasitics that sign-off extracts, and ``make handoff`` checks them against sign-off
-at every engine port (``make view-check``, ``runs/views.rst``): a parent netlist that holds the top as its view is
-timed with each port where sign-off put it, at SS, TT and FF, and again with ``clk`` driven one size weaker and one
-size stronger than the constraints' cell. Each clock port drives a buffer at its pin, so the view's ``clk`` pin is a
-gate's input and the wire to the clock mux lies inside the view's arcs. The measured error of each port group, the
-view's slack less sign-off's for the constraints' driver on release 1.3's layout (run a4), is given below in ps; a
-positive figure is optimistic. The views need no extra margin beyond these figures. With ``BUFx3_ASAP7_75t_R`` or
-``BUFx5_ASAP7_75t_R`` on ``clk`` the views lie within +0.13 and -0.99 ps of the routed top timed with the same
-driver.
+constraints as they are. The views are written from the parasitics that sign-off extracts.
+
+Release 1.4.2's top views carry a margin at the engine ports, written by ``scripts/view_margin.py`` into the views
+that the router writes. Release 1.4.1's views carry none.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port group
+   * - Corner
+     - Added to every engine input's setup constraint
+     - Taken off every engine output's early clock-to-output delay
+   * - SS
+     - 2.0 ps
+     - 2.1 ps
+   * - TT
+     - 1.7 ps
+     - 1.9 ps
+   * - FF
+     - 1.1 ps
+     - 0.9 ps
+
+The margins cover the views' optimism against flat timing of both levels, measured on release 1.4.1's layouts (run
+a6 in ``runs/views.rst``). Without them the views read the engine inputs' setup up to 1.91, 1.61 and 1.01 ps
+optimistic at SS, TT and FF, and the engine outputs' hold up to 2.00, 1.74 and 0.79 ps. The slice's view reduces the
+slice's wire from its ``clk`` pin to its first clock buffer (about 1.3 kOhm and 8.0 fF) to a pin capacitance of
+10.3 fF, so through it the top's clock trunk reaches the slices about 2 ps later at SS than in flat timing. The
+output margin is 5% larger than the figure it covers, because the parent's early derate takes 5% off a
+clock-to-output delay. Sign-off times the slices through the same slice view, so against sign-off the margins read as
+pessimism.
+
+``make handoff`` checks the views at every engine port against two references (``make view-check``,
+``runs/views.rst``): sign-off, and flat timing of both levels on their own parasitics. A parent netlist that holds
+the top as its view is timed with each port where the reference put it, at SS, TT and FF, and again with ``clk``
+driven one size weaker and one size stronger than the constraints' cell against the routed top with the same driver.
+The check fails where a view is more than 1 ps optimistic against either reference. Each clock port drives a buffer
+at its pin, so the view's ``clk`` pin is a gate's input and the wire to the clock mux lies inside the view's arcs.
+The measured error of the views with release 1.4.2's margins, the view's slack less the reference's on release
+1.4.1's layouts (run a7), is given below in ps. A positive figure is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
      - Check
+     - Reference
      - SS
      - TT
      - FF
-   * - ``hull_valid``, ``hull_data``, ``hull_tag``
+   * - engine inputs
      - setup
-     - +0.84 to +0.94
-     - +0.47 to +0.58
-     - +0.25 to +0.31
-   * - ``hull_valid``, ``hull_data``, ``hull_tag``
-     - hold
-     - +0.62 to +0.70
-     - +0.44 to +0.50
-     - +0.20 to +0.25
-   * - ``tess_credit``
+     - sign-off
+     - -1.80 to -1.71
+     - -1.71 to -1.61
+     - -1.06 to -0.97
+   * - engine inputs
      - setup
-     - +0.87 to +0.94
-     - +0.48 to +0.57
-     - +0.26 to +0.30
-   * - ``tess_credit``
+     - flat timing
+     - -0.41 to -0.09
+     - -0.34 to -0.09
+     - -0.29 to -0.09
+   * - engine inputs
      - hold
-     - +0.62 to +0.68
-     - +0.44 to +0.49
-     - +0.20 to +0.24
-   * - ``hull_ready``
+     - sign-off
+     - +0.13 to +0.19
+     - +0.10 to +0.19
+     - +0.03 to +0.10
+   * - engine inputs
+     - hold
+     - flat timing
+     - -2.36 to -2.07
+     - -1.93 to -1.67
+     - -1.20 to -1.00
+   * - engine outputs
      - setup
-     - -0.74 to -0.31
-     - -0.16 to -0.12
-     - -0.27 to -0.13
-   * - ``hull_ready``
-     - hold
-     - -0.21 to -0.18
-     - -0.03 to +0.03
-     - -0.48 to -0.22
-   * - ``tess_valid``
+     - sign-off
+     - -0.60 to +0.07
+     - -0.40 to +0.08
+     - -0.37 to +0.03
+   * - engine outputs
      - setup
-     - -1.09 to -0.77
-     - -0.67 to -0.65
-     - -0.51 to -0.21
-   * - ``tess_valid``
+     - flat timing
+     - -3.36 to -2.14
+     - -2.44 to -1.78
+     - -1.70 to -1.13
+   * - engine outputs
      - hold
-     - -0.56 to -0.04
-     - -0.30 to -0.20
-     - -0.40 to -0.33
-   * - ``tess_data``
-     - setup
-     - -1.02 to -0.26
-     - -0.64 to -0.13
-     - -0.52 to -0.13
-   * - ``tess_data``
+     - sign-off
+     - -2.55 to -1.87
+     - -2.15 to -1.67
+     - -1.22 to -0.85
+   * - engine outputs
      - hold
-     - -0.61 to -0.06
-     - -0.37 to +0.11
-     - -0.45 to -0.11
+     - flat timing
+     - -1.05 to +0.01
+     - -0.73 to -0.06
+     - -0.45 to -0.06
+
+The engine inputs are ``hull_valid``, ``hull_data``, ``hull_tag`` and ``tess_credit``, the engine outputs
+``hull_ready``, ``tess_valid`` and ``tess_data``. A parent that times the top by its views needs no further margin.
+With ``BUFx3_ASAP7_75t_R`` or ``BUFx5_ASAP7_75t_R`` on ``clk`` the views read no engine port optimistic against the
+routed top with the same driver, and at most 2.69 ps pessimistic.
 
 Release 1.2 asked a parent for 3 ps more margin at the engine inputs' setup and the engine outputs' hold, because its
 views reduced the 120 um wire from the ``clk`` pin to the first clock buffer to a pin capacitance and read up to 2.4
@@ -645,8 +678,9 @@ fix must pass, in one make call from a clean clone:
   view check.
 
 Release 1.4.1 used 12 spare cells of the slice: 10 in clusters 03 and 04 beside the register bank, and a NOR2 and a
-buffer of cluster 14 beside the beat registers (its ``spares_used.rpt`` gives the list). Left free in the slice are
-40 inverters, 39 NAND2, 40 NOR2, 20 each of AOI21, OAI21 and AO22, 20 buffers, 21 hold buffers, 28 spare flops on
+buffer of cluster 14 beside the beat registers. Release 1.4.2 used one more, the inverter ``spare_07_inv_0`` beside
+the egress logic. Each change's ``spares_used.rpt`` gives its list. Left free in the slice after both changes are 39
+inverters, 39 NAND2, 40 NOR2, 20 each of AOI21, OAI21 and AO22, 20 buffers, 21 hold buffers, 28 spare flops on
 ``clk`` and 3 on ``ring_clk``; the others are taken or have a net above M3. The top's spares are all free.
 
 Not checked

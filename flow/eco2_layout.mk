@@ -113,7 +113,7 @@ $(ECO2_SLICE)/synth.v: build/eco2/pcx_slice.json tools/synth.tcl constraints/pcx
 	$(call synth_run,$(ECO2_SLICE))
 
 .PHONY: eco2-top
-eco2-top: $(ECO2_TOP)/final.gds
+eco2-top: $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.odb
 
 # slack of the paths through the change's new and branched nets in every mode at SS and FF, a session each
 eco2_paths_run = DESIGN_NAME=pcx_slice STAGE_INPUT=$(ECO2_SLICE)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \
@@ -140,8 +140,13 @@ $(ECO2_TOP)/final.odb: $(TOP)/final.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(ECO2_TOP)/
 
-$(ECO2_TOP)/pcx_top_%.lib: $(ECO2_TOP)/final.odb $(TOP)/views.sdc $(ECO2_SLICE)/pcx_slice_%.lib flow/timing_view.tcl
+# The top's views of release 1.4.2 carry a margin at the engine ports, which scripts/view_margin.py gives with its
+# measurement. The router's view is written to model/ first, whose file name gives the library its name.
+$(ECO2_TOP)/pcx_top_%.lib: $(ECO2_TOP)/final.odb $(TOP)/views.sdc $(ECO2_SLICE)/pcx_slice_%.lib flow/timing_view.tcl \
+  scripts/view_margin.py
+	@mkdir -p $(ECO2_TOP)/model
 	DESIGN_NAME=pcx_top STAGE_INPUT=$(ECO2_TOP)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \
 	  BLOCK_LEFS=$(ECO2_SLICE)/pcx_slice.lef BLOCK_LIBS=$(ECO2_SLICE)/pcx_slice_$*.lib LIB_FILES="$(corner_libs_$*) $(SRAM_LIB)" \
-	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(ECO2_TOP)/final.spef VIEW=$@ \
+	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(ECO2_TOP)/final.spef VIEW=$(ECO2_TOP)/model/pcx_top_$*.lib \
 	  $(PNR) -exit flow/timing_view.tcl > $(ECO2_TOP)/view_$*.log 2>&1 || $(call log_tail,$(ECO2_TOP)/view_$*.log)
+	python3 scripts/view_margin.py $(ECO2_TOP)/model/pcx_top_$*.lib --corner $* --out $@ >> $(ECO2_TOP)/view_$*.log

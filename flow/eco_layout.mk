@@ -93,8 +93,9 @@ $(ECO_SLICE)/synth.v: build/eco/pcx_slice.json tools/synth.tcl constraints/pcx_s
 	@mkdir -p $(@D)
 	$(call synth_run,$(ECO_SLICE))
 
+# the top's DEF beside its GDS, which the top's change configuration reads
 .PHONY: eco-top
-eco-top: $(ECO_TOP)/final.gds
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.odb
 
 # slack of the paths through the change's nets in every mode at SS and FF, a session each
 eco_paths_run = DESIGN_NAME=pcx_slice STAGE_INPUT=$(ECO_SLICE)/final.odb LEF_FILES="$(SC_LEF_FILES) $(SRAM_LEF)" \

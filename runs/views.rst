@@ -2,27 +2,34 @@ The top's views against sign-off
 ================================
 
 ``make view-check`` (part of ``make handoff``) times a parent netlist that holds the top as its Liberty view, with
-every engine port where sign-off put it, and sets each port's worst slack beside sign-off's, at SS and at FF
-(``scripts/view_check.tcl``, ``scripts/view_check.py``). It fails where a view is more than 1 ps optimistic, that is
-where the parent's slack exceeds sign-off's, on any engine port: setup and hold of ``hull_valid``, ``hull_data``,
-``hull_tag`` and ``tess_credit``, and setup and hold of ``hull_ready``, ``tess_valid`` and ``tess_data``, which the
-outputs' clock-to-output delays set.
+every engine port where a reference put it, and sets each port's worst slack beside the reference's, at SS, TT and FF
+(``scripts/view_check.tcl``, ``scripts/view_check.py``). There are two references: sign-off's timing table, and flat
+timing of both levels on their own parasitics. The check fails where a view is more than 1 ps optimistic against
+either, that is where the parent's slack exceeds the reference's, on any engine port: setup and hold of
+``hull_valid``, ``hull_data``, ``hull_tag`` and ``tess_credit``, and setup and hold of ``hull_ready``, ``tess_valid``
+and ``tess_data``, which the outputs' clock-to-output delays set. Every output file names its reference, and its last
+line gives the views' worst optimism and worst pessimism over all engine ports.
 
 How the parent is set up
 ------------------------
 
 * The routed top is timed on its final parasitics and the functional constraints, one corner a session. It gives each
   engine input's external arrival (the constraints count it from a reference register near the mean clock arrival),
-  each engine output's external delay, and the clock arrival at that register and at the one that sign-off chose
-  (sign-off's timing table names it). The parent moves every delay onto sign-off's register: late arrival for max,
-  early for min, without reconvergence credit, as sign-off reads them.
+  each engine output's external delay, and the clock arrival at that register. The parent moves every delay onto
+  sign-off's register (sign-off's timing table names it): late arrival for max, early for min, without reconvergence
+  credit, as sign-off reads them. The arrivals there are read by OpenROAD's timer, which sign-off runs, in a session
+  of their own on the top's DEF, since the router's timer reads them up to 0.8 ps earlier (a6). That session must
+  choose sign-off's register and meet sign-off's mean arrival there within 0.02 ps, or the check fails.
+* Against flat timing, a session reads both levels as ``scripts/flat_timing.tcl`` does and gives the same figures from
+  its own reference register, which lies inside a slice. Its worst slack of every engine port group must equal the
+  flat timing report's, where that corner has one (SS and FF). The reference is that session again under exactly the
+  parent's port delays.
 * The parent keeps the functional constraints' clock, uncertainty, driving cell, load and derates, and reads the
   kit's libraries of the corner and the top's view of that corner.
 * Sign-off's figures are the worst slack over the paths that start at each input port or end at each output port
   in its timing table of the functional mode at that corner.
-* The routed session's own input slacks lie within 1.6 ps of sign-off's at SS and 0.3 ps at FF (printed with each
-  run); its output slacks are not compared, since the router reads an output delay against the other arrival of the
-  reference register than sign-off does (``runs/handoff.rst``, release 1.0).
+* The routed session's own output slacks are not compared, since the router reads an output delay against the other
+  arrival of the reference register than sign-off does (``runs/handoff.rst``, release 1.0).
 
 Runs
 ----
@@ -41,6 +48,15 @@ a4   q4's views (release 1.3's layout), with entry cells   SS +0.94, TT +0.58, F
      group
 a5   q5's views and sign-off timing group                  SS +0.92, TT +0.57, FF +0.32; other drivers at
                                                            most +0.13. Passes.
+a6   release 1.4.1's views (build/eco, y7's sign-off       Against sign-off: SS +0.29, TT +0.19, FF +0.13.
+     tables), the check with both references               Against flat timing: SS +2.00, TT +1.74, FF +1.01
+                                                           (inputs' setup, outputs' hold). Fails.
+a7   release 1.4.1's layouts with their views given        Against sign-off: SS +0.19, TT +0.19, FF +0.10
+     the margin of release 1.4.2                           (inputs' hold). Against flat timing: SS +0.01,
+     (``scripts/view_margin.py``)                          TT -0.06, FF -0.06. Passes.
+a8   release 1.4.2's slice (build/eco2) with the top's     Against flat timing and with the other drivers as
+     views written and given their margin in a scratch     a7, to 0.01 ps. Against sign-off as a7, but read
+     folder, before the top's sign-off of release 1.4.2    on y7's tables, so not a figure of release 1.4.2.
 ===  ====================================================  ===================================================
 
 The check was seen to fail on release 1.1's views (v7a). Reading the parasitics as sign-off extracts them took the
@@ -112,9 +128,129 @@ tess_data    hold   -0.61 to -0.06   -0.37 to +0.11   -0.45 to -0.11
 
 The hand-off's ``views/`` folder holds the tables of the release's own views, which ``make handoff`` writes again.
 
+Two references and the views' margin
+------------------------------------
+
+Release 1.4's top, and release 1.4.1's with the changed slice, failed the check at SS (v9): the engine inputs' setup
+read +1.04 to +1.06 ps optimistic against sign-off, where release 1.3 read +0.94. Path reports of ``hull_data[972]``
+at SS, from the routed top in the router's timer and from sign-off's files in OpenROAD's timer, split the +1.06 ps:
+
+==============================================================  ========  =============================
+Part of the view's slack less sign-off's, ``hull_data[972]``    ps        Where it comes from
+==============================================================  ========  =============================
+Late clk arrival at sign-off's reference register               +0.77     the parent's port delays
+Capture clock at ``u_slice7/clk``, routed top                   +0.16     inside the view's arcs
+Setup arc of the slice's view at ``u_slice7/hull_data[76]``     -0.02     inside the view's arcs
+The view against the routed top under the same port delays      +0.15     the view's reduction
+Sum, as the check read it                                       +1.06
+==============================================================  ========  =============================
+
+Most of it is the check's own port delays and not the view. Sign-off's timer reads the late ``clk`` arrival at its
+reference register (``u_crossbar.u_station2.out_data[112]``) as 545.65 ps, the router's as 544.88 ps. The difference
+starts at the clock mux, whose late output slew is 68.4 ps in sign-off's timer and 65.3 ps in the router's, so the
+first buffer of the core tree (``clkbuf_0__04549_``) takes 0.63 ps longer in sign-off. The early arrivals agree to
+0.07 ps. Since the check set the parent's inputs 400 ps after the router's late arrival, every engine input arrived
+0.77 ps early in the parent at SS (0.41 ps at TT, 0.21 ps at FF), and every input's setup read that much optimistic.
+Sign-off's edited sequential libraries (the clock gates' falling arc without its condition) do not move this path:
+OpenROAD's timer gives 181.1228 ps of slack with the kit's libraries and with sign-off's.
+
+The check now moves the port delays onto sign-off's register at the arrivals that OpenROAD's timer reads. On
+release 1.4.1's views (a6) the worst optimism against sign-off is then +0.29 ps at SS, and the routed top under the
+same delays lies within 0.15 ps of sign-off on every input's setup and 0.34 ps on every input's hold.
+
+Sign-off times the slices through the slice's timing view, which the same view step writes, so the check also holds
+the views to flat timing. There a6 failed at every corner. The views read the engine inputs' setup and the engine
+outputs' hold up to 2.0 ps optimistic at SS, 1.7 ps at TT and 1.0 ps at FF, and the inputs' hold and the outputs'
+setup 1.0 to 3.4 ps pessimistic, so the slices' registers see their clock later through the slice's view than in flat
+timing. The column buffers of the clock trunk drive the slices' ``clk`` pins. Through the slice's view each drives a
+lumped pin capacitance of 10.3 fF, and in flat timing the slice's own wire to its first clock buffer
+(``clkbuf_0_clk``), about 1.3 kOhm and 8.0 fF. The buffers' outputs come about 2.1 ps later at SS (2.6 ps for late
+arrivals) and 1.4 ps later at FF with the view. This is the effect that release 1.2's top views showed at the top's
+own ``clk`` pin (a3). The slice has no entry cell at its ``clk`` pin, and release 1.4.2 changes metal only, so the
+slice's view stays as it is, and so does sign-off, which reads it.
+
+Release 1.4.2's top views therefore carry a margin at the engine ports (``scripts/view_margin.py``). The script adds
+a margin to every engine input's setup constraint and takes one off every engine output's early clock-to-output
+delay. Each covers a6's worst optimism against flat timing, and the output margin is 5% larger, because the parent's
+early derate takes 5% off it. The view records its margins in a comment.
+
+======  ======================  ==============================  ==========================  ======================
+Corner  a6, inputs' setup (ps)  Margin on inputs' setup (ps)    a6, outputs' hold (ps)      Margin on outputs' hold
+======  ======================  ==============================  ==========================  ======================
+SS      +1.91                   2.0                             +2.00                       2.1
+TT      +1.61                   1.7                             +1.74                       1.9
+FF      +1.01                   1.1                             +0.79                       0.9
+======  ======================  ==============================  ==========================  ======================
+
+Run a7 is the check on release 1.4.1's layouts with those views. Every case passes. The margin costs pessimism
+against sign-off, which reads the slice's view itself.
+
+========================  =================  =================  =================  =================
+Worst figure, ps          SS                 TT                 FF                 Reference
+========================  =================  =================  =================  =================
+v9, old check             +1.06              +0.50              +0.34              sign-off
+a6, optimism              +0.29 / +2.00      +0.19 / +1.74      +0.13 / +1.01      sign-off / flat
+a6, pessimism             -0.60 / -3.36      -0.40 / -2.44      -0.37 / -1.70      sign-off / flat
+a7, optimism              +0.19 / +0.01      +0.19 / -0.06      +0.10 / -0.06      sign-off / flat
+a7, pessimism             -2.55 / -3.36      -2.15 / -2.44      -1.22 / -1.70      sign-off / flat
+========================  =================  =================  =================  =================
+
+a7's figures against sign-off by port group (view less sign-off, ps):
+
+============================  =================  =================  =================
+Ports, check                  SS                 TT                 FF
+============================  =================  =================  =================
+engine inputs, setup          -1.80 to -1.71     -1.71 to -1.61     -1.06 to -0.97
+engine inputs, hold           +0.13 to +0.19     +0.10 to +0.19     +0.03 to +0.10
+engine outputs, setup         -0.60 to +0.07     -0.40 to +0.08     -0.37 to +0.03
+engine outputs, hold          -2.55 to -1.87     -2.15 to -1.67     -1.22 to -0.85
+============================  =================  =================  =================
+
+and against flat timing:
+
+============================  =================  =================  =================
+Ports, check                  SS                 TT                 FF
+============================  =================  =================  =================
+engine inputs, setup          -0.41 to -0.09     -0.34 to -0.09     -0.29 to -0.09
+engine inputs, hold           -2.36 to -2.07     -1.93 to -1.67     -1.20 to -1.00
+engine outputs, setup         -3.36 to -2.14     -2.44 to -1.78     -1.70 to -1.13
+engine outputs, hold          -1.05 to +0.01     -0.73 to -0.06     -0.45 to -0.06
+============================  =================  =================  =================
+
+a6 failed as follows (``check_slow_flat.txt``, ``summary.txt``)::
+
+   hull_data    setup   1024    +1.91 (hull_data[570]          )    +1.73 (hull_data[369]          )  over
+   hull_ready   hold       8    +2.00 (hull_ready[0]           )    +1.87 (hull_ready[6]           )  over
+   VIEW CHECK FAIL SS against flat timing: worst optimism +2.00 ps (hull_ready[0] hold), worst pessimism -3.36 ps
+   (hull_ready[0] setup); more than 1 ps optimistic at hull_valid setup (hull_valid[4] +1.80 ps); hull_data setup
+   (hull_data[570] +1.91 ps); hull_tag setup (hull_tag[66] +1.91 ps); tess_credit setup (tess_credit[4] +1.90 ps);
+   hull_ready hold (hull_ready[0] +2.00 ps); tess_valid hold (tess_valid[0] +1.57 ps); tess_data hold
+   (tess_data[24] +1.60 ps)
+   VIEW CHECK FAIL TT against flat timing: worst optimism +1.74 ps (hull_ready[0] hold), ...
+   VIEW CHECK FAIL FF against flat timing: worst optimism +1.01 ps (hull_tag[116] setup), ...
+   view check: 9 of 12 cases pass
+
+The new parts of the check were also seen to fail on bad inputs: a frame file with the router's arrivals (``mean clk
+arrival 507.000 ps at u_crossbar.u_station2.out_data[112]$_DFF_P_/CLK, sign-off read 507.388 ps``), a flat report
+with one group's slack moved by 0.1 ps (``hull_data setup 113.62 ps, the flat session read 113.52 ps``), a missing
+flat report, a session file with a line cut short, and the margin script given a view that already holds a margin,
+the slice's view, or another corner's view.
+
+a6 and a7 ran with the targets of ``flow/handoff.mk`` from a clone, on the files of release 1.4.1's build (the top,
+the changed slice and sign-off run y7), with a7's views written by ``scripts/view_margin.py`` from release 1.4.1's.
+Each took about 3.5 minutes for twelve cases on 4 threads. a8 wrote release 1.4.2's top views as
+``flow/timing_view.tcl`` writes them (the same commands give release 1.4.1's views byte for byte), gave them their
+margin, and ran the check with release 1.4.2's slice. The top's sign-off of release 1.4.2 did not exist yet, so its
+sign-off case read y7's tables. Release 1.4.2's slice view holds the same arcs as release 1.4.1's at every engine pin,
+and its ``clk`` pin's tables differ by at most 0.01 ps, so the two sign-offs should agree at the engine ports, but
+that was not measured.
+
 Not checked
 -----------
 
 * Before release 1.3 the typical view was not checked, and no parent drove ``clk`` with a cell other than the
-  constraints'.
+  constraints'. Before release 1.4.2 no view was held to flat timing.
 * Sign-off never times the other two drivers, so their reference is the router's timer.
+* Flat timing runs at SS and FF, so the flat session at TT has no report to agree with.
+* Release 1.4.2's views were not checked against its own sign-off (a8 read release 1.4.1's tables). The margins
+  rest on release 1.4.1's layouts, which differ from release 1.4.2's in a few nets inside the slice.

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Checks the top's timing views against sign-off at the engine ports.
+"""Checks the top's timing views at the engine ports against sign-off and against flat timing.
 
-parent: from the routed session of scripts/view_check.tcl, writes a parent netlist that holds the top as a cell and
-  constraints that put every engine port where sign-off put it: the functional constraints' clocks, uncertainty,
-  drivers, loads and derates, the session's clk driver, and the port delays that the session moved onto sign-off's
+parent: from a routed or flat session of scripts/view_check.tcl, writes a parent netlist that holds the top as a cell
+  and constraints that put every engine port where that session's frame put it: the functional constraints' clocks,
+  uncertainty, drivers, loads and derates, the session's clk driver, and the port delays moved onto the frame's
   reference register.
-compare: sets the parent's worst slack of every engine port, read through the view, beside a reference and fails where
-  the view is more than the limit (1 ps) optimistic, that is where the parent's slack exceeds the reference's. With
-  the constraints' clk driver the reference is sign-off (its timing table of the functional mode at that corner), and
-  the routed session under the parent's delays is set beside sign-off too. With another clk driver the reference is
-  that routed session. Each port group's worst optimism and worst pessimism are printed with their ports.
+compare: sets the parent's worst slack of every engine port, read through the view, beside one reference and fails
+  where the view is more than the limit (1 ps) optimistic, that is where the parent's slack exceeds the reference's.
+  The references are sign-off (its timing table of the functional mode at that corner, with the parent's port delays
+  at sign-off's reference register as sign-off's timer reads its clk arrival), flat timing of both levels on their own
+  parasitics (that session again under the parent's port delays), and, for another clk driver, the routed top with
+  the same driver. Each port group's worst optimism and worst pessimism are printed with their ports, and the last
+  line gives the worst of each over every group.
 Every engine port must have a figure in each file; a missing one or an unparsed line fails.
 """
 import argparse
@@ -20,6 +22,13 @@ import sys
 GROUPS = ('hull_valid', 'hull_data', 'hull_tag', 'tess_credit', 'hull_ready', 'tess_valid', 'tess_data')
 INPUT_GROUPS = GROUPS[:4]
 CHECKS = ('setup', 'hold')
+REFERENCE_ROLES = ('own', 'timer', 'frame')
+
+# The frame session must read sign-off's reference register within this much of sign-off's own mean arrival there,
+# since report_arrival gives each arrival to 0.01 ps.
+FRAME_TOLERANCE = 0.02
+# A port group's worst slack in the flat session must equal the flat timing report's, which gives two decimals.
+FLAT_TOLERANCE = 0.006
 
 
 def group_of(port):
@@ -41,7 +50,7 @@ def read_routed(path):
             try:
                 if fields[0] == 'driver' and len(fields) == 3 and fields[1] == 'clk' and fields[2]:
                     routed['driver'] = fields[2]
-                elif fields[0] == 'reference' and len(fields) == 5:
+                elif fields[0] == 'reference' and len(fields) == 5 and fields[1] in REFERENCE_ROLES:
                     routed['references'][fields[1]] = (fields[2], finite(fields[3]), finite(fields[4]))
                 elif fields[0] == 'input' and len(fields) == 6:
                     routed['inputs'][fields[1]] = [finite(value) for value in fields[2:]]
@@ -57,7 +66,7 @@ def read_routed(path):
                 sys.exit(f'{path}:{number}: unparsed line: {line.strip()}')
     if routed['driver'] is None:
         sys.exit(f'{path}: no clk driver')
-    for role in ('own', 'signoff'):
+    for role in REFERENCE_ROLES:
         if role not in routed['references']:
             sys.exit(f'{path}: no {role} reference')
     if not routed['inputs'] or not routed['outputs']:
@@ -122,11 +131,16 @@ def write_parent(args):
 
 
 def read_signoff(path):
-    """{(port, check): slack ps} of the engine ports from sign-off's timing table."""
+    """{(port, check): slack ps} of the engine ports, and the clk reference register with its mean arrival in ps,
+    from sign-off's timing table."""
     slacks = {}
+    reference = None
     with open(path) as table:
         for line in table:
             fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'reference' and len(fields) == 4 and fields[1] == 'clk':
+                reference = (fields[2], float(fields[3]) * 1000.0)
+                continue
             if fields[0] != 'slack':
                 continue
             if len(fields) != 7:
@@ -141,7 +155,65 @@ def read_signoff(path):
                 continue
             key = (port, check)
             slacks[key] = min(slacks.get(key, float('inf')), float(value) * 1000.0)
-    return slacks
+    if reference is None:
+        sys.exit(f'{path}: no clk reference register')
+    return slacks, reference
+
+
+def check_frame(path, routed, reference):
+    """The frame session's clk arrival at sign-off's reference register against sign-off's mean arrival there."""
+    frames = {}
+    chosen = None
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip('\n').split('\t')
+            try:
+                if fields[0] == 'frame' and len(fields) == 4:
+                    frames[fields[1]] = (finite(fields[2]), finite(fields[3]))
+                elif fields[0] == 'chosen' and len(fields) == 3 and fields[1] == 'clk':
+                    chosen = fields[2]
+                else:
+                    raise ValueError
+            except ValueError:
+                sys.exit(f'{path}:{number}: unparsed line: {line.strip()}')
+    pin, mean = reference
+    if pin not in frames:
+        sys.exit(f'{path}: no clk arrival at sign-off\'s reference register {pin}')
+    if chosen is None:
+        sys.exit(f'{path}: no register chosen by sign-off\'s timer')
+    if chosen != pin:
+        sys.exit(f'{path}: sign-off\'s timer chose {chosen} in this session, sign-off chose {pin}')
+    early, late = frames[pin]
+    if abs((early + late) / 2 - mean) > FRAME_TOLERANCE:
+        sys.exit(f'{path}: mean clk arrival {(early + late) / 2:.3f} ps at {pin}, sign-off read {mean:.3f} ps')
+    frame_pin, frame_early, frame_late = routed['references']['frame']
+    if frame_pin != pin or abs(frame_early - early) > 1e-6 or abs(frame_late - late) > 1e-6:
+        sys.exit(f'{path}: the routed session took other port delays than sign-off\'s timer gives')
+    _, timer_early, timer_late = routed['references']['timer']
+    return (f'Port delays count from sign-off\'s reference register {pin} at {early:.2f} ps early and {late:.2f} ps '
+            f'late (sign-off\'s timer; the router\'s reads {timer_early:.2f} and {timer_late:.2f})')
+
+
+def check_flat_report(path, routed):
+    """The flat session's worst slack of each engine port group against the flat timing report's."""
+    found = {}
+    with open(path) as report:
+        for line in report:
+            match = re.match(r'PORT GROUP (\w+) setup (\S+) hold (\S+)$', line.strip())
+            if match and match.group(1) in GROUPS:
+                try:
+                    found[match.group(1)] = (finite(match.group(2)), finite(match.group(3)))
+                except ValueError:
+                    sys.exit(f'{path}: unparsed line: {line.strip()}')
+    for group in GROUPS:
+        if group not in found:
+            sys.exit(f'{path}: no PORT GROUP line of {group}')
+        for check, reported in zip(CHECKS, found[group]):
+            own = min(value for (port, kind), value in routed['slack'].items()
+                      if group_of(port) == group and kind == check)
+            if abs(own - reported) > FLAT_TOLERANCE:
+                sys.exit(f'{path}: {group} {check} {reported:.2f} ps, the flat session read {own:.2f} ps')
+    return f'The flat session reads every engine group\'s worst slack as {path} does'
 
 
 def compare(args):
@@ -159,30 +231,47 @@ def compare(args):
     if set(parent) != set(routed['slack']):
         sys.exit(f'{args.parent}: the parent and the routed session time different engine port checks')
 
-    # Sign-off only ever times the constraints' clk driver.
+    # Sign-off and flat timing only ever time the constraints' clk driver.
     driver = routed['driver']
-    if driver == 'constraints' and not args.signoff:
-        sys.exit(f'{args.routed}: the constraints\' clk driver is checked against sign-off, which needs --signoff')
-    if driver != 'constraints' and args.signoff:
-        sys.exit(f'{args.routed}: sign-off never timed clk driven by {driver}, so it is checked without --signoff')
-    if args.signoff:
-        reference = read_signoff(args.signoff)
+    notes = []
+    if (driver == 'constraints') != (args.against in ('signoff', 'flat')):
+        sys.exit(f'{args.routed}: clk driven by {driver} is not checked against {args.against}')
+    if args.against == 'signoff':
+        if not args.signoff or not args.frame:
+            sys.exit('the check against sign-off needs --signoff and --frame')
+        reference, signoff_reference = read_signoff(args.signoff)
         missing = sorted(set(parent) - set(reference))
         if missing:
             sys.exit(f'{args.signoff}: no sign-off slack for {len(missing)} engine port checks, first {missing[0]}')
+        notes.append(check_frame(args.frame, routed, signoff_reference))
         name = 'sign-off'
         title = f'{args.corner}, clk driven as the constraints drive it: view less sign-off'
+        gap_heading = 'Routed: largest |difference|'
+    elif args.against == 'flat':
+        if args.flat_report:
+            notes.append(check_flat_report(args.flat_report, routed))
+        _, early, late = routed['references']['frame']
+        notes.append(f'Port delays count from the flat run\'s reference register {routed["references"]["frame"][0]} '
+                     f'at {early:.2f} ps early and {late:.2f} ps late')
+        reference = routed['moved']
+        name = 'flat timing'
+        title = f'{args.corner}, clk driven as the constraints drive it: view less flat timing of both levels'
+        gap_heading = None
     else:
         reference = routed['moved']
         name = 'routed'
         title = f'{args.corner}, clk driven by {driver}: view less the routed top with the same driver'
+        gap_heading = None
 
     failed = []
     print(f'{title}, ps (positive is optimistic, negative pessimistic)')
+    for note in notes:
+        print(note)
     heading = 'Group        Check  Ports  Most optimistic (port)              Most pessimistic (port)'
-    if args.signoff:
-        heading += '          Routed: largest |difference|'
+    if gap_heading:
+        heading += f'          {gap_heading}'
     print(heading)
+    worst_high = worst_low = None
     for group in GROUPS:
         for check in CHECKS:
             keys = sorted(key for key in parent if group_of(key[0]) == group and key[1] == check)
@@ -191,9 +280,13 @@ def compare(args):
             view = {key: parent[key] - reference[key] for key in keys}
             high = max(keys, key=lambda key: view[key])
             low = min(keys, key=lambda key: view[key])
+            if worst_high is None or view[high] > worst_high[0]:
+                worst_high = (view[high], high)
+            if worst_low is None or view[low] < worst_low[0]:
+                worst_low = (view[low], low)
             row = (f'{group:12s} {check:5s} {len(keys):6d}  {view[high]:+7.2f} ({high[0]:24s})  '
                    f'{view[low]:+7.2f} ({low[0]:24s})')
-            if args.signoff:
+            if gap_heading:
                 gap = max(abs(routed['moved'][key] - reference[key]) for key in keys)
                 row += f'  {gap:7.2f}'
             if view[high] > args.limit:
@@ -202,11 +295,13 @@ def compare(args):
             print(row)
 
     label = args.corner if driver == 'constraints' else f'{args.corner} clk {driver}'
+    extremes = (f'worst optimism {worst_high[0]:+.2f} ps ({worst_high[1][0]} {worst_high[1][1]}), '
+                f'worst pessimism {worst_low[0]:+.2f} ps ({worst_low[1][0]} {worst_low[1][1]})')
     if failed:
-        print(f'VIEW CHECK FAIL {label}: more than {args.limit:g} ps optimistic against {name} at '
+        print(f'VIEW CHECK FAIL {label} against {name}: {extremes}; more than {args.limit:g} ps optimistic at '
               f'{"; ".join(failed)}')
         sys.exit(1)
-    print(f'VIEW CHECK PASS {label}: no engine port more than {args.limit:g} ps optimistic against {name}')
+    print(f'VIEW CHECK PASS {label} against {name}: {extremes}')
 
 
 def main():
@@ -219,10 +314,12 @@ def main():
     parent.add_argument('--out-netlist', required=True)
     parent.add_argument('--out-sdc', required=True)
     check = commands.add_parser('compare')
-    check.add_argument('--routed', required=True)
+    check.add_argument('--routed', required=True, help='the routed or flat session of scripts/view_check.tcl')
     check.add_argument('--parent', required=True)
-    check.add_argument('--signoff', help="sign-off's timing table of the functional mode (sta.tsv), the reference for "
-                       "the constraints' clk driver")
+    check.add_argument('--against', required=True, choices=('signoff', 'flat', 'routed'))
+    check.add_argument('--signoff', help="sign-off's timing table of the functional mode (sta.tsv)")
+    check.add_argument('--frame', help="the frame session's clk arrival at sign-off's reference register")
+    check.add_argument('--flat-report', help="flat timing's report of the functional mode at that corner")
     check.add_argument('--corner', required=True)
     check.add_argument('--limit', type=float, default=1.0)
     args = parser.parse_args()
