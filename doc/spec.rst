@@ -1182,3 +1182,12 @@ every other wire held as a special wire, and the accepted credit's old wiring he
 connections are routed (``flow/credit_route.tcl``). Their wiring is then added to the layout
 (``scripts/branch_splice.py``). The old stubs of two moved pins ran on M4 and M5, so cutting them changes M4, M5, V3
 and V4 by removal alone. The masks from V5 up are those of release 1.4.1.
+
+.. image:: images/pcx_slice_change_1_4_2.png
+   :width: 600
+   :alt: the slice from x 98 to 120 um and y 15 to 46 um before and after release 1.4.2's change
+
+The slice from x 98 to 120 um and y 15 to 46 um in release 1.4.1 (left) and release 1.4.2 (right), with
+``_18789_``, ``net1746``, ``_18843_`` and ``eco2_credit_accepted_n`` highlighted in that order of colours and every
+other wire hidden (``make eco2-picture``). The long M5 stubs down to the three gates at the bottom are gone, and the
+new net and the branches of the accepted credit run on M2 and M3.

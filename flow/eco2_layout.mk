@@ -150,3 +150,15 @@ $(ECO2_TOP)/pcx_top_%.lib: $(ECO2_TOP)/final.odb $(TOP)/views.sdc $(ECO2_SLICE)/
 	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(ECO2_TOP)/final.spef VIEW=$(ECO2_TOP)/model/pcx_top_$*.lib \
 	  $(PNR) -exit flow/timing_view.tcl > $(ECO2_TOP)/view_$*.log 2>&1 || $(call log_tail,$(ECO2_TOP)/view_$*.log)
 	python3 scripts/view_margin.py $(ECO2_TOP)/model/pcx_top_$*.lib --corner $* --out $@ >> $(ECO2_TOP)/view_$*.log
+
+# the change's nets before and after it, side by side, for the specification
+ECO2_PICTURE_NETS := _18789_ net1746 _18843_
+ECO2_PICTURE_AREA := 98 15 120 46
+eco2_picture = QT_QPA_PLATFORM=offscreen DEF=$(1) NETS="$(2)" AREA="$(ECO2_PICTURE_AREA)" IMAGE=$(3) \
+  openroad -gui flow/change_picture.tcl > $(3:.png=.log) 2>&1 || $(call log_tail,$(3:.png=.log))
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_SLICE)/final.odb flow/change_picture.tcl
+	$(call eco2_picture,build/eco/pcx_slice/final.def,$(ECO2_PICTURE_NETS),$(ECO2_SLICE)/before.png)
+	$(call eco2_picture,$(ECO2_SLICE)/final.def,$(ECO2_PICTURE_NETS) eco2_credit_accepted_n,$(ECO2_SLICE)/after.png)
+	magick $(ECO2_SLICE)/before.png $(ECO2_SLICE)/after.png -resize 600x +append -colors 256 \
+	  PNG8:doc/images/pcx_slice_change_1_4_2.png
