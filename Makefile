@@ -193,8 +193,12 @@ signoff-top: $(TOP)/$(lastword $(pcx_top_STAGES)).odb $(TOP)/final.gds
 	$(MAKE) scan-table
 	python3 scripts/vt_share.py $(TOP)/final.v
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(TOP)/spares.def
+	python3 scripts/check_floorplan.py $(TOP)/spares.def $(TOP_KNOWN)
 	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
+
+# Release 1.4's placed top has one scan enable net with a spare flop over the check's fanout. Repair splits it before
+# routing, so no scan enable net of the routed top drives more than 44 pins, and the released layout stays as it is.
+TOP_KNOWN := --known "scan enable net net2325 drives 49 pins, more than 48"
 
 # Release 1.4's layouts as recorded, then the change of release 1.4.1 on them: the changed slice and the top with it
 # in its eight places, each signed off with its own configuration, and the project's checks on the pair.
@@ -245,7 +249,7 @@ floorplan-check:
 	python3 scripts/check_floorplan.py $(SLICE)/spares.def
 	python3 scripts/check_floorplan.py $(SLICE)/final.def --stage routed
 	python3 scripts/check_floorplan.py $(TOP)/pins.def --stage pins
-	python3 scripts/check_floorplan.py $(TOP)/spares.def
+	python3 scripts/check_floorplan.py $(TOP)/spares.def $(TOP_KNOWN)
 	python3 scripts/check_floorplan.py $(TOP)/final.def --stage routed
 
 floorplan-check-cases:
