@@ -247,4 +247,4 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - The 1.4.2 copy's bench (``+test=review``, ``check_dropped_credits``: four and five dropped credits on every
        slice in mid-traffic; the other meetings in ``review``, ``ring``, ``reset_core`` and ``reset_ring``), its 13
        mutants, the cases' failure on release 1.4.1's copy (``runs/dropped_credit_bench.rst``), and sign-off of both
-       1.4.2 configurations with the mask report of the changed slice (``runs/release_1_4_2.rst``).
+       1.4.2 configurations with the mask report of the changed slice (z5b, g13, g14, ``runs/release_1_4_2.rst``).

@@ -123,6 +123,12 @@ y5b  top    d00f503  sign-off       +23.0  0        +6.8   0         0 (0)    65
 y6   slice  8f0c90d  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
 y6b  slice  a6153bb  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_1.rst``
 y7   top    d2c94be  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_1.rst``
+x1   slice  2d4adf4  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_2.rst``
+x7   top    97da3cf  sign-off part  +23.0  0        +6.8   0         0        65%    ``release_1_4_2.rst``
+z5   slice  97da3cf  sign-off       +7.7   0        +9.0   0         0 (0)    55%    ``release_1_4_2.rst``
+z5   top    97da3cf  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_2.rst``
+z5b  slice  401bb30  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_2.rst``
+z5b  top    401bb30  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_2.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -214,3 +220,12 @@ top built again with it, and the release's top. Runs y4 and y5b are the release'
 which wrote ``signoff.csv``, and w1 to w3 the project's checks on them. Runs y6, y6b and y7 are release 1.4.1's
 configurations, o1 to o5 its partial sign-off, flat timing, scan shift, own paths and view check, z1 and z2 the fresh
 clone, m5 ``make model``, ci13 ``.ci/run`` in a fresh clone and v9 ``make handoff`` (``release_1_4_1.rst``).
+
+Runs x1 to x11 are release 1.4.2's change in the working tree: x1 its slice configuration, x7 the top's in part, and
+the others the project's checks and failing cases (``release_1_4_2.rst``). Run z5 is ``make signoff`` with
+``--record`` in a clean clone, which stopped after release 1.4's sign-off on the top's placed floorplan check, and
+z5b the rest of it in the same clone: the rows give release 1.4 from z5 and release 1.4.2 from z5b, whose release
+1.4.1 rows equal y6b and y7. Runs g13 and g14 are ``--release`` of release 1.4.2's configurations, v10 ``make
+handoff``, m6 ``make model`` and ci15 ``.ci/run``. Runs k15-1 to k15-12 are the change's bench
+(``dropped_credit_bench.rst``), a6 to a8 the views (``views.rst``) and o6 and o7 a power comparison
+(``release_1_4_1.rst``).

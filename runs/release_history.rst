@@ -1,8 +1,22 @@
 Release history
 ===============
 
-Jorhat-PCX has had seven releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4 and 1.4.1. Their commits, runs and figures are given below,
-newest first, and the record of each run is listed in ``runs/README.rst``.
+Jorhat-PCX has had eight releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.4.2. Their commits, runs and figures
+are given below, newest first, and the record of each run is listed in ``runs/README.rst``.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 is commit 401bb30. A beat credit dropped at a count of 8 no longer advances ``returned_beat`` or raises
+``egress_taken``. The change is a second ECO, on release 1.4.1's changed slice: four pins move to the accepted credit
+or to its inverse from one spare inverter, the moved pins' stubs are cut, and the new wires run on M1 to M3. Its RTL
+and bench patches in ``eco/dropped_credit/`` apply to a copy of release 1.4.1's patched sources. The top's views
+carry a measured margin and pass the view check against sign-off and flat timing. A clean clone made ``make signoff`` with
+``--record``: it stopped once on the top's placed floorplan check, a miss of release 1.4 that no earlier run had
+shown, and after the commit that names it made the rest (z5, z5b). All six configurations passed, releases 1.4 and
+1.4.1 rebuilt to their hashes, and ``--release`` passed for both 1.4.2 configurations (g13, g14); ``make handoff``
+passed with its view check (v10) and ``make model`` passed (m6)
+(``runs/release_1_4_2.rst``).
 
 Release 1.4.1
 -------------

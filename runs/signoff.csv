@@ -29,6 +29,21 @@ pcx_slice_eco,setup_slack_ns,0.008555
 pcx_slice_eco,synth_cells,18257
 pcx_slice_eco,timed_endpoints,57702
 pcx_slice_eco,wire_length_um,271876
+pcx_slice_eco2,bench_grant_to_beat_cycles,7
+pcx_slice_eco2,bench_patches_per_cycle,0.9998
+pcx_slice_eco2,cell_area_um2,4666.71
+pcx_slice_eco2,core_area_um2,11338.7
+pcx_slice_eco2,die_area_um2,19443.9
+pcx_slice_eco2,excepted_endpoints,486
+pcx_slice_eco2,exceptions,18
+pcx_slice_eco2,hold_slack_ns,0.008981
+pcx_slice_eco2,max_delays_ns,15.889
+pcx_slice_eco2,period_ns,0.889
+pcx_slice_eco2,power_mw,24.6929
+pcx_slice_eco2,setup_slack_ns,0.008622
+pcx_slice_eco2,synth_cells,18918
+pcx_slice_eco2,timed_endpoints,57702
+pcx_slice_eco2,wire_length_um,271901
 pcx_top,bench_grant_to_beat_cycles,7
 pcx_top,bench_patches_per_cycle,0.9998
 pcx_top,cell_area_um2,3925.39
@@ -59,3 +74,18 @@ pcx_top_eco,setup_slack_ns,0.022985
 pcx_top_eco,synth_cells,15013
 pcx_top_eco,timed_endpoints,29205
 pcx_top_eco,wire_length_um,952919
+pcx_top_eco2,bench_grant_to_beat_cycles,7
+pcx_top_eco2,bench_patches_per_cycle,0.9998
+pcx_top_eco2,cell_area_um2,3925.39
+pcx_top_eco2,core_area_um2,244851
+pcx_top_eco2,die_area_um2,245388
+pcx_top_eco2,excepted_endpoints,384
+pcx_top_eco2,exceptions,37
+pcx_top_eco2,hold_slack_ns,0.00681
+pcx_top_eco2,max_delays_ns,15.889
+pcx_top_eco2,period_ns,0.889
+pcx_top_eco2,power_mw,207.44
+pcx_top_eco2,setup_slack_ns,0.022985
+pcx_top_eco2,synth_cells,15013
+pcx_top_eco2,timed_endpoints,29205
+pcx_top_eco2,wire_length_um,952919
