@@ -226,6 +226,6 @@ the others the project's checks and failing cases (``release_1_4_2.rst``). Run z
 ``--record`` in a clean clone, which stopped after release 1.4's sign-off on the top's placed floorplan check, and
 z5b the rest of it in the same clone: the rows give release 1.4 from z5 and release 1.4.2 from z5b, whose release
 1.4.1 rows equal y6b and y7. Runs g13 and g14 are ``--release`` of release 1.4.2's configurations, v10 ``make
-handoff``, m6 ``make model`` and ci15 ``.ci/run``. Runs k15-1 to k15-12 are the change's bench
+handoff``, m6 ``make model`` and ci15 and ci16 ``.ci/run``. Runs k15-1 to k15-12 are the change's bench
 (``dropped_credit_bench.rst``), a6 to a8 the views (``views.rst``) and o6 and o7 a power comparison
 (``release_1_4_1.rst``).

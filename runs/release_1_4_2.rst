@@ -246,6 +246,9 @@ Runs
    * - ci15
      - ``.ci/run`` in a fresh clone of 9ec6c20, empty home
      - 12 passed, 0 failed, 29.7 min beside z5
+   * - ci16
+     - ``.ci/run`` in a fresh clone of 1d9952d, the record commit, empty home
+     - 12 passed, 0 failed, 24.0 min
 
 Runs k15-1 to k15-12 are the bench's (``dropped_credit_bench.rst``), a6 to a8 the views' (``views.rst``), and o6
 and o7 the power comparison of release 1.4.1 (``release_1_4_1.rst``).
