@@ -224,8 +224,8 @@ signoff-eco:
 	$(MAKE) flat-timing FLAT_SLICE=build/eco/pcx_slice FLAT=build/eco/flat
 	$(MAKE) scan-shift-top GATE_SLICE=build/eco/pcx_slice GATE_WORK=build/eco/scan_shift
 
-# Release 1.4.1's changed slice as recorded, then the change of release 1.4.2 on it, each level signed off with its
-# own configuration, and the project's checks on the pair. The view check belongs to the latest release alone:
+# Release 1.4.1's changed slice as recorded, then the change of release 1.4.2 on it, checked against
+# runs/release_1_4_2.sha256, each level signed off with its own configuration, and the project's checks on the pair. The view check belongs to the latest release alone:
 # release 1.4.1's views fail it, which make handoff HANDOFF_RELEASE=1.4.1 shows.
 .PHONY: signoff-eco2
 signoff-eco2:
@@ -236,6 +236,7 @@ signoff-eco2:
 	cat build/eco2/pcx_slice/cut.log build/eco2/pcx_slice/masks.rpt build/eco2/pcx_slice/spares_used.rpt \
 	  build/eco2/pcx_slice/paths.tsv
 	$(MAKE) eco2-top
+	$(MAKE) release-142
 	signoff run signoff/pcx_top_eco2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing FLAT_SLICE=build/eco2/pcx_slice FLAT=build/eco2/flat
 	$(MAKE) scan-shift-top GATE_SLICE=build/eco2/pcx_slice GATE_WORK=build/eco2/scan_shift

@@ -17,8 +17,13 @@ $(ECO2_SLICE)/base.txt: build/eco/pcx_slice/final.gds build/eco/pcx_top/final.gd
 	sha256sum -c $(RELEASE_141_HASHES) > $@.new || { cat $@.new; rm -f $@.new; false; }
 	mv $@.new $@
 
-.PHONY: release-141 release-141-hashes release-142-hashes
+.PHONY: release-141 release-141-hashes release-142 release-142-hashes
 release-141: $(ECO2_SLICE)/base.txt
+
+# release 1.4.2's changed slice and its top, after the change, against their recorded SHA-256
+RELEASE_142_HASHES ?= runs/release_1_4_2.sha256
+release-142: $(ECO2_SLICE)/final.gds $(ECO2_TOP)/final.gds
+	sha256sum -c $(RELEASE_142_HASHES)
 
 # writes the hash file from the layouts of a release 1.4.1 build
 release-141-hashes: build/eco/pcx_slice/final.gds build/eco/pcx_top/final.gds
