@@ -34,6 +34,10 @@ BEAT_MASK = (1 << 128) - 1
 DWORD_MASK = 0xFFFFFFFF
 TAG_MODULUS = 1 << 16
 
+# slice ERRORS bits set at the acceptance of a patch
+TAG_ERROR = 1 << 0
+DOMAIN_ERROR = 1 << 3
+
 
 def bits_to_float(bits):
     return struct.unpack("<f", struct.pack("<I", bits & DWORD_MASK))[0]
@@ -190,6 +194,19 @@ def _tag(entry):
 
 def tag_rising(previous, tag):
     return 1 <= (tag - previous) % TAG_MODULUS <= 32767
+
+
+def acceptance_errors(beats, tag, previous_tag=None):
+    """Return the slice ERRORS bits that the acceptance of a patch sets.
+
+    previous_tag is the tag of the slice's last patch since the core reset, or None for its first patch.
+    """
+    errors = 0
+    if previous_tag is not None and not tag_rising(previous_tag, tag):
+        errors |= TAG_ERROR
+    if split_record(beats)[0] & 0x3 == RESERVED:
+        errors |= DOMAIN_ERROR
+    return errors
 
 
 def corner_values():

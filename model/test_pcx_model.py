@@ -190,6 +190,34 @@ class OrderTest(unittest.TestCase):
         self.assertFalse(m.tag_rising(10, 10 + 32768))
 
 
+class AcceptanceErrorTest(unittest.TestCase):
+
+    def test_reserved_domain_sets_bit_3_in_every_mode(self):
+        for partitioning in m.LIMITS:
+            beats = patch(m.RESERVED, partitioning, [3.0] * 6)
+            self.assertEqual(m.acceptance_errors(beats, 7, 6), m.DOMAIN_ERROR)
+            self.assertEqual(m.process_record(beats), (None, True, 0))
+
+    def test_reserved_domain_with_zero_or_nan_factors(self):
+        for bits in (0x00000000, 0x80000000, 0x7FC00000, 0xFF800001):
+            beats = patch(m.RESERVED, m.FRACTIONAL_ODD, [bits] * 4 + [3.0, 3.0])
+            self.assertEqual(m.acceptance_errors(beats, 1), m.DOMAIN_ERROR)
+            self.assertEqual(m.process_record(beats), (None, True, 0))
+
+    def test_other_domains_never_set_bit_3(self):
+        for domain in (m.QUAD, m.TRI, m.ISOLINE):
+            for partitioning in m.LIMITS:
+                for factors in ([3.0] * 6, [0x00000000] * 4 + [3.0, 3.0], [0x7FC00000] * 6):
+                    beats = patch(domain, partitioning, factors, id0_high=0xFFFFFFF)
+                    self.assertEqual(m.acceptance_errors(beats, 5, 4), 0)
+
+    def test_tag_error_beside_domain_error(self):
+        beats = patch(m.RESERVED, m.INTEGER, [3.0] * 6)
+        self.assertEqual(m.acceptance_errors(beats, 4, 4), m.TAG_ERROR | m.DOMAIN_ERROR)
+        self.assertEqual(m.acceptance_errors(beats, 4), m.DOMAIN_ERROR)
+        self.assertEqual(m.acceptance_errors(patch(m.QUAD, m.INTEGER, [3.0] * 6), 3, 4), m.TAG_ERROR)
+
+
 class VectorFileTest(unittest.TestCase):
 
     def test_committed_file_matches_generator(self):

@@ -29,6 +29,7 @@ module pcx_ingress
 
   // events
   output logic                 patch_accepted,
+  output logic                 patch_reserved,
   output logic                 tag_error
 );
 
@@ -197,6 +198,8 @@ module pcx_ingress
   end
 
   assign patch_accepted = last_taken;
+  // a patch of domain 3 is accepted and culled like any other, and flagged
+  assign patch_reserved = last_taken & (domain == RESERVED);
   assign east_valid = last_taken;
   assign east_word = {beat_data[3], beat_data[2]};
 

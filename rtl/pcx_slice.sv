@@ -73,6 +73,7 @@ module pcx_slice
   logic                       push_cull;
   logic [WORK_BITS-1:0]       push_work;
   logic                       patch_accepted;
+  logic                       patch_reserved;
   logic                       tag_error;
 
   logic                       send;
@@ -125,6 +126,7 @@ module pcx_slice
     .push_cull      (push_cull),
     .push_work      (push_work),
     .patch_accepted (patch_accepted),
+    .patch_reserved (patch_reserved),
     .tag_error      (tag_error)
   );
 
@@ -196,6 +198,7 @@ module pcx_slice
     .queue_level      (queue_level),
     .patch_in         (patch_accepted),
     .patch_culled     (push & push_cull),
+    .patch_reserved   (patch_reserved),
     .record_sent      (send),
     .record_delivered (record_delivered),
     .tag_error        (tag_error),

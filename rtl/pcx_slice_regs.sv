@@ -15,6 +15,7 @@ module pcx_slice_regs (
   input  logic [7:0]  queue_level,
   input  logic        patch_in,
   input  logic        patch_culled,
+  input  logic        patch_reserved,
   input  logic        record_sent,
   input  logic        record_delivered,
   input  logic        tag_error,
@@ -35,12 +36,12 @@ module pcx_slice_regs (
   logic [31:0] patches_culled;
   logic [31:0] records_sent;
   logic [31:0] records_delivered;
-  logic [2:0]  errors;
+  logic [3:0]  errors;
   logic [31:0] scratch;
   logic        writable;
   logic        mapped;
   logic        strobe;
-  logic [2:0]  error_clear;
+  logic [3:0]  error_clear;
 
   // decode
   assign mapped = reg_addr[7:3] == 5'd0;
@@ -56,14 +57,14 @@ module pcx_slice_regs (
       PATCHES_CULLED: reg_rdata = patches_culled;
       RECORDS_SENT: reg_rdata = records_sent;
       RECORDS_DELIVERED: reg_rdata = records_delivered;
-      ERRORS: reg_rdata = {29'd0, errors};
+      ERRORS: reg_rdata = {28'd0, errors};
       SCRATCH: reg_rdata = scratch;
       default: reg_rdata = '0;
     endcase
   end
 
   // an error that is flagged in the cycle of its clear stays set
-  assign error_clear = (strobe & (reg_addr == ERRORS)) ? reg_wdata[2:0] : 3'd0;
+  assign error_clear = (strobe & (reg_addr == ERRORS)) ? reg_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +79,7 @@ module pcx_slice_regs (
       patches_culled <= patches_culled + {31'd0, patch_culled};
       records_sent <= records_sent + {31'd0, record_sent};
       records_delivered <= records_delivered + {31'd0, record_delivered};
-      errors <= (errors & ~error_clear) | {credit_error, overflow_error, tag_error};
+      errors <= (errors & ~error_clear) | {patch_reserved, credit_error, overflow_error, tag_error};
       if (strobe & (reg_addr == SCRATCH)) begin
         scratch <= reg_wdata;
       end
