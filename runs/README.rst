@@ -229,3 +229,7 @@ z5b the rest of it in the same clone: the rows give release 1.4 from z5 and rele
 handoff``, m6 ``make model`` and ci15 and ci16 ``.ci/run``. Runs k15-1 to k15-12 are the change's bench
 (``dropped_credit_bench.rst``), a6 to a8 the views (``views.rst``) and o6 and o7 a power comparison
 (``release_1_4_1.rst``).
+
+Run z6 is the layout steps of ``make signoff`` in a fresh clone of 6f574c2, the rebuild point of releases 1.4, 1.4.1
+and 1.4.2, which rebuilt all three to their hashes, and x12 that clone's 1.4.2 hash check failing on a wrong figure
+(``rebuild_point_1_4.rst``).

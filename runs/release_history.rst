@@ -4,6 +4,15 @@ Release history
 Jorhat-PCX has had eight releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.4.2. Their commits, runs and figures
 are given below, newest first, and the record of each run is listed in ``runs/README.rst``.
 
+Rebuild points
+--------------
+
+Commit 6f574c2 is the rebuild point of releases 1.4, 1.4.1 and 1.4.2. Its ``make signoff`` builds release 1.4 from
+the RTL and both changes on it, and checks each release's layouts against ``runs/release_1_4.sha256``,
+``runs/release_1_4_1.sha256`` and ``runs/release_1_4_2.sha256``. A fresh clone of it rebuilt all three to their
+hashes (z6), and the 1.4.2 check failed on a hash file with one wrong figure (x12, ``runs/rebuild_point_1_4.rst``).
+The patch sets, change stages and configurations of releases 1.4.1 and 1.4.2 left main after it, and stay there.
+
 Release 1.4.2
 -------------
 
