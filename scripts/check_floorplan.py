@@ -435,16 +435,10 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self, known=()):
+    def __init__(self):
         self.failures = 0
-        self.known = list(known)
-        self.known_found = []
 
     def record(self, name, problems):
-        for problem in [problem for problem in problems if problem in self.known]:
-            print(f"KNOWN {name}: {problem}")
-            self.known_found.append(problem)
-        problems = [problem for problem in problems if problem not in self.known]
         if problems:
             self.failures += 1
             print(f"FAIL {name}: {len(problems)} problem(s)")
@@ -1262,9 +1256,6 @@ def main():
     parser.add_argument("--settings", help="default: flow/settings_DESIGN.tcl")
     parser.add_argument("--limits", help="default: signoff/DESIGN.limits.toml")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a block, in place of the settings' own")
-    parser.add_argument("--known", action="append", default=[],
-                        help="a problem, word for word, that a released layout is known to have; it is reported and "
-                             "not failed, and the check fails if it is not found")
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1284,7 +1275,7 @@ def main():
         raise ValueError(f"no LEF for {missing}")
 
     stage = arguments.stage
-    checker = Checker(arguments.known)
+    checker = Checker()
     check_settings(design, settings, checker)
     check_outline(design, rules, checker)
     check_rows(design, rules, stage, checker)
@@ -1307,13 +1298,9 @@ def main():
         check_utilization(design, settings, macros, checker)
         check_scan(design, settings, netlist, checker)
 
-    for problem in checker.known:
-        if problem not in checker.known_found:
-            print(f"FAIL known problem not found: {problem}")
-            checker.failures += 1
     checks = {"pins": "floorplan", "placed": "floorplan, spare cells and scan", "routed": "floorplan and spare cells"}
     print(f"{'FAIL' if checker.failures else 'PASS'} {design['name']} {checks[stage]} ({stage}): "
-          f"{checker.failures} check(s) failed, {len(checker.known_found)} known problem(s)")
+          f"{checker.failures} check(s) failed")
     return 1 if checker.failures else 0
 
 
