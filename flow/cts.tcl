@@ -77,6 +77,42 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# reset input register
+# The rst_n port delays count from a register near the mean arrival, behind a clock gate, whose clock grows more from
+# FF to SS than the plain leaf that the tree gives the register behind the pin. On that leaf the register came 33 ps
+# early at SS and 21 ps late at FF, and the hold cells on its input, which grow more still, left 14.7 ps of setup and
+# 3.5 ps of hold (l1). Higher up the tree it is early at both corners and its input needs no hold cells, so it takes
+# the level of the tree that leaves both checks the most room over their margins.
+proc reset_input_slack {check} {
+  get_property [lindex [find_timing_paths -through [get_ports rst_n] -path_delay $check] 0] slack
+}
+
+if {[info exists reset_input_register]} {
+  lassign $reset_input_margins setup_margin hold_margin
+  set clock_pin [[[ord::get_db_block] findInst $reset_input_register] findITerm CLK]
+  set net [$clock_pin getNet]
+  set best {}
+  for {set level 0} {$level <= 3} {incr level} {
+    set setup [reset_input_slack max]
+    set hold [reset_input_slack min]
+    puts [format "reset input register on %s: setup %.1f, hold %.1f" [$net getName] $setup $hold]
+    set room [expr {min($setup - $setup_margin, $hold - $hold_margin)}]
+    if {$best eq "" || $room > [lindex $best 0]} {
+      set best [list $room $net]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts "reset input register: clock from [[lindex $best 1] getName]"
+}
+
 # insertion delay and skew
 proc report_tree {} {
   foreach corner {slow fast} {

@@ -56,6 +56,10 @@ set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set input_hold_guard {{hull_valid hull_data[*] hull_tag[*]} 20 tess_credit 14}
 
 # clock tree and port buffers
+# The register behind rst_n takes the level of the tree that leaves its setup and hold the most room over these
+# margins, the slice's setup and hold aims with 2 ps for the difference between placement's estimate and extraction.
+set reset_input_register {core_rst_n$_DFF_P_}
+set reset_input_margins {15.3 11.0}
 set port_delay_cells {tess_credit HB4xp67_ASAP7_75t_R}
 set pinned_input_masters {SDFH* SDFHx1_ASAP7_75t_L AND2* AND2x2_ASAP7_75t_L}
 
@@ -71,11 +75,12 @@ set scan_enable_fanout 48
 set scan_reorder_after_tree 1
 
 # closing repair on extracted wires
-# Repair aims at 9 ps of hold with 9 ps of setup kept. The stage reads parasitics extracted as sign-off extracts them,
-# so no pin takes more hold uncertainty for a difference of extraction (the SRAM clock pins took 12 ps in place of 8 up
-# to release 1.1, when the router's extraction read the SRAM data inputs 4.3 ps above sign-off, h6).
-set eco_setup_margin 9
-set eco_hold_margin 9
+# Repair aims at 15 ps of setup and 9.5 ps of hold, the slice's setup and hold aims with some room for sign-off's
+# reading, and keeps 9 ps of setup while it mends hold. The stage reads parasitics extracted as sign-off extracts
+# them, so no pin takes more hold uncertainty for a difference of extraction (the SRAM clock pins took 12 ps in place
+# of 8 up to release 1.1, when the router's extraction read the SRAM data inputs 4.3 ps above sign-off, h6).
+set eco_setup_margin 15
+set eco_hold_margin 9.5
 set eco_hold_setup_margin 9
 set eco_pin_hold_uncertainty {}
 set eco_slew_margin 0

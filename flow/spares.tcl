@@ -193,8 +193,31 @@ proc create_cluster {x y} {
   return $index
 }
 
+# the scan enable net of the nearest register that can take one more pin within the tree's fanout
+proc enable_net {place} {
+  global registers scan_enable_fanout
+  set candidates {}
+  foreach register $registers {
+    lassign $register name root register_place inst
+    lappend candidates [list [distance $place $register_place] $inst]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [[[lindex $candidate 1] findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads < $scan_enable_fanout} {
+      return $net
+    }
+  }
+  error "no scan enable net with room for a spare flop"
+}
+
 # Spare flops stay free of dont_touch, since the tree builder refuses a sink that carries it. They join the scan
-# chains of their clock with the other registers, and their data inputs stay tied.
+# chains of their clock with the other registers, and their data inputs stay tied. Each takes a scan enable net that
+# stays within the tree's fanout with it, which the nearest register's net may not.
 proc add_flops {index root} {
   global block clusters spare_flop spare_flop_count spare_clocks
   set cluster [lindex $clusters $index]
@@ -205,7 +228,7 @@ proc add_flops {index root} {
     set flop [new_cell [dict get $cluster prefix]_${kind}_$i $spare_flop $x $y]
     [$flop findITerm D] connect [dict get $cluster tie_net]
     [$flop findITerm CLK] connect $clock
-    [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    [$flop findITerm SE] connect [enable_net [list $x $y]]
     [$flop findITerm QN] connect [odb::dbNet_create $block [$flop getName]_qn]
   }
   dict lappend cluster clocks $root
