@@ -8,8 +8,8 @@ review of later changes to the clocking, the budgets, the egress depth and the r
 changes that the protocol models, the placement and the testbench called for. Rows S9 to S11 come from the changes of
 release 1.1 to the spine's wire plan, the slice's hold repair at the engine inputs and the clock balance, row S12
 from release 1.3's clock entry cells and trunk trim, rows S13 and S14 from release 1.4's spare cells and release
-1.4.1's change made from them, and row S15 from release 1.4.2's change, each read once for its failing case before it
-was built. Every testbench run named
+1.4.1's change made from them, row S15 from release 1.4.2's change, and row S16 from release 1.5, which carries both
+changes in the RTL, each read once for its failing case before it was built. Every testbench run named
 here passes on the RTL and on both netlists in sign-off (``signoff run``, bench and gatesim checks, runs b5 and r2 in
 ``runs/``). A check marked planned does not exist yet.
 
@@ -248,3 +248,17 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
        slice in mid-traffic; the other meetings in ``review``, ``ring``, ``reset_core`` and ``reset_ring``), its 13
        mutants, the cases' failure on release 1.4.1's copy (``runs/dropped_credit_bench.rst``), and sign-off of both
        1.4.2 configurations with the mask report of the changed slice (z5b, g13, g14, ``runs/release_1_4_2.rst``).
+   * - S16
+     - high
+     - The work FIFO of a destination has 8 entries and a 3-bit count, and nothing bounded its use. Under release
+       1.4.1's credit rule four credits dropped at a count of 8 raise ``egress_taken`` with no record returned, and
+       the proof's counterexample reaches that pulse 6 cycles after reset, before any grant. The sequencer then pops
+       the empty FIFO and its count wraps to 7, and in mid-traffic W[d] underflows as in S15.
+     - Only accepted credits count (S15, now in the RTL). The count stays in 0 to 8, accepted credits never exceed
+       beats sent, every pulse follows a record that has left the egress buffer, and at every pulse the FIFO holds 1
+       to 6 entries (3 before ``egress_free``, 2 at the tessellator, 1 pulse in flight), so W[d] is the sum of its
+       entries and never wraps (specification, Work FIFO bound). The sum itself is argued, not proved.
+     - ``make fifo-bound``, a proof of the egress and the sequencer connected through the top's pop, send and
+       crossbar registers, with free credits (run hf16-5, passes), and ``make fifo-bound-case`` on release 1.4.1's
+       credit rule (run hf16-6, fails as expected, ``runs/formal_1_5.rst``). The testbench asserts the bound at every
+       pulse on every destination.

@@ -241,23 +241,16 @@ credit per beat sent and gains one for each cycle in which ``tess_credit`` is 1.
 each beat it has consumed from its own buffer of eight beats. A credit sent while the count is 8 is dropped and sets
 bit 2 of ERRORS.
 
-The slice also counts returned credits in fours: the fourth credit of each four raises ``egress_taken`` for one cycle,
-one cycle after that credit is counted, and the sequencer takes the pulse as the record's return (Ranking). Which
-credits count towards ``egress_taken`` depends on the release:
+The slice also counts accepted credits in fours, an accepted credit being one that arrives while the count is below
+8. The fourth accepted credit of each four raises ``egress_taken`` for one cycle, one cycle after that credit is
+counted, and the sequencer takes the pulse as the record's return (Ranking). A dropped credit sets ERRORS bit 2 and
+changes nothing else: not the beat credit count, the count of accepted credits, ``egress_taken``, W[d], CREDITS_d or
+the sequencer's work FIFO. The accepted credits therefore never outnumber the beats sent, and every ``egress_taken``
+pulse follows the last beat of a record that has left the egress buffer.
 
-- Release 1.4.2: only an accepted credit, one that arrives while the count is below 8. A dropped credit sets ERRORS
-  bit 2 and changes nothing else: not the beat credit count, the count of returned credits, ``egress_taken``, W[d],
-  CREDITS_d or the sequencer's work FIFO.
-- Releases 1.4 and 1.4.1: every credit, dropped ones too. Each four dropped credits therefore raise one
-  ``egress_taken`` pulse for a record that the tessellator has not taken, and one to three more move every later pulse
-  of the slice earlier by as many credits. At the sequencer the extra pulse subtracts the oldest outstanding record's
-  work from W[d] early; the pulse of the last record then finds no record outstanding, the work FIFO's count wraps
-  and W[d] underflows, so that the destination stays mis-ranked until a core reset. A single dropped credit moves the
-  pulses but not their number, and W[d] reads 0 again once the slice is idle.
-
-In every release a credit returned while the count is below 8 is taken as good, even when the tessellator has no
-beat to return it for: it raises the count and counts towards ``egress_taken``. Release 1.4.2 does not guard against
-such a credit (see Open behaviour).
+A credit returned while the count is below 8 is taken as good, even when the tessellator has no beat to return it
+for (see Open behaviour). Releases 1.4 and 1.4.1 counted dropped credits towards ``egress_taken`` as well, so four of
+them gave a pulse for no record and wrapped the work FIFO's count.
 
 Beats of one record leave in order 0 to 3, and records leave in the order of their grants to this destination. The
 beats of a record are back to back while credits are available.
@@ -663,10 +656,10 @@ Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 
    * - 2
      - A ``tess_credit`` pulse while the beat credit count is 8 (the credit is dropped)
    * - 3
-     - A patch of domain 3 accepted (release 1.4.1, reads as 0 in release 1.4)
+     - A patch of domain 3 accepted
 
-Bit 3 is set in the cycle in which PATCHES_IN counts the patch. The patch is otherwise handled as in release 1.4:
-it is culled, PATCHES_CULLED counts it, and its sequence number retires.
+Bit 3 is set in the cycle in which PATCHES_IN counts the patch. The patch is culled, PATCHES_CULLED counts it, and
+its sequence number retires, as in release 1.4, which reads the bit as 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -982,31 +975,26 @@ write.
        access has no effect. Only a broken requester sends two requests in flight.
      - ``ring``, ``check_access_to_busy_station``
    * - A ``tess_credit`` pulse with the count at 8 in the cycle in which a beat is spent
-     - As in the row above, the credit is dropped, ERRORS bit 2 is set and the count falls to 7. In release 1.4.2 the
-       count of returned credits and ``egress_taken`` are unchanged; in releases 1.4 and 1.4.1 the credit also counts
-       towards ``egress_taken``.
-     - ``review``, ``check_drop_with_beat`` (release 1.4.2)
+     - As in the row above, the credit is dropped, ERRORS bit 2 is set and the count falls to 7. The count of
+       accepted credits and ``egress_taken`` are unchanged.
+     - ``review``, ``check_drop_with_beat``
    * - One, four or five dropped credits in a row in mid-traffic
-     - Release 1.4.2: ERRORS bit 2 is set, and nothing else changes. Every record gives one ``egress_taken`` pulse
-       when its four credits are back, W[d] reads 0 and CREDITS_d reads 3 once the block is idle, and records go on
-       in order. Releases 1.4 and 1.4.1: one dropped credit moves every later ``egress_taken`` pulse of the slice one
-       credit earlier; four give one pulse for no record, and five do both. After four or five, W[d] of that
-       destination does not read 0 at idle.
-     - ``review``, ``check_dropped_credits`` (release 1.4.2; fails on release 1.4.1's copy)
+     - ERRORS bit 2 is set, and nothing else changes. Every record gives one ``egress_taken`` pulse when its four
+       credits are back, W[d] reads 0 and CREDITS_d reads 3 once the block is idle, and records go on in order.
+     - ``review``, ``check_dropped_credits`` (fails on release 1.4.1's credit rule)
    * - A dropped credit in the cycle of a ring write of 1 to ERRORS bit 2
-     - The bit stays set, as in the row for every ERRORS bit above, and in release 1.4.2 nothing else changes.
-     - ``ring``, ``check_drop_clear_meeting`` (release 1.4.2)
+     - The bit stays set, as in the row for every ERRORS bit above, and nothing else changes.
+     - ``ring``, ``check_drop_clear_meeting``
    * - A ``tess_credit`` pulse in the first cycles after a core reset ends
      - The count is 8 after the reset. A pulse while the reset is still in effect behind the ports (up to 5 cycles
        after the release, see Minimum length) is ignored: no count changes and no bit is set. The first pulse after
-       that is dropped and sets ERRORS bit 2. In release 1.4.2 it changes nothing else; in releases 1.4 and 1.4.1 it
-       also counts towards ``egress_taken``.
-     - ``reset_core``, ``check_drop_after_reset`` (release 1.4.2)
+       that is dropped, sets ERRORS bit 2 and changes nothing else.
+     - ``reset_core``, ``check_drop_after_reset``
    * - A ring reset alone while credits are dropped
      - The ring reset leaves core traffic and the core registers as they are (Effect of each reset). Each dropped
-       credit sets ERRORS bit 2, which the first permitted read after the ring reset returns as 1; in release 1.4.2
-       nothing else changes.
-     - ``reset_ring``, ``check_drop_ring_reset`` (release 1.4.2)
+       credit sets ERRORS bit 2, which the first permitted read after the ring reset returns as 1, and nothing else
+       changes.
+     - ``reset_ring``, ``check_drop_ring_reset``
    * - A beat on ``xbar_in`` while the egress buffer is full, in a cycle in which a beat leaves it
      - The buffer is judged before the beat leaves, so the arriving beat is dropped and ERRORS bit 1 is set. This
        cannot arise at the ports, because the record credits keep at most three records in the buffer.
@@ -1023,7 +1011,16 @@ Open behaviour
 --------------
 
 A tessellator that returns a credit while the count is below 8, for a beat that it did not take, cannot be told from
-a good one. The credit raises the count and counts towards ``egress_taken``. If a beat is later lost on that account,
-``egress_taken`` lags a record, W[d] keeps that record's work, and a second such episode can wrap the work FIFO's
-3-bit count. Release 1.4.2 closes dropped credits only. A guard in the sequencer for an empty work FIFO and for W[d]
-is a change of the top and belongs to the next base release.
+a good one. The extra credit raises the count and counts towards ``egress_taken``, so the slice's next pulse comes
+one credit early. The tessellator's later credit for its last beat then finds the count at 8 and is dropped, with
+ERRORS bit 2 set, so the beat count, the accepted credits and the pulses agree again once the slice is idle, and W[d]
+reads 0.
+
+A tessellator that withholds credits makes its slice stop sending once the count reaches 0. The slice then holds two
+records' beats at the tessellator and up to three records between grant and egress buffer, so the work FIFO of that
+destination holds at most 5 entries and CREDITS_d falls to 0. No grant goes to the destination after that. If the
+withheld credits never come, W[d] keeps the work of up to two records until a core reset, and the destination ranks
+behind destinations with less outstanding work. Every other destination goes on as before.
+
+In no case can the work FIFO overflow or its count wrap, and W[d] stays the sum of the outstanding records' work
+(specification, Work FIFO bound).

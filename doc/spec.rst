@@ -115,9 +115,39 @@ retire can act on it twice. A slice is therefore popped at most once in four cyc
 sustains one patch per cycle only while no engine supplies more than one of any four consecutive patches.
 
 Outstanding work W[d] of destination d grows by the head's work at a grant and shrinks by the same amount when
-``egress_taken`` of d arrives. A FIFO of work values per destination supplies that amount. At most five records are
-outstanding per destination (three held by record credits and two in the tessellator's eight beats), and the largest
-work is 4,096, so W fits in 16 bits with room to spare.
+``egress_taken`` of d arrives. A work FIFO of 8 entries per destination supplies that amount. Its entry is written in
+the cycle after the grant, together with the W update, and the oldest entry is kept in a register of its own, so the
+subtraction reads no pointer.
+
+Work FIFO bound
+~~~~~~~~~~~~~~~
+
+The egress raises ``egress_taken`` only on the fourth of each four accepted beat credits, and a credit is accepted only
+while the beat credit count is below 8. The count starts at 8, falls by one for each beat sent and rises by one for
+each accepted credit, so it stays in 0 to 8 and the accepted credits never outnumber the beats sent. A pulse
+therefore follows the last beat of a record that has left the egress buffer, and that record's FIFO entry was
+written one cycle after its grant, well before the record reached the egress.
+
+At a pulse the FIFO of destination d holds at least the record that the pulse returns, and at most 6 entries:
+
+=====  ===========================================================================================
+Count  Records
+=====  ===========================================================================================
+3      Between grant and ``egress_free``, bounded by the three record credits
+2      Sent to the tessellator and not yet returned, bounded by its 8 beat credits
+1      Returned, with its ``egress_taken`` pulse on the way to the sequencer's input register
+=====  ===========================================================================================
+
+A FIFO of 8 entries with a 3-bit count therefore never overflows or underflows. W[d] adds a record's work when its
+entry is written and subtracts the oldest entry's work at each pulse, so it is the sum of the work of the entries
+held. With 6 entries of at most 4,096, W[d] stays at or below 24,576 and never wraps in its 16 bits. A tessellator
+can only make a pulse early, by a credit below a count of 8 for a beat that it did not take, and never add one
+(interface specification, Open behaviour).
+
+The credit range, the pulse rule and the FIFO bound are proved on the RTL of the egress and the sequencer with
+free tessellator credits (``make fifo-bound``), and the proof fails on release 1.4.1's rule, under which dropped
+credits counted towards ``egress_taken`` too (``make fifo-bound-case``). The sum of W[d] rests on the argument above
+and is not part of the proof (``runs/formal_1_5.rst``).
 
 Ranking
 ~~~~~~~
@@ -1076,19 +1106,21 @@ The scan wires run from the end zones to the slices' crossbar edges. The chains 
 ports need up to about 1.5 ns of repeated wire, so the top's share in ``shift`` mode is 2,000 ps beside the die ports'
 4 ns. With 5,000 ps the first routed top overran it by up to 603 ps on the ring chain inputs.
 
-Release 1.4.1 change
---------------------
+Domain 3 flag
+-------------
 
-Release 1.4.1 adds bit 3 of each slice's ERRORS register, set when a patch whose ID0 domain (bits 1:0) is 3 is
-accepted. The patch is still culled as before and counted in PATCHES_CULLED, and its sequence number retires. The
-bit is sticky and RW1C like bits 0 to 2, is set when its event meets a clearing write in one cycle, and is cleared by
-a core reset. The interface specification gives its rules. Release 1.4 reads the bit as 0.
+Bit 3 of each slice's ERRORS register is set when a patch whose ID0 domain (bits 1:0) is 3 is accepted. The patch is
+culled and counted in PATCHES_CULLED, and its sequence number retires. The bit is sticky and RW1C like bits 0 to 2,
+is set when its event meets a clearing write in one cycle, and is cleared by a core reset. The interface
+specification gives its rules.
 
-In the RTL the ingress raises ``patch_reserved`` in the cycle that ``patch_accepted`` rises (the fourth beat taken),
-when beat 0's domain is 3. The register bank sets ``errors[3]`` from it as it sets the other flags. The change is a
-patch in ``eco/``, which make applies to a copy of the sources. The copy's synthesis is the reference for equivalence.
+The ingress raises ``patch_reserved`` in the cycle that ``patch_accepted`` rises (the fourth beat taken), when beat
+0's domain is 3. The register bank sets ``errors[3]`` from it as it sets the other flags.
 
-The routed slice of release 1.4 is changed by rewiring spare cells alone (``flow/spare_change.tcl``). No cell is
+Release 1.4 lacks the bit. Release 1.4.1 added it as a patch in ``eco/``, which make applies to a copy of release
+1.4's sources, and release 1.5 carries it in the RTL. Release 1.5's slice RTL is proved equivalent to release 1.4.2's
+patched sources (``make rtl-equivalence``, ``runs/formal_1_5.rst``). In release 1.4.1 the routed slice of release 1.4
+was changed by rewiring spare cells alone (``flow/spare_change.tcl``). No cell is
 added, moved or removed, and the clock tree and the scan chains stay as they are. The changed nets are routed in a
 session of their own with every other wire held (``flow/spare_route.tcl``), on M2 and M3, and their wiring is spliced
 into the layout. Two tapped nets already run on M4 and are routed again whole, so the change may touch M1 to M4 and
@@ -1118,29 +1150,26 @@ while ``reg_req`` is high, since the net of the read multiplexer itself runs on 
 inputs sit on its tie net, its output is free and none of its nets runs above M3. The stage records the spares that
 it used and those left of each kind (``spares_used.rpt``).
 
-Release 1.4.2 change
---------------------
+Accepted credits
+----------------
 
-In releases 1.4 and 1.4.1 a beat credit that ``pcx_egress`` drops, because its count is already 8, sets ERRORS bit 2
-but still advances the count of returned credits (``returned_beat``). Four such credits raise an ``egress_taken`` pulse
-for a record that the tessellator has not taken. At the sequencer that pulse pops the destination's work FIFO and
-subtracts the head's work from W[d]; the genuine pulse of the last record then finds the FIFO empty, its count wraps
-and W[d] underflows, so one tessellator that breaks the credit protocol leaves its destination mis-ranked until a
-core reset.
+``pcx_egress`` counts only accepted beat credits towards a taken record: ``returned_beat`` and ``egress_taken`` take
+``credit_accepted``, the returned credit while the count is below 8. A credit dropped at a count of 8 sets ERRORS
+bit 2 and changes nothing else. The interface specification gives the outcome of each meeting, and the work FIFO bound
+(Sequencer) rests on this rule.
 
-Release 1.4.2 counts only accepted credits: ``returned_beat`` and ``egress_taken`` take ``credit_accepted`` (the
-returned credit while the count is below 8) in place of ``credit_returned``. A dropped credit then sets ERRORS bit 2
-and changes nothing else. The interface specification gives the outcome of each meeting for both behaviours. The
-change closes dropped credits only: a credit returned while the count is below 8 for a beat that was never taken
-still counts (interface specification, Open behaviour), and a guard at the sequencer belongs to the next base
-release.
+In releases 1.4 and 1.4.1 a dropped credit still advanced ``returned_beat``. Four such credits raised an
+``egress_taken`` pulse for a record that the tessellator had not taken. At the sequencer that pulse popped the
+destination's work FIFO and subtracted the head's work from W[d]. The genuine pulse of the last record then found the
+FIFO empty, its count wrapped and W[d] underflowed, so one tessellator that broke the credit protocol left its
+destination mis-ranked until a core reset.
 
-The change is a patch set of its own in ``eco/dropped_credit/``, applied to a copy of release 1.4.1's patched sources.
-That copy's synthesis is the reference for equivalence. Release 1.4.1's patches, bench, model, scripts and
+Release 1.4.2 added the rule as a patch set of its own in ``eco/dropped_credit/``, applied to a copy of release
+1.4.1's patched sources, and release 1.5 carries it in the RTL. Release 1.4.1's patches, bench, model, scripts and
 configurations stay as at its release, so make still rebuilds it.
 
-The layout change starts from release 1.4.1's changed slice, rebuilt in the same make call and checked against its
-recorded SHA-256 (``runs/release_1_4_1.sha256``), and takes no cell, moves none and adds none. The registers are found
+Release 1.4.2's layout change started from release 1.4.1's changed slice, rebuilt in the same make call and checked against its
+recorded SHA-256 (``runs/release_1_4_1.sha256``), and took no cell, moved none and added none. The registers are found
 by name in the routed netlist. The gates that only ``returned_beat`` and ``egress_taken`` use are found by tracing their
 fan-in, and each of their inputs that reads ``credit_returned``, in either polarity, moves (``scripts/credit_taps.py``).
 The accepted credit already exists as a net of the credit counter's logic, found by simulation. Its inverse comes from

@@ -2,7 +2,7 @@ Release 1.4.1
 =============
 
 Release 1.4.1 is commit d2c94be. It sets bit 3 of each slice's ERRORS register when a patch of domain 3 is accepted
-(specification, Release 1.4.1 change; interface specification, ERRORS), made as an ECO on release 1.4's routed
+(specification, Domain 3 flag; interface specification, ERRORS), made as an ECO on release 1.4's routed
 slice. Release 1.4's RTL, bench, model and scripts stay as they are. The change of the RTL, the bench and the model is
 the three patches in ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/source``; the copy's
 synthesis is the equivalence reference (``build/eco/pcx_slice/synth.v``). The top's database does not change. The

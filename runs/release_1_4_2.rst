@@ -4,7 +4,7 @@ Release 1.4.2
 Release 1.4.2 is commit 401bb30; the commits after it add records, documents, and the target that writes its
 hashes. A beat credit that ``pcx_egress`` drops at a count of 8 sets ERRORS bit 2 and
 changes nothing else: ``returned_beat`` and ``egress_taken`` take ``credit_accepted`` in place of ``credit_returned``
-(specification, Release 1.4.2 change; interface specification, Tessellator port, Concurrent requests and Open
+(specification, Accepted credits; interface specification, Tessellator port, Concurrent requests and Open
 behaviour; review row S15). In releases 1.4 and 1.4.1 four such credits gave an ``egress_taken`` pulse for a record
 that the tessellator had not taken, which left the destination's W[d] wrapped until a core reset. The change is made
 as a second metal-only change, on release 1.4.1's changed slice. Release 1.4.1's patches, bench, model, scripts and
