@@ -137,18 +137,23 @@ module pcx_ring_requester
                              station, address, response[31:0], data));
   endtask
 
-  // two requests one ring cycle apart, which only a broken requester sends, and every response in the order seen
+  // two requests gap ring cycles apart, which only a broken requester sends, and every response in the order seen
   bit          pair_active = 1'b0;
   logic [47:0] pair_responses [$];
   int          pair_after [$];
 
-  task automatic access_pair(input logic [47:0] first, input logic [47:0] second, input int wait_cycles);
+  task automatic access_pair(input logic [47:0] first, input logic [47:0] second, input int wait_cycles,
+                             input int gap = 1);
     wait (!request_pending);
     pair_responses.delete();
     pair_after.delete();
     pair_active = 1'b1;
     @(posedge ring_clk);
     ring_in <= first;
+    repeat (gap - 1) begin
+      @(posedge ring_clk);
+      ring_in <= '0;
+    end
     @(posedge ring_clk);
     ring_in <= second;
     @(posedge ring_clk);

@@ -226,6 +226,8 @@ module pcx_tb;
   int sent_by_engine [8];
   int culled_by_engine [8];
   int stray_by_engine [8];
+  bit reserved_seen [8];
+  bit drop_seen [8];
   int forced_retires = 0;
   int skipped = 0;
   int recent_engines [$];
@@ -235,6 +237,8 @@ module pcx_tb;
       sent_by_engine[e] = 0;
       culled_by_engine[e] = 0;
       stray_by_engine[e] = 0;
+      reserved_seen[e] = 1'b0;
+      drop_seen[e] = 1'b0;
     end
     forced_retires = 0;
     skipped = 0;
@@ -255,6 +259,8 @@ module pcx_tb;
     if (!stray)
       next_position++;
     sent_by_engine[source]++;
+    if (raw[1:0] == 2'(RESERVED))
+      reserved_seen[source] = 1'b1;
     if (cull)
       culled_by_engine[source]++;
     else if (stray)
@@ -278,6 +284,16 @@ module pcx_tb;
       void'(recent_engines.pop_front());
     return choice;
   endfunction
+
+  // ERRORS of slice e as the patches accepted and the credits dropped since the last core reset or clear leave it
+  function automatic logic [31:0] expected_errors(int e);
+    return {28'd0, reserved_seen[e], drop_seen[e], 2'd0};
+  endfunction
+
+  task automatic clear_domain_error(int e);
+    ring.write(e, SLICE_ERRORS, 32'd8);
+    reserved_seen[e] = 1'b0;
+  endtask
 
   // clock and reset steps
   task automatic core_cycles(int count);
@@ -364,6 +380,11 @@ module pcx_tb;
       tess_stall_percent[e] = 0;
       tess_hold[e] = 1'b0;
       credit_inject[e] = 0;
+      tess_take_limit[e] = -1;
+      drop_burst[e] = 0;
+      extra_credit[e] = 0;
+      credit_withhold[e] = 0;
+      credit_release[e] = 0;
     end
     hull_pause_percent = 0;
     clear_tallies();
@@ -412,11 +433,12 @@ module pcx_tb;
       ring.check_read(e, RECORDS_DELIVERED, 32'(board.per_destination[e]));
       if (full) begin
         ring.check_read(e, QUEUE_LEVEL, 32'd0);
-        ring.check_read(e, SLICE_ERRORS, 32'd0);
+        ring.check_read(e, SLICE_ERRORS, expected_errors(e));
         ring.check_read(TOP, WORK + 8'(e), 32'd0, 32'h0000_FFFF);
         ring.check_read(TOP, CREDITS + 8'(e), 32'(RECORD_CREDITS), 32'h0000_0003);
         ring.check_read(TOP, HEAD + 8'(e), 32'd0, 32'h0002_0000);
-      end
+      end else
+        ring.check_read(e, SLICE_ERRORS, expected_errors(e), 32'h0000_0008);
     end
     check_retired();
     ring.check_read(TOP, TOP_ERRORS, 32'd0);
@@ -611,9 +633,12 @@ module pcx_tb;
     int          missing;
     int          serial;
 
-    // culled patches advance slice 4's tag FIFO, so that the third patch of its round is held in entry 111
+    // culled patches advance the tag FIFOs of slices 4 and 2, so that the third patch of their round is held in
+    // entries 111 and 98
     repeat ((109 - sent_by_engine[4] % 128 + 128) % 128)
       void'(send(4, stimulus::random_record(100)));
+    repeat ((96 - sent_by_engine[2] % 128 + 128) % 128)
+      void'(send(2, stimulus::random_record(100)));
     drain(2000, "slice 4 padding");
 
     // engines 0 to 6 queue behind a missing number, each with quad, tri and isoline patches
@@ -667,6 +692,9 @@ module pcx_tb;
     drain(20000, "factor vectors");
     check_work_estimate();
     check_outstanding_work();
+    check_counters(1'b1);
+    check_domain_error_map();
+    check_reserved_cull();
     check_counters(1'b1);
   endtask
 
@@ -794,8 +822,11 @@ module pcx_tb;
     check_sequencer_meetings();
     check_counters();
     check_access_to_busy_station();
+    check_request_behind_response();
     check_access_in_reset();
     check_counters(1'b1);
+    check_domain_error_meeting();
+    check_drop_clear_meeting();
   endtask
 
   // a falling tag sets the slice's error bit and parks at the head until it is retired by hand
@@ -816,7 +847,7 @@ module pcx_tb;
     ring.write(2, SLICE_ERRORS, 32'd0);
     ring.check_read(2, SLICE_ERRORS, 32'd1, 32'h0000_0007);
     ring.write(2, SLICE_ERRORS, 32'd1);
-    ring.check_read(2, SLICE_ERRORS, 32'd0);
+    ring.check_read(2, SLICE_ERRORS, expected_errors(2));
     repeat (32)
       void'(send(spread_engine(), stimulus::random_record(5)));
     drain(2000, "after forced retire");
@@ -829,7 +860,7 @@ module pcx_tb;
     core_cycles(20);
     ring.check_read(4, SLICE_ERRORS, 32'd4, 32'h0000_0007);
     ring.write(4, SLICE_ERRORS, 32'd4);
-    ring.check_read(4, SLICE_ERRORS, 32'd0);
+    ring.check_read(4, SLICE_ERRORS, expected_errors(4));
     ring.write(TOP, DEST_ENABLE, 32'h0000_0010);
     tess_hold[4] = 1'b1;
     earlier = int'(beats_received[32*4 +: 32]);
@@ -976,6 +1007,10 @@ module pcx_tb;
     check_counters();
     core_reset_sweep(3, 10, 8.9);
     core_reset_sweep(7, 4, 17.9);
+    check_domain_error_reset();
+    check_drop_after_reset();
+    check_kept_credits(8'h08);
+    check_kept_credits(8'h61);
   endtask
 
   task automatic run_reset_ring();
@@ -984,6 +1019,8 @@ module pcx_tb;
     ring_reset_sweep(TOP, DEST_ENABLE, 32'h0000_00FF, 6, 9.7);
     drain(3000, "traffic under ring resets");
     check_counters();
+    check_domain_error_ring_reset();
+    check_drop_ring_reset();
   endtask
 
   task automatic run_reset_both();
@@ -1176,9 +1213,17 @@ module pcx_tb;
     check_repeated_tag();
     check_late_number();
     check_credit_with_beat();
+    check_drop_with_beat();
     check_grant_on_free();
     check_rank_ties();
     check_sram_meeting();
+    check_dropped_credits();
+    check_counters(1'b1);
+    check_early_taken(1);
+    check_extra_credits(8'h04);
+    check_extra_credits(8'hD2);
+    check_held_credits(8'h20);
+    check_held_credits(8'h8B);
     check_counters(1'b1);
   endtask
 
@@ -1370,13 +1415,13 @@ module pcx_tb;
     credit_extra[engine] = 1'b0;
   endtask
 
-  // a ring write of 1 to ERRORS bit 2 of slice 4 against a tess_credit pulse that sets the bit
+  // a ring write of 1 to ERRORS bit 2 of a slice against a tess_credit pulse that sets the bit
   // reads first find the pulse whose set falls in the cycle in which an access is performed, and a write met by
   // that pulse must leave the bit set
   localparam int PULSE_FIRST = -2;
   localparam int PULSE_OFFSETS = 7;
 
-  task automatic check_error_clear_meeting();
+  task automatic check_error_clear_meeting(int slice = 4);
     logic [47:0] response;
     logic [31:0] value;
     bit          error;
@@ -1384,11 +1429,11 @@ module pcx_tb;
     int          unseen = PULSE_OFFSETS;
 
     for (int i = 0; i < PULSE_OFFSETS; i++) begin
-      ring.write(4, SLICE_ERRORS, 32'd4);
-      plan_access(4);
+      ring.write(slice, SLICE_ERRORS, 32'd4);
+      plan_access(slice);
       fork
-        timed_access(4, SLICE_ERRORS, 1'b0, 32'd0, response);
-        credit_pulse(4, PULSE_FIRST + i);
+        timed_access(slice, SLICE_ERRORS, 1'b0, 32'd0, response);
+        credit_pulse(slice, PULSE_FIRST + i);
       join
       seen[i] = response[2];
       if (!seen[i] && unseen == PULSE_OFFSETS)
@@ -1396,26 +1441,26 @@ module pcx_tb;
     end
     for (int i = 0; i < PULSE_OFFSETS; i++)
       if (seen[i] != (i < unseen) || unseen == 0 || unseen == PULSE_OFFSETS)
-        report_error($sformatf("ERRORS reads of slice 4 against a set at core edge %0d to %0d show no single step",
-                               PULSE_FIRST, PULSE_FIRST + PULSE_OFFSETS - 1));
-    $display("%t: slice 4 performs a ring access in the cycle of a set by a credit at core edge %0d", $realtime,
-             PULSE_FIRST + unseen);
+        report_error($sformatf("ERRORS reads of slice %0d against a set at core edge %0d to %0d show no single step",
+                               slice, PULSE_FIRST, PULSE_FIRST + PULSE_OFFSETS - 1));
+    $display("%t: slice %0d performs a ring access in the cycle of a set by a credit at core edge %0d", $realtime,
+             slice, PULSE_FIRST + unseen);
 
     for (int i = 0; i < PULSE_OFFSETS; i++) begin
-      credit_inject[4] = 1;
+      credit_inject[slice] = 1;
       core_cycles(10);
-      plan_access(4);
+      plan_access(slice);
       fork
-        timed_access(4, SLICE_ERRORS, 1'b1, 32'd4, response);
-        credit_pulse(4, PULSE_FIRST + i);
+        timed_access(slice, SLICE_ERRORS, 1'b1, 32'd4, response);
+        credit_pulse(slice, PULSE_FIRST + i);
       join
-      ring.read(4, SLICE_ERRORS, value, error);
+      ring.read(slice, SLICE_ERRORS, value, error);
       if (error || value[2] != (i >= unseen))
-        report_error($sformatf("ERRORS bit 2 of slice 4 reads %0d after a clear against a set at core edge %0d, expected %0d",
-                               value[2], PULSE_FIRST + i, i >= unseen));
+        report_error($sformatf("ERRORS bit 2 of slice %0d reads %0d after a clear against a set at core edge %0d, expected %0d",
+                               slice, value[2], PULSE_FIRST + i, i >= unseen));
     end
-    ring.write(4, SLICE_ERRORS, 32'd4);
-    ring.check_read(4, SLICE_ERRORS, 32'd0);
+    ring.write(slice, SLICE_ERRORS, 32'd4);
+    ring.check_read(slice, SLICE_ERRORS, expected_errors(slice));
   endtask
 
   // a live patch from engine 1 into its empty slice, queued just after core edge k
@@ -1559,6 +1604,47 @@ module pcx_tb;
       report_error($sformatf("the refused write to slice 5 left SCRATCH at 0x%08h", value));
   endtask
 
+  // a second request follows the first to slice 5 after 1 to 24 ring cycles. One gap puts it at the station while the
+  // response waits for an idle slot, the last cycle in which the station is still busy.
+  task automatic check_request_behind_response();
+    logic [47:0] read_response;
+    logic [47:0] refusal;
+    logic [47:0] write_response;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          error;
+    int          refused = 0;
+    int          performed = 0;
+    for (int gap = 1; gap <= 24; gap++) begin
+      ring.write(5, SCRATCH, 32'h0C0D_0000 + 32'(gap));
+      read_response = {4'b1100, 4'd5, SCRATCH, 32'h0C0D_0000 + 32'(gap)};
+      refusal = {4'b1111, 4'd5, SCRATCH, 32'd0};
+      write_response = {4'b1110, 4'd5, SCRATCH, 32'h0C0E_0000 + 32'(gap)};
+      ring.access_pair(request_flit(5, SCRATCH, 1'b0, 32'd0), request_flit(5, SCRATCH, 1'b1, write_response[31:0]),
+                       60, gap);
+      expected = read_response[31:0];
+      if (ring.pair_responses.size() == 2 && ring.pair_responses[0] === refusal &&
+          ring.pair_responses[1] === read_response)
+        refused++;
+      else if (ring.pair_responses.size() == 2 && ring.pair_responses[0] === read_response &&
+               ring.pair_responses[1] === write_response) begin
+        performed++;
+        expected = write_response[31:0];
+      end else
+        report_error($sformatf("second request %0d ring cycles behind the first at slice 5 gave %0d responses, first 0x%012h, last 0x%012h",
+                               gap, ring.pair_responses.size(),
+                               ring.pair_responses.size() > 0 ? ring.pair_responses[0] : 48'd0,
+                               ring.pair_responses.size() > 0 ? ring.pair_responses[$] : 48'd0));
+      ring.read(5, SCRATCH, value, error);
+      if (error || value !== expected)
+        report_error($sformatf("second request %0d ring cycles behind the first left SCRATCH of slice 5 at 0x%08h, expected 0x%08h",
+                               gap, value, expected));
+    end
+    if (refused == 0 || performed == 0)
+      report_error($sformatf("the sweep of second requests at slice 5 gave %0d refusals and %0d performed writes",
+                             refused, performed));
+  endtask
+
   // requests that reach a station while it sees its core in reset
   task automatic check_access_in_reset();
     bit          answered;
@@ -1626,7 +1712,7 @@ module pcx_tb;
                              credit_beat_cycles, int'(beats_received[32*6 +: 32]) - earlier));
     tess_hold[6] = 1'b0;
     drain(1000, "credit count");
-    ring.check_read(6, SLICE_ERRORS, 32'd0);
+    ring.check_read(6, SLICE_ERRORS, expected_errors(6));
 
     // a credit while all eight are held, sampled two cycles before beat 0 of a record appears
     tess_hold[6] = 1'b1;
@@ -1661,7 +1747,7 @@ module pcx_tb;
     tess_hold[6] = 1'b0;
     drain(1000, "credit at eight");
     ring.write(6, SLICE_ERRORS, 32'd4);
-    ring.check_read(6, SLICE_ERRORS, 32'd0);
+    ring.check_read(6, SLICE_ERRORS, expected_errors(6));
     ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
   endtask
 
@@ -1755,6 +1841,597 @@ module pcx_tb;
       void'(send(2, stimulus::random_record(0)));
       drain(500, "sram read and write");
     end
+  endtask
+
+  // reserved domain
+  function automatic record_t reserved_record(int mode);
+    record_t raw = stimulus::random_record(0);
+    raw[3:0] = {2'(mode), 2'(RESERVED)};
+    return raw;
+  endfunction
+
+  // zeros and nans in F0 to F3, which would cull a patch of any other domain
+  function automatic record_t reserved_zero_record(int mode);
+    logic [31:0] values [4] = '{32'h0000_0000, 32'h8000_0000, 32'h7FC0_0000, 32'hFF80_0001};
+    record_t     raw = reserved_record(mode);
+    for (int i = 0; i < 4; i++)
+      raw = set_dword(raw, FACTOR0 + i, values[random_range(0, 3)]);
+    return raw;
+  endfunction
+
+  task automatic check_errors_of_every_slice();
+    for (int e = 0; e < 8; e++)
+      ring.check_read(e, SLICE_ERRORS, expected_errors(e));
+  endtask
+
+  // patches of domains 0 to 2, live or culled, leave bit 3 clear, and a reserved patch of each mode sets it in its
+  // own slice alone
+  task automatic check_domain_error_map();
+    int          order [8];
+    int          swap;
+    int          j;
+    logic [31:0] without_bits [4] = '{32'h0000_0000, 32'h0000_0003, 32'hFFFF_FFF3, 32'hFFFF_FFF0};
+    record_t     raw;
+
+    for (int e = 0; e < 8; e++)
+      clear_domain_error(e);
+    for (int i = 0; i < 320; i++) begin
+      raw = stimulus::random_record(50);
+      if (raw[1:0] == 2'(RESERVED))
+        raw[1:0] = 2'(random_range(QUAD, ISOLINE));
+      void'(send(spread_engine(), raw));
+    end
+    drain(3000, "domains 0 to 2");
+    check_errors_of_every_slice();
+
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int i = 0; i < 8; i++)
+        order[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        j = random_range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i]) begin
+        void'(send(order[i], reserved_record(mode)));
+        drain(500, "reserved domain");
+        check_errors_of_every_slice();
+      end
+
+      // A write without bit 3 leaves it, and a write with it clears that slice alone. In mode 0 bit 2 is set
+      // beside it by a credit at the count of 8.
+      if (mode == 0) begin
+        for (int e = 0; e < 8; e++)
+          credit_inject[e] = 1;
+        core_cycles(20);
+      end
+      foreach (order[i]) begin
+        ring.write(order[i], SLICE_ERRORS, without_bits[mode]);
+        ring.check_read(order[i], SLICE_ERRORS, mode == 0 ? 32'd12 : 32'd8);
+        ring.write(order[i], SLICE_ERRORS, mode == 3 ? 32'hFFFF_FFFF : 32'd8);
+        reserved_seen[order[i]] = 1'b0;
+        ring.check_read(order[i], SLICE_ERRORS, mode == 0 ? 32'd4 : 32'd0);
+        if (mode == 0) begin
+          ring.write(order[i], SLICE_ERRORS, 32'd4);
+          ring.check_read(order[i], SLICE_ERRORS, 32'd0);
+        end
+      end
+    end
+    check_errors_of_every_slice();
+  endtask
+
+  // a reserved patch with zeros and nans in F0 to F3 is culled and counted once, retires its number and sets bit 3
+  task automatic check_reserved_cull();
+    for (int e = 0; e < 8; e++) begin
+      void'(send(e, reserved_zero_record(e % 4)));
+      drain(500, "reserved patch with zero factors");
+      ring.check_read(e, PATCHES_CULLED, 32'(culled_by_engine[e]));
+      ring.check_read(e, RECORDS_SENT, 32'(sent_by_engine[e] - culled_by_engine[e] - stray_by_engine[e]));
+      ring.check_read(e, SLICE_ERRORS, 32'd8);
+      check_retired();
+      clear_domain_error(e);
+    end
+  endtask
+
+  // a ring write of 8 to ERRORS of slice 4 against the acceptance of a reserved patch from engine 4
+  // reads of ERRORS and of PATCHES_IN find the patch whose acceptance falls in the cycle of the access, which must
+  // be the same for both, and a clear met by that acceptance must leave bit 3 set
+  localparam int ACCEPT_FIRST = -6;
+  localparam int ACCEPT_OFFSETS = 7;
+
+  task automatic reserved_at(int k, int mode);
+    wait_until(core_edge_ns(k) + 0.1);
+    void'(send(4, reserved_record(mode)));
+  endtask
+
+  task automatic check_domain_error_meeting();
+    logic [47:0] response;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    bit          error;
+    bit          seen [ACCEPT_OFFSETS];
+    bit          counted [ACCEPT_OFFSETS];
+    int          unseen = ACCEPT_OFFSETS;
+    int          uncounted = ACCEPT_OFFSETS;
+
+    for (int i = 0; i < ACCEPT_OFFSETS; i++) begin
+      clear_domain_error(4);
+      plan_access(4);
+      fork
+        timed_access(4, SLICE_ERRORS, 1'b0, 32'd0, response);
+        reserved_at(ACCEPT_FIRST + i, i % 4);
+      join
+      drain(500, "errors read");
+      seen[i] = response[3];
+      if (!seen[i] && unseen == ACCEPT_OFFSETS)
+        unseen = i;
+    end
+
+    for (int i = 0; i < ACCEPT_OFFSETS; i++) begin
+      earlier = 32'(sent_by_engine[4]);
+      plan_access(4);
+      fork
+        timed_access(4, PATCHES_IN, 1'b0, 32'd0, response);
+        reserved_at(ACCEPT_FIRST + i, i % 4);
+      join
+      drain(500, "patches_in read");
+      if (response[31:0] !== earlier && response[31:0] !== earlier + 32'd1)
+        report_error($sformatf("PATCHES_IN of slice 4 read %0d against a patch at core edge %0d, %0d before it",
+                               response[31:0], ACCEPT_FIRST + i, earlier));
+      counted[i] = response[31:0] === earlier + 32'd1;
+      if (!counted[i] && uncounted == ACCEPT_OFFSETS)
+        uncounted = i;
+    end
+
+    for (int i = 0; i < ACCEPT_OFFSETS; i++)
+      if (seen[i] != (i < unseen) || counted[i] != (i < uncounted) || unseen != uncounted || unseen == 0 ||
+          unseen == ACCEPT_OFFSETS)
+        report_error($sformatf("slice 4 reads against a reserved patch at core edge %0d to %0d: ERRORS bit 3 steps at offset %0d, PATCHES_IN at %0d, not one single step",
+                               ACCEPT_FIRST, ACCEPT_FIRST + ACCEPT_OFFSETS - 1, unseen, uncounted));
+    $display("%t: slice 4 performs a ring access in the cycle of the acceptance of a patch at core edge %0d",
+             $realtime, ACCEPT_FIRST + unseen);
+
+    for (int i = 0; i < ACCEPT_OFFSETS; i++) begin
+      plan_access(4);
+      fork
+        timed_access(4, SLICE_ERRORS, 1'b1, 32'd8, response);
+        reserved_at(ACCEPT_FIRST + i, i % 4);
+      join
+      drain(500, "errors clear");
+      ring.read(4, SLICE_ERRORS, value, error);
+      if (error || value[3] != (i >= unseen))
+        report_error($sformatf("ERRORS bit 3 of slice 4 reads %0d after a clear against a reserved patch at core edge %0d, expected %0d",
+                               value[3], ACCEPT_FIRST + i, i >= unseen));
+      clear_domain_error(4);
+    end
+    ring.check_read(4, SLICE_ERRORS, expected_errors(4));
+  endtask
+
+  // a core reset clears bit 3, and a reserved patch offered at the release is taken at the first edges with
+  // hull_ready and sets it before the first permitted ring access
+  task automatic check_domain_error_reset();
+    void'(send(5, reserved_record(POW2)));
+    drain(500, "reserved patch before a core reset");
+    ring.check_read(5, SLICE_ERRORS, 32'd8);
+    pulse_core_reset();
+    void'(send(2, reserved_record(FRACTIONAL_ODD)));
+    do begin
+      @(negedge engine_clk);
+      #0.1;
+    end while (hull_ready[2] !== 1'b1);
+    if (hull_valid[2] !== 1'b1 || hull_beat[2*2 +: 2] !== 2'd0)
+      report_error("the reserved patch was not offered at the first edge with hull_ready[2] after the core reset");
+    first_access_read(2, SLICE_ERRORS, 32'd8);
+    ring.check_read(5, SLICE_ERRORS, 32'd0);
+    ring.check_read(2, PATCHES_IN, 32'd1);
+    ring.check_read(2, PATCHES_CULLED, 32'd1);
+    check_retired();
+    clear_domain_error(2);
+    ring.check_read(2, SLICE_ERRORS, 32'd0);
+  endtask
+
+  // a ring reset alone leaves bit 3, and a reserved patch accepted while the ring reset is in effect sets it
+  task automatic check_domain_error_ring_reset();
+    clear_domain_error(0);
+    clear_domain_error(7);
+    void'(send(0, reserved_record(INTEGER)));
+    drain(500, "reserved patch before a ring reset");
+    ring.check_read(0, SLICE_ERRORS, 32'd8);
+    ring.check_read(7, SLICE_ERRORS, 32'd0);
+    fork
+      pulse_ring_reset();
+      begin
+        ring_cycles(RING_RESET_ENTRY_CYCLES - 2);
+        void'(send(7, reserved_record(FRACTIONAL_EVEN)));
+        @(posedge accepted[7]);
+        if (ring_rst_n !== 1'b0)
+          report_error("the reserved patch of engine 7 was accepted after the ring reset ended");
+      end
+    join
+    wait_first_flit();
+    ring.check_read(0, SLICE_ERRORS, 32'd8);
+    ring.check_read(7, SLICE_ERRORS, 32'd8);
+    ring.check_read(7, PATCHES_IN, 32'(sent_by_engine[7]));
+    clear_domain_error(0);
+    clear_domain_error(7);
+    ring.check_read(0, SLICE_ERRORS, 32'd0);
+    ring.check_read(7, SLICE_ERRORS, 32'd0);
+  endtask
+
+  // dropped credits
+  task automatic clear_drop_error(int e);
+    ring.write(e, SLICE_ERRORS, 32'd4);
+    drop_seen[e] = 1'b0;
+  endtask
+
+  task automatic check_work(int d, int expected, string when);
+    logic [31:0] value;
+    bit          error;
+    ring.read(TOP, WORK + 8'(d), value, error);
+    if (error || value[15:0] !== 16'(expected))
+      report_error($sformatf("WORK_%0d reads %0d %s, expected %0d", d, value[15:0], when, expected));
+  endtask
+
+  // a burst of extra credits from tessellator d, with d left out of the grants so that its count stays at 8
+  task automatic drop_credits(int d, int count, logic [7:0] enabled = 8'hFF);
+    int waited = 0;
+    ring.write(TOP, DEST_ENABLE, 32'(enabled & ~(8'd1 << d)));
+    core_cycles(20);
+    drop_burst[d] = count;
+    while (drop_burst[d] > 0 && waited < 200) begin
+      @(posedge engine_clk);
+      waited++;
+    end
+    if (drop_burst[d] > 0)
+      report_error($sformatf("tessellator %0d found no idle cycle for %0d extra credits", d, count));
+    core_cycles(count + 4);
+    drop_seen[d] = 1'b1;
+    ring.write(TOP, DEST_ENABLE, 32'(enabled));
+  endtask
+
+  // Destination d alone takes three records while its tessellator holds every beat, so exactly eight beats come if
+  // its count was 8. WORK_d must fall by the first record's work at that record's fourth credit and not at its
+  // third. With drop_at_first_beat a credit meets the spend of beat 0 at the count of 8, and it must change neither
+  // count.
+  task automatic check_credit_return(int d, bit drop_at_first_beat = 1'b0);
+    int      serials [3];
+    int      work [3];
+    int      earlier;
+    realtime edge_time;
+
+    ring.write(TOP, DEST_ENABLE, 32'd1 << d);
+    tess_hold[d] = 1'b1;
+    earlier = int'(beats_received[32*d +: 32]);
+    @(posedge engine_clk);
+    edge_time = $realtime;
+    #0.1;
+    for (int i = 0; i < 3; i++)
+      serials[i] = send((d + 1 + i) % 8, stimulus::random_record(0));
+    if (drop_at_first_beat) begin
+      fork
+        begin
+          wait_until(edge_time + 14.0 * period_ns + 0.1);
+          credit_extra[d] = 1'b1;
+          wait_until(edge_time + 15.0 * period_ns + 0.1);
+          credit_extra[d] = 1'b0;
+        end
+        begin
+          wait_until(edge_time + 16.0 * period_ns - 0.2);
+          if (tess_valid[d] !== 1'b0)
+            report_error($sformatf("tess_valid[%0d] rose before the extra credit was counted", d));
+          wait_until(edge_time + 17.0 * period_ns - 0.2);
+          if (tess_valid[d] !== 1'b1)
+            report_error($sformatf("beat 0 of the record to destination %0d did not come two cycles after the extra credit",
+                                   d));
+        end
+      join
+      drop_seen[d] = 1'b1;
+    end
+    core_cycles(200);
+    if (int'(beats_received[32*d +: 32]) - earlier != 8)
+      report_error($sformatf("tessellator %0d got %0d beats against 8 credits, extra credit %0d", d,
+                             int'(beats_received[32*d +: 32]) - earlier, drop_at_first_beat));
+    for (int i = 0; i < 3; i++)
+      work[i] = board.work[serials[i]];
+
+    check_work(d, work[0] + work[1] + work[2], "with every beat held");
+    tess_take_limit[d] = 3;
+    tess_hold[d] = 1'b0;
+    core_cycles(40);
+    check_work(d, work[0] + work[1] + work[2], "with three credits of the first record back");
+    tess_take_limit[d] = 1;
+    core_cycles(40);
+    check_work(d, work[1] + work[2], "with the four credits of the first record back");
+    tess_take_limit[d] = -1;
+    drain(1000, "credit return");
+    check_work(d, 0, "at idle");
+    ring.check_read(TOP, CREDITS + 8'(d), 32'(RECORD_CREDITS), 32'h0000_0003);
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+  endtask
+
+  // a credit at the count of 8 in the cycle of a beat
+  task automatic check_drop_with_beat();
+    check_credit_return(3, 1'b1);
+    ring.check_read(3, SLICE_ERRORS, expected_errors(3));
+    clear_drop_error(3);
+  endtask
+
+  // bursts of one, four and five dropped credits on every slice in mid-traffic, after which the records go on in
+  // order and every slice's beat and record returns come out as if none had been sent
+  task automatic check_dropped_credits();
+    int counts [3] = '{1, 4, 5};
+
+    board.strict_order = 1'b1;
+    feeding = 1'b1;
+    core_cycles(100);
+    for (int d = 0; d < 8; d++) begin
+      foreach (counts[i]) begin
+        drop_credits(d, counts[i]);
+        core_cycles(60);
+      end
+      if (d == 3)
+        for (int e = 0; e < 8; e++)
+          ring.check_read(e, SLICE_ERRORS, expected_errors(e), 32'h0000_0004);
+    end
+    feeding = 1'b0;
+    drain(3000, "dropped credits");
+    board.strict_order = 1'b0;
+
+    check_counters(1'b1);
+    check_credit_return(0);
+    check_credit_return(5);
+    for (int e = 0; e < 8; e++)
+      clear_drop_error(e);
+  endtask
+
+  // the meeting of a dropped credit with a clearing write, after which slice 6 returns its credits as if the
+  // sweep's 21 extra credits had never come
+  task automatic check_drop_clear_meeting();
+    check_error_clear_meeting(6);
+    check_credit_return(6);
+  endtask
+
+  // tess_credit of slice e from the release of a core reset to edge 4, while the slice is still in reset, and with
+  // late once more at edge 6, the first edge at which the slice must take it and drop it
+  task automatic credit_after_release(int e, bit late);
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    credit_extra[e] = 1'b1;
+    wait (core_edges_high == 4);
+    #0.1;
+    credit_extra[e] = 1'b0;
+    if (late) begin
+      wait (core_edges_high == 5);
+      #0.1;
+      credit_extra[e] = 1'b1;
+      wait (core_edges_high == 6);
+      #0.1;
+      credit_extra[e] = 1'b0;
+    end
+  endtask
+
+  // core resets in mid-traffic with credits at the release, on slice 2 within the reset alone and on slice 5 also
+  // just after it
+  task automatic check_drop_after_reset();
+    int slices [2] = '{2, 5};
+    for (int i = 0; i < 2; i++) begin
+      feeding = 1'b1;
+      core_cycles(150);
+      feeding = 1'b0;
+      fork
+        pulse_core_reset();
+        credit_after_release(slices[i], i == 1);
+      join
+      first_access_read(slices[i], SLICE_ERRORS, i == 1 ? 32'd4 : 32'd0);
+      drop_seen[slices[i]] = i == 1;
+      check_credit_return(slices[i]);
+      check_counters(1'b1);
+      clear_drop_error(slices[i]);
+    end
+  endtask
+
+  // credits dropped in mid-traffic on slice 0 before a ring reset and on slice 7 while it is in effect
+  task automatic check_drop_ring_reset();
+    int waited = 0;
+
+    feeding = 1'b1;
+    core_cycles(100);
+    drop_credits(0, 4);
+    ring.write(TOP, DEST_ENABLE, 32'h0000_007F);
+    core_cycles(20);
+    fork
+      pulse_ring_reset();
+      begin
+        ring_cycles(2);
+        drop_burst[7] = 5;
+        while (drop_burst[7] > 0 && waited < 20) begin
+          @(posedge engine_clk);
+          waited++;
+        end
+        core_cycles(9);
+        if (drop_burst[7] > 0 || ring_rst_n !== 1'b0)
+          report_error("the extra credits of tessellator 7 were not all sent while the ring reset was in effect");
+      end
+    join
+    drop_seen[7] = 1'b1;
+    wait_first_flit();
+    ring.check_read(0, SLICE_ERRORS, 32'd4, 32'h0000_0004);
+    ring.check_read(7, SLICE_ERRORS, 32'd4, 32'h0000_0004);
+    ring.check_read(TOP, DEST_ENABLE, 32'h0000_007F);
+    ring.write(TOP, DEST_ENABLE, 32'h0000_00FF);
+    core_cycles(200);
+    feeding = 1'b0;
+    drain(3000, "dropped credits and a ring reset");
+
+    check_counters(1'b1);
+    check_credit_return(7);
+    clear_drop_error(0);
+    clear_drop_error(7);
+  endtask
+
+  // credits that do not match the beats taken
+
+  // work of the last record delivered to d since the last core reset
+  function automatic int last_record_work(int d);
+    int last = -1;
+    for (int i = first_serial; i < next_serial; i++)
+      if (board.destination[i] == d && (last < 0 || board.position[i] > board.position[last]))
+        last = i;
+    return last < 0 ? 0 : board.work[last];
+  endfunction
+
+  task automatic wait_for_knobs(logic [7:0] slices, ref int knob [8], input int limit_cycles, string what);
+    int  cycles = 0;
+    bit  pending;
+    do begin
+      pending = 1'b0;
+      for (int d = 0; d < 8; d++)
+        if (slices[d] && knob[d] > 0)
+          pending = 1'b1;
+      if (pending)
+        @(posedge engine_clk);
+      cycles++;
+    end while (pending && cycles < limit_cycles);
+    for (int d = 0; d < 8; d++)
+      if (slices[d] && knob[d] > 0)
+        report_error($sformatf("tessellator %0d: %0d %s left after %0d cycles", d, knob[d], what, limit_cycles));
+  endtask
+
+  // Destination d alone takes two records, which its tessellator holds, and gets one credit more. The fourth credit
+  // of the first record then counts at its third beat taken, so W[d] falls a credit early, and the last credit of
+  // the second record finds the count at 8 and is dropped.
+  task automatic check_early_taken(int d);
+    int serials [2];
+    int work [2];
+    int earlier;
+
+    ring.write(TOP, DEST_ENABLE, 32'd1 << d);
+    tess_hold[d] = 1'b1;
+    earlier = int'(beats_received[32*d +: 32]);
+    for (int i = 0; i < 2; i++)
+      serials[i] = send((d + 1 + i) % 8, stimulus::random_record(0));
+    core_cycles(200);
+    if (int'(beats_received[32*d +: 32]) - earlier != 8)
+      report_error($sformatf("tessellator %0d got %0d beats of two records", d,
+                             int'(beats_received[32*d +: 32]) - earlier));
+    for (int i = 0; i < 2; i++)
+      work[i] = board.work[serials[i]];
+
+    @(posedge engine_clk);
+    #0.1;
+    credit_extra[d] = 1'b1;
+    @(posedge engine_clk);
+    #0.1;
+    credit_extra[d] = 1'b0;
+    core_cycles(20);
+    check_work(d, work[0] + work[1], "after one extra credit");
+    ring.check_read(d, SLICE_ERRORS, expected_errors(d));
+
+    tess_take_limit[d] = 3;
+    tess_hold[d] = 1'b0;
+    core_cycles(40);
+    check_work(d, work[1], "with three credits of the first record and one extra back");
+    tess_take_limit[d] = -1;
+    drain(1000, "early egress_taken");
+    drop_seen[d] = 1'b1;
+    check_work(d, 0, "at idle");
+    ring.check_read(TOP, CREDITS + 8'(d), 32'(RECORD_CREDITS), 32'h0000_0003);
+    ring.check_read(d, SLICE_ERRORS, expected_errors(d));
+    check_credit_return(d);
+    clear_drop_error(d);
+  endtask
+
+  // one extra credit per slice of the mask in mid-traffic while a beat is held, so that each egress_taken pulse of
+  // the slice comes a credit early until the slice's last credit is dropped at 8
+  task automatic check_extra_credits(logic [7:0] slices);
+    board.strict_order = 1'b1;
+    feeding = 1'b1;
+    core_cycles(100);
+    for (int d = 0; d < 8; d++)
+      if (slices[d])
+        extra_credit[d] = 1;
+    wait_for_knobs(slices, extra_credit, 2000, "extra credits");
+    core_cycles(200);
+    feeding = 1'b0;
+    drain(3000, "extra credits");
+    board.strict_order = 1'b0;
+
+    for (int d = 0; d < 8; d++)
+      if (slices[d])
+        drop_seen[d] = 1'b1;
+    check_counters(1'b1);
+    for (int d = 0; d < 8; d++)
+      if (slices[d]) begin
+        check_credit_return(d);
+        clear_drop_error(d);
+      end
+  endtask
+
+  // Eight credits of each slice of the mask are kept back in mid-traffic and then returned. The slice must send no
+  // beat while its count is 0 and must deliver records again once the credits are back.
+  task automatic check_held_credits(logic [7:0] slices);
+    int beats [8];
+    int records [8];
+
+    feeding = 1'b1;
+    core_cycles(100);
+    for (int d = 0; d < 8; d++)
+      if (slices[d])
+        credit_withhold[d] = 8;
+    wait_for_knobs(slices, credit_withhold, 3000, "credits to keep");
+    for (int d = 0; d < 8; d++)
+      beats[d] = int'(beats_received[32*d +: 32]);
+    core_cycles(200);
+    for (int d = 0; d < 8; d++)
+      if (slices[d] && int'(beats_received[32*d +: 32]) != beats[d])
+        report_error($sformatf("slice %0d sent %0d beats with its eight credits kept", d,
+                               int'(beats_received[32*d +: 32]) - beats[d]));
+
+    for (int d = 0; d < 8; d++)
+      if (slices[d]) begin
+        records[d] = board.per_destination[d];
+        credit_release[d] = 8;
+      end
+    wait_for_knobs(slices, credit_release, 200, "kept credits");
+    core_cycles(300);
+    for (int d = 0; d < 8; d++)
+      if (slices[d] && board.per_destination[d] == records[d])
+        report_error($sformatf("slice %0d delivered no record after its eight credits came back", d));
+    feeding = 1'b0;
+    drain(3000, "kept credits returned");
+    check_counters(1'b1);
+  endtask
+
+  // Four credits of each slice of the mask are never returned. One egress_taken pulse is missing, so W[d] keeps the
+  // work of the slice's last record at idle, and a core reset clears it with the counts.
+  task automatic check_kept_credits(logic [7:0] slices);
+    feeding = 1'b1;
+    core_cycles(100);
+    for (int d = 0; d < 8; d++)
+      if (slices[d])
+        credit_withhold[d] = 4;
+    wait_for_knobs(slices, credit_withhold, 3000, "credits to keep");
+    core_cycles(200);
+    feeding = 1'b0;
+    drain(3000, "four credits kept");
+
+    for (int d = 0; d < 8; d++) begin
+      check_work(d, slices[d] ? last_record_work(d) : 0, "at idle with four credits kept");
+      ring.check_read(TOP, CREDITS + 8'(d), 32'(RECORD_CREDITS), 32'h0000_0003);
+      ring.check_read(d, SLICE_ERRORS, expected_errors(d));
+    end
+    check_counters();
+
+    pulse_core_reset();
+    wait_first_flit();
+    for (int d = 0; d < 8; d++)
+      if (slices[d] && credits_kept[d] != 0)
+        report_error($sformatf("tessellator %0d still keeps %0d credits after the core reset", d, credits_kept[d]));
+    check_counters(1'b1);
+    for (int d = 0; d < 8; d++)
+      if (slices[d])
+        check_credit_return(d);
   endtask
 
   // watchdog

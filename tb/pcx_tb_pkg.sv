@@ -66,6 +66,12 @@ package pcx_tb_pkg;
   int     tess_stall_percent [8];
   bit     tess_hold [8];
   int     credit_inject [8];
+  int     tess_take_limit [8];
+  int     drop_burst [8];
+  int     extra_credit [8];
+  int     credit_withhold [8];
+  int     credits_kept [8];
+  int     credit_release [8];
   int     hull_pause_percent = 0;
 
   // checking

@@ -23,6 +23,8 @@ module pcx_tessellator
   int           beat;
   record_t      assembly;
   logic [31:0]  first_cycle;
+  int           burst_left;
+  int           burst_watch;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,16 +38,53 @@ module pcx_tessellator
       beat = 0;
       assembly = '0;
       first_cycle = '0;
+      burst_left = 0;
+      burst_watch = 0;
+      credits_kept[ENGINE] = 0;
     end else begin
       delivered <= 1'b0;
       credit <= 1'b0;
 
+      // a burst of extra credits needs an idle port until its last pulse is judged
+      if (burst_watch > 0) begin
+        if (settled && valid)
+          report_error($sformatf("tessellator %0d got a beat while its extra credits were judged, so one was not dropped",
+                                 ENGINE));
+        burst_watch--;
+      end
+
       // take at most one beat a cycle, one credit per beat taken
       since_take++;
-      if (held > 0 && !tess_hold[ENGINE] && since_take >= tess_pace[ENGINE] &&
+      if (extra_credit[ENGINE] > 0 && held > 0 && held <= 2) begin
+        // The take waits a cycle, so a beat stays held and its credit is not back when this one is judged. The
+        // slice's count is therefore below 8 and the extra credit must be taken as good.
+        extra_credit[ENGINE]--;
+        credit <= 1'b1;
+      end else if (held > 0 && !tess_hold[ENGINE] && tess_take_limit[ENGINE] != 0 && since_take >= tess_pace[ENGINE] &&
           random_range(0, 99) >= tess_stall_percent[ENGINE]) begin
         held--;
         since_take = 0;
+        if (credit_withhold[ENGINE] > 0) begin
+          credit_withhold[ENGINE]--;
+          credits_kept[ENGINE]++;
+        end else
+          credit <= 1'b1;
+        if (tess_take_limit[ENGINE] > 0)
+          tess_take_limit[ENGINE]--;
+      end else if (credit_release[ENGINE] > 0 && credits_kept[ENGINE] > 0) begin
+        credit_release[ENGINE]--;
+        credits_kept[ENGINE]--;
+        credit <= 1'b1;
+      end else if (burst_left > 0) begin
+        burst_left--;
+        credit <= 1'b1;
+      end else if (drop_burst[ENGINE] > 0 && held == 0 && !(settled && valid)) begin
+        // Every credit is back and no beat arrives at this edge, so the slice's count is 8. The slice judges a
+        // pulse set here against a count that already holds the beats of the next two edges, so no beat may
+        // arrive until the last pulse of the burst is judged.
+        burst_left = drop_burst[ENGINE] - 1;
+        burst_watch = drop_burst[ENGINE] + 1;
+        drop_burst[ENGINE] = 0;
         credit <= 1'b1;
       end else if (credit_inject[ENGINE] > 0) begin
         credit_inject[ENGINE]--;
