@@ -792,7 +792,9 @@ The spares are added after detailed placement and go into the free sites with ev
 keeps the places it has without them. Each spare flop joins a scan chain of its clock behind the nearest register of
 that clock that is not a synchronizer's first stage, so a flop that a later change uses is already scanned. Spare
 flops stay out of the tree builder, since their data inputs are tied and they need no balance, and once the tree is
-built each joins the nearest ungated leaf net of its clock. The levels' figures are:
+built each joins the nearest ungated leaf net of its clock. Each spare flop takes the scan enable net of the nearest
+register whose net has room for one more pin within the floorplan check's fanout of 48, so that no scan enable net
+passes it at any stage. The levels' figures are:
 
 =================================  =========  ========
 Figure                             Slice      Top
@@ -868,6 +870,21 @@ at FF, less the 8 ps hold uncertainty), and the SS figure the setup margin of th
 (8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In release 1.1 the spread is 4.9 ps at SS and 3.6 ps
 at FF (r31), and flat timing f20 leaves the hull inputs +19.1 ps of hold at FF, and the crossbar and hull inputs
 +67.7 and +12.1 ps of setup at SS.
+
+The slice registers ``rst_n`` behind its pin (``core_rst_n``), and the port's delays count from a register near the
+slice's mean arrival, which sits behind a clock gate. Such a register's clock grows more from FF to SS than a plain
+leaf does, so on the leaf that the tree builder gave it the reset register came 33 ps early at SS and 21 ps late at
+FF, and the hold cells that its input then needed left 14.7 ps of setup and 3.5 ps of hold (run l1). Once the tree is
+built, the register is tried on its leaf and on each of the three tree nets above it, and takes the one that leaves
+its setup at SS and its hold at FF the most room over 15.3 and 11.0 ps (``flow/cts.tcl``). Each buffer that is the
+only load of a slice input pin is moved to the pin before legalization, because a hold cell placed toward the logic
+put its wire into the pin's capacitance in the slice's view and slowed the top's engine buffer over the hull inputs'
+budget (run l9).
+
+At the top, the closing repair (``eco``) also holds every slice input to its budget: where a slice input pin is
+reached later after the slice's mean register arrival than its budget less 4 ps allows, the buffers and inverters on
+the worst path to it take a stronger master, since the top's own timing reads the slice's view, whose arcs leave more
+room than the budget.
 
 The port budgets count from the mean clock arrival at the registers behind the ports. For the engine ports these are
 the slice boundary registers, so the chip must clock the hull stages and tessellators with the same arrival, measured

@@ -82,6 +82,32 @@ proc scan_enable_nets {} {
   return $nets
 }
 
+# A hold cell that repair puts between an input pin and the logic lands toward the logic, and its wire from the pin
+# counts into the pin's capacitance in the level's view, which the parent's driver sees: 22 um and 3.2 fF behind the
+# slice's hull_data[61] slowed the top's engine buffer by 20 ps, over the hull inputs' budget (l9). So a buffer that
+# is the only load of an input pin moves to the pin before legalization.
+proc place_input_cells_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {[BH][UB]*} [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "input cells moved to their pins: $moved"
+}
+
 proc bus_ports {names} {
   set ports {}
   foreach name $names {

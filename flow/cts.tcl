@@ -137,6 +137,7 @@ foreach net $enable_nets {
 repair_timing -setup -setup_margin 10
 # only ends that miss, since global route repairs hold again on better wires
 repair_hold -hold_margin 0 -max_buffer_percent 40
+place_input_cells_at_pins
 foreach net $enable_nets {
   $net setDoNotTouch 0
 }

@@ -34,9 +34,66 @@ proc net_pins {} {
   return $pins
 }
 
+# slice input budgets
+# At the top, an input of a slice must reach its pin within its budget after the slice's mean register arrival, which
+# flat timing checks. The top's own timing reads the slice's view, whose arcs leave more room than the budget, so
+# repair can leave a slow wire on such an input: pop_valid of slice 4 reached its pin 8 and 36 ps over its budget in two
+# builds, behind BUFx2 slew buffers on spine wires (l9, w2a). The buffers and inverters on the worst path to a pin over
+# its budget, less a margin, take a stronger master.
+if {[info exists eco_input_budgets]} {
+  source $slice_clock_file
+}
+
+proc input_budget_misses {} {
+  global eco_input_budgets eco_budget_margin slice_clock_insertion
+  set misses {}
+  foreach slice [get_cells -filter "ref_name == pcx_slice" *] {
+    set name [get_full_name $slice]
+    set mean [expr {[get_property [get_pins $name/clk] arrival_max_rise] + 1.05 * [dict get $slice_clock_insertion slow]}]
+    foreach {patterns limit} $eco_input_budgets {
+      foreach pattern $patterns {
+        foreach pin [get_pins $name/$pattern] {
+          set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+          if {$arrival - $mean > $limit - $eco_budget_margin} {
+            lappend misses $pin
+          }
+        }
+      }
+    }
+  }
+  return $misses
+}
+
+proc repair_input_budgets {} {
+  global eco_budget_masters
+  set resized 0
+  foreach pin [input_budget_misses] {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    foreach point [get_property $path points] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] ne "output"} continue
+      set cell [get_cells -of_objects $driver]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [get_property $cell ref_name]
+      foreach {pattern stronger} $eco_budget_masters {
+        if {[string match $pattern $master]} {
+          replace_cell [get_full_name $cell] [string map [list [lindex [split $master _] 0] $stronger] $master]
+          incr resized
+          break
+        }
+      }
+    }
+  }
+  return $resized
+}
+
 proc eco_misses {} {
   global eco_setup_margin eco_hold_margin
   set misses {}
+  if {[info exists ::eco_input_budgets] && [llength [input_budget_misses]]} {
+    lappend misses budgets
+  }
   if {[worst_slack -max] < $eco_setup_margin} {
     lappend misses setup
   }
@@ -231,6 +288,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+    if {[info exists eco_input_budgets]} {
+      puts "eco round $round: [repair_input_budgets] cells sized up on slice inputs over their budget"
+    }
     if {$eco_hold_trim} {
       puts "eco round $round: [mend_hold_misses $round] hold ends mended"
     }

@@ -147,46 +147,13 @@ handoff_commit = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --
 
 handoff_level_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
   $(1)_floorplan.def $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_scan.txt
-# The hand-off carries release 1.4.2: the twice changed slice, and the top's GDS and timing views written with it.
-# Its own files, floorplans and chains are release 1.4's, since both changes keep them. HANDOFF_RELEASE=1.4.1 and
-# HANDOFF_RELEASE=1.4 give the earlier releases.
-HANDOFF_RELEASE ?= 1.4.2
-ifeq ($(HANDOFF_RELEASE),1.4)
-handoff_build_pcx_slice = $(SLICE)
-handoff_build_pcx_top = $(TOP)
 HANDOFF_FLAT = $(TOP)/flat
-HANDOFF_VIEW_DIR = $(VIEW_CHECK)
-HANDOFF_VIEW_CHECK = VIEW_CHECK_TOP=$(TOP) VIEW_CHECK_SLICE=$(SLICE) VIEW_CHECK_SIGNOFF=build/signoff/pcx_top
-handoff_change =
-else ifeq ($(HANDOFF_RELEASE),1.4.1)
-handoff_build_pcx_slice = build/eco/pcx_slice
-handoff_build_pcx_top = build/eco/pcx_top
-HANDOFF_FLAT = build/eco/flat
-HANDOFF_VIEW_DIR = build/eco/view_check
-HANDOFF_VIEW_CHECK = VIEW_CHECK_TOP=build/eco/pcx_top VIEW_CHECK_SLICE=build/eco/pcx_slice \
-  VIEW_CHECK_SIGNOFF=build/signoff/pcx_top_eco
-handoff_change = eco-slice eco-slice-views eco-top
-else ifeq ($(HANDOFF_RELEASE),1.4.2)
-handoff_build_pcx_slice = build/eco2/pcx_slice
-handoff_build_pcx_top = build/eco2/pcx_top
-HANDOFF_FLAT = build/eco2/flat
-HANDOFF_VIEW_DIR = build/eco2/view_check
-HANDOFF_VIEW_CHECK = VIEW_CHECK_TOP=build/eco2/pcx_top VIEW_CHECK_SLICE=build/eco2/pcx_slice \
-  VIEW_CHECK_SIGNOFF=build/signoff/pcx_top_eco2
-handoff_change = eco2-slice eco2-slice-views eco2-top
-else
-$(error HANDOFF_RELEASE is 1.4, 1.4.1 or 1.4.2, not $(HANDOFF_RELEASE))
-endif
-handoff_lef_pcx_slice = $(handoff_build_pcx_slice)/pcx_slice.lef
-handoff_lef_pcx_top = $(TOP)/pcx_top.lef
-handoff_netlist_pcx_slice = $(handoff_build_pcx_slice)
-handoff_netlist_pcx_top = $(TOP)
 
 handoff_level = python3 scripts/check_floorplan.py build/$(1)/pins.def --stage pins && mkdir -p $(HANDOFF)/$(1) && \
-  cp $(handoff_build_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds && \
-  cp $(handoff_lef_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(handoff_build_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
-  cp $(handoff_netlist_$(1))/final.v $(HANDOFF)/$(1)/$(1).v && \
-  cp $(handoff_netlist_$(1))/final.spef $(HANDOFF)/$(1)/$(1).spef && \
+  cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp build/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
+  cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
   cp build/$(1)/pins.def $(HANDOFF)/$(1)/$(1)_floorplan.def && \
   cp build/$(1)/$(1)_scan.txt $(HANDOFF)/$(1)/ && \
   cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
@@ -203,9 +170,8 @@ HANDOFF_ESTIMATES := *.lib *.rpt
 
 .PHONY: handoff
 handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views scripts/handoff_manifest.py \
-  flow/handoff_readme.rst $(SLICE)/pcx_slice_scan.txt $(TOP)/pcx_top_scan.txt scripts/check_scan_table.py \
-  $(handoff_change) $(if $(handoff_change),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_build_pcx_top)/pcx_top_$(corner).lib))
-	$(MAKE) --no-print-directory flat-timing FLAT_SLICE=$(handoff_build_pcx_slice) FLAT=$(HANDOFF_FLAT)
+  flow/handoff_readme.rst $(SLICE)/pcx_slice_scan.txt $(TOP)/pcx_top_scan.txt scripts/check_scan_table.py
+	$(MAKE) --no-print-directory flat-timing FLAT_SLICE=$(SLICE) FLAT=$(HANDOFF_FLAT)
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) && ) true
 	mkdir -p $(HANDOFF)/budgets $(HANDOFF)/flat
@@ -214,9 +180,8 @@ handoff: $(SLICE)/final.gds pcx_slice-views $(TOP)/final.gds pcx_top-views scrip
 	cp flow/handoff_readme.rst $(HANDOFF)/README.rst
 	python3 scripts/check_scan_table.py doc/integration.rst $(HANDOFF)/pcx_top/pcx_top_scan.txt
 	@# The view check's verdict is the hand-off's: the package and its manifest are still written when it fails.
-	status=0; $(MAKE) --no-print-directory view-check $(HANDOFF_VIEW_CHECK) VIEW_CHECK=$(HANDOFF_VIEW_DIR) \
-	  VIEW_CHECK_FLAT=$(HANDOFF_FLAT) || status=$$?; \
-	mkdir -p $(HANDOFF)/views && cp $(HANDOFF_VIEW_DIR)/check_*.txt $(HANDOFF_VIEW_DIR)/summary.txt $(HANDOFF)/views/ && \
+	status=0; $(MAKE) --no-print-directory view-check VIEW_CHECK_FLAT=$(HANDOFF_FLAT) || status=$$?; \
+	mkdir -p $(HANDOFF)/views && cp $(VIEW_CHECK)/check_*.txt $(VIEW_CHECK)/summary.txt $(HANDOFF)/views/ && \
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --run $(RUN) --commit $(handoff_commit) \
 	  $(foreach pattern,$(HANDOFF_ESTIMATES),--estimate '$(pattern)') $(HANDOFF_FILES) && \
 	{ test $$status -eq 0 || { echo "HANDOFF FAIL: the view check failed, see $(HANDOFF)/views/"; false; }; }

@@ -27,6 +27,7 @@ repair_timing -setup -setup_margin 5
 # below 10 ps, because sign-off read the slice's setup 1.6 to 2.8 ps below the flow's final figure (b28, h3).
 guard_input_hold
 repair_hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 40
+place_input_cells_at_pins
 detailed_placement
 global_route -end_incremental
 foreach net $enable_nets {

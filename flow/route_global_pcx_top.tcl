@@ -206,6 +206,12 @@ foreach slice [concat {*}$slice_rows] {
     set share [expr {max($rise, $fall) - $mean}]
     if {$share <= $slice_output_share_limit} continue
     set net [[$block findITerm $name] getNet]
+
+    # a spine wire's first repeater already stands at the pin, and its held net takes no buffer
+    if {[$net isDoNotTouch]} {
+      puts [format "slice output %s: share %.1f ps, held by its spine repeater" $name $share]
+      continue
+    }
     set buffer [insert_buffer -buffer_cell $slice_output_buffer -net [get_nets [$net getName]] \
       -buffer_name slice_output_buffer_$buffered_outputs -net_name slice_output_net_$buffered_outputs]
     [$block findInst [get_full_name $buffer]] setDoNotTouch 1

@@ -75,11 +75,12 @@ set scan_enable_fanout 48
 set scan_reorder_after_tree 1
 
 # closing repair on extracted wires
-# Repair aims at 15 ps of setup and 9.5 ps of hold, the slice's setup and hold aims with some room for sign-off's
-# reading, and keeps 9 ps of setup while it mends hold. The stage reads parasitics extracted as sign-off extracts
+# Repair aims at 9 ps of setup and 9.5 ps of hold, and keeps 9 ps of setup while it mends hold. A setup aim of 15 ps
+# sized up the hull inputs' port buffers, and their pin capacitance (3.2 fF on hull_data[61] against 0.35) slowed the
+# top's engine buffers into the hull inputs' budget (l4, l8). The stage reads parasitics extracted as sign-off extracts
 # them, so no pin takes more hold uncertainty for a difference of extraction (the SRAM clock pins took 12 ps in place
 # of 8 up to release 1.1, when the router's extraction read the SRAM data inputs 4.3 ps above sign-off, h6).
-set eco_setup_margin 15
+set eco_setup_margin 9
 set eco_hold_margin 9.5
 set eco_hold_setup_margin 9
 set eco_pin_hold_uncertainty {}

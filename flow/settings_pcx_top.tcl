@@ -69,8 +69,17 @@ set clock_trunk_delay_stages 1
 # SS lag, the credit inputs' SS setup as SS lag - 2.5 ps and their FF hold as 9.9 ps - FF lag, with extraction 3.7 ps
 # above global routing at FF and 4.6 ps at SS (u6, u8). No lag then gives the 1.3 figures, and the windows aim at the
 # middle: about 15 ps at SS and 4.5 ps at FF after extraction.
+# Release 1.5's slice, with its reset input register higher up its tree and its spare flops on other scan enable
+# nets, reads on l5 the credit inputs' SS setup as SS lag + 8.5 ps and their FF hold as 17.0 ps - FF lag, the engine
+# outputs' FF hold as FF lag + 2.6 ps and their SS setup as 68.7 ps - SS lag. Those windows (+0.2 and +11.9 ps there)
+# left 20.4 ps of setup and 2.8 ps of hold. The windows now hold the credit inputs' setup above 27.1 ps and every
+# engine port's hold above 6.8 ps with about a ps to spare, with extraction reading the FF lag 2.4 ps below global
+# routing (l6: +6.5 and +4.1 ps). Flat timing reads the credit inputs' SS setup as SS lag - 5.3 ps, and their FF hold
+# and the engine outputs' FF hold as 17.4 ps - FF lag and FF lag - 1.4 ps (l12, at +22.8 and +7.9 ps), so no FF lag
+# gives both 8.1 ps of hold there. An SS window of 27 to 32 ps was out of the trim's reach with the FF window, and
+# its best pair left the lag at +8.1 and +22.0 ps and less setup at the top (l13).
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag_windows {fast {-1.0 2.5} slow {6.0 15.0}}
+set slice_clock_lag_windows {fast {7.5 10.0} slow {22.0 30.0}}
 set clock_balance_stages 3
 # The RVT ones add more delay at SS for their delay at FF, which widens the lags' reach between the corners: with
 # the spare cells in, the spine's tree grew 5 to 10 ps less from FF to SS than release 1.3's (runs u5 to u7).
@@ -128,13 +137,20 @@ set input_hold_guard {}
 # 11 ps ahead of the top's own registers, so setup aims 30 ps over: without that scan_out[24] (slice 2's chain 6,
 # 380 um to the west edge) met here and missed by 12.8 ps flat.
 set eco_setup_margin 30
-set eco_hold_margin 6
+set eco_hold_margin 7.8
 set eco_hold_setup_margin 0
 set eco_pin_hold_uncertainty {}
 set eco_slew_margin 15
 set eco_keep_scan_enable 1
 set eco_rounds 3
 set eco_hold_trim 0
+# slice inputs held to their budgets (constraints/pcx_slice_func.sdc) with a margin, ps, and the masters that the
+# buffers and inverters on a path over its budget take
+set eco_input_budgets {{hull_valid hull_data[*] hull_tag[*]} 460 {pop_valid pop_cull pop_dest[*]} 600
+  {xbar_in_valid xbar_in_data[*]} 600 tess_credit 638}
+set eco_budget_margin 4
+set eco_budget_masters {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f INVx1 INVx4 INVx2 INVx4
+  INVx3 INVx4}
 
 # spare cells
 # As in the slice, with the west end zone kept clear: it holds only the ports and their buffers.
