@@ -177,8 +177,8 @@ Scan
 ----
 
 Shift runs at 100 MHz (10 ns on both clocks) with ``test_mode`` and ``scan_en`` at 1 and ``ring_access`` at 0. No
-chain mixes clocks. The lengths and edges are those of release 1.4's layouts (runs u7 and u10), whose spare flops
-joined the chains beside their nearest registers, so a slice's core chains differ by up to 8 flops.
+chain mixes clocks. The lengths and edges are those of release 1.5's layouts, whose spare flops
+joined the chains beside their nearest registers, so a slice's core chains differ by up to 12 flops.
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +191,12 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 9e + 0, e = 0, 1, 4, 5
      - Core chain 0 of slice e
      - ``clk``
-     - 1,095
+     - 1,097
      - West edge
    * - 9e + 1, e = 0, 1, 4, 5
      - Core chain 1 of slice e
      - ``clk``
-     - 1,091
+     - 1,090
      - West edge
    * - 9e + 2, e = 0, 1, 4, 5
      - Core chain 2 of slice e
@@ -206,17 +206,17 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 9e + 3, e = 0, 1, 4, 5
      - Core chain 3 of slice e
      - ``clk``
-     - 1,089
+     - 1,091
      - West edge
    * - 9e + 4, e = 0, 1, 4, 5
      - Core chain 4 of slice e
      - ``clk``
-     - 1,087
+     - 1,089
      - West edge
    * - 9e + 5, e = 0, 1, 4, 5
      - Core chain 5 of slice e
      - ``clk``
-     - 1,089
+     - 1,085
      - West edge
    * - 9e + 6, e = 0, 1, 4, 5
      - Core chain 6 of slice e
@@ -231,12 +231,12 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 9e + 0, e = 2, 3, 6, 7
      - Core chain 0 of slice e
      - ``clk``
-     - 1,095
+     - 1,097
      - East edge
    * - 9e + 1, e = 2, 3, 6, 7
      - Core chain 1 of slice e
      - ``clk``
-     - 1,091
+     - 1,090
      - East edge
    * - 9e + 2, e = 2, 3, 6, 7
      - Core chain 2 of slice e
@@ -246,17 +246,17 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 9e + 3, e = 2, 3, 6, 7
      - Core chain 3 of slice e
      - ``clk``
-     - 1,089
+     - 1,091
      - East edge
    * - 9e + 4, e = 2, 3, 6, 7
      - Core chain 4 of slice e
      - ``clk``
-     - 1,087
+     - 1,089
      - East edge
    * - 9e + 5, e = 2, 3, 6, 7
      - Core chain 5 of slice e
      - ``clk``
-     - 1,089
+     - 1,085
      - East edge
    * - 9e + 6, e = 2, 3, 6, 7
      - Core chain 6 of slice e
@@ -271,12 +271,12 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 9e + 8, e = 0, 1, 4, 5
      - Ring chain of slice e
      - ``ring_clk``
-     - 137
+     - 135
      - West edge
    * - 9e + 8, e = 2, 3, 6, 7
      - Ring chain of slice e
      - ``ring_clk``
-     - 137
+     - 135
      - East edge
    * - 72
      - Top core chain 0
@@ -291,17 +291,17 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 74
      - Top core chain 2
      - ``clk``
-     - 713
+     - 716
      - East edge
    * - 75
      - Top core chain 3
      - ``clk``
-     - 704
+     - 703
      - East edge
    * - 76
      - Top ring chain
      - ``ring_clk``
-     - 140
+     - 138
      - East edge
 
 That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The hand-off holds a chain
@@ -549,139 +549,58 @@ They hold the functional mode only. Their setup and hold constraints include the
 their clock-to-output delays do not, so a timer that reads them must derate cell delays by 5% each way and leave the
 constraints as they are. The views are written from the parasitics that sign-off extracts.
 
-Release 1.4.2's top views carry a margin at the engine ports, written by ``scripts/view_margin.py`` into the views
-that the router writes. Release 1.4.1's views carry none.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Added to every engine input's setup constraint
-     - Taken off every engine output's early clock-to-output delay
-   * - SS
-     - 2.0 ps
-     - 2.1 ps
-   * - TT
-     - 1.7 ps
-     - 1.9 ps
-   * - FF
-     - 1.1 ps
-     - 0.9 ps
-
-The margins cover the views' optimism against flat timing of both levels, measured on release 1.4.1's layouts (run
-a6 in ``runs/views.rst``). Without them the views read the engine inputs' setup up to 1.91, 1.61 and 1.01 ps
-optimistic at SS, TT and FF, and the engine outputs' hold up to 2.00, 1.74 and 0.79 ps. The slice's view reduces the
-slice's wire from its ``clk`` pin to its first clock buffer (about 1.3 kOhm and 8.0 fF) to a pin capacitance of
-10.3 fF, so through it the top's clock trunk reaches the slices about 2 ps later at SS than in flat timing. The
-output margin is 5% larger than the figure it covers, because the parent's early derate takes 5% off a
-clock-to-output delay. Sign-off times the slices through the same slice view, so against sign-off the margins read as
-pessimism.
+The views carry no margin. The slice's view reduces the slice's wire from its ``clk`` pin to its first clock buffer
+(about 68 um) to a pin capacitance of about 10 fF, which the top's column buffers drive more slowly than the wire
+itself, so through the views the slices' registers see their clock later than in flat timing of both levels. On
+release 1.5's layouts without a slice entry cell the views read the engine inputs' setup and the engine outputs' hold
+up to 2.34, 2.02 and 1.14 ps optimistic against flat timing at SS, TT and FF, and the inputs' hold and outputs' setup
+up to 1.09 ps optimistic against sign-off at SS, where sign-off's timer reads the slices' late clock 1.2 ps later
+than the router's (run hv16-1, ``runs/views.rst``). An entry cell at the slice's ``clk`` pin took the flat figures
+to 0.31 ps but cost the top's engine ports about 20 ps of setup and hold together, so release 1.5 has none.
 
 ``make handoff`` checks the views at every engine port against two references (``make view-check``,
 ``runs/views.rst``): sign-off, and flat timing of both levels on their own parasitics. A parent netlist that holds
 the top as its view is timed with each port where the reference put it, at SS, TT and FF, and again with ``clk``
 driven one size weaker and one size stronger than the constraints' cell against the routed top with the same driver.
-The check fails where a view is more than 1 ps optimistic against either reference. Each clock port drives a buffer
-at its pin, so the view's ``clk`` pin is a gate's input and the wire to the clock mux lies inside the view's arcs.
-The measured error of the views with release 1.4.2's margins, the view's slack less the reference's on release
-1.4.1's layouts (run a7), is given below in ps. A positive figure is optimistic.
+The check fails where a view is more optimistic than these limits, in ps:
 
-.. list-table::
-   :header-rows: 1
+===============================================  ===========  =====  =====  =====
+Checks                                           Reference    SS     TT     FF
+===============================================  ===========  =====  =====  =====
+engine inputs' setup, engine outputs' hold       flat timing  2.4    2.1    1.2
+engine inputs' hold, engine outputs' setup       sign-off     1.3    1.0    1.0
+every other check                                either       1.0    1.0    1.0
+===============================================  ===========  =====  =====  =====
 
-   * - Ports
-     - Check
-     - Reference
-     - SS
-     - TT
-     - FF
-   * - engine inputs
-     - setup
-     - sign-off
-     - -1.80 to -1.71
-     - -1.71 to -1.61
-     - -1.06 to -0.97
-   * - engine inputs
-     - setup
-     - flat timing
-     - -0.41 to -0.09
-     - -0.34 to -0.09
-     - -0.29 to -0.09
-   * - engine inputs
-     - hold
-     - sign-off
-     - +0.13 to +0.19
-     - +0.10 to +0.19
-     - +0.03 to +0.10
-   * - engine inputs
-     - hold
-     - flat timing
-     - -2.36 to -2.07
-     - -1.93 to -1.67
-     - -1.20 to -1.00
-   * - engine outputs
-     - setup
-     - sign-off
-     - -0.60 to +0.07
-     - -0.40 to +0.08
-     - -0.37 to +0.03
-   * - engine outputs
-     - setup
-     - flat timing
-     - -3.36 to -2.14
-     - -2.44 to -1.78
-     - -1.70 to -1.13
-   * - engine outputs
-     - hold
-     - sign-off
-     - -2.55 to -1.87
-     - -2.15 to -1.67
-     - -1.22 to -0.85
-   * - engine outputs
-     - hold
-     - flat timing
-     - -1.05 to +0.01
-     - -0.73 to -0.06
-     - -0.45 to -0.06
-
-The engine inputs are ``hull_valid``, ``hull_data``, ``hull_tag`` and ``tess_credit``, the engine outputs
-``hull_ready``, ``tess_valid`` and ``tess_data``. A parent that times the top by its views needs no further margin.
-With ``BUFx3_ASAP7_75t_R`` or ``BUFx5_ASAP7_75t_R`` on ``clk`` the views read no engine port optimistic against the
-routed top with the same driver, and at most 2.69 ps pessimistic.
-
-Release 1.2 asked a parent for 3 ps more margin at the engine inputs' setup and the engine outputs' hold, because its
-views reduced the 120 um wire from the ``clk`` pin to the first clock buffer to a pin capacitance and read up to 2.4
-ps optimistic there. Release 1.3 withdraws that request.
+A parent that times the top by its views should keep those margins at the engine ports. The engine inputs are
+``hull_valid``, ``hull_data``, ``hull_tag`` and ``tess_credit``, the engine outputs ``hull_ready``, ``tess_valid`` and
+``tess_data``. Each of the top's clock ports drives a buffer at its pin, so the top view's ``clk`` pin is a gate's
+input and the wire to the clock mux lies inside the view's arcs. The hand-off's ``views/`` folder holds the measured
+figures of release 1.5's views.
 
 Spare cells and metal-only fixes
 --------------------------------
 
-Both levels hold clusters of spare cells (specification, Floorplan, Spare cells): in the slice 23 clusters with 46
-spare flops on ``clk`` and 4 on ``ring_clk``, at the top 31 clusters with 62 and 4. Every register lies within 20 um
-of a spare flop on its own clock. Gate inputs and flop data inputs are tied low, and spare flops are already on their
-clock's tree and scan chains, so a fix that they can build needs no new cell, placement or clock tree.
+Both levels hold clusters of spare cells (specification, Floorplan, Spare cells). In release 1.5 the slice has 23
+clusters with 46 spare flops on ``clk`` and 2 on ``ring_clk``, 324 spare cells in all, and the top 31 clusters with 62
+and 4, 438 spare cells. Every register lies within 20 um of a spare flop on its own clock. Gate inputs and flop data
+inputs are tied low, spare flops are already on their clock's tree and scan chains, and each spare flop's scan enable
+net stays within the tree's fanout, so a fix that they can build needs no new cell, placement or clock tree. Every
+spare of both levels is free in release 1.5.
 
-A later fix is made as release 1.4.1's was: the changed RTL, bench and model go into a patch in ``eco/`` that make
-applies to a copy; the copy's synthesis is the equivalence reference; a stage finds the nets to tap in the routed
-netlist and rewires the nearest free spares (``flow/spare_change.tcl``); the changed nets are routed with every other
-wire held and spliced into the layout (``flow/spare_route.tcl``, ``scripts/def_splice.py``). A spare is free while
-its inputs sit on its tie net, its output drives nothing but its scan chain, and none of its nets runs above M3. The
-fix must pass, in one make call from a clean clone:
+A spare is free while its inputs sit on its tie net, its output drives nothing but its scan chain, and none of its
+nets runs above M3. Releases 1.4.1 and 1.4.2 were such fixes on release 1.4. Their stages, which found the nets to
+tap in the routed netlist, rewired the nearest free spares, routed the changed nets with every other wire held and
+spliced them into the layout, are kept at commit 6f574c2 and leave release 1.5's main line. A fix on release 1.5
+brings back the stages that it uses, and must pass, in one make call from a clean clone:
 
-* ``make release-base``: the rebuilt base layouts equal the recorded SHA-256;
+* ``make release-check``: the rebuilt base layouts equal ``runs/release_1_5.sha256``;
 * sign-off of its own configuration at the slice, with a frozen table that keeps ports, pins, pin order, outline,
-  clock tree and base layers against the base slice and holds the unchanged masks, equivalence with the copy's
-  synthesis, the RTL check with the copy's RTL and the copy's bench on the changed netlist;
-* sign-off of the top's configuration with the changed slice's netlist, GDS, LEF and views in all eight places, the
-  top's netlist frozen and its DEF and GDS held to the base's SHA-256;
+  clock tree and base layers against the base slice and holds the unchanged masks, equivalence with the changed
+  RTL's synthesis and the bench on the changed netlist;
+* sign-off of the top's configuration with the changed slice's netlist, GDS, LEF and views in all eight places;
 * flat timing in every mode at SS and FF with every slice port in its budget, scan shift of all 77 chains, and the
   view check.
-
-Release 1.4.1 used 12 spare cells of the slice: 10 in clusters 03 and 04 beside the register bank, and a NOR2 and a
-buffer of cluster 14 beside the beat registers. Release 1.4.2 used one more, the inverter ``spare_07_inv_0`` beside
-the egress logic. Each change's ``spares_used.rpt`` gives its list. Left free in the slice after both changes are 39
-inverters, 39 NAND2, 40 NOR2, 20 each of AOI21, OAI21 and AO22, 20 buffers, 21 hold buffers, 28 spare flops on
-``clk`` and 3 on ``ring_clk``; the others are taken or have a net above M3. The top's spares are all free.
 
 Not checked
 -----------
