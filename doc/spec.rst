@@ -841,8 +841,8 @@ delays count from the spine's mean and the slices' budgets from their own. Globa
 this from the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than
 extraction once the spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the
 spine tree's root, and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``,
-``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as deep as it can inside a window of +2 to +6 ps at FF and
-+26 to +38 ps at SS. The window lies between the engine inputs' hold at FF, which wants the slices early, and the
+``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as deep as it can inside a window of +7.5 to +10 ps at FF and
++22 to +30 ps at SS on global routing's estimate (``flow/settings_pcx_top.tcl`` gives the relations behind them). The window lies between the engine inputs' hold at FF, which wants the slices early, and the
 engine outputs' hold at FF and the credit inputs' setup at SS, which want them late (``runs/clock_entry.rst``,
 ``runs/credit_window.rst``). The trunk grows less from FF to SS than the spine's tree, so a trim aimed at FF alone
 can leave the SS lag anywhere in a range of 20 ps. The tree builder's own latency for the spine moved by 28 ps between

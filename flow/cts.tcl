@@ -82,22 +82,42 @@ estimate_parasitics -placement
 # FF to SS than the plain leaf that the tree gives the register behind the pin. On that leaf the register came 33 ps
 # early at SS and 21 ps late at FF, and the hold cells on its input, which grow more still, left 14.7 ps of setup and
 # 3.5 ps of hold (l1). Higher up the tree it is early at both corners and its input needs no hold cells, so it takes
-# the level of the tree that leaves both checks the most room over their margins.
+# the level of the tree that leaves both checks the most room over their margins, among the levels that keep it
+# within the skew that sign-off allows a port register from the mean arrival at each corner (two levels up it came
+# 48 ps early at SS against sign-off's 44.45, z7). It starts as SDFHx4, since repair had swapped it for SDFHx1,
+# whose hold time is 6.6 ps longer at FF (l1, l2), and is left to repair after that: kept from repair it read 10.0 ps
+# of setup and 4.4 ps of hold in sign-off (l14), left to it 15.1 and 4.9 ps (l15).
 proc reset_input_slack {check} {
   get_property [lindex [find_timing_paths -through [get_ports rst_n] -path_delay $check] 0] slack
 }
 
+proc reset_input_offset {pin} {
+  set offset 0.0
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} {
+      error "no rising clk arrival at [get_full_name $pin]: $text"
+    }
+    set offset [expr {max($offset, abs(($early + $late) / 2 - [mean_clock_arrival clk $corner]))}]
+  }
+  return $offset
+}
+
 if {[info exists reset_input_register]} {
   lassign $reset_input_margins setup_margin hold_margin
-  set clock_pin [[[ord::get_db_block] findInst $reset_input_register] findITerm CLK]
+  set register [[ord::get_db_block] findInst $reset_input_register]
+  $register swapMaster [[ord::get_db] findMaster $reset_input_master]
+  set clock_pin [$register findITerm CLK]
   set net [$clock_pin getNet]
   set best {}
   for {set level 0} {$level <= 3} {incr level} {
     set setup [reset_input_slack max]
     set hold [reset_input_slack min]
-    puts [format "reset input register on %s: setup %.1f, hold %.1f" [$net getName] $setup $hold]
+    set offset [reset_input_offset [get_pins $reset_input_register/CLK]]
+    puts [format "reset input register on %s: setup %.1f, hold %.1f, %.1f ps from the mean" [$net getName] $setup \
+      $hold $offset]
     set room [expr {min($setup - $setup_margin, $hold - $hold_margin)}]
-    if {$best eq "" || $room > [lindex $best 0]} {
+    if {$offset <= $reset_input_skew && ($best eq "" || $room > [lindex $best 0])} {
       set best [list $room $net]
     }
     set driver [$net getFirstOutput]
@@ -106,6 +126,9 @@ if {[info exists reset_input_register]} {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
+  }
+  if {$best eq ""} {
+    error "no level of the tree keeps $reset_input_register within $reset_input_skew ps of the mean arrival"
   }
   $clock_pin disconnect
   $clock_pin connect [lindex $best 1]

@@ -60,6 +60,9 @@ set input_hold_guard {{hull_valid hull_data[*] hull_tag[*]} 20 tess_credit 14}
 # margins, the slice's setup and hold aims with 2 ps for the difference between placement's estimate and extraction.
 set reset_input_register {core_rst_n$_DFF_P_}
 set reset_input_margins {15.3 11.0}
+set reset_input_master SDFHx4_ASAP7_75t_R
+# sign-off holds a port register within 5% of the period of the mean arrival (44.45 ps), and routing moves it a few ps
+set reset_input_skew 38.0
 set port_delay_cells {tess_credit HB4xp67_ASAP7_75t_R}
 set pinned_input_masters {SDFH* SDFHx1_ASAP7_75t_L AND2* AND2x2_ASAP7_75t_L}
 
