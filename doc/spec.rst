@@ -830,25 +830,25 @@ The core clock root and ``pcx_clock_mux`` sit at the spine centre, under the ``c
 entry cell, a ``BUFx16f_ASAP7_75t_L`` at the channel's north end, which drives the mux input through the channel
 (about 140 um on M7). The slices' ``clk`` pins are reached through a trunk that is fixed before placement
 (``flow/clock_trunk_pcx_top.tcl``): a root buffer halfway between two half buffers, each half buffer halfway between
-its two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is
-reached through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The
-trunk's nets take four times the spacing at their own width, because at double spacing the east half net took 16 fF
-more from spine wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The
-spine's registers and clock gates stay on the mux output, and the tree builder grows their tree from there. Once both
-are globally routed, the top measures the slices' mean register arrival (their clk pins plus the slice's own mean,
-written by the routed slice's build) against the spine registers' mean at FF and at SS, since the engine ports' die
-delays count from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for
-this from the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than
-extraction once the spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the
-spine tree's root, and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``,
-``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as deep as it can inside a window of +7.5 to +10 ps at FF and
-+22 to +30 ps at SS on global routing's estimate (``flow/settings_pcx_top.tcl`` gives the relations behind them). The window lies between the engine inputs' hold at FF, which wants the slices early, and the
-engine outputs' hold at FF and the credit inputs' setup at SS, which want them late (``runs/clock_entry.rst``,
-``runs/credit_window.rst``). The trunk grows less from FF to SS than the spine's tree, so a trim aimed at FF alone
-can leave the SS lag anywhere in a range of 20 ps. The tree builder's own latency for the spine moved by 28 ps between
-builds, so the balance is measured, not set. The ring clock port drives its own entry cell in the east end zone, and
-the ring tree is the tree builder's, from that cell to the top station, each slice's ``ring_clk`` pin and the ring
-input of the mux.
+its two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is reached
+through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The trunk's
+nets take four times the spacing at their own width, because at double spacing the east half net took 16 fF more from
+spine wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The spine's
+registers and clock gates stay on the mux output, and the tree builder grows their tree from there. Once both are
+globally routed, the top measures the slices' mean register arrival (their clk pins plus the slice's own mean, written
+by the routed slice's build) against the spine registers' mean at FF and at SS, since the engine ports' die delays
+count from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for this from
+the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction once the
+spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the spine tree's root,
+and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``, ``BUFx12f``, ``BUFx10`` and
+``BUFx8``), until the lag lies as deep as it can inside a window of +7.5 to +10 ps at FF and +22 to +30 ps at SS on
+global routing's estimate (``flow/settings_pcx_top.tcl`` gives the relations behind them). The window lies between the
+engine inputs' hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit inputs'
+setup at SS, which want them late (``runs/clock_entry.rst``, ``runs/credit_window.rst``). The trunk grows less from FF
+to SS than the spine's tree, so a trim aimed at FF alone can leave the SS lag anywhere in a range of 20 ps. The tree
+builder's own latency for the spine moved by 28 ps between builds, so the balance is measured, not set. The ring clock
+port drives its own entry cell in the east end zone, and the ring tree is the tree builder's, from that cell to the
+top station, each slice's ``ring_clk`` pin and the ring input of the mux.
 
 The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
 and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain
@@ -876,10 +876,13 @@ slice's mean arrival, which sits behind a clock gate. Such a register's clock gr
 leaf does, so on the leaf that the tree builder gave it the reset register came 33 ps early at SS and 21 ps late at
 FF, and the hold cells that its input then needed left 14.7 ps of setup and 3.5 ps of hold (run l1). Once the tree is
 built, the register is tried on its leaf and on each of the three tree nets above it, and takes the one that leaves
-its setup at SS and its hold at FF the most room over 15.3 and 11.0 ps (``flow/cts.tcl``). Each buffer that is the
-only load of a slice input pin is moved to the pin before legalization, because a hold cell placed toward the logic
-put its wire into the pin's capacitance in the slice's view and slowed the top's engine buffer over the hull inputs'
-budget (run l9).
+its setup at SS and its hold at FF the most room over 15.3 and 11.0 ps among those that keep it within 38 ps of the
+mean arrival at SS and FF, since sign-off holds a port register within 5% of the period of it (``flow/cts.tcl``). In
+release 1.5 that is one level above the leaf, where sign-off reads 18.3 ps of setup and 4.9 ps of hold on the path
+(run l15); two levels up the slice read +17.6 and +9.6 ps (l12), but the register lay 48 ps from the mean. Each buffer
+that is the only load of a slice input pin is moved to the pin before legalization, because a hold cell placed toward
+the logic put its wire into the pin's capacitance in the slice's view and slowed the top's engine buffer over the hull
+inputs' budget (run l9).
 
 At the top, the closing repair (``eco``) also holds every slice input to its budget: where a slice input pin is
 reached later after the slice's mean register arrival than its budget less 4 ps allows, the buffers and inverters on
