@@ -77,9 +77,12 @@ set clock_trunk_delay_stages 1
 # routing (l6: +6.5 and +4.1 ps). Flat timing reads the credit inputs' SS setup as SS lag - 5.3 ps, and their FF hold
 # and the engine outputs' FF hold as 17.4 ps - FF lag and FF lag - 1.4 ps (l12, at +22.8 and +7.9 ps), so no FF lag
 # gives both 8.1 ps of hold there. An SS window of 27 to 32 ps was out of the trim's reach with the FF window, and
-# its best pair left the lag at +8.1 and +22.0 ps and less setup at the top (l13).
+# its best pair left the lag at +8.1 and +22.0 ps and less setup at the top (l13). With the reset input register one
+# level up the slice's tree the trim could not reach the FF window with an SS window of 22 to 30 ps, and left the top
+# 1.5 ps of hold on the credit inputs (l16, +15.0 and +21.0 ps); with the SS window opened down to 12 ps it left
+# +5.1 ps of hold and +20.0 ps of setup at the top, and flat timing +15.8 and +9.1 ps (l17, +12.8 and +16.9 ps).
 set slice_clock_file build/pcx_slice/clock_insertion.tcl
-set slice_clock_lag_windows {fast {7.5 10.0} slow {22.0 30.0}}
+set slice_clock_lag_windows {fast {7.5 10.0} slow {12.0 30.0}}
 set clock_balance_stages 3
 # The RVT ones add more delay at SS for their delay at FF, which widens the lags' reach between the corners: with
 # the spare cells in, the spine's tree grew 5 to 10 ps less from FF to SS than release 1.3's (runs u5 to u7).
