@@ -281,22 +281,22 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
    * - 72
      - Top core chain 0
      - ``clk``
-     - 703
+     - 701
      - West edge
    * - 73
      - Top core chain 1
      - ``clk``
-     - 698
+     - 696
      - West edge
    * - 74
      - Top core chain 2
      - ``clk``
-     - 716
+     - 718
      - East edge
    * - 75
      - Top core chain 3
      - ``clk``
-     - 703
+     - 709
      - East edge
    * - 76
      - Top ring chain

@@ -801,11 +801,11 @@ Figure                             Slice      Top
 =================================  =========  ========
 clusters                           23         31
 spare flops on the core clock      46         62
-spare flops on the ring clock      4          4
-spare cells                        326        438
+spare flops on the ring clock      2          4
+spare cells                        324        438
 =================================  =========  ========
 
-The slice's 326 cells are 1.5% of its placed cells and the top's 438 are 1.7%.
+The figures are release 1.5's. The slice's 324 cells are 1.4% of its 23,038 placed cells, where release 1.4 had 326.
 
 Reach rule: every register of a release layout lies within 20 um of a spare flop on its own clock, centre to centre,
 on the placed and on the routed level. A cluster is complete by kind and count. After a change the rule is not

@@ -233,3 +233,13 @@ handoff``, m6 ``make model`` and ci15 and ci16 ``.ci/run``. Runs k15-1 to k15-12
 Run z6 is the layout steps of ``make signoff`` in a fresh clone of 6f574c2, the rebuild point of releases 1.4, 1.4.1
 and 1.4.2, which rebuilt all three to their hashes, and x12 that clone's 1.4.2 hash check failing on a wrong figure
 (``rebuild_point_1_4.rst``).
+
+Runs l1 to l17 build release 1.5 in the working tree from commit 905b537 on, with the flow's final figures and, where
+named, sign-off's timing group alone into a folder of its own (``release_1_5.rst``): l1 to l4 move the slice's reset
+input register up its tree, l5 to l13 set the top's lag windows, the slice's input cells and the top's budget repair,
+l11 tries a slice clock entry cell, and l14 to l17 keep the reset input register within sign-off's port register
+skew. Runs hv16-1 to hv16-3 are the views (``views.rst``), hb16-1 to hb16-5 the bench (``credit_bound_bench.rst``),
+hm16-1 to hm16-6 the mutants (``mutant_survivors.rst``, ``change_mutants.rst``) and hf16-1 to hf16-6 the proofs
+(``formal_1_5.rst``). Run z7 is ``make signoff`` in a clean clone of 1cf83a6, which stopped on the slice's clocks
+check, and z9 the release's ``make signoff`` with ``--record``; g15 and g16 are its ``--release`` runs, v11 ``make
+handoff``, m7 ``make model`` and ci17 and ci18 ``.ci/run`` (``release_1_5.rst``).
