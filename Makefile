@@ -164,15 +164,17 @@ early-slice: $(SLICE_PLACED)
 early-top: $(TOP)/synth.v pcx_slice-views
 	signoff run signoff/pcx_top.toml --early $(TOP)/synth.v
 
-# Full sign-off, level by level: the slice from RTL to GDS, its views and its checks, then the top's. The top's
-# synthesis depends on the slice's views by rule, so either level also builds in one make call from an empty build/.
-# SIGNOFF_FLAGS=--release holds both configurations to the release bars.
+# Full sign-off, level by level: the slice from RTL to GDS, its views and its checks, then the top's, then both
+# levels' layouts against release 1.5's recorded SHA-256. The top's synthesis depends on the slice's views by rule, so
+# either level also builds in one make call from an empty build/. SIGNOFF_FLAGS=--release holds both configurations
+# to the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) release-check
 
 signoff-slice: $(SLICE)/$(lastword $(pcx_slice_STAGES)).odb $(SLICE)/final.gds pcx_slice-views
 	signoff run signoff/pcx_slice.toml $(SIGNOFF_FLAGS)
