@@ -1024,3 +1024,8 @@ behind destinations with less outstanding work. Every other destination goes on 
 
 In no case can the work FIFO overflow or its count wrap, and W[d] stays the sum of the outstanding records' work
 (specification, Work FIFO bound).
+
+The bench covers these cases on one slice and on several at once in mid-traffic: extra credits and the early pulse in
+the ``review`` run (``check_extra_credits``, ``check_early_taken``), credits withheld and returned in ``review``
+(``check_held_credits``), and four credits never returned, cleared by a core reset, in ``reset_core``
+(``check_kept_credits``).

@@ -240,6 +240,10 @@ input register up its tree, l5 to l13 set the top's lag windows, the slice's inp
 l11 tries a slice clock entry cell, and l14 to l17 keep the reset input register within sign-off's port register
 skew. Runs hv16-1 to hv16-3 are the views (``views.rst``), hb16-1 to hb16-5 the bench (``credit_bound_bench.rst``),
 hm16-1 to hm16-6 the mutants (``mutant_survivors.rst``, ``change_mutants.rst``) and hf16-1 to hf16-6 the proofs
-(``formal_1_5.rst``). Run z7 is ``make signoff`` in a clean clone of 1cf83a6, which stopped on the slice's clocks
-check, and z9 the release's ``make signoff`` with ``--record``; g15 and g16 are its ``--release`` runs, v11 ``make
-handoff``, m7 ``make model`` and ci17 and ci18 ``.ci/run`` (``release_1_5.rst``).
+(``formal_1_5.rst``). Runs k16-1 and k16-2 are sign-off's bench, coverage and mutants on the merged bench of both
+levels, k16-3 ``make change-mutants`` and k16-4 ``make bound-bench``. Runs z7 to z10 are ``make signoff`` with
+``--record`` in clean clones: z7 (1cf83a6) stopped on the slice's clocks check, z8 (861ed63) was stopped after its
+slice passed, to change the top's lag windows, z9 (f2bc748) passed sign-off at both levels and stopped on the
+integration notes' scan table, and z10 (cad5a2c) is the release. Runs x13 and x14 are ``make release-check`` failing
+on a wrong hash and passing, g15 and g16 ``--release``, v11 ``make handoff``, m7 ``make model``, rp15 the layout steps of
+the rebuild point fb62d42 in a fresh clone, and ci17 and ci18 ``.ci/run`` (``release_1_5.rst``).

@@ -1,13 +1,24 @@
 Release history
 ===============
 
-Jorhat-PCX has had eight releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.4.2. Their commits, runs and figures
+Jorhat-PCX has had nine releases: 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4, 1.4.1, 1.4.2 and 1.5. Their commits, runs and figures
 are given below, newest first, and the record of each run is listed in ``runs/README.rst``.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit cad5a2c, a new base built again from its RTL. Its RTL holds release 1.4.1's ERRORS bit 3 and
+release 1.4.2's accepted-credit rule, written in by hand and proven equal to release 1.4.2's patched sources (hf16-1).
+The work FIFO bound is proven (hf16-5) and asserted at every ``egress_taken`` pulse by a wrapper around the bench
+(k16-4), which gained extra, held and kept credits and tests that catch sign-off's three survivors. A clean clone made
+one ``make signoff`` with ``--record``, and both levels and every project check passed (z10). @RELRUNS@ Commit
+fb62d42 records its layouts' hashes and is its rebuild point (``runs/release_1_5.rst``).
 
 Rebuild points
 --------------
 
-Commit 6f574c2 is the rebuild point of releases 1.4, 1.4.1 and 1.4.2. Its ``make signoff`` builds release 1.4 from
+Commit fb62d42 is the rebuild point of release 1.5: its ``make signoff`` checks both levels' layouts against
+``runs/release_1_5.sha256``. Commit 6f574c2 is the rebuild point of releases 1.4, 1.4.1 and 1.4.2. Its ``make signoff`` builds release 1.4 from
 the RTL and both changes on it, and checks each release's layouts against ``runs/release_1_4.sha256``,
 ``runs/release_1_4_1.sha256`` and ``runs/release_1_4_2.sha256``. A fresh clone of it rebuilt all three to their
 hashes (z6), and the 1.4.2 check failed on a hash file with one wrong figure (x12, ``runs/rebuild_point_1_4.rst``).
