@@ -129,6 +129,8 @@ z5   slice  97da3cf  sign-off       +7.7   0        +9.0   0         0 (0)    55
 z5   top    97da3cf  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_2.rst``
 z5b  slice  401bb30  sign-off       +8.6   0        +9.0   0         0 (0)    55%    ``release_1_4_2.rst``
 z5b  top    401bb30  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_2.rst``
+z10  slice  cad5a2c  sign-off       +15.1  0        +4.9   0         0 (0)    55%    ``release_1_5.rst``
+z10  top    cad5a2c  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``release_1_5.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
