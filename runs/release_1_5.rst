@@ -97,7 +97,8 @@ found all four hashes equal (rp15)::
     build/pcx_top/final.def: OK
     build/pcx_top/final.gds: OK
 
-``signoff run signoff/pcx_slice.toml --release`` in the tree of z10 gave SIGNOFF PASS with 30 checks (g15). the top's --release run (g16) had not ended when this was written.
+``signoff run signoff/pcx_slice.toml --release`` and ``signoff run signoff/pcx_top.toml --release`` in the tree of
+z10 gave SIGNOFF PASS with 30 checks at the slice (g15) and 31 at the top (g16).
 
 ``make release-check`` failed on a copy of ``runs/release_1_5.sha256`` with one digit of the slice DEF's hash changed
 and passed on the file itself (x13, x14)::
