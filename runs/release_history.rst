@@ -11,8 +11,9 @@ Release 1.5 is commit cad5a2c, a new base built again from its RTL. Its RTL hold
 release 1.4.2's accepted-credit rule, written in by hand and proven equal to release 1.4.2's patched sources (hf16-1).
 The work FIFO bound is proven (hf16-5) and asserted at every ``egress_taken`` pulse by a wrapper around the bench
 (k16-4), which gained extra, held and kept credits and tests that catch sign-off's three survivors. A clean clone made
-one ``make signoff`` with ``--record``, and both levels and every project check passed (z10). ``--release`` passed at both levels (g15, g16). ``make handoff`` passed with its view check (v11), ``make model`` passed (m7), and ``make ci`` passed (ci17, ci18). Commit
-fb62d42 records its layouts' hashes and is its rebuild point (``runs/release_1_5.rst``).
+one ``make signoff`` with ``--record``, and both levels and every project check passed (z10). ``--release`` passed at
+both levels (g15, g16). ``make handoff`` passed with its view check (v11), ``make model`` passed (m7), and ``make ci``
+passed (ci17, ci18). Commit fb62d42 records its layouts' hashes and is its rebuild point (``runs/release_1_5.rst``).
 
 Rebuild points
 --------------
