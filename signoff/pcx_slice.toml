@@ -104,7 +104,7 @@ reason = "the request stays still in the ring domain until the core side has see
 scheme = "qualified"
 from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
 to = ["u_ring_node.response_rdata", "u_ring_node.response_error"]
-reason = "read data and status stay still in the core domain until the ring side has seen the synchronized acknowledge toggle"
+reason = "read data and status stay still in the core domain until the ring side has seen the synchronized acknowledge toggle, except core_error, which a core reset sets to the error value and which can change while the ring side samples it; either value is an allowed outcome of rst_n alone in phases 2 to 4, and response_error settles for one ring cycle before ring_out uses it"
 
 [[crossing]]
 scheme = "static"
