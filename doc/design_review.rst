@@ -40,8 +40,9 @@ here passes on the RTL and on both netlists in sign-off (``signoff run``, bench 
      - high
      - The core raises the acknowledge of a ring read, a core reset clears the read data before the ring side samples
        it, and 0 is returned without an error. A ring reset clearing write data in flight writes 0 into DEST_ENABLE.
-     - The holding registers of the crossing have no reset. The outcome of a reset in each phase is stated, and a
-       write in flight may still land.
+     - The holding registers of the crossing have no reset, except the core side's error flag, which a core reset
+       sets to the error value, so either value that the ring side samples gives an allowed outcome. The outcome of a
+       reset in each phase is stated, and a write in flight may still land.
      - ``reset_core``, ``reset_ring``, ``reset_both`` and ``ring_mode`` (passes): each reset at every phase of a
        ring read and a ring write, in ``func`` and ``ring`` modes.
    * - R4

@@ -110,9 +110,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each must be held low for
-at least 8 ``ring_clk`` cycles (40 ns) with both clocks running. The hull stages and tessellators must be
-reset by the same ``rst_n`` as the block, because the block restarts beat framing, sequence numbers and beat credits
-at a core reset.
+at least 8 ``ring_clk`` cycles (40 ns) with ``ring_clk`` running and, in ``func`` mode, ``clk`` as well. The hull stages
+and tessellators must be reset by the same ``rst_n`` as the block, because the block restarts beat framing, sequence
+numbers and beat credits at a core reset.
 
 After the release of ``rst_n``, ``hull_ready`` rises within 8 core cycles and the hull stages wait for it. A ring
 access to a core register is answered normally if its request enters ``ring_in`` at ``ring_clk`` edge 8 after the
@@ -160,8 +160,8 @@ trip, and an access to a core register adds the two synchronizer crossings.
 
 A bring-up sequence is:
 
-1. Start both clocks, with ``ring_access`` set for the mode, and hold ``rst_n`` and ``ring_rst_n`` low for at least
-   40 ns.
+1. Start ``ring_clk``, and ``clk`` in ``func`` mode, with ``ring_access`` set for the mode, and hold ``rst_n`` and
+   ``ring_rst_n`` low for at least 40 ns.
 2. Release both resets and drive idle flits for 8 ``ring_clk`` cycles.
 3. Read STATION (address 0x00) of stations 8 and 0 to 7. Each answers with its own number.
 4. Set DEST_ENABLE if fewer than eight tessellators are in use, then start the hull stages.

@@ -18,6 +18,9 @@ reset input rises.
 In ``ring`` mode the core network runs from ``ring_clk`` through the clock mux. Every rule below that counts core
 cycles then counts ``ring_clk`` cycles.
 
+Either clock may run slower than its stated period, with ``clk`` no slower than ``ring_clk``. In ``ring`` mode ``clk``
+is not used and may stop, also during a reset.
+
 Top ports
 ---------
 
@@ -222,12 +225,14 @@ of a patch.
 release of ``rst_n``. After that it is 1 while the slice has room. When beat 0 of a patch is transferred at the edge
 that ends cycle t while all 128 tag FIFO entries are held or reserved, ``hull_ready`` is still 1 in cycle t+1 and is 0
 from cycle t+2. The at most two beats transferred meanwhile wait in a skid buffer, so a transfer is never lost. Beats
-1 to 3 of a patch whose beat 0 got an entry never wait. When an entry is freed, the waiting beats are taken and
-``hull_ready`` returns to 1 within four core cycles of the pop that freed it.
+1 to 3 of a patch whose beat 0 got an entry never wait. When an entry is freed, the waiting beats are taken, and
+``hull_ready`` is 1 again by cycle s+5 after the pop in cycle s that freed the entry (Match and grant), and by cycle
+s+4 when one beat waited.
 
-The tags of one engine must rise: for consecutive patches with tags p and t, (t - p) mod 65,536 lies in 1 to 32,767.
-A patch that breaks this rule is still accepted and queued, and bit 0 of the slice's ERRORS register is set. The first
-patch after a core reset is not checked.
+The slice checks that the tags of one engine rise: for consecutive patches with tags p and t, (t - p) mod 65,536 lies
+in 1 to 32,767. A patch that breaks this rule is still accepted and queued, and bit 0 of the slice's ERRORS register
+is set. An engine that stays idle while 32,768 or more numbers go to other engines also sets bit 0. The first patch
+after a core reset is not checked.
 
 Tessellator port
 ----------------
@@ -451,10 +456,11 @@ Ranking
 
 Outstanding work W[d] (WORK_d) is 0 after reset. It grows by the head's work at a grant to d and shrinks by the same
 amount at each ``egress_taken`` pulse of d, oldest record first. Destinations are ranked by ascending W. Equal values
-are ranked by cyclic order starting from the destination after the one last granted. The ranking is registered, so the
-decision in cycle t uses the W values and the last granted destination as they stood at the start of cycle t-1. W
-takes in a grant one cycle after it, so a grant in cycle t changes the tie order from cycle t+2 and the W order from
-cycle t+3.
+are ranked by cyclic order starting from the destination after the one last granted. After a core reset the cyclic
+order starts at destination 0. The ranking is registered, so the decision in cycle t uses the W values and the last
+granted destination as they stood at the start of cycle t-1. W takes in a grant one cycle after it, so a grant in
+cycle t changes the tie order from cycle t+2 and the W order from cycle t+3. W gives back a record's work three
+cycles after the ``tess_credit`` pulse of its fourth accepted credit.
 
 The testbench checks the outcome of the ranking, not each choice: every record goes to an enabled destination, no
 destination receives two grants within four cycles, and at light load no destination receives more than twice its
@@ -543,7 +549,7 @@ Flit
      - Register word address
    * - 31:0
      - data
-     - Write data in a request, read data or echoed write data in a response
+     - Write data in a write request, ignored in a read request, read data or echoed write data in a response
 
 An idle flit is all zero. The stations are passed in the order ``ring_in``, top, slices 3, 2, 1, 0, 4, 5, 6, 7,
 ``ring_out``, and each station registers the flit, so a flit takes one ``ring_clk`` cycle per station.
@@ -573,10 +579,10 @@ sends the response in the first cycle in which its input carries an idle flit.
    * - data
      - Read data for a read, the write data for a write, 0 in an error response
 
-A response leaves ``ring_out`` at most 24 ``ring_clk`` cycles after its request was sampled from ``ring_in``, when
-no reset intervenes. Nine of them are the stations, and the rest is the crossing to the core and back, which is
-longest in ``ring`` mode. A write answered with error = 0 has been performed. The top station answers a request for stations 9 to 15 with an
-error response at once. An error response is sent for:
+A response leaves ``ring_out`` at most 24 ``ring_clk`` cycles after its request was sampled from ``ring_in``, when no
+ring reset intervenes. Nine of them are the stations, and the rest is the crossing to the core and back, which is
+longest in ``ring`` mode. A write answered with error = 0 has been performed. The top station answers a request for
+stations 9 to 15 with an error response at once. An error response is sent for:
 
 * an unmapped address,
 * a write to a read-only register,
@@ -585,8 +591,8 @@ error response at once. An error response is sent for:
 * a core reset met during the access,
 * a request that reaches a station that cannot take it because an earlier access is still in progress there.
 
-The last case can follow only a broken requester or a ring reset that dropped an access. The error response is then
-sent at once in place of the request.
+The last case can follow only a broken requester, since a ring reset of the minimum length leaves no station busy.
+The error response is then sent at once in place of the request.
 
 ``ring_out`` is all zero while the ring logic is in reset, and ``ring_in`` is ignored then.
 
@@ -612,7 +618,8 @@ Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 
      - QUEUE_LEVEL
      - RO
      - 0
-     - [7:0] tag FIFO entries held, 0 to 128
+     - [7:0] tag FIFO entries held, 0 to 128. An entry counts from three cycles after its patch's beat 3 until its
+       pop, so an entry reserved by beat 0 is not counted before then.
    * - 0x02
      - PATCHES_IN
      - RO
@@ -622,7 +629,8 @@ Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 
      - PATCHES_CULLED
      - RO
      - 0
-     - Patches culled by the factor test, wraps at 2^32
+     - Patches culled by the factor test, counted when the patch enters the tag FIFO, three cycles after beat 3, not
+       at its retire, wraps at 2^32
    * - 0x04
      - RECORDS_SENT
      - RO
@@ -650,7 +658,8 @@ Stations 0 to 7. Data is 32 bits, and bits not listed read as 0. Addresses 0x08 
    * - ERRORS bit
      - Set by
    * - 0
-     - A hull tag that does not rise, (t - p) mod 65,536 outside 1 to 32,767
+     - A hull tag that does not rise, (t - p) mod 65,536 outside 1 to 32,767. An engine that stays idle while 32,768
+       or more numbers go to other engines also sets it.
    * - 1
      - A beat on ``xbar_in`` while the egress buffer is full (the beat is dropped)
    * - 2
@@ -713,7 +722,8 @@ Station 8. Data is 32 bits, and bits not listed read as 0.
      - HEAD_e
      - RO
      - 0
-     - [17] valid, [16] cull, [15:0] tag of the sequencer's registered head of slice e
+     - [17] valid, [16] cull, [15:0] tag of the sequencer's registered head of slice e. [16] and [15:0] read 0 while
+       [17] is 0.
    * - 0x10 + d
      - WORK_d
      - RO
@@ -760,16 +770,16 @@ Effect of each reset
      - Every core register: skid buffers, factor stages, tag FIFOs, head, send and crossbar registers, egress buffers,
        beat credit counts (to 8), record credits (to 3), W (to 0), ``next_seq`` (to 0), ranking, exclusion and mask
        state, all slice and top registers of the ring maps (to their reset values), and the core side of each ring
-       handshake
-     - Ring stations and flits on the ring, the holding registers of the ring crossing, SRAM contents (unreachable
-       after the reset)
+       handshake, its error flag included (to the error value)
+     - Ring stations and flits on the ring, the holding registers of the ring crossing other than the core side's
+       error flag, SRAM contents (unreachable after the reset)
    * - ``ring_rst_n`` alone
      - Every ring station register, every flit on the ring, and the core side of each handshake through its
        synchronized copy of the ring reset
      - All core traffic, the core registers, the holding registers of the ring crossing
    * - Both
      - All of the above
-     - SRAM contents and holding registers
+     - SRAM contents and the holding registers of the ring crossing other than the core side's error flag
 
 The hull stages and tessellators share ``rst_n`` with the block. After a core reset every hull stage starts with beat 0
 and tags restart at sequence number 0, and every tessellator buffer is empty. A core reset alone makes ring accesses to
@@ -784,14 +794,14 @@ until the release ``ring_out`` is all zero.
 Minimum length
 ~~~~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` must each be asserted for at least 8 ``ring_clk`` cycles (40 ns), with both clocks
-running. The raw reset passes a two-flop synchronizer and a registered distribution of three stages, so it takes effect
-behind the ports up to 5 cycles of its clock after the raw input falls. In ``ring`` mode the core network runs from
-``ring_clk``, so a pulse shorter than 5 ``ring_clk`` cycles would still be on its way when the engines, which share the
-raw reset, restart, and a hull beat or a tessellator credit sent just after the release would be lost. A pulse of 8
-cycles is therefore in effect at every port before the release in every mode. It also reaches the copy of each reset
-taken into the other domain through a two-flop synchronizer as at least two cycles of its clock. Every register clears
-in one cycle of its reset.
+``rst_n`` and ``ring_rst_n`` must each be asserted for at least 8 ``ring_clk`` cycles (40 ns at 5 ns), with ``ring_clk``
+running and, in ``func`` mode, ``clk`` as well. The raw reset passes a two-flop synchronizer and a registered
+distribution of three stages, so it takes effect behind the ports up to 5 cycles of its clock after the raw input falls.
+In ``ring`` mode the core network runs from ``ring_clk``, so a pulse shorter than 5 ``ring_clk`` cycles would still be
+on its way when the engines, which share the raw reset, restart, and a hull beat or a tessellator credit sent just after
+the release would be lost. A pulse of 8 cycles is therefore in effect at every port before the release in every mode. It
+also reaches the copy of each reset taken into the other domain through a two-flop synchronizer as at least two cycles
+of its clock. Every register clears in one cycle of its reset.
 
 First permitted transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -857,8 +867,11 @@ and travels to ``ring_out`` (5).
      - 1 to 5
      - As for ``ring_rst_n`` alone
 
-The holding registers of the crossing have no reset, so a reset on one side never changes data that the other side
-is still sampling, and a read never returns a value that the register did not hold.
+The holding registers of the crossing have no reset, except the core side's error flag (``core_error``), so a reset
+on one side changes no other data that the other side is still sampling, and a read never returns a value that the
+register did not hold. A core reset sets ``core_error`` to the error value, so it can change while the ring side
+samples it. Either value gives an outcome that the table allows for ``rst_n`` alone in phases 2 to 4, and the ring
+side's copy (``response_error``) settles for one ring cycle before ``ring_out`` uses it.
 
 Engine clocks
 -------------
@@ -896,7 +909,8 @@ write.
      - The first to reach the sequencer is taken, and the other is left behind as above.
      - ``review`` and ``murphi``, ``check_repeated_tag``
    * - Ties in the work ranking
-     - Destinations of equal W are taken in cyclic order, starting from the destination after the one last granted.
+     - Destinations of equal W are taken in cyclic order, starting from the destination after the one last granted,
+       or from destination 0 after a core reset.
      - ``review``, ``check_rank_ties``: 16 records of equal work, with every W read before each round of eight
    * - A grant to destination d in the cycle in which an ``egress_free`` pulse of slice d, registered at the
        sequencer, returns a record credit

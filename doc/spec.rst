@@ -153,8 +153,8 @@ Ranking
 ~~~~~~~
 
 ``pcx_rank`` orders the eight W values by pairwise comparison. Its result is registered and therefore one cycle
-behind the W registers. Equal values are ordered starting from the destination after the one last granted, so light
-load spreads over all tessellators instead of favouring destination 0.
+behind the W registers. Equal values are ordered starting from the destination after the one last granted, or from
+destination 0 after a core reset, so light load spreads over all tessellators instead of favouring destination 0.
 
 Crossbar
 ~~~~~~~~
@@ -324,12 +324,13 @@ given against it, so they count from the ``ring_clk`` port's edge. The ring regi
 does not propagate past the mux, and the two stay asynchronous. The mode inputs are static, and ``ring_access``
 changes only while ``rst_n`` is asserted.
 
-Raw ``rst_n`` and ``ring_rst_n`` are synchronized once at the top by ``pcx_reset_sync`` (two flops) and distributed
-by registered pipelines of two stages. Each slice registers its ``rst_n`` and ``ring_rst_n`` inputs once more, and the
-top's own logic takes the same total depth, so every slice and the top leave reset on the same edge. Registers that
-are reset use a synchronous reset, because ASAP7 scan flops have no asynchronous set or reset. The synchronizer flops
-and the holding registers of the ring crossing have no reset. The behaviour of each reset, their minimum lengths and the first permitted transfers are in
-the interface specification (Resets).
+Raw ``rst_n`` and ``ring_rst_n`` are synchronized once at the top by ``pcx_reset_sync`` (two flops) and distributed by
+registered pipelines of two stages. Each slice registers its ``rst_n`` and ``ring_rst_n`` inputs once more, and the
+top's own logic takes the same total depth, so every slice and the top leave reset on the same edge. Registers that are
+reset use a synchronous reset, because ASAP7 scan flops have no asynchronous set or reset. The synchronizer flops and
+the holding registers of the ring crossing have no reset, except the core side's error flag, which a core reset sets to
+the error value. The behaviour of each reset, their minimum lengths and the first permitted transfers are in the
+interface specification (Resets).
 
 Scan
 ----
