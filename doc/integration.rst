@@ -8,12 +8,10 @@ edges, and ``clk`` and ``rst_n`` on the north edge at the die centre. The ports 
 interface specification, and the die-port delays in the Jorhat-PCX specification (Budgets). The block is built from one
 slice partition, ``pcx_slice``, placed eight times, whose port budgets are given below.
 
-Figures name the run that made them (``runs/README.rst``). The layouts of release 1.3 are slice run b30, which it
-keeps from release 1.2, and top run r33, whose whole sign-off passed; release 1.2's were b30 and r32, release 1.1's
-b29 and r31, and release 1.0's b28 and r30. Release 1.3 changed no function or pin. It added a clock entry cell at
-each of the top's clock pins and trimmed the core clock trunk again, so the clock arrivals below are measured on its
-layouts (``make clock-report``, on sign-off's parasitics). The tables of scan chains and budget margins still name
-release 1.1's runs: they were not measured again.
+Figures name the run that made them (``runs/README.rst``). Release 1.5's layouts are those of its release run z10.
+Run z11, one ``make signoff`` in a clean clone that built both levels again to release 1.5's recorded SHA-256, made the
+clock arrivals, budget margins, power and IR figures and gate-level checks below, on sign-off's parasitics. The scan
+table gives release 1.5's chains. A figure that was not measured on release 1.5 names its release.
 
 Clocks
 ------
@@ -53,43 +51,56 @@ belong to the present core clock tree and change with it.
      - FF
      - Run
    * - ``clk`` port to the mean of every register, the reference of the die-port delays
-     - 550.0
-     - 335.3
-     - r33, b30
+     - 554.2
+     - 332.7
+     - z11
    * - ``clk`` port to the mean of one slice, lowest and highest of the eight
-     - 545.6 to 554.5
-     - 331.6 to 338.3
-     - r33, b30
+     - 549.4 to 558.2
+     - 329.4 to 335.9
+     - z11
    * - ``clk`` port to the mean of the spine's registers, the reference in the top's own timing
-     - 540.1
-     - 339.1
-     - r33, b30
+     - 552.3
+     - 325.1
+     - z11
    * - ``clk`` port to the earliest and the latest register
-     - 524.2 to 569.5
-     - 321.1 to 351.7
-     - r33, b30
-   * - ``clk`` port to the mean of every register, early, release 1.0
+     - 522.1 to 567.4
+     - 315.0 to 354.2
+     - z11
+   * - ``clk`` port to the mean of every register, early
      - 475.0
-     - 280.6
-     - f19
-   * - ``ring_clk`` port to the mean of every core register, ``ring`` mode, release 1.0
-     - 595.6
-     - 380.1
-     - k1
+     - 287.4
+     - z11
+   * - Clock mux output to the mean of every core register, ``ring`` mode
+     - 442.7
+     - 268.1
+     - z11
 
-The first four ``clk`` rows come from ``make clock-report`` on r33 and b30 (``scripts/clock_report.tcl``, flat,
-``func``). Release 1.1's were 539.1 ps and 321.9 ps to the mean of every register; the ``clk`` entry cell and its
-140 um wire to the clock mux, and the trunk's new trim, moved them. The early row and the ``ring`` row were measured on release 1.0's layouts and not again. The
-``ring`` row is the sum of two measurements of run k1 on those layouts: the ``ring_clk`` port to the clock mux
-output (222.7 ps at SS, 145.2 ps at FF, with ``ring_clk`` propagated through the mux) and the mux output to the mean
-register (372.9 ps and 234.9 ps, the clock report with the ``ring`` constraints). The ``ring`` constraints generate the
-core clock at the mux output without the latency ahead of it, so the timer's own ``ring`` figures count from the mux
-output.
+The first four rows come from ``make clock-report`` in z11 (``scripts/clock_report.tcl``, flat, ``func``). The early
+row and the ``ring`` row come from flat timing in z11 (``make flat-timing``, ``func`` and ``ring``), whose means leave
+out the clock gates and SRAMs. Release 1.3's reference was 550.0 ps at SS and 335.3 ps at FF (r33). Release 1.5 built
+the core clock tree again, with the trunk trim's new lag windows and masters, spare flops on the tree's leaves and the
+slice's reset register one level up its tree, and moved the reference by +4.2 ps at SS and -2.6 ps at FF.
 
-An engine clocked away from the reference arrival takes the difference out of the die-port slack. A later engine
-costs the hull and credit inputs setup (``tess_credit`` has +27.1 ps at SS in release 1.3's sign-off, r33), and an
-earlier one costs the tessellator outputs setup (``tess_data`` has +91.8 ps). Typical-corner arrivals were not
-measured.
+The ``ring`` constraints generate the core clock at the mux output without the latency ahead of it, so the ``ring``
+row counts from the mux output. The ``ring_clk`` port to the mux output was not measured on release 1.5. On release
+1.0's layouts, before the entry cell at the ``ring_clk`` pin, it took 222.7 ps at SS and 145.2 ps at FF, with
+``ring_clk`` propagated through the mux (run k1).
+
+An engine clocked away from the reference arrival takes the difference out of the die-port slack. The engine ports'
+least margins in release 1.5, in ps, with an engine clocked at the reference:
+
+==========================================  ================  ==========================  ==========================
+Margin                                      Taken by engines  Flat timing (z11)           Top's sign-off (z11)
+==========================================  ================  ==========================  ==========================
+hull and credit inputs' setup at SS         clocked late      +15.8 (``tess_credit``)     +18.8 (``tess_credit``)
+tessellator outputs' hold at FF             clocked late      +22.0 (``tess_data``)       +54.0 (``tess_data``)
+tessellator outputs' setup at SS            clocked early     +49.3 (``tess_data``)       +95.0 (``tess_data``)
+hull and credit inputs' hold at FF          clocked early     +9.8 (``tess_credit``)      +4.2 (``tess_credit``)
+==========================================  ================  ==========================  ==========================
+
+Sign-off times the top with the slices' timing views and its own reference register, flat timing both levels
+together (``runs/flat_timing.rst``). An engine clocked more than 4.2 ps ahead of the reference at FF therefore takes
+the credit inputs below the top's signed-off hold. Typical-corner arrivals were not measured.
 
 Clock mux and ``ring_access``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,9 +133,8 @@ needs both. Either reset may be applied alone, and the order of release is free.
 (Resets) gives what each reset clears.
 
 The top testbench holds its mid-run resets for 40 ns and makes its first ring access after them at edge 8 (sign-off
-``bench``, runs b29 and r31). The gate-level reset check of the routed top of release 1.1 passed with a reset of 8
-ring cycles (``make reset-top`` on r31). On the earlier layout of run c2 the same check failed with 5
-(``runs/gate_checks.rst``).
+``bench``, run z11). The gate-level reset check of release 1.5's routed top passed with a reset of 8 ring cycles (``make
+reset-top`` in z11). On the earlier layout of run c2 the same check failed with 5 (``runs/gate_checks.rst``).
 
 Static inputs
 -------------
@@ -304,15 +314,15 @@ joined the chains beside their nearest registers, so a slice's core chains diffe
      - 138
      - East edge
 
-That is 73,396 scan flops in 77 chains, and the longest chain takes 1,085 shift cycles. The hand-off holds a chain
-file for each level (``pcx_slice_scan.txt`` and ``pcx_top_scan.txt``), traced in the final netlist by
-``scripts/scan_chains.py``: each chain's ports and their die edges, its clock, its length, the count of inverting
-stages from ``scan_in`` to ``scan_out`` (every flop's ``QN`` output included), and its flops in shift order. At the
-top a slice's chain appears as one part, which the slice's file lists. ``make handoff`` checks the table above against
-the top's file (``scripts/check_scan_table.py``). Between a die port and its slice pin a scan path holds buffers and
-an even number of inverters (up to 6, on 33 of the 72 slice scan paths in r31), so the polarity at the slice is
-kept. The die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed
-on release 1.1's top (``make scan-shift-top`` on r31).
+That is 73,858 scan flops in 77 chains, and the longest chain takes 1,097 shift cycles. The hand-off holds a chain file
+for each level (``pcx_slice_scan.txt`` and ``pcx_top_scan.txt``), traced in the final netlist by
+``scripts/scan_chains.py``: each chain's ports and their die edges, its clock, its length, the count of inverting stages
+from ``scan_in`` to ``scan_out`` (every flop's ``QN`` output included), and its flops in shift order. At the top a
+slice's chain appears as one part, which the slice's file lists. ``make handoff`` checks the table above against the
+top's file (``scripts/check_scan_table.py``). Between a die port and its slice pin a scan path holds buffers and an even
+number of inverters (up to 4, on 50 of the 144 slice scan paths in z11's top), so the polarity at the slice is kept. The
+die-port delays in ``shift`` are 4 ns on every port. The gate-level shift through all 77 chains passed on release 1.5's
+top (``make scan-shift-top`` in z11).
 
 Power
 -----
@@ -332,14 +342,14 @@ not been analysed.
 =====  ========  ====================  =====================================================  ======
 Level  Share     Drop, VDD and VSS     Power at SS, ``workload`` activity                     Run
 =====  ========  ====================  =====================================================  ======
-Slice  1%        0.31%, 0.28%          24.7 mW, each SRAM 3.2 mW from its view and 2 mW more  b30
-Top    2%        0.89%, 1.25%          208.0 mW with the eight slices                         r32
-Sum    3%        1.20%, 1.53%
+Slice  1%        0.28%, 0.35%          25.2 mW, each SRAM 3.2 mW from its view and 2 mW more  z11
+Top    2%        0.90%, 1.27%          211.6 mW with the eight slices                         z11
+Sum    3%        1.18%, 1.62%
 =====  ========  ====================  =====================================================  ======
 
 The drops rest on the SRAM's assumed 2 mW and are estimates. Sign-off's power counts each SRAM at the power of its
 typical-only view (3.165 mW under the ``workload`` activity) and adds the assumed 2 mW, so the SRAMs take 20.7 mW of the
-slice's 24.7 mW (``runs/power_groups.rst``).
+slice's 25.2 mW (z11, ``runs/power_groups.rst``).
 
 Port drivers and loads
 ----------------------
@@ -412,98 +422,97 @@ four ports have no budget. The figures outside the slice follow from the require
   outside, the die ports' 4 ns and 2 ns for the scan wires from the end zones, and the slice keeps
   10,000 - 27 - 6,000 = 3,973 ps.
 
-Beside each budget stands the least margin of flat timing run f20 (top r31 with slice b29 in all eight places, in ps)
-over the eight instances and every pin of the group. Flat timing judges an input by the time outside, from the
-instance's mean register arrival to the slice pin, and an output by the time in the slice, from that mean to the pin.
-``make flat-timing`` writes the figures to ``build/pcx_top/flat/port_budgets.rpt`` (``scripts/port_budgets.py``).
+Beside each budget stands the least margin of flat timing in run z11 (release 1.5's top with its slice in all eight
+places, in ps) over the eight instances and every pin of the group. Flat timing judges an input by the time outside,
+from the instance's mean register arrival to the slice pin, and an output by the time in the slice, from that mean to
+the pin. ``make flat-timing`` writes the figures to ``build/pcx_top/flat/port_budgets.rpt``
+(``scripts/port_budgets.py``).
 
 ``func``, period 889 ps on both ``clk`` and the engines:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f20 setup            f20 hold
+Group             Setup             Hold              z11 setup           z11 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           402     460       13      -5        +12.1     +35.4     +33.1    +19.1
-hull out          402     460       28      -20       +243.5    +335.8    +100.9   +27.9
-tessellator out   224     638       28      -20       +94.4     +160.8    +47.6    +11.0
-tessellator in    224     638       13      -5        +24.7     +41.3     +28.5    +17.7
-spine head        150     712       8       0         +44.8     +100.4    +52.6    +22.4
-spine pop         262     600       8       0         +110.0    +293.1    +123.6   +61.8
-crossbar out      150     712       8       0         +23.6     +93.3     +45.5    +17.7
-crossbar in       262     600       8       0         +67.7     +314.4    +94.5    +48.3
-egress            150     712       8       0         +36.3     +97.0     +58.3    +28.3
-ring in           1973    3000      8       0         +2477.3   +2749.2   +101.6   +51.6
-ring out          1973    3000      8       0         +1810.6   +1905.7   +76.7    +34.7
-scan core in      262     600       8       0         +147.8    +312.4    +78.8    +39.5
-scan core out     150     712       8       0         +32.8     +96.0     +68.2    +29.8
-scan ring in      1973    3000      8       0         +2511.1   +2686.9   +72.0    +36.3
-scan ring out     1973    3000      8       0         +1812.8   +1902.0   +114.1   +49.2
-core reset        162     700       8       0         +232.1    +442.8    +228.9   +114.5
-ring reset        1973    3000      8       0         +1989.6   +2488.2   +174.6   +84.3
+hull in           402     460       13      -5        +11.0     +34.2     +31.3    +17.4
+hull out          402     460       28      -20       +251.6    +333.4    +97.9    +31.0
+tessellator out   224     638       28      -20       +78.2     +154.0    +54.9    +12.9
+tessellator in    224     638       13      -5        +22.2     +39.5     +26.7    +15.9
+spine head        150     712       8       0         +43.0     +101.3    +49.1    +23.5
+spine pop         262     600       8       0         +15.9     +271.0    +128.2   +55.5
+crossbar out      150     712       8       0         +30.7     +93.2     +49.6    +23.9
+crossbar in       262     600       8       0         +52.6     +299.9    +87.4    +34.8
+egress            150     712       8       0         +58.8     +110.5    +49.2    +23.4
+ring in           1973    3000      8       0         +2529.3   +2748.6   +101.0   +50.7
+ring out          1973    3000      8       0         +1816.9   +1908.9   +74.9    +34.0
+scan core in      262     600       8       0         +96.1     +269.9    +70.1    +33.7
+scan core out     150     712       8       0         +15.5     +86.9     +64.0    +31.2
+scan ring in      1973    3000      8       0         +2562.7   +2706.4   +74.4    +36.1
+scan ring out     1973    3000      8       0         +1826.8   +1906.2   +104.3   +45.7
+core reset        162     700       8       0         +149.6    +436.4    +182.9   +89.3
+ring reset        1973    3000      8       0         +2094.3   +2516.0   +158.0   +75.1
 slice_id          762     100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``ring``, core network and engines on the 5 ns ring clock, every delay kept in ps:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f20 setup            f20 hold
+Group             Setup             Hold              z11 setup           z11 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           4513    460       13      -5        +10.9     +35.3     +31.9    +19.1
-hull out          4513    460       28      -20       +4354.5   +4446.8   +100.9   +27.9
-tessellator out   4335    638       28      -20       +4205.4   +4271.8   +47.6    +11.0
-tessellator in    4335    638       13      -5        +23.6     +41.3     +27.4    +17.6
-spine head        4261    712       8       0         +4155.8   +4211.4   +52.6    +22.4
-spine pop         4373    600       8       0         +110.0    +293.1    +123.6   +61.8
-crossbar out      4261    712       8       0         +4134.6   +4204.3   +45.5    +17.7
-crossbar in       4373    600       8       0         +67.6     +314.4    +94.5    +48.3
-egress            4261    712       8       0         +4147.3   +4208.0   +58.3    +28.3
-ring in           1973    3000      8       0         +2477.3   +2749.2   +101.6   +51.6
-ring out          1973    3000      8       0         +1810.6   +1905.7   +76.7    +34.7
-scan core in      4373    600       8       0         +146.6    +312.3    +77.6    +39.4
-scan core out     4261    712       8       0         +4143.8   +4207.0   +68.2    +29.8
-scan ring in      1973    3000      8       0         +2511.1   +2686.9   +72.0    +36.3
-scan ring out     1973    3000      8       0         +1812.8   +1902.0   +114.1   +49.2
-core reset        4273    700       8       0         +232.0    +442.8    +228.9   +114.5
-ring reset        1973    3000      8       0         +1989.6   +2488.2   +174.6   +84.3
+hull in           4513    460       13      -5        +12.8     +34.5     +33.2    +17.6
+hull out          4513    460       28      -20       +4362.6   +4444.4   +97.9    +31.0
+tessellator out   4335    638       28      -20       +4189.2   +4265.0   +54.9    +12.9
+tessellator in    4335    638       13      -5        +24.1     +39.7     +28.6    +16.1
+spine head        4261    712       8       0         +4154.0   +4212.3   +49.1    +23.5
+spine pop         4373    600       8       0         +15.9     +270.9    +128.2   +55.5
+crossbar out      4261    712       8       0         +4141.7   +4204.2   +49.6    +23.9
+crossbar in       4373    600       8       0         +52.5     +299.8    +87.4    +34.9
+egress            4261    712       8       0         +4169.8   +4221.5   +49.2    +23.4
+ring in           1973    3000      8       0         +2529.3   +2748.6   +101.0   +50.7
+ring out          1973    3000      8       0         +1816.9   +1908.9   +74.9    +34.0
+scan core in      4373    600       8       0         +98.0     +270.1    +72.0    +33.9
+scan core out     4261    712       8       0         +4126.5   +4197.9   +64.0    +31.2
+scan ring in      1973    3000      8       0         +2562.7   +2706.4   +74.4    +36.1
+scan ring out     1973    3000      8       0         +1826.8   +1906.2   +104.3   +45.7
+core reset        4273    700       8       0         +149.6    +436.4    +182.9   +89.3
+ring reset        1973    3000      8       0         +2094.3   +2516.0   +158.0   +75.1
 slice_id          4873    100       8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
 ``shift``, every clock 10 ns:
 
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-Group             Setup             Hold              f20 setup            f20 hold
+Group             Setup             Hold              z11 setup           z11 hold
 ----------------  ----------------  ----------------  ------------------  ----------------
 \                 Slice   Outside   Slice   Outside   SS        FF        SS       FF
 ================  ======  ========  ======  ========  ========  ========  =======  =======
-hull in           3973    6000      13      -5        +1952.1   +1975.4   +33.1    +19.1
-hull out          3973    6000      28      -20       +3814.5   +3906.8   +100.9   +27.9
-tessellator out   3973    6000      28      -20       +3843.4   +3909.8   +47.6    +11.0
-tessellator in    3973    6000      13      -5        +1964.7   +1981.3   +28.5    +17.7
-spine head        3973    6000      8       0         +3867.8   +3923.4   +52.6    +22.4
-spine pop         3973    6000      8       0         +5510.0   +5693.1   +123.6   +61.8
-crossbar out      3973    6000      8       0         +3846.6   +3916.3   +45.5    +17.7
-crossbar in       3973    6000      8       0         +5467.7   +5714.4   +94.5    +48.3
-egress            3973    6000      8       0         +3859.3   +3920.0   +58.3    +28.3
-ring in           3973    6000      8       0         +5477.3   +5749.2   +101.6   +51.6
-ring out          3973    6000      8       0         +3810.6   +3905.7   +76.7    +34.7
-scan core in      3973    6000      8       0         +1647.8   +1812.4   +78.8    +39.5
-scan core out     3973    6000      8       0         +3855.8   +3919.0   +68.2    +29.8
-scan ring in      3973    6000      8       0         +1611.1   +1786.9   +72.0    +36.3
-scan ring out     3973    6000      8       0         +3812.8   +3902.0   +114.1   +49.2
-core reset        3973    6000      8       0         +5532.1   +5742.8   +228.9   +114.5
-ring reset        3973    6000      8       0         +4989.6   +5488.2   +174.6   +84.3
+hull in           3973    6000      13      -5        +1951.0   +1974.2   +31.3    +17.4
+hull out          3973    6000      28      -20       +3822.6   +3904.4   +97.9    +31.0
+tessellator out   3973    6000      28      -20       +3827.2   +3903.0   +54.9    +12.9
+tessellator in    3973    6000      13      -5        +1962.2   +1979.5   +26.7    +15.9
+spine head        3973    6000      8       0         +3866.0   +3924.3   +49.1    +23.5
+spine pop         3973    6000      8       0         +5415.9   +5671.0   +128.2   +55.5
+crossbar out      3973    6000      8       0         +3853.7   +3916.2   +49.6    +23.9
+crossbar in       3973    6000      8       0         +5452.6   +5699.9   +87.4    +34.8
+egress            3973    6000      8       0         +3881.8   +3933.5   +49.2    +23.4
+ring in           3973    6000      8       0         +5529.3   +5748.6   +101.0   +50.7
+ring out          3973    6000      8       0         +3816.9   +3908.9   +74.9    +34.0
+scan core in      3973    6000      8       0         +1596.1   +1769.9   +70.1    +33.7
+scan core out     3973    6000      8       0         +3838.5   +3909.9   +64.0    +31.2
+scan ring in      3973    6000      8       0         +1662.7   +1806.4   +74.4    +36.1
+scan ring out     3973    6000      8       0         +3826.8   +3906.2   +104.3   +45.7
+core reset        3973    6000      8       0         +5449.6   +5736.4   +182.9   +89.3
+ring reset        3973    6000      8       0         +5094.3   +5516.0   +158.0   +75.1
 slice_id          3973    6000      8       0         tied      tied      tied     tied
 ================  ======  ========  ======  ========  ========  ========  =======  =======
 
-Every group meets its budget in every mode at both corners, so no group is a miss. The thinnest margins are the
-``func`` setup at SS of ``hull_data[127]`` of ``u_slice4`` (12.1 ps), ``xbar_out_data[46]`` of ``u_slice2``
-(23.6 ps) and ``tess_credit`` of ``u_slice0`` (24.7 ps), and the FF hold of ``tess_data[28]`` of ``u_slice0``
-(11.0 ps). ``slice_id`` is
-tied by cells of the top, so no path reaches its pins in flat timing and its budget is checked only in the slice's own
-sign-off.
+Every group meets its budget in every mode at both corners, so no group is a miss. The thinnest margins are the ``func``
+setup at SS of ``hull_data[126]`` of ``u_slice4`` (11.0 ps), ``scan_out[4]`` of ``u_slice7`` (15.5 ps) and ``pop_valid``
+of ``u_slice0`` (15.9 ps), and the FF hold of ``tess_data[38]`` of ``u_slice3`` (12.9 ps). ``slice_id`` is tied by cells
+of the top, so no path reaches its pins in flat timing and its budget is checked only in the slice's own sign-off.
 
 Hand-off views
 --------------
@@ -582,11 +591,11 @@ Spare cells and metal-only fixes
 --------------------------------
 
 Both levels hold clusters of spare cells (specification, Floorplan, Spare cells). In release 1.5 the slice has 23
-clusters with 46 spare flops on ``clk`` and 2 on ``ring_clk``, 324 spare cells in all, and the top 31 clusters with 62
-and 4, 438 spare cells. Every register lies within 20 um of a spare flop on its own clock. Gate inputs and flop data
+clusters with 46 spare flops on ``clk`` and 2 on ``ring_clk``, 324 spare cells in all, and the top 33 clusters with 66
+and 4, 466 spare cells. Every register lies within 20 um of a spare flop on its own clock. Gate inputs and flop data
 inputs are tied low, spare flops are already on their clock's tree and scan chains, and each spare flop's scan enable
-net stays within the tree's fanout, so a fix that they can build needs no new cell, placement or clock tree. Every
-spare of both levels is free in release 1.5.
+net stays within the tree's fanout, so a fix that they can build needs no new cell, placement or clock tree. Every spare
+of both levels is free in release 1.5.
 
 A spare is free while its inputs sit on its tie net, its output drives nothing but its scan chain, and none of its
 nets runs above M3. Releases 1.4.1 and 1.4.2 were such fixes on release 1.4. Their stages, which found the nets to
@@ -609,7 +618,8 @@ Not checked
 * A change of ``ring_access`` was not simulated, and the reset length was checked at gate level in ``func`` mode only.
 * The IR drop was analysed with each level fed along the whole of its supply pins, not from a bump array, and current
   density was not judged.
-* The ``ring`` mode arrival in the clock table is the sum of two measurements, since the ``ring`` constraints leave
-  the latency from the ``ring_clk`` port to the mux out of the generated core clock.
+* The ``ring`` mode arrival from the ``ring_clk`` port to the clock mux was not measured on release 1.5, since the
+  ``ring`` constraints leave it out of the generated core clock.
 * ``slice_id`` has no timed path in flat timing.
-* The hold margin of each engine die port against an engine clocked early or late was not extracted.
+* The engine ports' margins are given for an engine clocked at the reference. Each engine's own clock error was not
+  timed.

@@ -800,10 +800,10 @@ passes it at any stage. The levels' figures are:
 =================================  =========  ========
 Figure                             Slice      Top
 =================================  =========  ========
-clusters                           23         31
-spare flops on the core clock      46         62
+clusters                           23         33
+spare flops on the core clock      46         66
 spare flops on the ring clock      2          4
-spare cells                        324        438
+spare cells                        324        466
 =================================  =========  ========
 
 The figures are release 1.5's. The slice's 324 cells are 1.4% of its 23,038 placed cells, where release 1.4 had 326.
@@ -828,49 +828,47 @@ Clock structure
 ---------------
 
 The core clock root and ``pcx_clock_mux`` sit at the spine centre, under the ``clk`` port. The port drives only its
-entry cell, a ``BUFx16f_ASAP7_75t_L`` at the channel's north end, which drives the mux input through the channel
-(about 140 um on M7). The slices' ``clk`` pins are reached through a trunk that is fixed before placement
-(``flow/clock_trunk_pcx_top.tcl``): a root buffer halfway between two half buffers, each half buffer halfway between
-its two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is reached
-through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The trunk's
-nets take four times the spacing at their own width, because at double spacing the east half net took 16 fF more from
-spine wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The spine's
-registers and clock gates stay on the mux output, and the tree builder grows their tree from there. Once both are
-globally routed, the top measures the slices' mean register arrival (their clk pins plus the slice's own mean, written
-by the routed slice's build) against the spine registers' mean at FF and at SS, since the engine ports' die delays
-count from the spine's mean and the slices' budgets from their own. Global routing estimates the trees for this from
-the kit's extraction rules, because its plain layer values read the spine's tree 56 ps later than extraction once the
-spine repeaters stood there. ``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the spine tree's root,
-and the root and the trunk's delay stage are trimmed together (each one of ``BUFx16f``, ``BUFx12f``, ``BUFx10`` and
-``BUFx8``), until the lag lies as deep as it can inside a window of +7.5 to +10 ps at FF and +22 to +30 ps at SS on
-global routing's estimate (``flow/settings_pcx_top.tcl`` gives the relations behind them). The window lies between the
-engine inputs' hold at FF, which wants the slices early, and the engine outputs' hold at FF and the credit inputs'
-setup at SS, which want them late (``runs/clock_entry.rst``, ``runs/credit_window.rst``). The trunk grows less from FF
-to SS than the spine's tree, so a trim aimed at FF alone can leave the SS lag anywhere in a range of 20 ps. The tree
-builder's own latency for the spine moved by 28 ps between builds, so the balance is measured, not set. The ring clock
-port drives its own entry cell in the east end zone, and the ring tree is the tree builder's, from that cell to the
-top station, each slice's ``ring_clk`` pin and the ring input of the mux.
+entry cell, a ``BUFx16f_ASAP7_75t_L`` at the channel's north end, which drives the mux input through the channel (about
+140 um on M7). The slices' ``clk`` pins are reached through a trunk that is fixed before placement
+(``flow/clock_trunk_pcx_top.tcl``): a root buffer halfway between two half buffers, each half buffer halfway between its
+two columns, and a column buffer on the spine's middle line under each pair of facing slices. Every pin is reached
+through the same stages and wire length (190 um to each half, 95 um to each column, 30 um to each pin). The trunk's nets
+take four times the spacing at their own width, because at double spacing the east half net took 16 fF more from spine
+wires beside it on M6 than the west one, and the east slices' pins came 7 ps later at FF (q1). The spine's registers and
+clock gates stay on the mux output, and the tree builder grows their tree from there. Once both are globally routed, the
+top measures the slices' mean register arrival (their clk pins plus the slice's own mean, written by the routed slice's
+build) against the spine registers' mean at FF and at SS, since the engine ports' die delays count from the spine's mean
+and the slices' budgets from their own. Global routing estimates the trees for this from the kit's extraction rules,
+because its plain layer values read the spine's tree 56 ps later than extraction once the spine repeaters stood there.
+``BUFx16f_ASAP7_75t_L`` stages go ahead of the trunk's root or of the spine tree's root, and the root and the trunk's
+delay stage are trimmed together (each one of ``BUFx16f``, ``BUFx12f``, ``BUFx10`` and ``BUFx8``), until the lag lies as
+deep as it can inside a window of +7.5 to +10 ps at FF and +12 to +30 ps at SS on global routing's estimate
+(``flow/settings_pcx_top.tcl`` gives the relations behind them). The window lies between the engine inputs' hold at FF,
+which wants the slices early, and the engine outputs' hold at FF and the credit inputs' setup at SS, which want them
+late (``runs/clock_entry.rst``, ``runs/credit_window.rst``). The trunk grows less from FF to SS than the spine's tree,
+so a trim aimed at FF alone can leave the SS lag anywhere in a range of 20 ps. The tree builder's own latency for the
+spine moved by 28 ps between builds, so the balance is measured, not set. The ring clock port drives its own entry cell
+in the east end zone, and the ring tree is the tree builder's, from that cell to the top station, each slice's
+``ring_clk`` pin and the ring input of the mux.
 
-The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1
-and 0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain
-run against that order, from the east edge past slices 7 to 4 and 0 to 3 to the top station, would make every hop
-safe for hold by construction and cost setup only the hop's skew, which 5 ns absorbs. It is not built, because the
-ring's die ports count from the mean arrival at the top's own ring registers (the top station): ``ring_out`` leaves
-slice 7, which such a chain clocks first, eight hops of about 190 um ahead of the top station (some 300 ps at SS by
-estimate; not built or measured), and with a minimum output delay of 0 it would miss hold at the die port by about
-that much. A retiming register at the top station's clock would
-need an RTL change, and the RTL is frozen. The balanced tree keeps every ring hop's hold with the skew of the eight
-``ring_clk`` pins, which ``make clock-report`` prints (8.4 ps at SS and 5.5 ps at FF on run r31), and flat timing
-checks every hop in each mode.
+The ring was read for a structure of its own. Its flits run from ``ring_in`` through the top station, slices 3, 2, 1 and
+0 along the north row and 4, 5, 6 and 7 along the south row to ``ring_out``, one station a cycle. A clock chain run
+against that order, from the east edge past slices 7 to 4 and 0 to 3 to the top station, would make every hop safe for
+hold by construction and cost setup only the hop's skew, which 5 ns absorbs. It is not built, because the ring's die
+ports count from the mean arrival at the top's own ring registers (the top station): ``ring_out`` leaves slice 7, which
+such a chain clocks first, eight hops of about 190 um ahead of the top station (some 300 ps at SS by estimate; not built
+or measured), and with a minimum output delay of 0 it would miss hold at the die port by about that much. A retiming
+register at the top station's clock would need an RTL change, and the RTL is frozen. The balanced tree keeps every ring
+hop's hold with the skew of the eight ``ring_clk`` pins, which ``make clock-report`` prints (21.3 ps at SS and 10.7 ps
+at FF in release 1.5, run z11), and flat timing checks every hop in each mode.
 
 A slice reached later than the others shifts all its ports against their budgets, which count from the mean arrival.
-``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than
-20 ps at SS or 10 ps at FF. The limits were set from flat timing f15 of the earlier top r26, and are kept as set
-then: the FF figure is about the hold margin that the thinnest engine input group kept there (``hull_valid`` +17.7 ps
-at FF, less the 8 ps hold uncertainty), and the SS figure the setup margin of the crossbar inputs and hull inputs
-(8.9 and 15.7 ps) with the derates' share of a 20 ps shift. In release 1.1 the spread is 4.9 ps at SS and 3.6 ps
-at FF (r31), and flat timing f20 leaves the hull inputs +19.1 ps of hold at FF, and the crossbar and hull inputs
-+67.7 and +12.1 ps of setup at SS.
+``make clock-report`` therefore fails where the core clock's arrivals at the eight ``clk`` pins spread by more than 20
+ps at SS or 10 ps at FF. The limits were set from flat timing f15 of the earlier top r26, and are kept as set then: the
+FF figure is about the hold margin that the thinnest engine input group kept there (``hull_valid`` +17.7 ps at FF, less
+the 8 ps hold uncertainty), and the SS figure the setup margin of the crossbar inputs and hull inputs (8.9 and 15.7 ps)
+with the derates' share of a 20 ps shift. In release 1.5 the spread is 8.5 ps at SS and 6.4 ps at FF, and flat timing
+leaves the hull inputs +17.4 ps of hold at FF, and the crossbar and hull inputs +52.6 and +11.0 ps of setup at SS (z11).
 
 The slice registers ``rst_n`` behind its pin (``core_rst_n``), and the port's delays count from a register near the
 slice's mean arrival, which sits behind a clock gate. Such a register's clock grows more from FF to SS than a plain
@@ -1022,11 +1020,11 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The slice constraints use these delays, counted from the mean clock arrival at the slice's port registers. The
-integration notes (Partition port budgets) give the same budgets for every port group and mode, on the setup and on
-the hold side, with the least margin of each group in flat timing of the release (run f19); that table is the one to
-read, and this one gives the derivation. Setup
-uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum delay is 0 ps, except at the engine
-ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in ps.
+integration notes (Partition port budgets) give the same budgets for every port group and mode, on the setup and on the
+hold side, with the least margin of each group in flat timing of release 1.5 (run z11); that table is the one to read,
+and this one gives the derivation. Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode. Every minimum
+delay is 0 ps, except at the engine ports. In ``ring`` mode ``clk`` has a 5 ns period and every delay keeps its value in
+ps.
 
 The engine ports leave the top 60 ps on the setup side. The top spends them on its port buffer, up to 38 ps at SS,
 and on the difference between the slice's own mean clock arrival and the top's, from which the die port delays count
