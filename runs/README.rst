@@ -131,6 +131,8 @@ z5b  slice  401bb30  sign-off       +8.6   0        +9.0   0         0 (0)    55
 z5b  top    401bb30  sign-off       +23.0  0        +6.8   0         0 (0)    65%    ``release_1_4_2.rst``
 z10  slice  cad5a2c  sign-off       +15.1  0        +4.9   0         0 (0)    55%    ``release_1_5.rst``
 z10  top    cad5a2c  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``release_1_5.rst``
+z11  slice  24f87b2  sign-off       +15.1  0        +4.9   0         0 (0)    55%    ``integration_figures.rst``
+z11  top    24f87b2  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``integration_figures.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -249,3 +251,6 @@ slice passed, to change the top's lag windows, z9 (f2bc748) passed sign-off at b
 integration notes' scan table, and z10 (cad5a2c) is the release. Runs x13 and x14 are ``make release-check`` failing
 on a wrong hash and passing, g15 and g16 ``--release``, v11 ``make handoff``, m7 ``make model``, rp15 the layout steps of
 the rebuild point fb62d42 in a fresh clone, and ci17 and ci18 ``.ci/run`` (``release_1_5.rst``).
+
+Run z11 is ``make signoff`` with ``--record`` in a clean clone of 24f87b2, which rebuilt release 1.5's layouts to their
+hashes and gives the integration notes' figures (``integration_figures.rst``).

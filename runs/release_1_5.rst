@@ -46,7 +46,7 @@ flat timing, setup and hold                    +15.8, +9.1            +20.6, +6.
 placed cells, slice and in all                 23,038, 210,919        22,329, 205,215
 power at SS, slice and top                     25.21, 211.64 mW       24.69, 207.44 mW
 IR drop, slice and top                         0.35%, 1.27%           as release 1.4
-spare cells, slice and top                     324, 438               326, 438
+spare cells, slice and top                     324, 466               326, 438
 =============================================  =====================  =====================
 
 * The register behind ``rst_n`` takes the level of its clock tree that leaves its setup and hold the most room,
