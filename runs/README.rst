@@ -253,4 +253,5 @@ on a wrong hash and passing, g15 and g16 ``--release``, v11 ``make handoff``, m7
 the rebuild point fb62d42 in a fresh clone, and ci17 and ci18 ``.ci/run`` (``release_1_5.rst``).
 
 Run z11 is ``make signoff`` with ``--record`` in a clean clone of 24f87b2, which rebuilt release 1.5's layouts to their
-hashes and gives the integration notes' figures (``integration_figures.rst``).
+hashes and gives the integration notes' figures (``integration_figures.rst``). Runs g17 and g18 are ``--release`` in its
+tree, and ci19 ``.ci/run`` on 38dd863 (12 of 12 steps with an empty home folder, 38.9 minutes beside g17 and g18).

@@ -14,7 +14,9 @@ Run z11
 Run z11 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 24f87b2, in 47 minutes. It differs from
 release 1.5 only in documents and in the reason text of one crossing in both sign-off configurations. Every check
 passed, and both levels' layouts equal release 1.5's recorded SHA-256, so its figures are release 1.5's. Its
-``--record`` runs wrote ``runs/signoff.csv`` with the figures it already held.
+``--record`` runs wrote ``runs/signoff.csv`` with the figures it already held. In the same tree ``signoff run
+signoff/pcx_slice.toml --release`` and ``signoff run signoff/pcx_top.toml --release`` passed 30 and 31 checks (g17,
+g18), with the changed crossing reason, whose scope is as before.
 
 .. code-block:: text
 
