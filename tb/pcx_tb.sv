@@ -998,6 +998,31 @@ module pcx_tb;
                              station, address, last_read, error, first, second));
   endtask
 
+  // A core reset comes while RETIRED reads 0x0000FFFF, so that the registered carry into its upper half is set. The
+  // first sequence numbers retired after the reset must count from 0 in both halves.
+  task automatic check_retired_reset_at_carry();
+    int count;
+    if (next_serial + 65536 + 64 > board.CAPACITY)
+      report_error($sformatf("the scoreboard holds %0d patches, too few for 65535 more after patch %0d", board.CAPACITY,
+                             next_serial));
+    pulse_core_reset();
+    first_access_read(TOP, RETIRED, 32'd0);
+    while (next_position < 65535) begin
+      count = 65535 - next_position < 4096 ? 65535 - next_position : 4096;
+      repeat (count)
+        void'(send(spread_engine(), stimulus::random_record(5)));
+      drain(8000, "RETIRED up to 0xFFFF");
+    end
+    ring.check_read(TOP, RETIRED, 32'h0000_FFFF);
+    pulse_core_reset();
+    first_access_read(TOP, RETIRED, 32'd0);
+    for (int i = 0; i < 5; i++)
+      void'(send(spread_engine(), stimulus::random_record(5)));
+    drain(1000, "after a core reset at RETIRED 0xFFFF");
+    ring.check_read(TOP, RETIRED, 32'd5);
+    check_counters(1'b1);
+  endtask
+
   task automatic run_reset_core();
     start(1'b0);
     for (int beat = 0; beat < 4; beat++)
@@ -1005,6 +1030,7 @@ module pcx_tb;
     for (int beat = 0; beat < 4; beat++)
       core_reset_at_beat(1'b1, beat * 2, beat);
     check_counters();
+    check_retired_reset_at_carry();
     core_reset_sweep(3, 10, 8.9);
     core_reset_sweep(7, 4, 17.9);
     check_domain_error_reset();
