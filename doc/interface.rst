@@ -786,6 +786,10 @@ and tags restart at sequence number 0, and every tessellator buffer is empty. A 
 core registers return error responses until the first permitted access below. A ring reset alone drops the access in
 flight without a response and leaves core traffic untouched.
 
+A core reset clears every counter whatever its value. RETIRED reads 0 after a reset taken at a count of 0x0000FFFF,
+one below the carry into its upper half, and counts from 0 in both halves (``reset_core``,
+``check_retired_reset_at_carry``).
+
 A reset takes effect behind the ports at most 8 edges of its clock after the raw input falls, after its synchronizer
 and distribution. Until then the ports behave as without the reset. A ring response that leaves ``ring_out`` before
 ``ring_clk`` edge 8 after ``ring_rst_n`` falls belongs to an access that finished before the reset, and from edge 8

@@ -133,6 +133,8 @@ z10  slice  cad5a2c  sign-off       +15.1  0        +4.9   0         0 (0)    55
 z10  top    cad5a2c  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``release_1_5.rst``
 z11  slice  24f87b2  sign-off       +15.1  0        +4.9   0         0 (0)    55%    ``integration_figures.rst``
 z11  top    24f87b2  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``integration_figures.rst``
+z12  slice  7dafbf6  sign-off       +15.1  0        +4.9   0         0 (0)    55%    ``retired_reset_bench.rst``
+z12  top    7dafbf6  sign-off       +18.8  0        +4.2   0         0 (0)    65%    ``retired_reset_bench.rst``
 ===  =====  =======  =============  =====  =======  =====  ========  =======  =====  =============================
 
 Runs t1 to t6 used a registered placeholder for the sequencer, which did not exist yet, and decided only the crossbar
@@ -255,3 +257,8 @@ the rebuild point fb62d42 in a fresh clone, and ci17 and ci18 ``.ci/run`` (``rel
 Run z11 is ``make signoff`` with ``--record`` in a clean clone of 24f87b2, which rebuilt release 1.5's layouts to their
 hashes and gives the integration notes' figures (``integration_figures.rst``). Runs g17 and g18 are ``--release`` in its
 tree, and ci19 ``.ci/run`` on 38dd863 (12 of 12 steps with an empty home folder, 38.9 minutes beside g17 and g18).
+
+Runs k17-1 to k17-5 are the bench's check of RETIRED after a core reset at the carry, on the design and on a copy
+with the carry flag's reset removed, and z12 is ``make signoff`` with ``--record`` in a clean clone of 7dafbf6, which
+signed off both levels with that bench and rebuilt release 1.5's layouts to their hashes. Runs g19 and g20 are
+``--release`` in its tree, and ci20 ``.ci/run`` on 7dafbf6 (``retired_reset_bench.rst``).
